@@ -1,0 +1,388 @@
+Drywall-FDEQ specification
+==========================
+
+Drywall-FDEQ is the adaptive 2x2 MIMO frequency-domain equalizer for one digital subcarrier of a
+16-subcarrier coherent DSP. It takes 64-bin overlap-save blocks of both polarizations, multiplies
+each bin by a 2x2 matrix of complex taps, and sends the equalized bins on. The carrier-recovery
+neighbor returns the error as bins, which we correlate with the held input to adapt the taps once
+every 1,024 cycles. The block runs at dsp_clk = 1.0625 GHz (941 ps) in ASAP7 and is hardened as two
+levels: ``fdeq_lane`` (one layout, eight instances) and the top ``fdeq``.
+
+What is seen at the ports and registers is in the interface page. This page covers the arithmetic,
+the partition into units, the internal interfaces, clocking, the floorplan and the budgets.
+
+Rates
+-----
+
+A block is N = 64 bins (``BLOCK_BINS``). Bins arrive 16 to a beat, so a block is 4 beats and a new
+block starts every 4 cycles. At 50% overlap and T/2 spacing a block carries 32 new samples, which is
+16 symbols per polarization, so the equalizer sustains 4 symbols per cycle per polarization. A
+window is 256 blocks (one cycle of the 8-bit tag, 1,024 cycles). A block is sampled for the gradient
+when its tag is a multiple of 8, so a window has 32 sampled blocks, taken in 16 pairs (tags 16k and
+16k + 8).
+
+Lane l (0 to 7) owns bins 2l and 2l+1 of every beat, that is bins 16b + 2l + i of the block for beat
+b = 0 to 3 and i = 0, 1. Inside the lane these are local bins m = 2b + i (0 to 7).
+
+Arithmetic
+----------
+
+All values are two's complement. ``x >>> n`` is an arithmetic shift right (rounds toward minus
+infinity), and ``sat_B(x)`` clamps x to [-2^(B-1), 2^(B-1) - 1]. Complex values are written
+(I, Q). The four arms are a = 0 (Wxx), 1 (Wxy), 2 (Wyx) and 3 (Wyy); arm W_pq maps input
+polarization q to output p, so arm a has p = a / 2 and q = a mod 2 (x = 0, y = 1).
+
+Butterfly
+~~~~~~~~~
+
+Input samples X are 8 bits, taps W are 16 bits with 1.0 = 2^14. For each bin and output
+polarization p the lane forms the exact sums
+
+.. code-block:: text
+
+   S.I = sum over q of (W_pq.I * X_q.I - W_pq.Q * X_q.Q)
+   S.Q = sum over q of (W_pq.I * X_q.Q + W_pq.Q * X_q.I)
+   Y_p = sat_10((S + 2^13) >>> 14)          for I and Q alike
+
+S fits in 26 bits. After a dsp reset the working taps are the identity (Wxx = Wyy = (16384, 0),
+Wxy = Wyx = (0, 0)), so Y = X.
+
+Correlator
+~~~~~~~~~~
+
+For a sampled block with held input X and error E, arm a = (p, q) of bin k gets the product
+conj(X_q)·E_p:
+
+.. code-block:: text
+
+   P.I = X_q.I * E_p.I + X_q.Q * E_p.Q
+   P.Q = X_q.I * E_p.Q - X_q.Q * E_p.I
+
+A product fits in 17 bits. The accumulator word of (window parity, arm, bin) is the 32-bit sum, with
+wrap-around, of P over every sampled error block of the window that was used. With at most 32 blocks
+it never wraps. A word that no block wrote in the window reads as 0.
+
+Read-out scaling
+~~~~~~~~~~~~~~~~
+
+The engine takes the window's gradient G_a[k] (32 bits) and forms
+``g_a[k] = sat_16(G_a[k] >>> grad_shift)`` for I and Q, with grad_shift from CONTROL (0 to 31).
+
+Gradient constraint
+~~~~~~~~~~~~~~~~~~~
+
+Each arm is constrained on its own. Twiddles come from the table
+
+.. code-block:: text
+
+   c[e] = round(2^14 * cos(2*pi*e/64)),  s[e] = round(2^14 * sin(2*pi*e/64)),  e = 0 .. 31
+
+with round-half-away-from-zero (c[0] = 16384, s[16] = 16384, c[16] = 0).
+
+The inverse transform is a radix-2 decimation-in-frequency IFFT with a scale of 1/2 in each of its
+six stages. The array d holds g in natural order. For stage s = 0 to 5 with half-span h = 32 >> s,
+for every group base (a multiple of 2h) and i = 0 to h-1, with u = d[base+i], v = d[base+i+h] and
+e = i << s:
+
+.. code-block:: text
+
+   t = u - v
+   m.I = t.I * c[e] - t.Q * s[e]
+   m.Q = t.I * s[e] + t.Q * c[e]
+   d[base+i]   = sat_16((u + v + 1) >>> 1)
+   d[base+i+h] = sat_16((m + 2^14) >>> 15)
+
+After six stages d[r] holds time sample n = bitreverse6(r). Time samples n = 32 to 63 are set to 0
+(in bit-reversed order these are the odd positions r).
+
+The forward transform is a radix-2 decimation-in-time FFT that takes d as it stands (bit-reversed
+order) and ends in natural order. For stage s = 0 to 5 with half-span h = 1 << s, for every group
+base and i = 0 to h-1, with u = d[base+i], v = d[base+i+h] and e = i << (5 - s):
+
+.. code-block:: text
+
+   m.I = v.I * c[e] + v.Q * s[e]
+   m.Q = v.Q * c[e] - v.I * s[e]
+   r   = (m + 2^13) >>> 14
+   d[base+i]   = sat_(17+s)(u + r)
+   d[base+i+h] = sat_(17+s)(u - r)
+
+The constrained gradient G'_a[k] = d[k] is 22 bits.
+
+Tap update
+~~~~~~~~~~
+
+``W_new = sat_16(W + (G' >>> step_shift))`` for I and Q of every tap, with step_shift from CONTROL
+(0 to 15). The working taps W are read from the working set of the tap RAM, and W_new is written to
+the spare set, which then becomes the working set.
+
+Which blocks enter the gradient
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gradient of a window is the sum over the sampled error blocks that the error unit forwarded for
+that window and that the lane did not drop (interface page, *Error bins*). In normal operation,
+with error blocks in tag order at most 480 cycles late and no restart, every sampled block is used.
+The window of an error block is that of its input block. The error unit finds it from the distance
+between the error tag and the current input tag, since the error is at most 120 blocks old.
+
+Lane ``fdeq_lane``
+------------------
+
+The lane has no memory of its own. Its two SRAMs (held input and gradient accumulator) are placed
+at the top, at the lane's west end, and the lane drives their pins through its ``held_*`` and
+``acc_*`` ports. Every lane port is registered inside the lane, so a boundary path is flop to pin
+or pin to flop. The lane is instantiated eight times with no parameter override, and its index
+arrives on ``ctl_lane_id``, tied at the top.
+
+.. list-table:: Lane ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - dsp_clk
+     - in
+     - 1
+     - the lane's gated clock; carries scan_clk in shift mode
+   * - rst_n
+     - in
+     - 1
+     - synchronous reset, active low, already synchronized at the top
+   * - ctl_lane_id
+     - in
+     - 3
+     - lane index l, tied at the top
+   * - ctl_acc_clear
+     - in
+     - 1
+     - pulse: clear every written bit of both buffers and empty the X/E buffer
+   * - bin_in_valid, bin_in_first, bin_in_tag[7:0], bin_in_data[63:0]
+     - in
+     -
+     - one beat of the lane's two bins, bin 2l at [31:0]; tag valid on every beat
+   * - bin_out_valid, bin_out_first, bin_out_data[79:0]
+     - out
+     -
+     - one beat of the lane's two equalized bins, bin 2l at [39:0]
+   * - err_in_valid, err_in_first, err_in_tag[7:0], err_in_parity, err_in_data[63:0]
+     - in
+     -
+     - one beat of a sampled, accepted error block; tag and window parity valid on every beat
+   * - err_in_flush
+     - in
+     - 1
+     - pulse: a pending lone first block of a pair runs alone
+   * - held_wen, held_waddr[5:0], held_wdata[63:0], held_ren, held_raddr[5:0]
+     - out
+     -
+     - held-input SRAM pins (fakeregfile_64x64; the top ties wmask to ones)
+   * - held_rdata[63:0]
+     - in
+     -
+     - held-input SRAM read data
+   * - acc_wen, acc_waddr[5:0], acc_wdata[63:0], acc_ren, acc_raddr[5:0], acc_rdata[63:0]
+     -
+     -
+     - accumulator SRAM, as held_*
+   * - grad_rd_req, grad_rd_parity
+     - in
+     -
+     - pulse: stream out the buffer of this window parity
+   * - grad_rd_valid, grad_rd_data[63:0]
+     - out
+     -
+     - one accumulator word {Q[31:0], I[31:0]}
+   * - tap_valid, tap_addr[5:0], tap_data[127:0]
+     - in
+     -
+     - tap broadcast, one word of the tap RAM layout
+   * - tap_apply
+     - in
+     - 1
+     - copy the staging taps to the working taps
+   * - sts_xe_drop
+     - out
+     - 1
+     - pulse: a sampled error block was dropped because the X/E buffer was full
+   * - sts_xe_level
+     - out
+     - 2
+     - blocks held in the X/E buffer
+   * - test_mode, scan_enable, scan_in[1:0], scan_out[1:0]
+     -
+     -
+     - scan; the RTL ties scan_out to 0 and the flow stitches the chains
+
+Lane timing
+~~~~~~~~~~~
+
+The lane's equalization latency is 5 cycles: a beat at the ``bin_in`` ports before clock edge t
+appears at the ``bin_out`` ports after edge t+4 (input register, two multiplier stages, arm sum with
+rounding, saturation into the output register).
+
+The lane counts beats from ``bin_in_first`` and selects the taps of local bins 2b and 2b+1 for beat
+b. The top raises ``tap_apply`` only in the cycle in which it presents beat 0 of a block on
+``bin_in`` (or in a cycle with no block in progress). The lane loads the working taps from the
+staging taps at the edge that registers ``tap_apply``, which is the edge that registers that beat 0,
+so the whole block uses the new taps. A ``tap_valid`` word loads the staging taps at the edge that
+registers it. The lane takes word a·16 + j when j mod 4 = l / 2, and from it the bins at positions
+2(l mod 2) and 2(l mod 2) + 1 of the word, which are its local bins 2(j / 4) and 2(j / 4) + 1 of
+arm a.
+
+SRAM reads have a latency of two cycles from the lane's read-enable register: the SRAM samples the
+address at the next edge, and the lane registers ``*_rdata`` at the edge after that.
+
+Correlator
+~~~~~~~~~~
+
+A sampled input block (bin_in_tag mod 8 = 0) is written to the held-input SRAM at word slot·4 +
+beat, slot = tag[6:3]. A slot is reused after 128 blocks (512 cycles), which is later than the
+oldest error (120 blocks) plus the lane's read.
+
+An error block arrives as 4 beats on ``err_in``. At beat 0 the lane takes a free entry of its X/E
+buffer (3 entries), or drops the block and pulses ``sts_xe_drop`` if none is free. For an accepted
+block it stores the 4 error beats and reads the block's 4 held-input words at once into the same
+entry, so the read never waits behind the multiplier.
+
+Blocks are paired by tag: tag[3] = 0 is the first of pair tag[7:4], tag[3] = 1 the second. A
+second whose first is pending in the buffer (same pair number and parity) starts the pair. A first
+waits for its second. A pending first runs alone when ``err_in_flush`` pulses, when another first
+arrives, when a second of another pair arrives, or when the engine asks for its window's buffer.
+A pair (or a lone block) runs as 32 read-modify-writes back to back, one per accumulator word
+(arm, m), adding both blocks' products. A write to a word whose written bit is clear skips the
+read and writes the sum alone. Blocks run in the order they arrived. The accumulator address is
+{parity, arm[1:0], m[2:0]}.
+
+The read-out request ``grad_rd_req`` names a parity. The lane first finishes every block of that
+parity in its X/E buffer, then streams the 32 words in order arm·8 + m on ``grad_rd_valid`` and
+``grad_rd_data``, using read-port cycles that the correlator leaves free. A word whose written bit
+is clear is sent as 0. Each word read clears its written bit. The top sends a new request to a lane
+only after the 32 words of the last one have arrived.
+
+Top ``fdeq``
+------------
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - Input unit
+     - fdeq_input_unit
+     - dsp
+     - registers in_* at the west edge, counts beats, tags and window parity, sends each lane its
+       64 bits
+   * - Error unit
+     - fdeq_error_unit
+     - dsp
+     - registers err_* at the notch, finds each block's window, drops and counts, forwards sampled
+       blocks to all lanes, issues flush and window close
+   * - Output unit
+     - fdeq_output_unit
+     - dsp
+     - carries first and tag alongside the lanes, registers eq_* at the east edge
+   * - Gradient engine
+     - fdeq_grad_engine
+     - dsp
+     - reads the eight lane buffers over two column buses into the reorder RAM, runs IFFT, zeroing
+       and FFT, and streams the constrained gradient in tap words
+   * - Tap unit
+     - fdeq_tap_unit
+     - dsp
+     - tap RAM arbiter and set pointers, update, copies, host writes, broadcast and apply, snapshot
+       copy
+   * - Register block
+     - fdeq_reg_block
+     - cfg
+     - register port, STATUS, handover to the dsp domain, snapshot read window
+   * - Control
+     - fdeq_dsp_control
+     - dsp
+     - dsp side of the handover: CONTROL, LANE_CLOCK_ENABLE, commands, counters
+   * - Clocks and resets
+     - fdeq_clock_reset
+     - both
+     - root clock muxes, lane clock gates, reset synchronizers and reset pipelines
+
+The equalization path through the top is: input register at the port, distribution register, the
+lane's 5 cycles, an output pipeline register and the output register at the port, 9 cycles in all
+(budget 10). Every lane has the same number of stages to the port.
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Window close. The error unit raises ``win_close`` for one cycle with ``win_close_parity`` and
+``win_close_used`` (1 if any sampled error block of the window was forwarded) once per window, when
+the window's last sampled block (tag 248) has been forwarded, or when an error block of a later
+window arrives, or when tag 248 can no longer arrive (its age would exceed 120 blocks). The window
+end for the update-loop budget is that cycle.
+
+Gradient stream. The engine sends the constrained gradient to the tap unit as tap words:
+``cgrad_valid``, ``cgrad_addr[5:0]`` (word a·16 + j) and ``cgrad_data``, four bins of 2 x 22 bits,
+bin 4j+i at [44i +: 44] = {Q, I}, ``cgrad_last`` on the 64th word. Words come at most one per cycle
+and on average one every two cycles. The tap unit must accept every word (no back-pressure), so
+it keeps a small queue.
+
+Update ownership. The engine raises ``upd_req`` when it is about to start the transforms of a
+window that will update. The tap unit answers ``upd_grant`` once no command is running, and from
+then on starts no command until it has applied the update. The engine starts its transforms only
+after ``upd_grant``. The tap unit reports ``upd_allowed`` (adapt_enable, working_valid, no lane
+gated, no command pending on the gates) so that the engine knows whether to transform a window at
+all; a window that is read out but not transformed counts as skipped.
+
+Apply. The input unit raises ``apply_ok`` in the cycle before it presents beat 0 of a block to the
+lanes, or whenever no block is in progress; the tap unit raises ``tap_apply`` in the next cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Count
+     - Macro
+     - Write clock
+     - Read clock
+     - Use
+   * - Held input
+     - 8
+     - fakeregfile_64x64
+     - dsp
+     - dsp
+     - one per lane, 16 slots of 4 beats
+   * - Gradient accumulator
+     - 8
+     - fakeregfile_64x64
+     - dsp
+     - dsp
+     - one per lane, 2 window buffers x 32 words
+   * - Tap sets
+     - 1
+     - fakeram_256x128
+     - dsp
+     - dsp
+     - 4 sets of 64 words
+   * - Snapshot
+     - 2
+     - fakeregfile_64x64
+     - dsp
+     - cfg
+     - working set, low and high 64 bits of each word
+   * - Constraint reorder
+     - 1
+     - fakeregfile_128x64
+     - dsp
+     - dsp
+     - 256 values, G[k] and G[k+32] of one arm in a word
+
+Each macro sits behind a wrapper (``fdeq_rf64x64``, ``fdeq_rf128x64``, ``fdeq_ram256x128``), and
+the project keeps behavioral models of the three macros with the pins of their LEF. A register
+file writes on ``wclk`` when ``wen_in`` is 1, bit by bit where ``wmask_in`` is 1, and reads on
+``rclk`` when ``ren_in`` is 1; its read data holds between reads. A read and a write of the same
+word at the same edge return the old word. The single-port RAM acts on ``clk`` when ``ce_in`` is 1,
+writes when ``we_in`` is 1, and returns the old word of the address on ``rd_out`` in either case.
+The views are typical-only, so SRAM-based figures are estimates.
