@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reads that had only the requirements and the plan, and
+each read worked concrete cases through it. A second read of the plan added cases S1 to S4. This
+table keeps every finding that held, its fix and the test or run that covers it. The last column
+says whether that test or run has been done, and with what result.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - With 12 um channels and the notch, cells and SRAMs fill only 46% of the L core, so 52% would
+       squeeze the channels to about 6 um.
+     - Utilization is measured flat, and each channel's width comes from a count of the wires that
+       cross it (floorplan chapter).
+     - Floorplan check in CI, global-route overflow of the first top placement.
+     - open
+   * - R2
+     - Outputs of seven lanes, eight accumulator read-outs and the tap broadcast need 1,232 tracks
+       through two 12 um channels that offer 875.
+     - Each lane registers its read-out and each lane column shares one 64-bit read-out bus, so 128
+       read-out wires reach the common region.
+     - Global-route congestion map of the top.
+     - open
+   * - R3
+     - The typical-only SRAM view asks 50 ps of hold at FF, a lane flop gives about 55 ps against 79
+       ps needed, and padding 1,600 SRAM inputs at the top would use most of its hold budget.
+     - Lane SRAMs are clocked about 40 ps early, and the lane's ``held_*`` and ``acc_*`` outputs get
+       a minimum output delay, so that the padding lands in the lane.
+     - Flat timing at FF, hold-buffer area per level.
+     - open
+   * - R4
+     - A snapshot or copy during an update loses a gradient word or copies a half-new set.
+     - The update owns the tap RAM port from its grant to its apply, commands wait, and a snapshot
+       copies one committed set.
+     - Bench run with a snapshot requested as every update's write-back starts.
+     - open
+   * - R5
+     - With slots fixed at tag[6:3], a slot at 32 bins is reused after 256 cycles, before a 480-cycle
+       error arrives.
+     - 1024/N slots of N/16 words, so reuse stays at 512 cycles at every size.
+     - Bench run at the latest allowed error arrival; derivation in the specification.
+     - open
+   * - R6
+     - After a dsp reset the neighbor still returns errors of old tags for up to 480 cycles, which
+       would be multiplied with new inputs.
+     - Every error block is dropped and counted for 512 cycles after the reset is released.
+     - Bench run with dsp_rst_n in mid-traffic and old-tag errors arriving.
+     - open
+   * - R7
+     - If the error stream stops across a window boundary, the first pair adds to a buffer that still
+       holds an applied gradient.
+     - A written bit per accumulator word, a write to an unwritten word skips the read, the read-out
+       clears the bits, and a window with no pairs skips its update.
+     - Bench run with an error gap across a window boundary, four-state Icarus run.
+     - open
+   * - R8
+     - After a restart with skipped tags four sampled blocks can be live in a three-block buffer, and a
+       block resuming after a stall can be older than its held input.
+     - A block that finds the buffer full is dropped and counted, a block older than 120 blocks is
+       dropped and counted, and skips are legal at the interface.
+     - Bench runs with a restart that skips tags and with a stall over 480 cycles.
+     - open
+   * - R9
+     - A dsp reset in the middle of a write-back leaves some tap words new and some old.
+     - Updates and copies write the spare set and commit by a pointer change. After a dsp reset every
+       set is invalid (S4), the lanes run identity taps, and a restore is refused until a set is
+       loaded again.
+     - Bench run with dsp_rst_n during the write-back, then a restore that must be refused.
+     - open
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R10
+     - A register access that needs the dsp domain is never acknowledged while dsp reset is held.
+     - It completes at once with read data 0, the write is dropped, and STATUS.access_dropped is set.
+     - Register-port bench run during a held dsp reset.
+     - open
+   * - R11
+     - Two lanes read in one slot do not give the pair that the first radix-2 stage takes together.
+     - A reorder word holds G[k] and G[k+32], both from one lane.
+     - Model comparison of each update in the workload run.
+     - open
+   * - R12
+     - Switching the window parity when tag 0 arrives sends the old window's last writes into the new
+       buffer.
+     - Each block carries its window parity.
+     - Workload run's comparison of every update.
+     - open
+   * - R13
+     - The clock table counted 19 SRAMs on dsp_clk.
+     - 18 SRAMs plus the two snapshot write ports on dsp_clk, the two snapshot read ports on cfg_clk.
+     - Sink count of the skew and insertion script.
+     - open
+   * - R14
+     - At one read-modify-write every two cycles four blocks are live in the X/E buffer.
+     - The 32 read-modify-writes of a pair run back to back.
+     - Full-rate error stream in the workload run, with the X/E high-water mark reported.
+     - open
+   * - R15
+     - The 245 ps target at the far lane port holds only with the clock pin at the foot of the trunk
+       and the trunk on M7.
+     - The lane's clock pin sits at the end of its edge nearest the trunk.
+     - Skew and insertion script after the first clock tree.
+     - open
+
+Second read
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - A start-to-working copy that pauses for an update shares the only spare set with it, so the
+       working set ends up as a mixture of two sets. A paused snapshot can have its source
+       overwritten.
+     - Commands are indivisible. The engine asks for the port before its transforms, and the grant
+       waits for a running command. No command starts from the grant until the update is applied.
+     - Bench runs with a command issued as a window closes (host tap run, snapshot run).
+     - open
+   * - S2
+     - A reset synchronizer output falls at any point of the cycle, and registers behind it that use
+       a synchronous reset see it on different edges, so one write can land in a set that the reset
+       pointers select.
+     - Each synchronizer output passes through two plain flops, which drive every synchronous reset,
+       so both edges of the reset are synchronous and timed.
+     - Timing of the reset nets in sign-off, bench reset runs.
+     - open
+   * - S3
+     - A gated lane stalls the gradient read-out for every lane, misses tap broadcasts, and misses its
+       synchronous reset.
+     - Gates are forced on during dsp reset and test mode. Gate changes wait for an idle engine and
+       tap unit, a gated lane is not read, adaptation is suspended while any lane is off, and a lane
+       turned on again has its buffers cleared and the working set sent again.
+     - Lane clock gating bench run.
+     - open
+   * - S4
+     - After a dsp reset the set pointers can name a half-written set as last good, and the RAM's
+       working set differs from the lanes' identity taps.
+     - A dsp reset marks every set invalid. Commands that need an invalid set are refused, and
+       adaptation needs a valid working set. A set becomes valid when a whole copy commits, and the
+       working set only once the lanes apply it.
+     - Bench reset runs (restore refused after reset, fresh load accepted).
+     - open
