@@ -386,3 +386,79 @@ file writes on ``wclk`` when ``wen_in`` is 1, bit by bit where ``wmask_in`` is 1
 word at the same edge return the old word. The single-port RAM acts on ``clk`` when ``ce_in`` is 1,
 writes when ``we_in`` is 1, and returns the old word of the address on ``rd_out`` in either case.
 The views are typical-only, so SRAM-based figures are estimates.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - dsp_clk
+     - dsp_clk
+     - 941 ps
+     - datapath, lanes, engine, 18 SRAMs, the two snapshot write ports
+   * - cfg_clk
+     - cfg_clk
+     - 5 ns, asynchronous to dsp_clk
+     - register block, the two snapshot read ports
+   * - scan_clk
+     - scan_clk
+     - 10 ns
+     - shift only, selected at both roots by test_mode
+
+The modes are ``func`` and ``shift``. In ``shift`` mode test_mode selects scan_clk at the roots of
+dsp_clk and cfg_clk, and every clock gate is enabled through its test pin.
+
+The dsp_clk tree goes from the root mux up the trunk to one clock gate per lane (``ICGx2`` behind
+``fdeq_clock_gate``), whose output is the lane's ``dsp_clk`` port and the clock of that lane's two
+SRAMs. The targets are 245 ps at every lane clock port and 595 ps at every register and SRAM clock
+pin of the block, so the lane's own tree is 350 ps. Skew is held to 80 ps within a lane and 100 ps
+across the block. The lane SRAMs are clocked about 40 ps before the lane's registers, because their
+typical-only view asks 50 ps of hold at every corner. Their read paths have over 300 ps of setup
+slack, so the early clock costs nothing there. The floorplan chapter derives the figures.
+
+Each reset pin goes through a two-stage synchronizer in its domain (asynchronous assertion,
+synchronous release) and then through two plain flops, whose output is the synchronous reset of the
+domain. Both reset edges are therefore synchronous to the clock and timed, and every register
+behind the reset sees it at the same edge. The dsp reset reaches the lanes as their ``rst_n`` port.
+The lane clock gates are forced on while the dsp reset is active, so a gated lane is reset too.
+The cfg domain sees the dsp reset through a synchronizer of its own, which drives
+STATUS.dsp_in_reset and completes dsp accesses at once during a dsp reset.
+
+The register block hands requests to the dsp domain by a four-phase request and acknowledge. The
+request and acknowledge levels cross through two-flop synchronizers, and the address, data and read
+data cross unsynchronized while they are held stable. After a dsp reset the dsp side acts on a
+request only once it has seen the request low, so a request left high by the cfg side is never
+taken twice. Status levels for STATUS cross through two-flop synchronizers one bit at a time.
+
+Budgets
+-------
+
+Latency. From the input port to the output port a beat passes the input port register, the
+distribution register, the lane's five stages, the output pipeline register and the output port
+register, which is 9 cycles against the bound of 10. The output pipeline register gives the far
+lanes a full cycle to reach the east edge.
+
+Update loop. From window close to tap apply the engine reads 256 words over two column buses. Each
+lane streams its 32 words in free read slots, and a pair's 32 read-modify-writes take at most 32 of
+every 64 cycles, so a lane takes at most about 64 cycles and a column of four lanes about 256
+cycles. The transforms take 4 arms x 32 cycles at 2 samples per cycle plus the pipeline of both
+transforms (about 80 cycles), and the update tail and apply about 20 cycles. A command that is
+running at window close delays the grant by at most one copy and broadcast (128 + 64 port cycles).
+This gives about 530 cycles, and about 720 in the worst case, against the bound of 800. At 128 bins
+the same reasoning gives about 1,000 cycles against 1,600.
+
+Held-input reuse. The held-input SRAM has 1024/N slots of N/16 words, so a slot is reused after
+1024/N sampled-block intervals of 8 blocks, which is 8·(1024/N)·(N/16) = 512 cycles at 32, 64 and
+128 bins alike. The oldest usable error is 480 cycles old, and the lane reads the held input in the
+cycles right after the error's beat 0 arrives, so the slot is read before it is overwritten.
+
+Accumulator read port. A pair takes 32 reads back to back, and pairs come at most every 64 cycles
+(16 blocks), so at least 32 of every 64 read cycles are free for the engine's read-out.
+
+Cell count. The plan counts 29,000 cells for a lane and 18,000 for the top's own logic, about
+250,000 as placed. The measured counts are in the README with the run that made them.
