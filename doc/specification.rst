@@ -323,8 +323,9 @@ end for the update-loop budget is that cycle.
 Gradient stream. The engine sends the constrained gradient to the tap unit as tap words:
 ``cgrad_valid``, ``cgrad_addr[5:0]`` (word a·16 + j) and ``cgrad_data``, four bins of 2 x 22 bits,
 bin 4j+i at [44i +: 44] = {Q, I}, ``cgrad_last`` on the 64th word. Words come at most one per cycle
-and on average one every two cycles. The tap unit must accept every word (no back-pressure), so
-it keeps a small queue.
+and at most four in any eight consecutive cycles. The tap unit must accept every word (no
+back-pressure), so it keeps a queue of four words, which that rule keeps from overflowing (the
+port needs a read and a write per word).
 
 Update ownership. The engine raises ``upd_req`` when it is about to start the transforms of a
 window that will update. The tap unit answers ``upd_grant`` once no command is running, and from
