@@ -285,6 +285,16 @@ write is dropped, and STATUS.access_dropped is set.
      -
      - snapshot word w, bits [32i +: 32], at 0x0400 + 4w + i
 
+A write to ID, STATUS bits other than 6 and 7, or a counter, and a read of COMMAND, are answered
+in the cfg domain with no effect and never set access_dropped. Reading LANE_CLOCK_ENABLE returns
+the value written, while STATUS.lanes_gated follows the value applied. A dsp access is still
+dropped for about 4 to 5 cfg_clk cycles after dsp_rst_n rises, because the cfg side's view of the
+dsp reset is released that much later. A dropped write of TAP_WRITE_DATA3 changes neither the
+register nor TAP_WRITE_ADDR. A write of CONTROL or LANE_CLOCK_ENABLE that a cfg reset cuts off
+may or may not take effect, and the first dsp access after a cfg reset waits until the dsp side has
+finished the access that the reset cut off. A local register answers in 2 cycles, a snapshot read
+in 4, and a dsp register in about 4 to 20.
+
 Counters are 32 bits, wrap, and return to 0 on a dsp reset. STATUS is on the cfg side:
 
 .. list-table::
