@@ -168,7 +168,20 @@ counts:
        next err_first arrives, and the partial block is dropped
      - ERR_SHORT
 
-Every error block that is not dropped is used for the gradient of the window of its input block.
+The age is taken at the error block's beat 0 against the last input beat 0 received in an earlier
+cycle, so a block whose beat 0 arrives up to 484 cycles after its input's beat 0 is still used. The
+reset window counts 512 cycles from the point where the reset takes effect inside, and a block that
+starts before the first input beat 0 after a reset is also counted as ERR_RESET. Each dropped block
+is counted once, in the order reset, unsampled, late, and a short block is counted when the next
+err_first arrives. A block of a window that has already closed counts as late. TAG_SKIPS compares
+each err_first tag with the previous one, dropped blocks included, except the first after a reset.
+
+Every error block that is not dropped is used for the gradient of the window of its input block. A
+window stops taking blocks once its tag 248 has been forwarded, once a block of the next window
+has started, or once its tag 248 would be older than 120 blocks, whichever comes first. It counts
+as used if at least one forwarded block of it completed. A window does not close while a block
+forwarded into it is still arriving, so a neighbor that stalls in the middle of a block delays the
+close until its next err_first.
 
 Register port
 -------------

@@ -1,0 +1,11 @@
+// Root clock mux, clk1 when select is 1
+module fdeq_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  assign clk_out = select ? clk1 : clk0;
+
+endmodule

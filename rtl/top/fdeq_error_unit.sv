@@ -1,0 +1,332 @@
+// Error unit at the notch. We decide at beat 0 of each error block whether it is used, and pass
+// the beats of a used block on to every lane as they arrive, with its tag and window parity. A
+// block that stops short is discarded by the lanes when the next block starts. The unit counts
+// every dropped block, flushes a lone first block whose partner can no longer arrive, and closes
+// every window once, oldest first.
+module fdeq_error_unit
+  import fdeq_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         err_valid,
+  input  logic         err_first,
+  input  logic [7:0]   err_tag,
+  input  logic [511:0] err_data,
+  input  logic [7:0]   cur_tag,
+  input  logic         cur_parity,
+  input  logic         in_started,
+  input  logic [7:0]   lane_xe_drop,
+  output logic         lane_err_valid,
+  output logic         lane_err_first,
+  output logic [7:0]   lane_err_tag,
+  output logic         lane_err_parity,
+  output logic [511:0] lane_err_data,
+  output logic         lane_err_flush,
+  output logic         win_close,
+  output logic         win_close_parity,
+  output logic         win_close_used,
+  output logic         count_unsampled,
+  output logic         count_late,
+  output logic         count_full,
+  output logic         count_reset,
+  output logic         count_short,
+  output logic         count_tag_skip
+);
+
+  localparam int RESET_COUNT_BITS = $clog2(RESET_DROP_CYCLES) + 1;
+  localparam logic [7:0] LAST_SAMPLED_TAG = 8'(256 - SAMPLE_STRIDE);
+  localparam logic [7:0] LATE_AGE = 8'(LATE_BLOCKS);
+  localparam logic [7:0] PARTNER_LATE_AGE = 8'(LATE_BLOCKS + SAMPLE_STRIDE);
+
+  typedef enum logic [1:0] {
+    KIND_FORWARD,
+    KIND_RESET,
+    KIND_UNSAMPLED,
+    KIND_LATE
+  } kind_t;
+
+  logic                        port_valid;
+  logic                        port_first;
+  logic [7:0]                  port_tag;
+  logic [511:0]                port_data;
+  logic                        beat_zero;
+  logic                        beat_more;
+
+  logic [RESET_COUNT_BITS-1:0] reset_count;
+  logic                        reset_window;
+  logic                        last_tag_valid;
+  logic [7:0]                  last_tag;
+
+  logic [7:0]                  start_age;
+  logic                        start_late;
+  logic                        start_current;
+  logic                        start_parity;
+  logic                        start_window_open;
+  logic                        start_reset;
+  logic                        start_accept;
+  kind_t                       start_kind;
+
+  logic                        block_open;
+  logic [1:0]                  block_beat;
+  logic [7:0]                  block_tag;
+  logic                        block_parity;
+  kind_t                       block_kind;
+  logic                        block_forward;
+  logic                        block_done;
+  logic                        block_short;
+  logic                        forward_beat;
+  logic                        forward_done;
+
+  logic                        known_parity;
+  logic                        window_start;
+  logic [1:0]                  fresh;
+  logic [1:0]                  closed;
+  logic [1:0]                  used;
+  logic [1:0]                  last_done;
+  logic [1:0]                  seen;
+  logic [1:0]                  closed_now;
+  logic [1:0]                  used_now;
+  logic [1:0]                  last_done_now;
+  logic [1:0]                  seen_now;
+  logic [7:0]                  last_sampled_age;
+  logic                        previous_trigger;
+  logic                        current_trigger;
+  logic                        previous_open;
+  logic                        current_open;
+  logic                        previous_busy;
+  logic                        close_previous;
+  logic                        close_current;
+
+  logic                        track_valid;
+  logic [7:0]                  track_tag;
+  logic [7:0]                  track_distance;
+  logic [7:0]                  track_age;
+  logic                        block_dropped;
+  logic                        partner_gone;
+  logic                        flush_pending;
+  logic                        flush_issue;
+
+  logic [7:0]                  drop_seen;
+  logic [7:0]                  drop_last;
+
+  // Port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_first <= 1'b0;
+    end else begin
+      port_valid <= err_valid;
+      port_first <= err_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_tag <= err_tag;
+    port_data <= err_data;
+  end
+
+  // Reset window
+  assign reset_window = ~reset_count[RESET_COUNT_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_count <= '0;
+    end else if (reset_window) begin
+      reset_count <= reset_count + 1'b1;
+    end
+  end
+
+  // Decision at beat 0
+  assign beat_zero = port_valid & port_first;
+  assign start_age = cur_tag - port_tag;
+  assign start_late = start_age > LATE_AGE;
+  assign start_current = port_tag <= cur_tag;
+  assign start_parity = start_current ? cur_parity : ~cur_parity;
+  assign start_window_open = start_current ? current_open : previous_open;
+  assign start_reset = reset_window | ~in_started;
+
+  always_comb begin
+    if (start_reset) begin
+      start_kind = KIND_RESET;
+    end else if (port_tag[2:0] != 3'd0) begin
+      start_kind = KIND_UNSAMPLED;
+    end else if (start_late | ~start_window_open) begin
+      start_kind = KIND_LATE;
+    end else begin
+      start_kind = KIND_FORWARD;
+    end
+  end
+
+  assign start_accept = beat_zero & (start_kind == KIND_FORWARD);
+
+  // Block in progress
+  assign beat_more = port_valid & ~port_first & block_open;
+  assign block_done = beat_more & (block_beat == 2'd3);
+  assign block_short = beat_zero & block_open;
+  assign block_forward = block_kind == KIND_FORWARD;
+  assign forward_beat = start_accept | (beat_more & block_forward);
+  assign forward_done = block_done & block_forward;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_open <= 1'b0;
+      block_beat <= 2'd0;
+      block_tag <= 8'd0;
+      block_parity <= 1'b0;
+      block_kind <= KIND_RESET;
+    end else if (beat_zero) begin
+      block_open <= 1'b1;
+      block_beat <= 2'd1;
+      block_tag <= port_tag;
+      block_parity <= start_parity;
+      block_kind <= start_kind;
+    end else if (beat_more) begin
+      block_open <= ~block_done;
+      block_beat <= block_beat + 2'd1;
+    end
+  end
+
+  // Tag sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_tag_valid <= 1'b0;
+      last_tag <= 8'd0;
+    end else if (beat_zero) begin
+      last_tag_valid <= 1'b1;
+      last_tag <= port_tag;
+    end
+  end
+
+  // Window state by parity
+  // A window's state is cleared in the cycle the input enters it. The window of the same parity
+  // before it has been closed long before, at the latest when its tag 248 grew too old.
+  assign window_start = in_started & (cur_parity != known_parity);
+  assign fresh = window_start ? (2'b01 << cur_parity) : 2'b00;
+  assign closed_now = closed & ~fresh;
+  assign used_now = used & ~fresh;
+  assign last_done_now = last_done & ~fresh;
+  assign seen_now = seen & ~fresh;
+
+  assign last_sampled_age = cur_tag - LAST_SAMPLED_TAG;
+  assign previous_trigger = ~closed_now[~cur_parity]
+                          & (last_done_now[~cur_parity] | seen_now[cur_parity] | (last_sampled_age > LATE_AGE));
+  assign current_trigger = ~closed_now[cur_parity] & last_done_now[cur_parity];
+  assign previous_open = ~closed_now[~cur_parity] & ~previous_trigger;
+  assign current_open = ~closed_now[cur_parity] & ~current_trigger;
+
+  // A window closes only after the block forwarded into it has ended. The current window can only
+  // close through its own tag 248, which has ended by then, and whose beat 0 has already closed the
+  // previous window.
+  assign previous_busy = block_open & block_forward & (block_parity != cur_parity);
+  assign close_previous = previous_trigger & ~previous_busy;
+  assign close_current = current_trigger;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      known_parity <= 1'b0;
+      closed <= 2'b10;
+      used <= 2'b00;
+      last_done <= 2'b00;
+      seen <= 2'b00;
+    end else begin
+      known_parity <= cur_parity;
+      closed <= closed_now
+              | (close_previous ? (2'b01 << ~cur_parity) : 2'b00)
+              | (close_current ? (2'b01 << cur_parity) : 2'b00);
+      used <= used_now | (forward_done ? (2'b01 << block_parity) : 2'b00);
+      last_done <= last_done_now | ((forward_done & (block_tag == LAST_SAMPLED_TAG)) ? (2'b01 << block_parity) : 2'b00);
+      seen <= seen_now | ((beat_zero & ~start_reset & ~start_late) ? (2'b01 << start_parity) : 2'b00);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      win_close <= 1'b0;
+      win_close_parity <= 1'b0;
+      win_close_used <= 1'b0;
+    end else begin
+      win_close <= close_previous | close_current;
+      win_close_parity <= close_previous ? ~cur_parity : cur_parity;
+      win_close_used <= close_previous ? used_now[~cur_parity] : used_now[cur_parity];
+    end
+  end
+
+  // Lone first block
+  // The lanes pair blocks as they complete, so the partner is tracked from completed forwards. A
+  // flush waits until no forwarded block is in progress, and a forwarded block that completes
+  // makes it unnecessary because the lanes then settle the lone block themselves.
+  assign track_distance = block_tag - track_tag;
+  assign track_age = cur_tag - track_tag;
+  assign block_dropped = (block_done & ~block_forward) | block_short;
+  assign partner_gone = track_valid
+                      & ((block_dropped & ~((track_distance != 8'd0) & (track_distance < 8'(SAMPLE_STRIDE))))
+                       | (track_age > PARTNER_LATE_AGE));
+  assign flush_issue = flush_pending & ~forward_beat & ~(block_open & block_forward);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_valid <= 1'b0;
+      track_tag <= 8'd0;
+      flush_pending <= 1'b0;
+    end else if (forward_done) begin
+      track_valid <= ~block_tag[3];
+      track_tag <= block_tag;
+      flush_pending <= 1'b0;
+    end else if (flush_issue) begin
+      track_valid <= 1'b0;
+      flush_pending <= 1'b0;
+    end else if (partner_gone) begin
+      flush_pending <= 1'b1;
+    end
+  end
+
+  // Lane distribution register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_err_valid <= 1'b0;
+      lane_err_first <= 1'b0;
+      lane_err_flush <= 1'b0;
+    end else begin
+      lane_err_valid <= forward_beat;
+      lane_err_first <= start_accept;
+      lane_err_flush <= flush_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_err_tag <= beat_zero ? port_tag : block_tag;
+    lane_err_parity <= beat_zero ? start_parity : block_parity;
+    lane_err_data <= port_data;
+  end
+
+  // Counter pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_seen <= 8'd0;
+      drop_last <= 8'd0;
+    end else begin
+      drop_seen <= lane_xe_drop;
+      drop_last <= drop_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_reset <= 1'b0;
+      count_unsampled <= 1'b0;
+      count_late <= 1'b0;
+      count_short <= 1'b0;
+      count_tag_skip <= 1'b0;
+      count_full <= 1'b0;
+    end else begin
+      count_reset <= block_done & (block_kind == KIND_RESET);
+      count_unsampled <= block_done & (block_kind == KIND_UNSAMPLED);
+      count_late <= block_done & (block_kind == KIND_LATE);
+      count_short <= block_short;
+      count_tag_skip <= beat_zero & last_tag_valid & (port_tag != last_tag + 8'd1);
+      // A lane whose clock stops during its drop pulse holds it, so we count rising edges
+      count_full <= |(drop_seen & ~drop_last);
+    end
+  end
+
+endmodule
