@@ -1,0 +1,184 @@
+// Radix-2 butterfly with any twiddle, for both transforms.
+// The inverse form (in_dit = 0) takes t = u - v and returns ((u + v + 1) >>> 1, (t W + 2^14) >>> 15)
+// at 16 bits. The forward form takes r = (v conj(W) + 2^13) >>> 14 and returns u + r and u - r,
+// saturated to 19 + in_width bits; WIDTH is the widest operand or result the instance sees. We form the complex product with three real products
+// (c (x.I + x.Q), (c + s) x.Q and (s - c) x.I), each split at bit 8 of the twiddle factor so that
+// no stage holds more than a 23 x 9 product. Results leave five cycles after the operands.
+module fdeq_fft_butterfly #(
+  parameter int TAG_BITS = 8,
+  parameter int WIDTH = 22
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                in_valid,
+  input  logic                in_dit,
+  input  logic [4:0]          in_twiddle,
+  input  logic [1:0]          in_width,
+  input  logic [TAG_BITS-1:0] in_tag,
+  input  logic signed [WIDTH-1:0] in_u_i,
+  input  logic signed [WIDTH-1:0] in_u_q,
+  input  logic signed [WIDTH-1:0] in_v_i,
+  input  logic signed [WIDTH-1:0] in_v_q,
+
+  output logic                out_valid,
+  output logic [TAG_BITS-1:0] out_tag,
+  output logic signed [WIDTH-1:0] out_a_i,
+  output logic signed [WIDTH-1:0] out_a_q,
+  output logic signed [WIDTH-1:0] out_b_i,
+  output logic signed [WIDTH-1:0] out_b_q
+);
+
+  logic [4:0] valid;
+  logic [TAG_BITS-1:0] tag [4];
+  logic [3:0] dit;
+  logic [1:0] width [4];
+  logic signed [WIDTH-1:0] upper_i [4];
+  logic signed [WIDTH-1:0] upper_q [4];
+
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+  logic signed [16:0] sine_signed;
+
+  logic signed [WIDTH-1:0] x_i_1;
+  logic signed [WIDTH-1:0] x_q_1;
+  logic signed [16:0] c_1;
+  logic signed [16:0] c_plus_s_1;
+  logic signed [16:0] s_minus_c_1;
+
+  logic signed [WIDTH:0] x_sum_2;
+  logic signed [WIDTH-1:0] x_i_2;
+  logic signed [WIDTH-1:0] x_q_2;
+  logic signed [16:0] c_2;
+  logic signed [16:0] c_plus_s_2;
+  logic signed [16:0] s_minus_c_2;
+
+  logic signed [WIDTH+9:0] k1_high_3;
+  logic signed [WIDTH+9:0] k1_low_3;
+  logic signed [WIDTH+8:0] k2_high_3;
+  logic signed [WIDTH+8:0] k2_low_3;
+  logic signed [WIDTH+8:0] k3_high_3;
+  logic signed [WIDTH+8:0] k3_low_3;
+
+  logic signed [40:0] rounding;
+  logic signed [40:0] product_i_4;
+  logic signed [40:0] product_q_4;
+
+  logic signed [WIDTH-1:0] a_i;
+  logic signed [WIDTH-1:0] a_q;
+  logic signed [WIDTH-1:0] b_i;
+  logic signed [WIDTH-1:0] b_q;
+
+  // Upper output of the inverse form, sat16((u + v + 1) >>> 1)
+  function automatic logic signed [WIDTH-1:0] half_sum(input logic signed [WIDTH-1:0] u,
+                                                       input logic signed [WIDTH-1:0] v);
+    logic signed [WIDTH:0] half;
+    half = ((WIDTH+1)'(u) + (WIDTH+1)'(v) + 1) >>> 1;
+    if (half > 32767) begin
+      return WIDTH'(32767);
+    end else if (half < -32768) begin
+      return WIDTH'(-32768);
+    end
+    return half[WIDTH-1:0];
+  endfunction
+
+  // Valid pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[3:0], in_valid};
+    end
+  end
+
+  // Side data carried along
+  // The inverse form's upper output needs no product, so it is finished here; the forward form
+  // carries u instead.
+  always_ff @(posedge clk) begin
+    tag[0] <= in_tag;
+    dit[0] <= in_dit;
+    width[0] <= in_width;
+    upper_i[0] <= in_dit ? in_u_i : half_sum(in_u_i, in_v_i);
+    upper_q[0] <= in_dit ? in_u_q : half_sum(in_u_q, in_v_q);
+    for (int i = 1; i < 4; i++) begin
+      tag[i] <= tag[i-1];
+      dit[i] <= dit[i-1];
+      width[i] <= width[i-1];
+      upper_i[i] <= upper_i[i-1];
+      upper_q[i] <= upper_q[i-1];
+    end
+  end
+
+  // Stage 1: operand and twiddle
+  // The forward transform multiplies by conj(W), so it uses -s.
+  fdeq_fft_twiddle u_twiddle (
+    .index  (in_twiddle),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  assign sine_signed = in_dit ? -17'(sine) : 17'(sine);
+
+  always_ff @(posedge clk) begin
+    x_i_1 <= in_dit ? in_v_i : in_u_i - in_v_i;
+    x_q_1 <= in_dit ? in_v_q : in_u_q - in_v_q;
+    c_1 <= 17'(cosine);
+    c_plus_s_1 <= 17'(cosine) + sine_signed;
+    s_minus_c_1 <= sine_signed - 17'(cosine);
+  end
+
+  // Stage 2: sum of the operand parts
+  always_ff @(posedge clk) begin
+    x_sum_2 <= (WIDTH+1)'(x_i_1) + (WIDTH+1)'(x_q_1);
+    x_i_2 <= x_i_1;
+    x_q_2 <= x_q_1;
+    c_2 <= c_1;
+    c_plus_s_2 <= c_plus_s_1;
+    s_minus_c_2 <= s_minus_c_1;
+  end
+
+  // Stage 3: partial products
+  always_ff @(posedge clk) begin
+    k1_high_3 <= x_sum_2 * $signed(c_2[16:8]);
+    k1_low_3 <= x_sum_2 * $signed({1'b0, c_2[7:0]});
+    k2_high_3 <= x_q_2 * $signed(c_plus_s_2[16:8]);
+    k2_low_3 <= x_q_2 * $signed({1'b0, c_plus_s_2[7:0]});
+    k3_high_3 <= x_i_2 * $signed(s_minus_c_2[16:8]);
+    k3_low_3 <= x_i_2 * $signed({1'b0, s_minus_c_2[7:0]});
+  end
+
+  // Stage 4: products with the rounding constant
+  assign rounding = dit[2] ? 41'sd8192 : 41'sd16384;
+
+  always_ff @(posedge clk) begin
+    product_i_4 <= ((41'(k1_high_3) - 41'(k2_high_3)) <<< 8) + 41'(k1_low_3) - 41'(k2_low_3) + rounding;
+    product_q_4 <= ((41'(k1_high_3) + 41'(k3_high_3)) <<< 8) + 41'(k1_low_3) + 41'(k3_low_3) + rounding;
+  end
+
+  // Stage 5: shift and saturation
+  fdeq_fft_result #(
+    .WIDTH (WIDTH)
+  ) u_result (
+    .dit       (dit[3]),
+    .width     (width[3]),
+    .product_i (product_i_4),
+    .product_q (product_q_4),
+    .upper_i   (upper_i[3]),
+    .upper_q   (upper_q[3]),
+    .a_i       (a_i),
+    .a_q       (a_q),
+    .b_i       (b_i),
+    .b_q       (b_q)
+  );
+
+  always_ff @(posedge clk) begin
+    out_a_i <= a_i;
+    out_a_q <= a_q;
+    out_b_i <= b_i;
+    out_b_q <= b_q;
+    out_tag <= tag[3];
+  end
+
+  assign out_valid = valid[4];
+
+endmodule

@@ -1,0 +1,69 @@
+// Last butterfly stage: rounding shift and saturation
+module fdeq_fft_result #(
+  parameter int WIDTH = 22
+) (
+  input  logic               dit,
+  input  logic [1:0]         width,
+  input  logic signed [40:0] product_i,
+  input  logic signed [40:0] product_q,
+  input  logic signed [WIDTH-1:0] upper_i,
+  input  logic signed [WIDTH-1:0] upper_q,
+  output logic signed [WIDTH-1:0] a_i,
+  output logic signed [WIDTH-1:0] a_q,
+  output logic signed [WIDTH-1:0] b_i,
+  output logic signed [WIDTH-1:0] b_q
+);
+
+  // The rounding constant is already in the product, so only the shift is left here.
+  function automatic logic signed [WIDTH-1:0] saturate(input logic signed [27:0] value,
+                                                       input logic signed [27:0] limit);
+    if (value > limit) begin
+      return limit[WIDTH-1:0];
+    end else if (value < ~limit) begin
+      return ~limit[WIDTH-1:0];
+    end
+    return value[WIDTH-1:0];
+  endfunction
+
+  logic signed [27:0] dif_limit;
+  logic signed [27:0] dit_limit;
+  logic signed [27:0] dif_scaled_i;
+  logic signed [27:0] dif_scaled_q;
+  logic signed [27:0] rotated_i;
+  logic signed [27:0] rotated_q;
+  logic signed [27:0] plus_i;
+  logic signed [27:0] plus_q;
+  logic signed [27:0] minus_i;
+  logic signed [27:0] minus_q;
+
+  // Limits
+  assign dif_limit = (28'sd1 <<< 15) - 28'sd1;
+  assign dit_limit = (28'sd1 <<< (5'd18 + {3'd0, width})) - 28'sd1;
+
+  // Inverse form: the upper output is already finished
+  assign dif_scaled_i = 28'(product_i >>> 15);
+  assign dif_scaled_q = 28'(product_q >>> 15);
+
+  // Forward form: u + r and u - r
+  assign rotated_i = 28'(product_i >>> 14);
+  assign rotated_q = 28'(product_q >>> 14);
+  assign plus_i = 28'(upper_i) + rotated_i;
+  assign plus_q = 28'(upper_q) + rotated_q;
+  assign minus_i = 28'(upper_i) - rotated_i;
+  assign minus_q = 28'(upper_q) - rotated_q;
+
+  always_comb begin
+    if (dit) begin
+      a_i = saturate(plus_i, dit_limit);
+      a_q = saturate(plus_q, dit_limit);
+      b_i = saturate(minus_i, dit_limit);
+      b_q = saturate(minus_q, dit_limit);
+    end else begin
+      a_i = upper_i;
+      a_q = upper_q;
+      b_i = saturate(dif_scaled_i, dif_limit);
+      b_q = saturate(dif_scaled_q, dif_limit);
+    end
+  end
+
+endmodule
