@@ -26,7 +26,7 @@ Resets
 ------
 
 dsp_rst_n and cfg_rst_n may be asserted and released at any time, each alone. The clock of the
-domain must run for at least 4 cycles while its reset is asserted. The interface page gives the
+domain must run for at least 16 cycles while its reset is asserted. The interface page gives the
 outcome of each reset.
 
 Timing budgets at the boundary

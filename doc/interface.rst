@@ -387,7 +387,8 @@ command is running, or when the code is not one of the four. A copy writes the s
 makes it the target by a pointer change, so the target set is always whole. Commands and updates
 never interleave: a running command finishes before an update starts, and a command that arrives
 while an update runs waits until the update has applied its taps. The snapshot RAM can be read at
-any time. A read while a snapshot runs returns old or new words.
+any time. A read while a snapshot runs returns old or new words, and a read while snapshot_valid
+is 0 returns 0.
 
 Adaptation
 ----------
@@ -437,7 +438,8 @@ Resets
 
 Because registers behind each reset are reset synchronously, a reset assertion takes effect 2 or
 3 cycles of its clock after the pin falls, and the release takes effect 4 to 5 cycles after the pin
-rises. The pin's clock must run during reset for at least 4 cycles.
+rises. The pin's clock must run during reset, and the reset must be held for at least 16 cycles of it, so
+that the output pipeline (eq_tag among it) is flushed before the reset ends.
 
 Scan
 ----

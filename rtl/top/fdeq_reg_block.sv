@@ -268,7 +268,8 @@ module fdeq_reg_block
       if (handover_done) begin
         reg_rdata <= handover_rdata;
       end
-      if (state == SNAP_DATA) begin
+      // The snapshot RAM holds no defined data until the first snapshot ends, so it reads as 0
+      if (state == SNAP_DATA && sync_snapshot_valid) begin
         reg_rdata <= snapshot_rdata;
       end
     end

@@ -1,0 +1,331 @@
+Floorplan
+=========
+
+The top ``fdeq`` is an L: a grid of three columns by four rows of slots, with the carrier-recovery
+block taking the three upper slots of the east column. The eight hardened lanes fill the west and
+middle columns, lanes 0 to 3 up the west column and lanes 4 to 7 up the middle one, lane 0 at the
+south. Every lane has the same orientation, and its two SRAMs (``u_held<l>`` and ``u_acc<l>``)
+stand upright at its west end, inside its slot, mirrored so that their pins face the lane's pins.
+The south-east slot is the common region. It holds the gradient engine, the tap unit, the tap RAM,
+the reorder RAM, the two snapshot RAMs, the register block and the output registers.
+
+.. figure:: ../runs/fdeq_place.png
+   :width: 60%
+
+   The placed top, with the lanes as abstracts.
+
+Outline and slots
+-----------------
+
+The outline is built from the lane's abstract and the channel widths below, so the flow recomputes
+it whenever the lane's size changes. Every lane sits with its pins on the routing tracks, so lane
+origins are multiples of 0.432 um in x (M5 pitch and site width) and 2.16 um in y (M4 pitch and
+row height). The die is the core grown by 1.08 um. The figures below are for the lane's first
+floorplan, 155.952 x 86.400 um.
+
+.. list-table:: Slot grid (core)
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - Lane
+     - 155.95
+     - 86.40
+   * - SRAM column (one 64x64 SRAM, 8.36 um, and the gap to the lane)
+     - 9.72
+     - 86.40
+   * - West column: SRAM column, lane and trunk channel
+     - 173.7
+     - 
+   * - Middle column: SRAM column, lane and east channel
+     - 173.8
+     - 
+   * - East column (common region below the notch)
+     - 173.7
+     - 109.1
+   * - Core bounding box
+     - 521.2
+     - 391.0
+   * - Notch
+     - 173.7
+     - 281.9
+
+The notch is 24.0% of the core's bounding box, because the east column is as wide as a lane
+column.
+
+The two SRAMs of a lane start 14.496 um (``u_acc``) and 43.968 um (``u_held``) above the lane's
+lower edge, where the lane's west pins meet them track for track. Their clock pins are at the
+upper end of each SRAM.
+
+Utilization
+-----------
+
+The block's utilization is all standard cells of the block (every lane's and the top's own) plus
+the SRAMs, over the L-shaped core. The first synthesis of each level, with scan flops, gives:
+
+.. list-table:: Block content
+   :header-rows: 1
+
+   * - Item
+     - Cells
+     - Area (um2)
+   * - Lane, 58% of a 153.79 x 84.24 um core, eight times
+     - 8 x 56,920
+     - 8 x 7,502 = 60,016
+   * - Top
+     - 81,426
+     - 11,932
+   * - SRAMs: 18 of 64x64 (234.1 each), one 128x64 (280.9), one 256x128 (1,404.5)
+     - 
+     - 5,899
+   * - Total
+     - 536,786
+     - 77,847
+
+At 52% this needs an L core of 149,700 um2, or 16,630 um2 for each of the nine slots. A lane with
+its SRAM column takes 165.7 x 86.4 = 14,310 um2, which leaves channels of about 8.9 um on each
+side of a slot. The wire count below asks for 8.64 to 10.80 um between rows, 14.04 um for the
+south band and 8.10 um for each vertical channel, so the channels are set by the count and the
+outline follows from them. The L core is then 154,800 um2, and the block starts at 50.3%. The top's
+cells need most of the common region (18,950 um2, of which the SRAMs take 2,150), and the
+placer spreads the rest into the south band and the channels next to it.
+
+Channels and wire counts
+------------------------
+
+Lanes block M1 to M6, so over a lane the top can only run north and south on M7. Every east-west
+wire of the top runs in a row channel or in the south band. A channel's horizontal capacity is
+the M4 and M6 tracks (20.8 and 15.6 per um), of which we plan to fill 65%, or 23.7 wires per um.
+The figure leaves room for pin access and for the power vias that drop through M6.
+
+The lane's pins are grouped by where their wires go:
+
+.. list-table:: Lane pin sides assumed by the top
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Reason
+   * - West
+     - ``held_*``, ``acc_*``
+     - face the lane's SRAMs, each pin on the track of its SRAM pin
+   * - East
+     - ``bin_out_*``, ``err_in_*``
+     - the output and error buses come from and go to the east side of the block
+   * - South
+     - ``dsp_clk`` (west end), ``rst_n``, ``bin_in_*``, ``tap_*``, ``grad_rd_*``, ``ctl_*``,
+       ``sts_*``, scan and test
+     - face the channel below the lane
+
+A middle lane's outputs and errors then cross into the east channel or the common region through
+its own east edge. A west lane's outputs and errors enter the trunk channel and must cross the
+middle column in a row channel. That crossing sets the channel widths. Each count below is at the
+busiest cut of the channel, which is inside the middle column's span. Lane control is
+``ctl_acc_clear``, ``sts_*``, ``grad_rd_req``, ``grad_rd_parity``, ``rst_n``, ``test_mode``,
+``scan_enable`` and the four scan ports, 13 wires a lane.
+
+.. list-table:: Wires through each channel
+   :header-rows: 1
+
+   * - Channel
+     - Wires
+     - Count
+     - Width (um)
+   * - South band (below row 0)
+     - lane 0 outputs 82 and errors 76, both read-out buses 130, control of lanes 0 and 4 26,
+       output flags 10
+     - 324
+     - 14.04
+   * - Row 0 to 1
+     - lane 1 outputs 82 and errors 76, control of lanes 1 and 5 26
+     - 184
+     - 8.64
+   * - Row 1 to 2
+     - lane 2 outputs and errors 158, control 26, half of the tap broadcast 68
+     - 252
+     - 10.80
+   * - Row 2 to 3
+     - lane 3 outputs and errors 158, control 26, half of the tap broadcast 68
+     - 252
+     - 10.80
+
+The tap broadcast (136 wires) goes up the east channel and splits between the two upper row
+channels, and from there runs north and south on M7 over each column to the lanes' ``tap_*`` pins.
+The read-out buses run on M7 up each column and turn east in the south band. The inputs of a
+middle lane (74 wires) cross the west column in its row's channel, where the west lane's outputs
+and errors do not run, so they do not add to the counts above. Each width is the count over 23.7
+wires per um, rounded up to the 2.16 um grid.
+
+The vertical channels carry vertical wires on M3 and M5 (48.6 tracks per um, 31.6 at 65%):
+
+* The trunk channel between the west and middle columns (8.10 um) takes a west lane's 158 output
+  and error wires from its east edge down to the channel below it (5.0 um), the dsp_clk trunk on
+  M7 and the eight lane clock gates.
+* The east channel between the middle column and the notch (8.10 um) takes the error port
+  registers and the middle lanes' east edges. At its foot it carries the outputs of the middle
+  lanes of rows 1 to 3 (246), of the west lanes of rows 2 and 3 (164) and the tap broadcast (136),
+  546 wires. The east channel itself holds 256 of them, and the rest runs on M7 over the east
+  half of the middle lanes.
+
+Everything that enters the common region from the lanes passes the south band, the channel
+between rows 0 and 1 and the foot of the east channel, so there is no single entry that the
+design review's read-out count found too narrow.
+
+Pins
+----
+
+.. list-table:: Block pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place
+   * - ``in_data`` of lanes r and r+4
+     - west
+     - M4
+     - beside row r's channel and the SRAM column below the lane's SRAMs
+   * - ``in_valid``, ``in_first``
+     - west
+     - M4
+     - with row 0's inputs
+   * - ``eq_*``
+     - east, below the notch
+     - M4
+     - over the height of the common region
+   * - ``err_data`` of lanes r and r+4, rows 1 to 3
+     - notch, west edge
+     - M4
+     - beside row r
+   * - ``err_valid``, ``err_first``, ``err_tag``, ``err_data`` of lanes 0 and 4
+     - notch, south edge
+     - M5
+     - over the width of the common region
+   * - ``dsp_clk``, ``scan_clk``, ``dsp_rst_n``, ``test_mode``, ``scan_enable``
+     - south
+     - M5
+     - at the foot of the trunk channel
+   * - ``scan_in``, ``scan_out`` of chains 0 to 7 and 8 to 15
+     - south
+     - M5
+     - under the west and the middle column
+   * - ``cfg_clk``, ``cfg_rst_n``, ``reg_*``
+     - south
+     - M5
+     - under the register block, west of the tap RAM
+
+Common region
+-------------
+
+The output registers keep a 10.8 um strip at the east edge, beside the ``eq_*`` pins. The tap RAM
+stands upright west of that strip with its pins facing west, towards the tap unit. The reorder RAM
+and the two snapshot RAMs form a column 45.4 um east of the region's west edge. The reorder RAM
+faces west, towards the engine, and the snapshot RAMs face east, towards the tap unit that writes
+them and the register block that reads them. Wires cross over every SRAM on M5 to M7, because the
+SRAMs block only M1 to M4.
+
+Clocks
+------
+
+The dsp_clk pin and its root mux sit at the foot of the trunk channel. The trunk runs up that
+channel on M7, with a rib into each row channel. Each lane's clock gate stands at the trunk, in the
+row channel below its lane, and its branch feeds the lane's clock pin and the clock pins of the
+lane's two SRAMs. A middle lane's pin and SRAMs are within 15 um of the trunk. A west lane's are at
+the far end of the rib, about 165 um west, and the tree builder balances the difference. The
+common region's registers and SRAMs hang on their own branch from the trunk's foot.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Arrival at every lane clock port
+     - 245 ps
+   * - Insertion at every register and SRAM clock pin of the block
+     - 595 ps
+   * - Lane tree, port to register
+     - 350 ps
+   * - Skew within a lane, across the block
+     - 80 ps, 100 ps
+   * - Lane SRAM clock, ahead of the lane's registers
+     - 40 ps at the slow corner
+
+Lane SRAM hold
+~~~~~~~~~~~~~~
+
+The SRAM views are typical only and ask 50 ps of hold at every corner. We clock each lane's SRAMs
+40 ps (slow corner) before the lane's registers and let the lane pad the rest inside its own
+outputs. The figures at the fast corner:
+
+.. list-table:: Hold at a lane SRAM input, fast corner
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - SRAM hold, with the 10% derate of a typical-only view
+     - 55
+   * - Hold uncertainty
+     - 10
+   * - 5% derates on the launch and capture branches below the lane's gate (about 200 ps each)
+     - 20
+   * - Needed after the SRAM's clock
+     - 85
+   * - Lane flop clock to QN (DFFHQNx1, LVT, light load, 5% early), port buffer and wire
+     - 40
+   * - Gain from the early SRAM clock: 40 ps at the slow corner, 0.57 of it at the fast corner
+     - 23
+   * - Left for the lane to pad
+     - 22
+
+The lane therefore gets a minimum output delay of -60 ps on ``held_*`` and ``acc_*``, which asks
+those outputs to hold 60 ps after the lane's mean register clock (85 ps needed, less the 23 ps
+gain and about 2 ps of top wire). The padding then lands inside the lane, where it counts towards
+the lane's hold-buffer share and not the top's. The early clock costs the paths into the SRAMs
+40 ps of setup at the slow corner. They start at lane flops and need about 150 ps of the 941 ps
+period, so that is free. The read data path gains the same 40 ps. Forty ps is half of the
+lane's 80 ps skew budget, which is why we do not clock the SRAMs earlier still.
+
+Power grid
+----------
+
+The chip feeds the block from an M9 bump grid, which we assume to be 40 um in both directions over
+the whole bounding box, with VDD and VSS bumps alternating. The grid is:
+
+.. list-table:: Top power grid
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Serves
+   * - M9
+     - vertical, 1.6 um wide, one pair every 20 um
+     - block supply pins, one strap of its own net under every bump
+   * - M8
+     - horizontal, 1.6 um wide, one pair every 20 um
+     - spreads the bump current over the block
+   * - M7
+     - vertical over each lane, 0.544 um wide, one pair every 10.8 um
+     - drops to the lane's M6 supply pins
+   * - M5
+     - vertical, 0.12 um wide, one pair every 10.8 um in the channels and the common region, and
+       every 2.16 um over each SRAM
+     - drops to the M1 and M2 rails and to the SRAMs' M4 pins
+   * - M1, M2
+     - rails on every row
+     - top standard cells
+
+M8 and M9 carry power only, so the top routes signals on M2 to M7. The block draws about 290 mW
+at the typical corner by the first-pass figures (eight lanes at 25 mW, 30 mW of top logic, 62 mW
+of SRAMs). About 49 bumps of each net fall on the L, so each carries about 8.5 mA. The top's share of the static drop is 2% and the lane's 1%.
+The drop is measured on the routed block, with the bump sites as the supply sources.
+
+The pocket above the top west lane's SRAMs, between the core's west edge and the lane, is reached
+by no strap. The floorplan makes no rows there.
+
+Tool support
+------------
+
+OpenROAD takes the L outline directly. ``initialize_floorplan`` builds polygon-aware rows for an L
+die and core, so the LEF, the pins and the power grid see the real shape and no blockage stands in
+for the notch.
