@@ -39,7 +39,13 @@
   "bench": {
     "top": "fdeq_tb",
     "files": [
-      "tb/*.sv"
+      "tb/fdeq_tb_reference.sv",
+      "tb/fdeq_tb_state.sv",
+      "tb/fdeq_tb_source.sv",
+      "tb/fdeq_tb_neighbor.sv",
+      "tb/fdeq_tb_monitor.sv",
+      "tb/fdeq_tb_host.sv",
+      "tb/fdeq_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -48,7 +54,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dsp_reset",
+      "+test=cfg_reset",
+      "+test=snapshot",
+      "+test=error_late",
+      "+test=error_gap",
+      "+test=taps",
+      "+test=lane_gating",
+      "+test=register_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,7 +22,13 @@
     "files": [
       "rtl/common/*.sv",
       "rtl/top/*.sv",
-      "tb/*.sv"
+      "tb/fdeq_tb_reference.sv",
+      "tb/fdeq_tb_state.sv",
+      "tb/fdeq_tb_source.sv",
+      "tb/fdeq_tb_neighbor.sv",
+      "tb/fdeq_tb_monitor.sv",
+      "tb/fdeq_tb_host.sv",
+      "tb/fdeq_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -32,7 +38,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dsp_reset",
+      "+test=cfg_reset",
+      "+test=snapshot",
+      "+test=error_late",
+      "+test=error_gap",
+      "+test=taps",
+      "+test=lane_gating",
+      "+test=register_port"
     ]
   },
   "spec": "doc/specification.rst",

@@ -327,10 +327,11 @@ and at most four in any eight consecutive cycles. The tap unit must accept every
 back-pressure), so it keeps a queue of four words, which that rule keeps from overflowing (the
 port needs a read and a write per word).
 
-Update ownership. The engine raises ``upd_req`` when it is about to start the transforms of a
-window that will update. The tap unit answers ``upd_grant`` once no command is running, and from
-then on starts no command until it has applied the update. The engine starts its transforms only
-after ``upd_grant``. The tap unit reports ``upd_allowed`` (adapt_enable, working_valid, no lane
+Update ownership. The engine decides at window close whether the window will update, and then
+raises ``upd_req`` as its read-out starts. The tap unit answers ``upd_grant`` once no command is
+running, and from then on starts no command until it has applied the update. A command that is
+running at window close (at most one copy and broadcast, 192 port cycles) therefore ends during
+the read-out. The engine starts its transforms only after both the read-out and the grant. The tap unit reports ``upd_allowed`` (adapt_enable, working_valid, no lane
 gated, no command pending on the gates) so that the engine knows whether to transform a window at
 all; a window that is read out but not transformed counts as skipped.
 
@@ -449,8 +450,8 @@ lane streams its 32 words in free read slots, and a pair's 32 read-modify-writes
 every 64 cycles, so a lane takes at most about 64 cycles and a column of four lanes about 256
 cycles. The transforms take 4 arms x 32 cycles at 2 samples per cycle plus the pipeline of both
 transforms (about 80 cycles), and the update tail and apply about 20 cycles. A command that is
-running at window close delays the grant by at most one copy and broadcast (128 + 64 port cycles).
-This gives about 530 cycles, and about 720 in the worst case, against the bound of 800. At 128 bins
+running at window close ends during the read-out, because the engine asks for the tap RAM port as
+the read-out starts. This gives about 530 cycles against the bound of 800. At 128 bins
 the same reasoning gives about 1,000 cycles against 1,600.
 
 Held-input reuse. The held-input SRAM has 1024/N slots of N/16 words, so a slot is reused after

@@ -58,6 +58,8 @@ module fdeq_grad_engine (
   } state_t;
 
   state_t      state;
+  logic        update_wanted;
+  logic        update_granted;
   logic        phase;
   logic        close_pending;
   logic        pending_parity;
@@ -228,35 +230,44 @@ module fdeq_grad_engine (
   assign readout_start = take_close & pending_used;
   assign readout_done = (state == READOUT) & readout_settled & (&column_idle);
 
+  // The port is asked for as the read-out starts, so that a command running at window close ends
+  // during the read-out and does not delay the transforms. The decision to update is taken then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       readout_settled <= 1'b0;
       upd_req <= 1'b0;
+      update_wanted <= 1'b0;
+      update_granted <= 1'b0;
       inverse_start <= 1'b0;
       window_skipped <= 1'b0;
     end else begin
       readout_settled <= (state == READOUT);
       inverse_start <= 1'b0;
       window_skipped <= (take_close & ~pending_used)
-                      | (readout_done & ~upd_allowed)
+                      | (readout_done & ~update_wanted)
                       | (win_close & close_pending & ~take_close);
+      if (upd_req && upd_grant) begin
+        upd_req <= 1'b0;
+        update_granted <= 1'b1;
+      end
       case (state)
         IDLE: begin
           if (readout_start) begin
             state <= READOUT;
+            update_wanted <= upd_allowed;
+            update_granted <= 1'b0;
+            upd_req <= upd_allowed;
           end
         end
         READOUT: begin
           if (readout_done) begin
-            state <= upd_allowed ? REQUEST : IDLE;
-            upd_req <= upd_allowed;
+            state <= update_wanted ? REQUEST : IDLE;
           end
         end
         REQUEST: begin
-          if (upd_grant) begin
+          if (update_granted || (upd_req && upd_grant)) begin
             state <= TRANSFORM;
-            upd_req <= 1'b0;
             inverse_start <= 1'b1;
           end
         end

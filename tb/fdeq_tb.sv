@@ -1,0 +1,1233 @@
+`timescale 1ns/1ps
+// Self-checking top testbench of fdeq
+module fdeq_tb;
+  import fdeq_tb_reference::*;
+  import fdeq_tb_state::*;
+
+  // Register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_CONTROL = 16'h0001;
+  localparam logic [15:0] REG_LANE_CLOCK_ENABLE = 16'h0002;
+  localparam logic [15:0] REG_COMMAND = 16'h0003;
+  localparam logic [15:0] REG_STATUS = 16'h0004;
+  localparam logic [15:0] REG_TAP_WRITE_ADDR = 16'h0005;
+  localparam logic [15:0] REG_TAP_WRITE_DATA0 = 16'h0006;
+  localparam logic [15:0] REG_ERR_UNSAMPLED = 16'h0010;
+  localparam logic [15:0] REG_XE_HIGH_WATER = 16'h0018;
+  localparam logic [15:0] REG_UPDATE_CYCLES = 16'h0019;
+  localparam logic [15:0] REG_SNAPSHOT = 16'h0400;
+  localparam logic [31:0] ID_VALUE = 32'h4644_0040;
+
+  localparam int LOAD_START = 1;
+  localparam int SAVE = 2;
+  localparam int RESTORE = 3;
+  localparam int SNAPSHOT = 4;
+
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_WORKING_VALID = 1;
+  localparam int STATUS_START_VALID = 2;
+  localparam int STATUS_LAST_GOOD_VALID = 3;
+  localparam int STATUS_SNAPSHOT_VALID = 4;
+  localparam int STATUS_DSP_IN_RESET = 5;
+  localparam int STATUS_ACCESS_DROPPED = 6;
+  localparam int STATUS_COMMAND_REFUSED = 7;
+  localparam int STATUS_LANES_GATED = 8;
+
+  localparam int NEVER = 1 << 30;
+
+  // Clocks, resets and ports
+  logic dsp_clk = 0;
+  logic cfg_clk = 0;
+  logic scan_clk = 0;
+  logic dsp_rst_n = 0;
+  logic cfg_rst_n = 0;
+  logic in_valid;
+  logic in_first;
+  logic [511:0] in_data;
+  logic eq_valid;
+  logic eq_first;
+  logic [7:0] eq_tag;
+  logic [639:0] eq_data;
+  logic err_valid;
+  logic err_first;
+  logic [7:0] err_tag;
+  logic [511:0] err_data;
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic test_mode = 0;
+  logic scan_enable = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  fdeq dut (
+    .dsp_clk     (dsp_clk),
+    .cfg_clk     (cfg_clk),
+    .scan_clk    (scan_clk),
+    .dsp_rst_n   (dsp_rst_n),
+    .cfg_rst_n   (cfg_rst_n),
+    .in_valid    (in_valid),
+    .in_first    (in_first),
+    .in_data     (in_data),
+    .eq_valid    (eq_valid),
+    .eq_first    (eq_first),
+    .eq_tag      (eq_tag),
+    .eq_data     (eq_data),
+    .err_valid   (err_valid),
+    .err_first   (err_first),
+    .err_tag     (err_tag),
+    .err_data    (err_data),
+    .reg_req     (reg_req),
+    .reg_write   (reg_write),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .test_mode   (test_mode),
+    .scan_enable (scan_enable),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  fdeq_tb_source u_source (
+    .dsp_clk  (dsp_clk),
+    .in_valid (in_valid),
+    .in_first (in_first),
+    .in_data  (in_data)
+  );
+
+  fdeq_tb_neighbor u_neighbor (
+    .dsp_clk   (dsp_clk),
+    .err_valid (err_valid),
+    .err_first (err_first),
+    .err_tag   (err_tag),
+    .err_data  (err_data)
+  );
+
+  fdeq_tb_monitor u_monitor (
+    .dsp_clk  (dsp_clk),
+    .eq_valid (eq_valid),
+    .eq_first (eq_first),
+    .eq_tag   (eq_tag),
+    .eq_data  (eq_data)
+  );
+
+  fdeq_tb_host u_host (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // Clocks: dsp_clk from +period_ns, cfg_clk 5 ns at an unrelated phase
+  real period_ns = 0.941;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) dsp_clk = ~dsp_clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  always @(posedge dsp_clk) cycle <= cycle + 1;
+
+  // Host-side copies of cfg registers
+  int tap_write_address = 0;
+  logic [31:0] tap_write_data [4];
+  bit access_dropped = 0;
+  bit command_refused = 0;
+  int command_round_trip = 40;
+
+  // Register access
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    u_host.access(0, address, '0, 400, 0);
+    value = u_host.read_data;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    u_host.access(1, address, value, 400, 0);
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, address, value,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic wait_dsp(input int cycles);
+    repeat (cycles) @(negedge dsp_clk);
+  endtask
+
+  task automatic wait_cfg(input int cycles);
+    repeat (cycles) @(negedge cfg_clk);
+  endtask
+
+  // Adaptation settings; the dsp side takes them somewhere between issue and acknowledge
+  task automatic write_control(input bit adapt, input int step, input int gradient_shift);
+    adapt_on = adapt;
+    step_shift = step;
+    grad_shift = gradient_shift;
+    note_state_change();
+    write_register(REG_CONTROL, {11'b0, 5'(gradient_shift), 4'b0, 4'(step), 7'b0, adapt});
+    note_state_change();
+  endtask
+
+  task automatic write_lane_enable(input logic [7:0] value);
+    lane_enable = value;
+    note_state_change();
+    write_register(REG_LANE_CLOCK_ENABLE, {24'b0, value});
+    note_state_change();
+  endtask
+
+  // STATUS against the bench's view, after the synchronizers have settled
+  task automatic check_status(input string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    wait_cfg(8);
+    read_register(REG_STATUS, value);
+    expected = '0;
+    expected[STATUS_WORKING_VALID] = working_valid;
+    expected[STATUS_START_VALID] = start_valid;
+    expected[STATUS_LAST_GOOD_VALID] = last_good_valid;
+    expected[STATUS_SNAPSHOT_VALID] = snapshot_valid;
+    expected[STATUS_DSP_IN_RESET] = reset_low;
+    expected[STATUS_ACCESS_DROPPED] = access_dropped;
+    expected[STATUS_COMMAND_REFUSED] = command_refused;
+    expected[STATUS_LANES_GATED] = lane_enable != 8'hFF;
+    if (value[8:0] !== expected[8:0]) begin
+      fail($sformatf("%s: STATUS reads 0x%03h, expected 0x%03h", what, value[8:0], expected[8:0]));
+    end
+  endtask
+
+  // STATUS.lanes_gated follows the value applied, which waits for any read-out, update or command
+  task automatic wait_lanes_gated(input bit gated, input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 400; i++) begin
+      read_register(REG_STATUS, value);
+      if (value[STATUS_LANES_GATED] == gated) return;
+    end
+    fail($sformatf("%s: STATUS.lanes_gated stays %0b", what, !gated));
+  endtask
+
+  task automatic clear_sticky();
+    write_register(REG_STATUS, 32'h0000_00C0);
+    access_dropped = 0;
+    command_refused = 0;
+  endtask
+
+  // Host start set, word by word; only the data registers that change are written
+  task automatic write_start_word(input int word, input logic [127:0] value);
+    if (tap_write_address != word) begin
+      write_register(REG_TAP_WRITE_ADDR, 32'(word));
+      tap_write_address = word;
+    end
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      if (i == 3 || tap_write_data[i] !== value[32 * i +: 32]) begin
+        write_register(REG_TAP_WRITE_DATA0 + 16'(i), value[32 * i +: 32]);
+        tap_write_data[i] = value[32 * i +: 32];
+      end
+    end
+    set_tap_word(host_start, word, value);
+    if (word == 0) start_valid = 0;
+    if (word == 63) start_valid = 1;
+    tap_write_address = (tap_write_address + 1) % 64;
+  endtask
+
+  task automatic load_start_set(input arm_bins_t taps);
+    for (int word = 0; word < SET_WORDS; word++) begin
+      /*verilator unroll_disable*/
+      write_start_word(word, tap_word(taps, word));
+    end
+  endtask
+
+  task automatic wait_not_busy(input string what);
+    logic [31:0] value;
+    for (int i = 0; i < 400; i++) begin
+      /*verilator unroll_disable*/
+      read_register(REG_STATUS, value);
+      if (!value[STATUS_BUSY]) return;
+    end
+    fail($sformatf("%s: STATUS.busy stays 1", what));
+  endtask
+
+  // A command, expected accepted or refused from the bench's flags; with may_refuse either is right
+  int command_switches = 0;
+
+  task automatic command(input int code, input bit may_refuse, input string what);
+    logic [31:0] value;
+    bit accept;
+    bit refused;
+    string verdict;
+    int issue;
+    accept = 0;
+    case (code)
+      LOAD_START: accept = start_valid;
+      SAVE: accept = working_valid;
+      RESTORE: accept = last_good_valid;
+      SNAPSHOT: accept = working_valid;
+      default: accept = 0;
+    endcase
+
+    // The set that SAVE or SNAPSHOT copies: the one in force, or the one due to replace it
+    snapshot_old = taps_now;
+    snapshot_new = taps_now;
+    for (int i = 0; i < change_count; i++) begin
+      if (change_mode[i] == MODE_MUST_NOT) continue;
+      if (change_kind[i] == CHANGE_SET) snapshot_new = change_value[i];
+      else update_taps(taps_now, change_value[i], change_step[i], snapshot_new);
+      if (code == SAVE && change_kind[i] == CHANGE_UPDATE) fail("bench: SAVE issued while a tap update is due");
+      break;
+    end
+
+    case (accept ? code : 0)
+      LOAD_START: push_change(CHANGE_SET, MODE_MUST, cycle + 4000, -1, 0, host_start);
+      RESTORE: push_change(CHANGE_SET, MODE_MUST, cycle + 4000, -1, 0, last_good);
+      default: ;
+    endcase
+    command_switches = switches;
+    issue = cycle;
+    write_register(REG_COMMAND, 32'(code));
+    command_round_trip = u_host.ack_cycle - issue;
+    read_register(REG_STATUS, value);
+    refused = value[STATUS_COMMAND_REFUSED];
+    verdict = refused ? "refused" : "accepted";
+    $display("%s: command %0d %s, acknowledged after %0d dsp cycles", what, code, verdict, command_round_trip);
+    if (!may_refuse && refused && accept) fail($sformatf("%s: command %0d refused", what, code));
+    if (!may_refuse && !refused && !accept) fail($sformatf("%s: command %0d not refused", what, code));
+    if (refused && accept && (code == LOAD_START || code == RESTORE)) change_count--;
+    if (!refused && !value[STATUS_BUSY]) fail($sformatf("%s: STATUS.busy is 0 in the first read after command %0d", what, code));
+    if (refused) begin
+      write_register(REG_STATUS, 32'h0000_0080);
+      command_refused = 0;
+      return;
+    end
+    wait_not_busy(what);
+    if (code == SAVE) begin
+      last_good = snapshot_new;
+      last_good_valid = 1;
+    end
+    if (code == SNAPSHOT) snapshot_valid = 1;
+  endtask
+
+  // Whole snapshot; it must be one committed set, old or new
+  task automatic check_snapshot(input string what);
+    logic [127:0] words [SET_WORDS];
+    logic [31:0] value;
+    bit is_old;
+    bit is_new;
+    int first_bad;
+    for (int w = 0; w < SET_WORDS; w++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        read_register(REG_SNAPSHOT + 16'(4 * w + i), value);
+        words[w][32 * i +: 32] = value;
+      end
+    end
+    is_old = 1;
+    is_new = 1;
+    first_bad = -1;
+    for (int w = 0; w < SET_WORDS; w++) begin
+      /*verilator unroll_disable*/
+      if (words[w] !== tap_word(snapshot_old, w)) begin
+        is_old = 0;
+        if (first_bad < 0) first_bad = w;
+      end
+      if (words[w] !== tap_word(snapshot_new, w)) is_new = 0;
+    end
+    if (!is_old && !is_new) begin
+      fail($sformatf("%s: snapshot is not one whole tap set; word %0d reads %032h, expected %032h", what, first_bad,
+                     words[first_bad], tap_word(snapshot_old, first_bad)));
+    end else if (is_old && is_new) begin
+      $display("%s: snapshot equals the expected set", what);
+    end else if (is_old) begin
+      $display("%s: snapshot equals the set before the update", what);
+    end else begin
+      $display("%s: snapshot equals the updated set", what);
+    end
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    int total;
+    int first_issue;
+    $display("%s: counters", what);
+    total = 0;
+    first_issue = cycle;
+    for (int i = 0; i < COUNTERS; i++) begin
+      int issue;
+      /*verilator unroll_disable*/
+      issue = cycle;
+      read_register(REG_ERR_UNSAMPLED + 16'(i), value);
+      check_counter(i, value, issue, u_host.ack_cycle);
+      if (i < 5) total += int'(value);
+    end
+    check_counter(COUNTERS, 32'(total), first_issue, cycle);
+  endtask
+
+  task automatic wait_updates(input int count, input int limit, input string what);
+    int start;
+    start = cycle;
+    while (update_switches < count) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: %0d tap updates seen, %0d expected within %0d cycles", what, update_switches, count, limit));
+        return;
+      end
+      wait_dsp(16);
+    end
+  endtask
+
+  task automatic wait_switches(input int count, input int limit, input string what);
+    int start;
+    start = cycle;
+    while (switches < count) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: tap change not seen within %0d cycles", what, limit));
+        return;
+      end
+      wait_dsp(16);
+    end
+  endtask
+
+  task automatic wait_windows(input int count, input int limit);
+    int start;
+    start = cycle;
+    while (windows_ended < count && cycle - start < limit) wait_dsp(16);
+    if (windows_ended < count) fail("bench: windows do not end");
+  endtask
+
+  // No tap change due and no window decision open
+  task automatic wait_quiet(input int limit);
+    int start;
+    start = cycle;
+    while (change_count > 0 || (last_window_end >= 0 && cycle - last_window_end < UPDATE_BOUND + 100)) begin
+      if (cycle - start > limit) begin
+        fail("bench: no quiet point found");
+        return;
+      end
+      wait_dsp(16);
+    end
+  endtask
+
+  // dsp reset: the pin falls at the given cycle, announced so the neighbor keeps error blocks clear of it
+  task automatic dsp_reset(input int fall_cycle, input int length);
+    while (cycle < fall_cycle - 6) @(negedge dsp_clk);
+    u_neighbor.reset_planned = cycle + 6;
+    wait_dsp(6);
+    dsp_rst_n = 0;
+    reset_fall = cycle;
+    reset_low = 1;
+    dsp_reset_taken();
+    $display("dsp_rst_n low at cycle %0d", cycle);
+    wait_dsp(length - 6);
+    u_neighbor.reset_planned = cycle + 6;
+    wait_dsp(6);
+    dsp_rst_n = 1;
+    reset_rise = cycle;
+    reset_low = 0;
+    $display("dsp_rst_n high at cycle %0d", cycle);
+  endtask
+
+  task automatic cfg_reset_fall();
+    @(negedge cfg_clk);
+    cfg_rst_n = 0;
+    u_host.reset_fall = cfg_cycle;
+    u_host.reset_low = 1;
+    tap_write_address = 0;
+    for (int i = 0; i < 4; i++) tap_write_data[i] = '0;
+    access_dropped = 0;
+    command_refused = 0;
+  endtask
+
+  task automatic cfg_reset_rise();
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    u_host.reset_rise = cfg_cycle;
+    u_host.reset_low = 0;
+  endtask
+
+  // Start sets: near identity with a slow ripple across the bins
+  function automatic void start_taps(input int variant, output arm_bins_t taps);
+    for (int a = 0; a < ARMS; a++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < BINS; k++) begin
+        real phase;
+        /*verilator unroll_disable*/
+        phase = 2.0 * 3.14159265358979 * k / 64.0 + variant;
+        if (a == 0 || a == 3) begin
+          taps.re[a][k] = int'(16384.0 * (1.05 + 0.06 * $cos(phase)));
+          taps.im[a][k] = int'(16384.0 * (0.05 * $sin(2.0 * phase)));
+        end else begin
+          taps.re[a][k] = int'(16384.0 * (0.04 * $sin(phase + a)));
+          taps.im[a][k] = int'(16384.0 * (-0.05 * $cos(phase - a)));
+        end
+      end
+    end
+  endfunction
+
+  // Constraint against the vectors of the project's Python model
+  task automatic check_constraint_vectors();
+    logic [31:0] inputs [512];
+    logic [43:0] outputs [512];
+    int file;
+    int mismatches;
+    file = $fopen("tests/cases/constraint_in.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/constraint_in.hex is missing");
+      return;
+    end
+    $fclose(file);
+    file = $fopen("tests/cases/constraint_out.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/constraint_out.hex is missing");
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < 512; i++) begin
+      /*verilator unroll_disable*/
+      inputs[i] = 'x;
+      outputs[i] = 'x;
+    end
+    $readmemh("tests/cases/constraint_in.hex", inputs);
+    $readmemh("tests/cases/constraint_out.hex", outputs);
+    mismatches = 0;
+    for (int v = 0; v < 8; v++) begin
+      int g_re [BINS];
+      int g_im [BINS];
+      int c_re [BINS];
+      int c_im [BINS];
+      /*verilator unroll_disable*/
+      for (int k = 0; k < BINS; k++) begin
+        /*verilator unroll_disable*/
+        g_re[k] = int'($signed(inputs[64 * v + k][15:0]));
+        g_im[k] = int'($signed(inputs[64 * v + k][31:16]));
+      end
+      constrain(g_re, g_im, c_re, c_im);
+      for (int k = 0; k < BINS; k++) begin
+        /*verilator unroll_disable*/
+        if (outputs[64 * v + k] !== {22'(c_im[k]), 22'(c_re[k])}) begin
+          if (mismatches < 4) begin
+            fail($sformatf("constraint vector %0d bin %0d: model %011h, bench %011h", v, k, outputs[64 * v + k],
+                           {22'(c_im[k]), 22'(c_re[k])}));
+          end
+          mismatches++;
+        end
+      end
+    end
+    if (mismatches == 0) $display("constraint: 8 vectors of the Python model match");
+  endtask
+
+  // Both resets from time 0, released once each clock has run
+  task automatic start_run();
+    initialize();
+    for (int i = 0; i < 4; i++) tap_write_data[i] = '0;
+    dsp_reset_taken();
+    check_constraint_vectors();
+    wait_cfg(20);
+    cfg_reset_rise();
+    @(negedge dsp_clk);
+    dsp_rst_n = 1;
+    reset_rise = cycle;
+    reset_low = 0;
+    wait_cfg(8);
+  endtask
+
+  task automatic check_reset_values(input string what);
+    expect_read(REG_ID, ID_VALUE, '1, what);
+    expect_read(REG_CONTROL, 32'h0, '1, what);
+    expect_read(REG_LANE_CLOCK_ENABLE, 32'hFF, 32'hFF, what);
+    expect_read(REG_COMMAND, 32'h0, '1, what);
+    expect_read(REG_TAP_WRITE_ADDR, 32'h0, 32'h3F, what);
+    for (int i = 0; i < 4; i++) expect_read(REG_TAP_WRITE_DATA0 + 16'(i), 32'h0, '1, what);
+    check_status(what);
+  endtask
+
+  task automatic finish_run();
+    int start;
+    start = cycle;
+    wait_dsp(200);
+    while (change_count > 0 && cycle - start < 2000) wait_dsp(16);
+    if (change_count > 0 && change_mode[0] == MODE_MUST) fail("a tap change was still due at the end of the run");
+    $display("%0d error blocks sent, %0d used, %0d tap changes seen, %0d of them updates", u_neighbor.blocks_sent,
+             u_neighbor.blocks_used, switches, update_switches);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures in test %s", failures, test_name);
+    end
+    $finish;
+  endtask
+
+  // Stop early once a run has clearly failed
+  always @(negedge dsp_clk) begin
+    if (failures >= 20) begin
+      $display("BENCH FAIL too many failures in test %s", test_name);
+      $finish;
+    end
+  end
+
+  // Sustained input at full rate with adaptation on
+  task automatic test_workload();
+    arm_bins_t taps;
+    logic [31:0] value;
+    int start_cycle;
+    int start_beats;
+    int symbols;
+    start_run();
+    check_reset_values("reset values");
+    error_delay = 96;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(0, taps);
+    load_start_set(taps);
+    check_status("start set loaded");
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    start_cycle = last_eq_cycle;
+    start_beats = eq_beats;
+    wait_updates(3, 5 * 1024, "workload");
+    symbols = 4000 * (eq_beats - start_beats) / (last_eq_cycle - start_cycle);
+    read_register(REG_UPDATE_CYCLES, value);
+    $display("UPDATE_CYCLES = %0d, bench update loop %0d", value, loop_cycles_last);
+    if (int'(value) < loop_cycles_last - 32 || int'(value) > loop_cycles_last + 32) begin
+      fail($sformatf("UPDATE_CYCLES is %0d against %0d seen at the ports", value, loop_cycles_last));
+    end
+
+    // Stop the errors and let the last windows close
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("workload");
+    read_register(REG_XE_HIGH_WATER, value);
+    $display("XE_HIGH_WATER = %0d", value[1:0]);
+    if (value[1:0] < 2) fail($sformatf("XE_HIGH_WATER is %0d with pairs of sampled blocks in use", value[1:0]));
+    command(SNAPSHOT, 0, "final snapshot");
+    check_snapshot("final snapshot");
+    check_status("end of workload");
+
+    $display("FIGURE symbols_per_kcycle %0d", symbols);
+    $display("FIGURE eq_latency_cycles %0d", measured_latency);
+    $display("FIGURE update_loop_cycles %0d", loop_cycles_max);
+    $display("FIGURE block_bins %0d", BINS);
+    $display("FIGURE xe_high_water %0d", value[1:0]);
+    if (measured_latency != EQ_LATENCY) fail($sformatf("equalization latency %0d cycles", measured_latency));
+    if (symbols < 4000) fail($sformatf("%0d symbols per 1000 cycles", symbols));
+  endtask
+
+  // dsp reset alone: in mid-traffic with old errors in flight, then during a tap write-back
+  task automatic test_dsp_reset();
+    arm_bins_t taps;
+    logic [31:0] value;
+    int window_count;
+    int loop;
+    start_run();
+    error_delay = 400;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(1, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    command(SAVE, 0, "save");
+    check_status("before reset");
+
+    // Errors of old tags keep coming for about 400 cycles after the release
+    dsp_reset(cycle + 20, 24);
+    read_register(REG_LANE_CLOCK_ENABLE, value);
+    if (value == 32'h0) begin
+      access_dropped = 1;
+    end else if (value != 32'hFF) begin
+      fail($sformatf("LANE_CLOCK_ENABLE reads 0x%08h in the first access after dsp reset", value));
+    end
+    check_status("after dsp reset");
+    clear_sticky();
+    expect_read(REG_CONTROL, 32'h0, '1, "after dsp reset");
+    wait_dsp(700);
+    check_counters("after dsp reset in traffic");
+    command(RESTORE, 0, "restore after reset");
+
+    // Adaptation, then a reset while the update writes its set back
+    error_delay = 64;
+    write_control(0, 1, 3);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    command(SAVE, 0, "save");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+    loop = loop_cycles_last > 100 ? loop_cycles_last : 400;
+    window_count = windows_ended;
+    wait_windows(window_count + 1, 3000);
+    if (!last_window_end_exact) fail("bench: window end not seen at its last error block");
+    $display("window end at cycle %0d, reset planned %0d cycles later", last_window_end, loop - 60);
+    dsp_reset(last_window_end + loop - 60, 16);
+    wait_dsp(40);
+    check_status("after reset in write-back");
+    command(RESTORE, 0, "restore after reset in write-back");
+    command(LOAD_START, 0, "load after reset in write-back");
+    wait_dsp(1500);
+
+    // A fresh load works and adaptation resumes
+    write_control(1, 1, 3);
+    load_start_set(taps);
+    command(LOAD_START, 0, "fresh load");
+    wait_switches(command_switches + 1, 3000, "fresh load");
+    wait_updates(update_switches + 1, 5000, "update after fresh load");
+    command(SNAPSHOT, 0, "snapshot after fresh load");
+    check_snapshot("snapshot after fresh load");
+    check_counters("end of dsp reset test");
+  endtask
+
+  // cfg reset alone in mid-traffic, and register accesses during a held dsp reset
+  task automatic test_cfg_reset();
+    arm_bins_t taps;
+    logic [31:0] value;
+    int updates;
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(2, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+
+    // cfg state that the reset must clear
+    write_register(REG_COMMAND, 32'h7);
+    command_refused = 1;
+    write_register(REG_TAP_WRITE_ADDR, 32'd17);
+    tap_write_address = 17;
+    write_register(REG_TAP_WRITE_DATA0, 32'h1234_5678);
+    tap_write_data[0] = 32'h1234_5678;
+    check_status("before cfg reset");
+
+    // A request held through the reset is taken in the first cycle after it ends
+    cfg_reset_fall();
+    fork
+      begin
+        wait_cfg(3);
+        u_host.access(0, REG_ID, '0, 100, 0);
+      end
+      begin
+        wait_cfg(20);
+        cfg_reset_rise();
+      end
+    join
+    if (u_host.read_data !== ID_VALUE) fail($sformatf("ID reads 0x%08h in the first access after cfg reset", u_host.read_data));
+    if (u_host.issue_cfg_cycle + u_host.access_cycles - u_host.reset_rise > 8) begin
+      fail($sformatf("first access after cfg reset took %0d cycles from the release",
+                     u_host.issue_cfg_cycle + u_host.access_cycles - u_host.reset_rise));
+    end
+    expect_read(REG_TAP_WRITE_ADDR, 32'h0, 32'h3F, "after cfg reset");
+    expect_read(REG_TAP_WRITE_DATA0, 32'h0, '1, "after cfg reset");
+    expect_read(REG_CONTROL, 32'h0003_0101, '1, "after cfg reset");
+    check_status("after cfg reset");
+    updates = update_switches;
+    wait_updates(updates + 1, 3000, "update after cfg reset");
+
+    // A command in flight when cfg reset asserts either completes or never arrived
+    snapshot_old = taps_now;
+    snapshot_new = taps_now;
+    fork
+      u_host.access(1, REG_COMMAND, SNAPSHOT, 100, 1);
+      begin
+        wait_cfg(2);
+        cfg_reset_fall();
+        wait_cfg(18);
+        cfg_reset_rise();
+      end
+    join
+    wait_cfg(10);
+    wait_not_busy("command across cfg reset");
+    read_register(REG_STATUS, value);
+    if (value[STATUS_SNAPSHOT_VALID]) $display("command across cfg reset: snapshot taken");
+    else $display("command across cfg reset: snapshot not taken");
+    if (value[STATUS_SNAPSHOT_VALID]) begin
+      snapshot_valid = 1;
+      check_snapshot("snapshot across cfg reset");
+    end
+    check_status("after command across cfg reset");
+
+    // dsp reset held: dsp accesses complete at once, read 0 and are flagged
+    fork
+      dsp_reset(cycle + 10, 700);
+    join_none
+    wait (dsp_rst_n == 1'b0);
+    wait_cfg(10);
+    read_register(REG_CONTROL, value);
+    if (value !== 32'h0 || u_host.access_cycles > 3) begin
+      fail($sformatf("CONTROL read during dsp reset: 0x%08h after %0d cycles", value, u_host.access_cycles));
+    end
+    access_dropped = 1;
+    check_status("dsp access during dsp reset");
+    clear_sticky();
+    check_status("access_dropped cleared");
+    write_register(REG_CONTROL, 32'h0003_0101);
+    if (u_host.access_cycles > 3) fail($sformatf("CONTROL write during dsp reset took %0d cycles", u_host.access_cycles));
+    access_dropped = 1;
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_LATE), value);
+    if (value !== 32'h0 || u_host.access_cycles > 3) fail("counter read during dsp reset");
+    expect_read(REG_ID, ID_VALUE, '1, "ID during dsp reset");
+    write_register(REG_TAP_WRITE_DATA0 + 16'd1, 32'hCAFE_0001);
+    tap_write_data[1] = 32'hCAFE_0001;
+    expect_read(REG_TAP_WRITE_DATA0 + 16'd1, 32'hCAFE_0001, '1, "cfg register during dsp reset");
+    check_status("during held dsp reset");
+
+    // An access presented as the reset ends
+    wait (dsp_rst_n == 1'b1);
+    read_register(REG_LANE_CLOCK_ENABLE, value);
+    if (value == 32'h0) begin
+      access_dropped = 1;
+    end else if (value != 32'hFF) begin
+      fail($sformatf("LANE_CLOCK_ENABLE reads 0x%08h in the first access after dsp reset", value));
+    end
+    expect_read(REG_CONTROL, 32'h0, '1, "CONTROL after dsp reset");
+    check_status("after held dsp reset");
+    command(LOAD_START, 0, "load after dsp reset");
+    wait_dsp(1000);
+    check_counters("end of cfg reset test");
+  endtask
+
+  // Snapshot requested as each update writes its set back
+  task automatic test_snapshot();
+    arm_bins_t taps;
+    int offsets [4] = '{400, 250, 150, 60};
+    int loop;
+    int window_count;
+    int issue;
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(3, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+    loop = loop_cycles_last > 100 ? loop_cycles_last : 400;
+    for (int trial = 0; trial < 4; trial++) begin
+      /*verilator unroll_disable*/
+      window_count = windows_ended;
+      wait_windows(window_count + 1, 3000);
+      issue = last_window_end + loop - offsets[trial] - command_round_trip / 2;
+      $display("snapshot %0d: window end %0d, command at %0d", trial, last_window_end, issue);
+      while (cycle < issue) @(negedge dsp_clk);
+      command(SNAPSHOT, 0, $sformatf("snapshot %0d", trial));
+      check_snapshot($sformatf("snapshot %0d", trial));
+    end
+    check_status("end of snapshot test");
+    check_counters("end of snapshot test");
+  endtask
+
+  // Errors at the latest arrival, a restart that skips tags, a long stall, bad tags and a short block
+  task automatic test_error_late();
+    arm_bins_t taps;
+    logic [31:0] value;
+    int id;
+    int tag;
+    start_run();
+    error_delay = 480;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(4, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(2, 7000, "updates with errors 480 cycles late");
+
+    // Shed the latency: the waiting blocks are never sent
+    error_delay = 64;
+    u_neighbor.restart();
+    mute_from = cycle;
+    mute_to = cycle + 40;
+    wait_updates(update_switches + 1, 3000, "update after restart");
+
+    // Stall past 480 cycles: the backlog is late, then the neighbor restarts
+    send_late = 1;
+    stall_until = cycle + 600;
+    wait_dsp(800);
+    send_late = 0;
+    u_neighbor.restart();
+    mute_from = cycle;
+    mute_to = cycle + 40;
+    wait_dsp(100);
+
+    // A tag from the future and one 130 blocks old
+    id = last_start_id - 8;
+    tag = ((block_tag[id % BLOCK_RING] + 16) & 255) & ~7;
+    u_neighbor.inject(id, tag, 4, 0);
+    tag = ((block_tag[id % BLOCK_RING] - 130) & 255) & ~7;
+    u_neighbor.inject(id, tag, 4, 0);
+    wait_dsp(100);
+
+    // A short block, then the same block whole
+    u_neighbor.restart();
+    mute_from = cycle;
+    mute_to = cycle + 120;
+    wait_dsp(40);
+    id = last_start_id;
+    while (id > 0 && ((block_tag[id % BLOCK_RING] % 8) != 0 || block_output[id % BLOCK_RING] != 1
+                      || block_start[id % BLOCK_RING] + 20 > cycle)) id--;
+    u_neighbor.inject(id, block_tag[id % BLOCK_RING], 2, 0);
+    u_neighbor.inject(id, block_tag[id % BLOCK_RING], 4, 0);
+    wait_updates(update_switches + 2, 4000, "updates after stall and short block");
+
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("end of late error test");
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), value);
+    if (value != 1) fail($sformatf("ERR_SHORT is %0d after one short block", value));
+    command(SNAPSHOT, 0, "final snapshot");
+    check_snapshot("final snapshot");
+  endtask
+
+  // A gap across a window boundary, a window without errors, and an X/E overflow
+  task automatic test_error_gap();
+    arm_bins_t taps;
+    logic [31:0] value;
+    int block_number;
+    int window;
+    int gap_from;
+    int gap_to;
+    int updates;
+    int window_count;
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(5, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+
+    // No errors from tag 200 of this window to tag 40 of the next
+    block_number = block_sequence(last_start_id);
+    window = block_number / 256;
+    if (block_number % 256 > 150) window++;
+    gap_from = 256 * window + 200;
+    gap_to = 256 * (window + 1) + 40;
+    mute_from = cycle + 4 * (gap_from - block_number) + error_delay;
+    mute_to = cycle + 4 * (gap_to - block_number) + error_delay;
+    $display("error gap from cycle %0d to %0d", mute_from, mute_to);
+    wait_updates(update_switches + 2, 5000, "updates around the gap");
+
+    // A whole window without errors is skipped
+    mute_from = cycle;
+    mute_to = cycle + 2100;
+    wait_dsp(2100);
+    updates = update_switches;
+    wait_updates(updates + 1, 4000, "update after an empty window");
+
+    // Sampled blocks back to back overflow the X/E buffer; which ones are dropped is left open
+    write_control(0, 1, 3);
+    error_delay = 300;
+    wait_dsp(250);
+    u_neighbor.burst_sampled(6);
+    error_delay = 64;
+    mute_from = cycle;
+    mute_to = cycle + 200;
+    window_count = windows_ended;
+    wait_windows(window_count + 2, 4000);
+    wait_dsp(UPDATE_BOUND + 100);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), value);
+    $display("ERR_FULL = %0d after six sampled blocks back to back", value);
+    if (value < 1 || value > 4) fail($sformatf("ERR_FULL is %0d after six sampled blocks back to back", value));
+    write_control(1, 1, 3);
+    updates = update_switches;
+    wait_dsp(3000);
+    if (update_switches < updates + 1) fail("adaptation did not resume after the X/E overflow");
+
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("end of error gap test");
+    command(SNAPSHOT, 0, "final snapshot");
+    check_snapshot("final snapshot");
+  endtask
+
+  // Host tap load, save and restore, and refused commands
+  task automatic test_taps();
+    arm_bins_t taps;
+    arm_bins_t other;
+    logic [31:0] value;
+    int saturated;
+    start_run();
+    error_delay = 64;
+    source_gap_percent = 10;
+    source_on = 1;
+
+    // Nothing is valid yet
+    command(LOAD_START, 0, "load with no start set");
+    command(SAVE, 0, "save with no working set");
+    command(RESTORE, 0, "restore with no last good set");
+    command(SNAPSHOT, 0, "snapshot with no working set");
+    command(0, 0, "code 0");
+    command(5, 0, "code 5");
+    command(7, 0, "code 7");
+
+    // Tap write registers
+    write_register(REG_TAP_WRITE_ADDR, 32'd60);
+    tap_write_address = 60;
+    expect_read(REG_TAP_WRITE_ADDR, 32'd60, 32'h3F, "TAP_WRITE_ADDR");
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      write_register(REG_TAP_WRITE_DATA0 + 16'(i), 32'h0101_0101 * (i + 1));
+      tap_write_data[i] = 32'h0101_0101 * (i + 1);
+    end
+    for (int i = 0; i < 4; i++) expect_read(REG_TAP_WRITE_DATA0 + 16'(i), 32'h0101_0101 * (i + 1), '1, "TAP_WRITE_DATA");
+    set_tap_word(host_start, 60, {tap_write_data[3], tap_write_data[2], tap_write_data[1], tap_write_data[0]});
+    tap_write_address = 61;
+    expect_read(REG_TAP_WRITE_ADDR, 32'd61, 32'h3F, "TAP_WRITE_ADDR after a word");
+
+    // Load, and a second command straight after it
+    start_taps(6, taps);
+    load_start_set(taps);
+    expect_read(REG_TAP_WRITE_ADDR, 32'd0, 32'h3F, "TAP_WRITE_ADDR after 64 words");
+    check_status("start set loaded");
+    write_control(0, 1, 3);
+    command(LOAD_START, 0, "load");
+    command(SAVE, 1, "save while a load may still run");
+    wait_dsp(400);
+    command(SAVE, 0, "save");
+    check_status("saved");
+
+    // Word 0 clears start_valid and word 63 sets it
+    start_taps(7, other);
+    write_start_word(0, tap_word(other, 0));
+    check_status("start word 0 written");
+    command(LOAD_START, 0, "load with word 0 rewritten");
+    write_start_word(63, tap_word(other, 63));
+    check_status("start word 63 written");
+    command(LOAD_START, 0, "load of words 0 and 63");
+    wait_switches(command_switches + 1, 3000, "second load");
+    command(SNAPSHOT, 0, "snapshot of the loaded set");
+    check_snapshot("snapshot of the loaded set");
+
+    // One update, then back to the last good set
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "update");
+    write_control(0, 1, 3);
+    command(RESTORE, 0, "restore");
+    wait_switches(command_switches + 1, 3000, "restore");
+    command(SNAPSHOT, 0, "snapshot of the restored set");
+    check_snapshot("snapshot of the restored set");
+
+    // Saturation everywhere: no scaling and large symbols; host writes wait behind updates
+    source_level = 40;
+    write_control(1, 0, 0);
+    wait_updates(update_switches + 1, 5000, "saturating update");
+    write_start_word(0, tap_word(other, 0));
+    write_start_word(63, tap_word(other, 63));
+    wait_updates(update_switches + 1, 5000, "second saturating update");
+    write_control(0, 0, 0);
+    command(SNAPSHOT, 0, "snapshot of saturated taps");
+    check_snapshot("snapshot of saturated taps");
+    saturated = 0;
+    for (int a = 0; a < ARMS; a++) begin
+      for (int k = 0; k < BINS; k++) begin
+        /*verilator unroll_disable*/
+        if (taps_now.re[a][k] == 32767 || taps_now.re[a][k] == -32768) saturated++;
+        if (taps_now.im[a][k] == 32767 || taps_now.im[a][k] == -32768) saturated++;
+      end
+    end
+    $display("%0d of 512 tap values at a limit", saturated);
+    if (saturated == 0) fail("bench: the saturation phase left every tap inside its range");
+    command(LOAD_START, 0, "load after saturation");
+    wait_switches(command_switches + 1, 3000, "load after saturation");
+    check_status("end of tap test");
+    check_counters("end of tap test");
+  endtask
+
+  // Lane clock gating in traffic
+  task automatic test_lane_gating();
+    arm_bins_t taps;
+    logic [31:0] value;
+    int window_count;
+    int updates;
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(8, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    command(SAVE, 0, "save");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+
+    // Lane 3 off, with its X/E buffer empty
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_dsp(60);
+    lane_check = 8'hF7;
+    write_lane_enable(8'hF7);
+    expect_read(REG_LANE_CLOCK_ENABLE, 32'hF7, 32'hFF, "lane 3 off");
+    wait_lanes_gated(1, "lane 3 off");
+    check_status("lane 3 off");
+    mute_to = cycle + 100;
+
+    // Adaptation is suspended; a restore reaches the other lanes
+    command(RESTORE, 0, "restore with lane 3 off");
+    wait_switches(command_switches + 1, 3000, "restore with lane 3 off");
+    updates = update_switches;
+    window_count = windows_ended;
+    wait_windows(window_count + 1, 3000);
+
+    // No errors for a whole window before the lane comes back
+    mute_from = cycle;
+    mute_to = NEVER;
+    window_count = windows_ended;
+    wait_windows(window_count + 1, 3000);
+    wait_dsp(UPDATE_BOUND + 100);
+    if (update_switches != updates) fail("taps updated while lane 3 was off");
+    write_lane_enable(8'hFF);
+    wait_dsp(300);
+    lane_check = 8'hFF;
+    wait_lanes_gated(0, "lane 3 on");
+    check_status("lane 3 on");
+    mute_to = cycle;
+
+    // Adaptation resumes in every lane
+    wait_updates(update_switches + 2, 6000, "updates after lane 3 is on");
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    command(SNAPSHOT, 0, "final snapshot");
+    check_snapshot("final snapshot");
+    check_counters("end of lane gating test");
+  endtask
+
+  // Register port edges
+  task automatic test_register_port();
+    logic [15:0] unmapped [8] = '{16'h000A, 16'h000F, 16'h001A, 16'h0020, 16'h03FF, 16'h0500, 16'h8000, 16'hFFFF};
+    logic [31:0] value;
+    logic [31:0] previous [COUNTERS];
+    start_run();
+    check_reset_values("reset values");
+    for (int i = 0; i < COUNTERS; i++) expect_read(REG_ERR_UNSAMPLED + 16'(i), 32'h0, '1, "counter after reset");
+    expect_read(REG_XE_HIGH_WATER, 32'h0, '1, "XE_HIGH_WATER after reset");
+    expect_read(REG_UPDATE_CYCLES, 32'h0, '1, "UPDATE_CYCLES after reset");
+
+    // ID is constant; local registers answer in 2 cycles and snapshot reads in 4
+    write_register(REG_ID, 32'hFFFF_FFFF);
+    expect_read(REG_ID, ID_VALUE, '1, "ID after a write");
+    if (u_host.access_cycles != 1) fail($sformatf("ID read answered in %0d cycles", u_host.access_cycles + 1));
+    expect_read(REG_SNAPSHOT, 32'h0, '1, "snapshot read before any snapshot");
+    if (u_host.access_cycles > 3) fail($sformatf("snapshot read answered in %0d cycles", u_host.access_cycles + 1));
+
+    // Unmapped addresses read 0 and ignore writes
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hDEAD_BEEF);
+      expect_read(unmapped[i], 32'h0, '1, "unmapped address");
+    end
+
+    // Read back, back to back across both domains
+    write_register(REG_CONTROL, 32'h000A_0300);
+    write_register(REG_LANE_CLOCK_ENABLE, 32'h0000_00FF);
+    write_register(REG_TAP_WRITE_DATA0, 32'h8000_0001);
+    expect_read(REG_CONTROL, 32'h000A_0300, 32'h001F_0F01, "CONTROL");
+    expect_read(REG_ID, ID_VALUE, '1, "ID between dsp reads");
+    expect_read(REG_LANE_CLOCK_ENABLE, 32'hFF, 32'hFF, "LANE_CLOCK_ENABLE");
+    expect_read(REG_TAP_WRITE_DATA0, 32'h8000_0001, '1, "TAP_WRITE_DATA0");
+    expect_read(REG_COMMAND, 32'h0, '1, "COMMAND");
+    tap_write_data[0] = 32'h8000_0001;
+    $display("last access took %0d cfg cycles", u_host.access_cycles);
+
+    // W1C: only a 1 clears a sticky bit, and levels ignore writes
+    write_register(REG_COMMAND, 32'h6);
+    command_refused = 1;
+    check_status("refused code 6");
+    write_register(REG_STATUS, 32'h0000_0000);
+    check_status("STATUS written with 0");
+    write_register(REG_STATUS, 32'h0000_013F);
+    check_status("STATUS written with 1 outside the sticky bit");
+    write_register(REG_STATUS, 32'h0000_0080);
+    command_refused = 0;
+    check_status("command_refused cleared");
+
+    // access_dropped through a held dsp reset
+    fork
+      dsp_reset(cycle + 10, 400);
+    join_none
+    wait (dsp_rst_n == 1'b0);
+    wait_cfg(10);
+    expect_read(REG_UPDATE_CYCLES, 32'h0, '1, "dsp read during dsp reset");
+    access_dropped = 1;
+    check_status("access dropped");
+    write_register(REG_STATUS, 32'h0000_0040);
+    access_dropped = 0;
+    check_status("access_dropped cleared");
+    wait (dsp_rst_n == 1'b1);
+    wait_cfg(20);
+
+    // Counters move with traffic and never step back
+    error_delay = 64;
+    source_on = 1;
+    wait_dsp(3000);
+    check_counters("counters in traffic");
+    for (int i = 0; i < COUNTERS; i++) read_register(REG_ERR_UNSAMPLED + 16'(i), previous[i]);
+    wait_dsp(500);
+    for (int i = 0; i < COUNTERS; i++) begin
+      /*verilator unroll_disable*/
+      read_register(REG_ERR_UNSAMPLED + 16'(i), value);
+      if (value < previous[i]) fail($sformatf("counter 0x%04h went from %0d to %0d", REG_ERR_UNSAMPLED + 16'(i), previous[i], value));
+    end
+    expect_read(REG_SNAPSHOT + 16'hFF, 32'h0, '1, "snapshot read before any snapshot");
+    check_status("end of register test");
+  endtask
+
+  initial begin
+    string test;
+    real watchdog_ns;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    test_name = test;
+    watchdog_ns = 100000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL watchdog after %0.0f ns in test %s", watchdog_ns, test_name);
+        $finish;
+      end
+    join_none
+    dsp_rst_n = 0;
+    cfg_rst_n = 0;
+    case (test)
+      "workload": test_workload();
+      "dsp_reset": test_dsp_reset();
+      "cfg_reset": test_cfg_reset();
+      "snapshot": test_snapshot();
+      "error_late": test_error_late();
+      "error_gap": test_error_gap();
+      "taps": test_taps();
+      "lane_gating": test_lane_gating();
+      "register_port": test_register_port();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,294 @@
+// Carrier-recovery neighbor: returns error blocks in tag order after a programmable delay
+module fdeq_tb_neighbor (
+  input  logic         dsp_clk,
+  output logic         err_valid,
+  output logic         err_first,
+  output logic [7:0]   err_tag,
+  output logic [511:0] err_data
+);
+  import fdeq_tb_reference::*;
+  import fdeq_tb_state::*;
+
+  // Regular blocks waiting for their time
+  int queue_id [$];
+  int queue_target [$];
+
+  // Blocks the test places by hand: a tag of its own, a short length or a possible X/E overflow
+  int inject_id [$];
+  int inject_tag [$];
+  int inject_beats [$];
+  bit inject_full [$];
+  int reset_planned = -100;
+
+  // Block on the port
+  int send_id = -1;
+  int send_tag = 0;
+  int send_beats = 0;
+  int send_beat = 0;
+
+  // Classified one cycle after it starts, when the input of that cycle is known
+  int pending_id = -1;
+  int pending_tag = 0;
+  int pending_cycle = 0;
+  bit pending_short = 0;
+  bit pending_full = 0;
+
+  bit trace = 0;
+
+  // Counts for the report
+  int blocks_sent = 0;
+  int blocks_used = 0;
+
+  initial begin
+    trace = $test$plusargs("trace_errors");
+    err_valid = 0;
+    err_first = 0;
+    err_tag = 0;
+    err_data = '0;
+  end
+
+  function automatic void make_error(int id);
+    int slot;
+    slot = id % BLOCK_RING;
+    for (int k = 0; k < BINS; k++) begin
+      /*verilator unroll_disable*/
+      for (int f = 0; f < 4; f++) begin
+        int target;
+        int got;
+        /*verilator unroll_disable*/
+        target = sample(block_s[slot][k], f);
+        got = eq_sample(block_y[slot][k], f);
+        block_e[slot][k][8 * f +: 8] = 8'(saturate(longint'(target - got + random_below(8) - 4), 8));
+      end
+    end
+  endfunction
+
+  function automatic void count_drop(bit [4:0] drops, int first);
+    int kinds;
+    kinds = 0;
+    for (int i = 0; i < 5; i++) kinds += drops[i];
+    for (int i = 0; i < 5; i++) begin
+      /*verilator unroll_disable*/
+      if (drops[i]) log_event(i, first, first + 60, kinds == 1);
+    end
+  endfunction
+
+  // Every err_first counts, dropped and short blocks too, except the first after a reset
+  function automatic void count_tag_skip(int tag);
+    if (previous_tag >= 0 && tag != ((previous_tag + 1) & 255)) begin
+      log_event(COUNT_TAG_SKIPS, pending_cycle, pending_cycle + 60, 1);
+    end
+    previous_tag = tag;
+  endfunction
+
+  // Input tag of the last block whose beat 0 came in a cycle before the given one
+  function automatic int input_tag_at(int c);
+    int id;
+    id = last_start_id;
+    while (id >= 0 && block_start[id % BLOCK_RING] >= c) id--;
+    while (id >= 0 && block_accept[id % BLOCK_RING] != ACCEPT_SURE && block_output[id % BLOCK_RING] != 1) id--;
+    if (id < 0 || block_sequence(id) < 0) return -1;
+    return block_sequence(id) & 255;
+  endfunction
+
+  // What the error unit does with the block that started in the previous cycle
+  function automatic void classify();
+    int t;
+    int slot;
+    int tag;
+    int window;
+    int block_number;
+    int age_before;
+    int reset_window;
+    bit [4:0] drops;
+    bit unsampled;
+    bit late_sure;
+    bit use_sure;
+    bit use_maybe;
+    t = pending_cycle;
+    slot = pending_id % BLOCK_RING;
+    tag = pending_tag;
+    if (dsp_domain(t) == DOMAIN_RESET && dsp_domain(t + 3) == DOMAIN_RESET) return;
+    if (dsp_domain(t) != DOMAIN_RUNNING || dsp_domain(t + 3) != DOMAIN_RUNNING) begin
+      fail("bench: error block sent across a reset edge");
+      return;
+    end
+    blocks_sent++;
+    reset_window = reset_drop_window(t);
+    drops = '0;
+    unsampled = (tag % 8) != 0;
+    // The age counts from the last input beat 0 of an earlier cycle
+    age_before = input_tag_at(t);
+    late_sure = 0;
+    if (age_before >= 0) begin
+      age_before = (age_before - tag) & 255;
+      late_sure = age_before > LATE_BLOCKS;
+    end
+    use_sure = 0;
+    use_maybe = 0;
+    if (trace) begin
+      $display("error block tag %0d at cycle %0d: input block %0d, age %0d blocks", tag, t, pending_id, age_before);
+    end
+
+    count_tag_skip(tag);
+
+    // A block of a window that has closed counts as late
+    block_number = block_sequence(pending_id);
+    if (block_number >= 0 && (block_number & 255) == tag && block_number / 256 < next_window_to_end) late_sure = 1;
+
+    // Drop reasons in their order: reset, unsampled, late; the order of a short block among them is open
+    if (reset_window == 2 || age_before < 0) begin
+      drops[COUNT_RESET] = 1;
+    end else if (pending_short) begin
+      drops[COUNT_SHORT] = 1;
+      if (unsampled) drops[COUNT_UNSAMPLED] = 1;
+      else if (late_sure) drops[COUNT_LATE] = 1;
+    end else if (unsampled) begin
+      drops[COUNT_UNSAMPLED] = 1;
+    end else if (late_sure) begin
+      drops[COUNT_LATE] = 1;
+    end else if (pending_full) begin
+      drops[COUNT_FULL] = 1;
+      use_maybe = 1;
+    end else begin
+      use_sure = 1;
+    end
+
+    if (drops != 0) begin
+      if (use_maybe) begin
+        for (int i = 0; i < 5; i++) if (drops[i]) log_event(i, t, t + 60, 0);
+        log_event(COUNTERS, t, t + 60, 0);
+      end else begin
+        count_drop(drops, t);
+        log_event(COUNTERS, t, t + 60, 1);
+      end
+    end
+
+    // Window of the block, and the windows it closes
+    if (reset_window != 0 || age_before < 0 || late_sure) return;
+    if (block_number < 0 || (block_number & 255) != tag) begin
+      if (use_sure || use_maybe) fail("bench: a used error block does not name a block of this epoch");
+      return;
+    end
+    window = block_number / 256;
+    if (window > 0) end_windows_through(window - 1, t, 0);
+    if (use_sure || use_maybe) begin
+      int window_slot_index;
+      window_slot_index = window_slot(window);
+      window_used[window_slot_index] = 1;
+      if (use_maybe) window_unsure[window_slot_index] = 1;
+      if (use_sure) begin
+        blocks_used++;
+        for (int k = 0; k < BINS; k++) begin
+          /*verilator unroll_disable*/
+          if (lane_enable[(k % 16) / 2]) correlate_bin(window_acc[window_slot_index], k, block_x[slot][k], block_e[slot][k]);
+        end
+      end
+      if (tag == 248 && use_sure) end_windows_through(window, t + 3, 1);
+    end
+  endfunction
+
+  // Reset edges the test has announced, and the unsure ends of the drop window, are kept clear
+  function automatic bit keep_clear(int c);
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      if (reset_drop_window(c + i) == 1) return 1;
+      if (c + i >= reset_planned - 4 && c + i <= reset_planned + 4) return 1;
+      if (c + i >= reset_fall && c + i < reset_fall + 4) return 1;
+      if (!reset_low && c + i >= reset_rise && c + i <= reset_rise + 6) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void start_block(int id, int tag, int beats, bit full);
+    send_id = id;
+    send_tag = tag;
+    send_beats = beats;
+    send_beat = 0;
+    pending_id = id;
+    pending_tag = tag;
+    pending_cycle = cycle;
+    pending_short = beats < 4;
+    pending_full = full;
+  endfunction
+
+  always @(negedge dsp_clk) begin
+    int id;
+    bit started;
+
+    if (pending_id >= 0) begin
+      classify();
+      pending_id = -1;
+    end
+
+    // Errors for blocks whose equalized output is complete
+    while (schedule_ids.size() > 0) begin
+      id = schedule_ids.pop_front();
+      make_error(id);
+      queue_id.push_back(id);
+      queue_target.push_back(block_start[id % BLOCK_RING] + error_delay);
+    end
+
+    // Choose what goes on the port
+    started = 0;
+    if (send_id >= 0 && send_beat >= send_beats) send_id = -1;
+    if (send_id < 0 && !keep_clear(cycle)) begin
+      if (inject_id.size() > 0) begin
+        start_block(inject_id.pop_front(), inject_tag.pop_front(), inject_beats.pop_front(), inject_full.pop_front());
+        started = 1;
+      end else if (cycle >= stall_until) begin
+        // A block that cannot go at its time is skipped, unless the test asks for late blocks
+        while (queue_id.size() > 0 && queue_target[0] <= cycle && (muted(cycle) || (!send_late && queue_target[0] < cycle))) begin
+          void'(queue_id.pop_front());
+          void'(queue_target.pop_front());
+        end
+        if (queue_id.size() > 0 && queue_target[0] <= cycle) begin
+          id = queue_id.pop_front();
+          void'(queue_target.pop_front());
+          start_block(id, block_tag[id % BLOCK_RING], 4, 0);
+          started = 1;
+        end
+      end
+    end
+
+    if (send_id >= 0 && send_beat < send_beats) begin
+      err_valid <= 1'b1;
+      err_first <= send_beat == 0;
+      err_tag <= 8'(send_tag);
+      for (int j = 0; j < 16; j++) begin
+        /*verilator unroll_disable*/
+        err_data[32 * j +: 32] <= block_e[send_id % BLOCK_RING][16 * send_beat + j];
+      end
+      send_beat++;
+    end else begin
+      err_valid <= 1'b0;
+      err_first <= 1'b0;
+      err_tag <= 8'h5A;
+      err_data <= {16{32'h3C5A_A5C3}};
+    end
+  end
+
+  // Drop every block still waiting; the next one sent is the newest, which skips tags
+  function automatic void restart();
+    queue_id.delete();
+    queue_target.delete();
+  endfunction
+
+  function automatic void inject(int id, int tag, int beats, bit full);
+    inject_id.push_back(id);
+    inject_tag.push_back(tag);
+    inject_beats.push_back(beats);
+    inject_full.push_back(full);
+  endfunction
+
+  // The newest sampled blocks still waiting, back to back; which of them the X/E buffers take is not known
+  function automatic void burst_sampled(int count);
+    int chosen [$];
+    for (int i = queue_id.size() - 1; i >= 0 && chosen.size() < count; i--) begin
+      if ((block_tag[queue_id[i] % BLOCK_RING] % 8) == 0) chosen.push_front(queue_id[i]);
+    end
+    foreach (chosen[i]) inject(chosen[i], block_tag[chosen[i] % BLOCK_RING], 4, 1);
+    restart();
+  endfunction
+
+endmodule

@@ -1,0 +1,429 @@
+// Shared state of the testbench: stimulus records, expected taps, windows and counters
+package fdeq_tb_state;
+  import fdeq_tb_reference::*;
+
+  localparam int EQ_LATENCY = 9;
+  localparam int UPDATE_BOUND = 800;
+  localparam int LATE_BLOCKS = 120;
+
+  // Acceptance of an input beat or block
+  localparam int ACCEPT_NO = 0;
+  localparam int ACCEPT_MAYBE = 1;
+  localparam int ACCEPT_SURE = 2;
+
+  // dsp domain as seen from a driver cycle
+  localparam int DOMAIN_RUNNING = 0;
+  localparam int DOMAIN_UNSURE = 1;
+  localparam int DOMAIN_RESET = 2;
+
+  // Counters in register order from 0x0010
+  localparam int COUNT_UNSAMPLED = 0;
+  localparam int COUNT_LATE = 1;
+  localparam int COUNT_FULL = 2;
+  localparam int COUNT_RESET = 3;
+  localparam int COUNT_SHORT = 4;
+  localparam int COUNT_TAG_SKIPS = 5;
+  localparam int COUNT_UPDATES = 6;
+  localparam int COUNT_SKIPPED = 7;
+  localparam int COUNTERS = 8;
+
+  // Expected tap changes
+  localparam int CHANGE_UPDATE = 0;
+  localparam int CHANGE_SET = 1;
+  localparam int MODE_MUST = 0;
+  localparam int MODE_MAY = 1;
+  localparam int MODE_MUST_NOT = 2;
+
+  // Time and verdict
+  int cycle = 0;
+  int cfg_cycle = 0;
+  int failures = 0;
+  string test_name = "";
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL %s (test %s, dsp cycle %0d, %0t ps)", message, test_name, cycle, $time);
+  endfunction
+
+  // Pseudo-random numbers, xorshift32
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % 32'($unsigned(limit)));
+  endfunction
+
+  // dsp reset pin, in driver cycles
+  int epoch = 0;
+  int reset_fall = 0;
+  int reset_rise = 1 << 30;
+  bit reset_low = 1;
+
+  function automatic int dsp_domain(int c);
+    if (c < reset_fall) return DOMAIN_RUNNING;
+    if (c < reset_fall + 4) return DOMAIN_UNSURE;
+    if (reset_low || c < reset_rise) return DOMAIN_RESET;
+    if (c <= reset_rise + 6) return DOMAIN_UNSURE;
+    return DOMAIN_RUNNING;
+  endfunction
+
+  // 0 outside, 1 unsure, 2 inside the window in which error blocks are dropped after a release
+  function automatic int reset_drop_window(int c);
+    if (reset_low || c < reset_rise) return 0;
+    if (c <= reset_rise + 7) return 1;
+    if (c <= reset_rise + 500) return 2;
+    if (c <= reset_rise + 530) return 1;
+    return 0;
+  endfunction
+
+  // Channel and stimulus
+  int channel_re [ARMS][BINS];
+  int channel_im [ARMS][BINS];
+  bit source_on = 0;
+  int source_gap_percent = 0;
+  int source_level = 20;
+
+  // Input blocks by id
+  localparam int BLOCK_RING = 1024;
+  int next_id = 0;
+  int last_start_id = -1;
+  int block_start [BLOCK_RING];
+  int block_epoch [BLOCK_RING];
+  int block_accept [BLOCK_RING];
+  int block_output [BLOCK_RING];
+  int block_tag [BLOCK_RING];
+  logic [31:0] block_x [BLOCK_RING][BINS];
+  logic [31:0] block_s [BLOCK_RING][BINS];
+  logic [39:0] block_y [BLOCK_RING][BINS];
+  logic [31:0] block_e [BLOCK_RING][BINS];
+  int epoch_base_id = -1;
+
+  // Input beats by driver cycle
+  int ring_cycle [64];
+  int ring_id [64];
+  int ring_beat [64];
+  int ring_accept [64];
+
+  function automatic int block_sequence(int id);
+    if (epoch_base_id < 0 || block_epoch[id % BLOCK_RING] != epoch || id < epoch_base_id) return -1;
+    return id - epoch_base_id;
+  endfunction
+
+  // Tap sets
+  arm_bins_t taps_now;
+  arm_bins_t identity;
+  arm_bins_t host_start;
+  arm_bins_t last_good;
+  arm_bins_t snapshot_old;
+  arm_bins_t snapshot_new;
+  bit working_valid = 0;
+  bit start_valid = 0;
+  bit last_good_valid = 0;
+  bit snapshot_valid = 0;
+  logic [7:0] lane_check = 8'hFF;
+  logic [7:0] lane_enable = 8'hFF;
+  bit adapt_on = 0;
+  int step_shift = 0;
+  int grad_shift = 0;
+  int state_change_cycle = -100000;
+
+  // Expected tap changes, oldest first
+  localparam int CHANGE_SLOTS = 8;
+  int change_count = 0;
+  int change_kind [CHANGE_SLOTS];
+  int change_mode [CHANGE_SLOTS];
+  int change_deadline [CHANGE_SLOTS];
+  int change_window_end [CHANGE_SLOTS];
+  int change_step [CHANGE_SLOTS];
+  int change_log [CHANGE_SLOTS];
+  arm_bins_t change_value [CHANGE_SLOTS];
+  int switches = 0;
+  int update_switches = 0;
+  int loop_cycles_last = -1;
+  int loop_cycles_max = -1;
+  int ambiguous_since = -1;
+
+  // Windows of the current epoch, four slots by window number
+  int window_key [4];
+  bit window_used [4];
+  bit window_unsure [4];
+  bit window_ended [4];
+  arm_bins_t window_acc [4];
+  int next_window_to_end = 0;
+  int windows_ended = 0;
+  int last_window_end = -1;
+  bit last_window_end_exact = 0;
+
+  // Counter events
+  localparam int LOG_SIZE = 65536;
+  int log_count = 0;
+  int log_counter [LOG_SIZE];
+  int log_first [LOG_SIZE];
+  int log_last [LOG_SIZE];
+  bit log_sure [LOG_SIZE];
+  int log_epoch [LOG_SIZE];
+
+  function automatic void log_event(int counter, int first, int last, bit sure);
+    if (log_count >= LOG_SIZE) begin
+      fail("bench: counter log full");
+      return;
+    end
+    log_counter[log_count] = counter;
+    log_first[log_count] = first;
+    log_last[log_count] = last;
+    log_sure[log_count] = sure;
+    log_epoch[log_count] = epoch;
+    log_count++;
+  endfunction
+
+  function automatic string counter_name(int counter);
+    case (counter)
+      COUNT_UNSAMPLED: return "ERR_UNSAMPLED";
+      COUNT_LATE: return "ERR_LATE";
+      COUNT_FULL: return "ERR_FULL";
+      COUNT_RESET: return "ERR_RESET";
+      COUNT_SHORT: return "ERR_SHORT";
+      COUNT_TAG_SKIPS: return "TAG_SKIPS";
+      COUNT_UPDATES: return "UPDATES";
+      COUNT_SKIPPED: return "WINDOWS_SKIPPED";
+      default: return "sum of the ERR_ counters";
+    endcase
+  endfunction
+
+  // A counter read sampled somewhere between issue and ack, both in dsp cycles
+  function automatic void check_counter(int counter, logic [31:0] value, int issue, int ack);
+    int low;
+    int high;
+    low = 0;
+    high = 0;
+    for (int i = 0; i < log_count; i++) begin
+      /*verilator unroll_disable*/
+      if (log_counter[i] == counter && log_epoch[i] == epoch) begin
+        if (log_sure[i] && log_last[i] <= issue) low++;
+        if (log_first[i] <= ack) high++;
+      end
+    end
+    if (int'(value) < low || int'(value) > high) begin
+      fail($sformatf("%s reads %0d, expected %0d to %0d", counter_name(counter), value, low, high));
+    end else begin
+      $display("%s = %0d (expected %0d to %0d)", counter_name(counter), value, low, high);
+    end
+  endfunction
+
+  // Blocks whose equalized output is complete, for the neighbor
+  int schedule_ids [$];
+
+  // Figures
+  int eq_beats = 0;
+  int last_eq_cycle = 0;
+  int first_input_cycle = -1;
+  int first_input_epoch = -1;
+  int measured_latency = -1;
+
+  // Neighbor controls
+  int error_delay = 64;
+  int mute_from = -1;
+  int mute_to = -1;
+  int stall_until = -1;
+  bit send_late = 0;
+  int previous_tag = -1;
+
+  function automatic bit muted(int c);
+    return c >= mute_from && c < mute_to;
+  endfunction
+
+  // Window bookkeeping
+  function automatic int window_slot(int window);
+    int slot;
+    int key;
+    slot = window & 3;
+    key = epoch * 65536 + window;
+    if (window_key[slot] != key) begin
+      if (window_key[slot] >= 0 && !window_ended[slot] && (window_key[slot] >> 16) == epoch) begin
+        fail($sformatf("bench: window %0d reused its slot before it ended", window_key[slot] & 65535));
+      end
+      window_key[slot] = key;
+      window_used[slot] = 0;
+      window_unsure[slot] = 0;
+      window_ended[slot] = 0;
+      clear_arm_bins(window_acc[slot]);
+    end
+    return slot;
+  endfunction
+
+  function automatic bit update_allowed();
+    return adapt_on && working_valid && lane_enable == 8'hFF;
+  endfunction
+
+  function automatic void push_change(int kind, int mode, int deadline, int window_end, int step,
+                                      arm_bins_t value);
+    if (change_count >= CHANGE_SLOTS) begin
+      fail("bench: too many expected tap changes");
+      return;
+    end
+    change_kind[change_count] = kind;
+    change_mode[change_count] = mode;
+    change_deadline[change_count] = deadline;
+    change_window_end[change_count] = window_end;
+    change_step[change_count] = step;
+    change_value[change_count] = value;
+    change_log[change_count] = -1;
+    change_count++;
+  endfunction
+
+  function automatic void remove_change(int index);
+    for (int i = index; i + 1 < change_count; i++) begin
+      /*verilator unroll_disable*/
+      change_kind[i] = change_kind[i + 1];
+      change_mode[i] = change_mode[i + 1];
+      change_deadline[i] = change_deadline[i + 1];
+      change_window_end[i] = change_window_end[i + 1];
+      change_step[i] = change_step[i + 1];
+      change_value[i] = change_value[i + 1];
+      change_log[i] = change_log[i + 1];
+    end
+    change_count--;
+  endfunction
+
+  // Adaptation state moved; decisions still open that the new state turns around may go either way
+  function automatic void note_state_change();
+    state_change_cycle = cycle;
+    for (int i = 0; i < change_count; i++) begin
+      /*verilator unroll_disable*/
+      if (change_kind[i] == CHANGE_UPDATE && change_mode[i] != (update_allowed() ? MODE_MUST : MODE_MUST_NOT)) begin
+        change_mode[i] = MODE_MAY;
+        if (change_log[i] >= 0) log_sure[change_log[i]] = 0;
+        if (change_deadline[i] < cycle + UPDATE_BOUND + 200) change_deadline[i] = cycle + UPDATE_BOUND + 200;
+      end
+    end
+  endfunction
+
+  function automatic void end_window(int window, int end_cycle, bit exact);
+    int slot;
+    int mode;
+    arm_bins_t constrained;
+    slot = window_slot(window);
+    if (window_ended[slot]) return;
+    window_ended[slot] = 1;
+    windows_ended++;
+    last_window_end = end_cycle;
+    last_window_end_exact = exact;
+    if (!window_used[slot]) begin
+      $display("window %0d ends at cycle %0d with no error block used", window, end_cycle);
+      log_event(COUNT_SKIPPED, end_cycle, end_cycle + UPDATE_BOUND + 100, 1);
+      return;
+    end
+    mode = update_allowed() ? MODE_MUST : MODE_MUST_NOT;
+    if (end_cycle - state_change_cycle < 200) mode = MODE_MAY;
+    if (mode == MODE_MUST) $display("window %0d ends at cycle %0d (exact %0b), update due", window, end_cycle, exact);
+    if (mode == MODE_MAY) $display("window %0d ends at cycle %0d (exact %0b), update optional", window, end_cycle, exact);
+    if (mode == MODE_MUST_NOT) $display("window %0d ends at cycle %0d (exact %0b), update not allowed", window, end_cycle, exact);
+    if (window_unsure[slot]) begin
+      if (mode != MODE_MUST_NOT) fail($sformatf("bench: window %0d has an unknown gradient and may update", window));
+      log_event(COUNT_SKIPPED, end_cycle, end_cycle + UPDATE_BOUND + 100, 1);
+      return;
+    end
+    constrain_gradient(window_acc[slot], grad_shift, constrained);
+    push_change(CHANGE_UPDATE, mode, end_cycle + UPDATE_BOUND + (exact ? 40 : 600), exact ? end_cycle : -1, step_shift,
+                constrained);
+    if (mode != MODE_MUST) begin
+      change_log[change_count - 1] = log_count;
+      log_event(COUNT_SKIPPED, end_cycle, end_cycle + UPDATE_BOUND + 100, mode == MODE_MUST_NOT);
+    end
+  endfunction
+
+  // Close every window of the epoch up to and including the given one
+  function automatic void end_windows_through(int window, int end_cycle, bit exact);
+    while (next_window_to_end <= window) begin
+      end_window(next_window_to_end, end_cycle, exact && next_window_to_end == window);
+      next_window_to_end++;
+    end
+  endfunction
+
+  // dsp reset takes hold: everything of the old epoch is abandoned
+  function automatic void dsp_reset_taken();
+    epoch++;
+    epoch_base_id = -1;
+    change_count = 0;
+    taps_now = identity;
+    working_valid = 0;
+    start_valid = 0;
+    last_good_valid = 0;
+    snapshot_valid = 0;
+    adapt_on = 0;
+    step_shift = 0;
+    grad_shift = 0;
+    lane_enable = 8'hFF;
+    lane_check = 8'hFF;
+    next_window_to_end = 0;
+    previous_tag = -1;
+    ambiguous_since = -1;
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      window_key[i] = -1;
+      window_ended[i] = 1;
+    end
+  endfunction
+
+  function automatic bit same_taps(arm_bins_t a, arm_bins_t b);
+    for (int arm = 0; arm < ARMS; arm++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < BINS; k++) begin
+        /*verilator unroll_disable*/
+        if (a.re[arm][k] != b.re[arm][k] || a.im[arm][k] != b.im[arm][k]) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void initialize();
+    identity_taps(identity);
+    taps_now = identity;
+    host_start = identity;
+    last_good = identity;
+    snapshot_old = identity;
+    snapshot_new = identity;
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      window_key[i] = -1;
+      window_ended[i] = 1;
+    end
+    for (int i = 0; i < 64; i++) begin
+      /*verilator unroll_disable*/
+      ring_cycle[i] = -1;
+      ring_id[i] = -1;
+      ring_beat[i] = 0;
+      ring_accept[i] = ACCEPT_NO;
+    end
+    for (int i = 0; i < BLOCK_RING; i++) begin
+      /*verilator unroll_disable*/
+      block_start[i] = -1;
+      block_epoch[i] = -1;
+      block_accept[i] = ACCEPT_NO;
+      block_output[i] = 0;
+      block_tag[i] = -1;
+    end
+
+    // A smooth 2x2 channel, 1.0 = 2^14
+    for (int k = 0; k < BINS; k++) begin
+      real phase;
+      /*verilator unroll_disable*/
+      phase = 2.0 * 3.14159265358979 * k / 64.0;
+      channel_re[0][k] = int'(16384.0 * (0.86 + 0.08 * $cos(phase)));
+      channel_im[0][k] = int'(16384.0 * (0.10 * $sin(phase)));
+      channel_re[1][k] = int'(16384.0 * (0.17 * $cos(3.0 * phase + 0.7)));
+      channel_im[1][k] = int'(16384.0 * (0.17 * $sin(3.0 * phase + 0.7)));
+      channel_re[2][k] = int'(16384.0 * (-0.12 * $sin(2.0 * phase)));
+      channel_im[2][k] = int'(16384.0 * (0.14 * $cos(2.0 * phase - 0.4)));
+      channel_re[3][k] = int'(16384.0 * (0.80 - 0.06 * $sin(phase)));
+      channel_im[3][k] = int'(16384.0 * (-0.09 * $cos(phase)));
+    end
+  endfunction
+
+endpackage
