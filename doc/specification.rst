@@ -258,7 +258,23 @@ The read-out request ``grad_rd_req`` names a parity. The lane first finishes eve
 parity in its X/E buffer, then streams the 32 words in order arm·8 + m on ``grad_rd_valid`` and
 ``grad_rd_data``, using read-port cycles that the correlator leaves free. A word whose written bit
 is clear is sent as 0. Each word read clears its written bit. The top sends a new request to a lane
-only after the 32 words of the last one have arrived.
+only after the 32 words of the last one have arrived, and only after ``win_close``, because the
+lane waits until no block of the requested parity is in its buffer, including blocks that arrive
+after the request. A second request while one is streaming is ignored.
+
+Some further rules settle cases that the description above leaves open. A block takes its X/E
+entry at beat 0 but is paired only once its last beat is in. In one cycle, a flush or a waiting
+read-out releases a pending first block before an arriving block is paired. A block cut short by a
+new ``err_in_first`` before its fourth beat is discarded and its entry reused. ``ctl_acc_clear``
+keeps a block whose beat 0 arrives in the clear cycle, and a read-out already streaming continues
+and sends zeros for the cleared words. ``sts_xe_drop`` pulses one cycle after the beat 0 that was
+dropped, and ``sts_xe_level`` lags the buffer by one cycle.
+
+The tap broadcast (``tap_valid``, ``tap_addr``, ``tap_data``, ``tap_apply``) is registered at the lane
+input like every other port. A beat that arrives with an apply reads the staging taps directly, so
+the behaviour at the ports is the one described under *Lane timing*. After reset the working taps
+read as the identity until the first apply, which the lane keeps as a flag rather than as 1,024
+reset flops.
 
 Top ``fdeq``
 ------------
