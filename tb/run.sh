@@ -1,11 +1,22 @@
 #!/usr/bin/env bash
 # Builds the top testbench with Verilator and runs each of its runs; exits 1 if any run fails.
 # Usage: tb/run.sh [+test=NAME ...]   (from anywhere; runs from the repository root)
+# BENCH_RTL=DIR takes the RTL from a copy of rtl/ at DIR, BENCH_BUILD=DIR builds in DIR.
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
+rtl_root=${BENCH_RTL:-rtl}
 mkdir -p "$build"
+
+# One build and run at a time in a build folder
+exec 9> "$build/.lock"
+flock 9
+
+if [ ! -d "$rtl_root" ]; then
+  echo "run.sh: no RTL folder $rtl_root"
+  exit 1
+fi
 
 bench_files=(tb/fdeq_tb_reference.sv tb/fdeq_tb_state.sv tb/fdeq_tb_source.sv tb/fdeq_tb_neighbor.sv
              tb/fdeq_tb_monitor.sv tb/fdeq_tb_host.sv tb/fdeq_tb.sv)
@@ -15,13 +26,16 @@ runs=("+test=workload" "+test=dsp_reset" "+test=cfg_reset" "+test=snapshot" "+te
 # RTL list and runs from the design description once it exists; packages must come before their users
 if [ -f designs/fdeq.json ]; then
   mapfile -t rtl_files < <(python3 -c '
-import glob, json
+import glob, json, sys
 files = []
+root = sys.argv[1]
 for pattern in json.load(open("designs/fdeq.json"))["files"] + ["rtl/macros/*.sv"]:
+    if pattern.startswith("rtl/"):
+        pattern = root + pattern[3:]
     for name in sorted(glob.glob(pattern)):
         if name not in files:
             files.append(name)
-print("\n".join(files))')
+print("\n".join(files))' "$rtl_root")
   mapfile -t listed < <(python3 -c '
 import json
 bench = json.load(open("designs/fdeq.json")).get("bench") or {}
@@ -30,9 +44,9 @@ print("\n".join(bench.get("plusargs") or []))')
     runs=("${listed[@]}")
   fi
 else
-  rtl_files=(rtl/common/fdeq_pkg.sv)
-  for file in rtl/macros/*.sv rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv; do
-    [ "$file" != rtl/common/fdeq_pkg.sv ] && rtl_files+=("$file")
+  rtl_files=("$rtl_root/common/fdeq_pkg.sv")
+  for file in "$rtl_root"/macros/*.sv "$rtl_root"/common/*.sv "$rtl_root"/lane/*.sv "$rtl_root"/top/*.sv; do
+    [ "$file" != "$rtl_root/common/fdeq_pkg.sv" ] && rtl_files+=("$file")
   done
 fi
 if [ "$#" -gt 0 ]; then
