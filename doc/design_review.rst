@@ -158,8 +158,9 @@ Second read
      - Gates are forced on during dsp reset and test mode. Gate changes wait for an idle engine and
        tap unit, a gated lane is not read, adaptation is suspended while any lane is off, and a lane
        turned on again has its buffers cleared and the working set sent again.
-     - Lane clock gating bench run.
-     - open
+     - Lane clock gating bench run: lanes 4 to 7 gated off through a dsp reset, then every lane must
+       run identity taps; gated lanes keep their taps through a restore.
+     - passed in the lane_gating run
    * - S4
      - After a dsp reset the set pointers can name a half-written set as last good, and the RAM's
        working set differs from the lanes' identity taps.

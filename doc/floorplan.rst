@@ -118,11 +118,15 @@ The lane's pins are grouped by where their wires go:
        ``sts_*``, scan and test
      - face the channel below the lane
 
-A middle lane's outputs and errors then cross into the east channel or the common region through
-its own east edge. A west lane's outputs and errors enter the trunk channel and must cross the
-middle column in a row channel. That crossing sets the channel widths. Each count below is at the
-busiest cut of the channel, which is inside the middle column's span. Lane control is
-``ctl_acc_clear``, ``sts_*``, ``grad_rd_req``, ``grad_rd_parity``, ``rst_n``, ``test_mode``,
+The counts below assume these sides. With the outputs and errors on the north or south edge
+instead, each row channel would also carry a middle lane's 158 output and error wires past half of
+that lane, and the upper row channels would need about 17 um, over the 12 um limit.
+
+With the sides above, a middle lane's outputs and errors cross into the east channel or the common
+region through its own east edge. A west lane's outputs and errors enter the trunk channel and
+must cross the middle column in a row channel. That crossing sets the channel widths. Each count
+below is at the busiest cut of the channel, which is inside the middle column's span. Lane control
+is ``ctl_acc_clear``, ``sts_*``, ``grad_rd_req``, ``grad_rd_parity``, ``rst_n``, ``test_mode``,
 ``scan_enable`` and the four scan ports, 13 wires a lane.
 
 .. list-table:: Wires through each channel
@@ -160,8 +164,8 @@ wires per um, rounded up to the 2.16 um grid.
 The vertical channels carry vertical wires on M3 and M5 (48.6 tracks per um, 31.6 at 65%):
 
 * The trunk channel between the west and middle columns (8.10 um) takes a west lane's 158 output
-  and error wires from its east edge down to the channel below it (5.0 um), the dsp_clk trunk on
-  M7 and the eight lane clock gates.
+  and error wires from its east edge down to the channel below it, which need 5.0 um of M3 and
+  M5, the dsp_clk trunk on M7 and the eight lane clock gates.
 * The east channel between the middle column and the notch (8.10 um) takes the error port
   registers and the middle lanes' east edges. At its foot it carries the outputs of the middle
   lanes of rows 1 to 3 (246), of the west lanes of rows 2 and 3 (164) and the tap broadcast (136),
@@ -215,25 +219,33 @@ Pins
      - M5
      - under the register block, west of the tap RAM
 
+The input, error and output registers stay beside their pins. Each has a two-pin net on either
+side, so the placer would leave it anywhere between the pin and its logic. Placement regions hold
+the input registers in the west SRAM column, the output registers in a 10.8 um strip at the east
+edge, and the error registers in the east channel and along the notch's south edge.
+
 Common region
 -------------
 
 The output registers keep a 10.8 um strip at the east edge, beside the ``eq_*`` pins. The tap RAM
-stands upright west of that strip with its pins facing west, towards the tap unit. The reorder RAM
-and the two snapshot RAMs form a column 45.4 um east of the region's west edge. The reorder RAM
-faces west, towards the engine, and the snapshot RAMs face east, towards the tap unit that writes
-them and the register block that reads them. Wires cross over every SRAM on M5 to M7, because the
-SRAMs block only M1 to M4.
+stands upright west of that strip with its pins facing west, towards the tap unit. The engine takes
+the west 45% of the region, and the reorder RAM stands at its east side, facing it. The two
+snapshot RAMs stand beside the reorder RAM and face east, towards the tap unit that writes them and
+the register block that reads them. Every SRAM of the region starts at the height of the lowest
+lane row and ends below the row channel above it, because that channel's rows hold lane clock
+gates and must not be cut. Wires cross over every SRAM on M5 to M7, since the SRAMs block only M1
+to M4.
 
 Clocks
 ------
 
 The dsp_clk pin and its root mux sit at the foot of the trunk channel. The trunk runs up that
-channel on M7, with a rib into each row channel. Each lane's clock gate stands at the trunk, in the
-row channel below its lane, and its branch feeds the lane's clock pin and the clock pins of the
-lane's two SRAMs. A middle lane's pin and SRAMs are within 15 um of the trunk. A west lane's are at
-the far end of the rib, about 165 um west, and the tree builder balances the difference. The
-common region's registers and SRAMs hang on their own branch from the trunk's foot.
+channel on M7, with a rib into each row channel. The floorplan fixes each lane's clock gate at the
+trunk, in the row channel below its lane, and the gate's branch feeds the lane's clock pin and the
+clock pins of the lane's two SRAMs. A middle lane's pin and SRAMs are within 15 um of the trunk.
+A west lane's are at the far end of the rib, about 165 um west, and the tree builder balances the
+difference. The common region's registers and SRAMs hang on their own branch from the trunk's
+foot.
 
 .. list-table:: Clock targets
    :header-rows: 1
@@ -286,6 +298,16 @@ the lane's hold-buffer share and not the top's. The early clock costs the paths 
 period, so that is free. The read data path gains the same 40 ps. Forty ps is half of the
 lane's 80 ps skew budget, which is why we do not clock the SRAMs earlier still.
 
+Scan chains
+~~~~~~~~~~~
+
+Chain k runs from ``scan_in[k]`` through a segment of top flops, a lockup latch and chain k mod 2 of
+lane k/2, and leaves the lane on ``scan_out[k]``. The top flops of the dsp tree are split into 16
+equal segments in strips from west to east, so the west column's chains take the western flops.
+The flops of the cfg tree lead the last chain and meet the dsp segment through a lockup latch of
+their own. Each lockup latch opens while the clock of the flop before it is low. The reset
+synchronizers use the kit's asynchronous-reset flop, which has no scan twin, and are in no chain.
+
 Power grid
 ----------
 
@@ -317,8 +339,9 @@ the whole bounding box, with VDD and VSS bumps alternating. The grid is:
 
 M8 and M9 carry power only, so the top routes signals on M2 to M7. The block draws about 290 mW
 at the typical corner by the first-pass figures (eight lanes at 25 mW, 30 mW of top logic, 62 mW
-of SRAMs). About 49 bumps of each net fall on the L, so each carries about 8.5 mA. The top's share of the static drop is 2% and the lane's 1%.
-The drop is measured on the routed block, with the bump sites as the supply sources.
+of SRAMs). About 49 bumps of each net fall on the L, so each carries about 8.5 mA. The top's
+share of the static drop is 2% and the lane's 1%. The drop is measured on the routed block, with
+the bump sites as the supply sources.
 
 The pocket above the top west lane's SRAMs, between the core's west edge and the lane, is reached
 by no strap. The floorplan makes no rows there.
@@ -327,5 +350,7 @@ Tool support
 ------------
 
 OpenROAD takes the L outline directly. ``initialize_floorplan`` builds polygon-aware rows for an L
-die and core, so the LEF, the pins and the power grid see the real shape and no blockage stands in
-for the notch.
+die and core, so the LEF, the pins and the power grid see the real shape. The global placer,
+however, spreads cells over the core's bounding box, and its timing repair dropped buffers into
+the notch (555 cells in one trial). A placement blockage over the notch keeps them out. It is the
+only stand-in for the shape.

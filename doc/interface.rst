@@ -408,7 +408,8 @@ LANE_CLOCK_ENABLE turns off the clock of a lane (bins 2l and 2l+1 of every beat)
 hold no defined value. The dsp side applies a new value only between updates, never
 while a gradient read-out, update or command runs. While any lane is off, adaptation is suspended
 (windows are skipped). When a lane is turned on again, its gradient buffers are cleared and the
-working set is sent to every lane again and applied, if working_valid is 1. Every lane clock is on
+working set is sent to every lane again and applied, if working_valid is 1. Until that apply, the
+lane keeps the taps it held when its clock was turned off. Every lane clock is on
 while the dsp domain is in reset and while test_mode is 1.
 
 Resets

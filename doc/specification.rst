@@ -172,7 +172,8 @@ arrives on ``ctl_lane_id``, tied at the top.
    * - err_in_flush
      - in
      - 1
-     - pulse: a pending lone first block of a pair runs alone
+     - pulse: a pending lone first block of a pair runs alone, and a block still being received is
+       discarded
    * - held_wen, held_waddr[5:0], held_wdata[63:0], held_ren, held_raddr[5:0]
      - out
      -
@@ -247,7 +248,9 @@ entry, so the read never waits behind the multiplier.
 
 Blocks are paired by tag: tag[3] = 0 is the first of pair tag[7:4], tag[3] = 1 the second. A
 second whose first is pending in the buffer (same pair number and parity) starts the pair. A first
-waits for its second. A pending first runs alone when ``err_in_flush`` pulses, when another first
+waits for its second. The error unit also pulses ``err_in_flush`` when a forwarded block is cut short by an error block
+that is not forwarded, because the lane would otherwise keep the short block's entry. A pending
+first runs alone when ``err_in_flush`` pulses, when another first
 arrives, when a second of another pair arrives, or when the engine asks for its window's buffer.
 A pair (or a lone block) runs as 32 read-modify-writes back to back, one per accumulator word
 (arm, m), adding both blocks' products. A write to a word whose written bit is clear skips the

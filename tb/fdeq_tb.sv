@@ -740,6 +740,23 @@ module fdeq_tb;
     expect_read(REG_TAP_WRITE_DATA0, 32'h0, '1, "after cfg reset");
     expect_read(REG_CONTROL, 32'h0003_0101, '1, "after cfg reset");
     check_status("after cfg reset");
+
+    // Requests presented as the reset asserts are not acknowledged once it has taken effect
+    for (int offset = 0; offset < 3; offset++) begin
+      cfg_reset_fall();
+      fork
+        begin
+          wait_cfg(offset);
+          u_host.access(0, REG_ID, '0, 100, 1);
+        end
+        begin
+          wait_cfg(20);
+          cfg_reset_rise();
+        end
+      join
+      wait_cfg(4);
+    end
+    expect_read(REG_ID, ID_VALUE, '1, "after cfg resets in a request");
     updates = update_switches;
     wait_updates(updates + 1, 3000, "update after cfg reset");
 
@@ -838,7 +855,26 @@ module fdeq_tb;
     check_counters("end of snapshot test");
   endtask
 
-  // Errors at the latest arrival, a restart that skips tags, a long stall, bad tags and a short block
+  // Newest input block at a position of its window within the range
+  task automatic wait_window_position(input int low, input int high);
+    while (block_sequence(last_start_id) < 0 || block_sequence(last_start_id) % 256 < low
+           || block_sequence(last_start_id) % 256 > high) begin
+      wait_dsp(4);
+    end
+  endtask
+
+  // Newest block with its equalized output complete and at the offset within its pair of 16, at least back
+  // blocks older than the newest complete one
+  function automatic int recent_block(input int offset, input int back);
+    int id;
+    id = last_start_id;
+    while (id > 0 && (block_output[id % BLOCK_RING] != 1 || block_start[id % BLOCK_RING] + 20 > cycle)) id--;
+    id -= back;
+    while (id > 0 && block_sequence(id) % 16 != offset) id--;
+    return id;
+  endfunction
+
+  // Errors at the latest arrival, a restart that skips tags, a long stall, bad tags and short blocks
   task automatic test_error_late();
     arm_bins_t taps;
     logic [31:0] value;
@@ -892,12 +928,61 @@ module fdeq_tb;
     u_neighbor.inject(id, block_tag[id % BLOCK_RING], 4, 0);
     wait_updates(update_switches + 2, 4000, "updates after stall and short block");
 
+    // Tag 248 of a window that has closed
+    wait_window_position(40, 100);
+    id = last_start_id - block_sequence(last_start_id) % 256 - 8;
+    u_neighbor.inject(id, block_tag[id % BLOCK_RING], 4, 0);
+    wait_dsp(100);
+    check_counters("block of a closed window");
+
+    // A short block in the second X/E entry, and the next block in the first
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_dsp(700);
+    wait_window_position(40, 180);
+    id = recent_block(8, 0);
+    u_neighbor.inject(id, block_tag[id % BLOCK_RING], 4, 0);
+    u_neighbor.inject(id - 8, block_tag[(id - 8) % BLOCK_RING], 2, 0);
+    wait_dsp(80);
+    u_neighbor.inject(id - 8, block_tag[(id - 8) % BLOCK_RING], 4, 0);
+    wait_dsp(20);
+    mute_to = cycle;
+    wait_updates(update_switches + 2, 4000, "updates after a short block in the second entry");
+
+    // A lone first block of the window before must run while a short block of this window holds another
+    // X/E entry and no error follows
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_dsp(700);
+    wait_window_position(30, 90);
+    id = last_start_id - block_sequence(last_start_id) % 256;
+    u_neighbor.inject(id - 24, block_tag[(id - 24) % BLOCK_RING], 4, 0);
+    u_neighbor.inject(id - 16, block_tag[(id - 16) % BLOCK_RING], 4, 0);
+    wait_dsp(80);
+    u_neighbor.inject(id, block_tag[id % BLOCK_RING], 2, 0);
+    u_neighbor.inject(id + 1, block_tag[(id + 1) % BLOCK_RING], 4, 0);
+    wait_updates(update_switches + 1, 3000, "update of a window whose last block ran alone");
+
+    // A partner block cut short by an unsampled block, with no error after it, must not keep its X/E
+    // entry: the window still updates and a later command completes
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_dsp(700);
+    wait_window_position(60, 180);
+    id = recent_block(0, 9);
+    u_neighbor.inject(id - 8, block_tag[(id - 8) % BLOCK_RING], 4, 0);
+    u_neighbor.inject(id, block_tag[id % BLOCK_RING], 4, 0);
+    wait_dsp(80);
+    u_neighbor.inject(id + 8, block_tag[(id + 8) % BLOCK_RING], 2, 0);
+    u_neighbor.inject(id + 9, block_tag[(id + 9) % BLOCK_RING], 4, 0);
+    wait_updates(update_switches + 1, 3000, "update of a window whose last partner was cut short");
+
     mute_from = cycle;
     mute_to = NEVER;
     wait_quiet(6000);
     check_counters("end of late error test");
     read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), value);
-    if (value != 1) fail($sformatf("ERR_SHORT is %0d after one short block", value));
+    if (value != 4) fail($sformatf("ERR_SHORT is %0d after four short blocks", value));
     command(SNAPSHOT, 0, "final snapshot");
     check_snapshot("final snapshot");
   endtask
@@ -1064,9 +1149,6 @@ module fdeq_tb;
   // Lane clock gating in traffic
   task automatic test_lane_gating();
     arm_bins_t taps;
-    logic [31:0] value;
-    int window_count;
-    int updates;
     start_run();
     error_delay = 64;
     source_on = 1;
@@ -1079,46 +1161,84 @@ module fdeq_tb;
     write_control(1, 1, 3);
     wait_updates(1, 5000, "first update");
 
-    // Lane 3 off, with its X/E buffer empty
+    lanes_off_and_on(8'hA5);
+    lanes_off_and_on(8'h5A);
     mute_from = cycle;
     mute_to = NEVER;
-    wait_dsp(60);
-    lane_check = 8'hF7;
-    write_lane_enable(8'hF7);
-    expect_read(REG_LANE_CLOCK_ENABLE, 32'hF7, 32'hFF, "lane 3 off");
-    wait_lanes_gated(1, "lane 3 off");
-    check_status("lane 3 off");
+    wait_quiet(6000);
+    command(SNAPSHOT, 0, "snapshot with every lane on");
+    check_snapshot("snapshot with every lane on");
+    check_counters("lanes on again");
+
+    // Lanes that are off when the dsp reset comes run identity taps after it
+    lane_check = 8'h0F;
+    write_lane_enable(8'h0F);
+    wait_lanes_gated(1, "lanes 4 to 7 off");
+    dsp_reset(cycle + 20, 24);
+    wait_dsp(400);
+    check_status("after dsp reset with lanes off");
+    check_counters("end of lane gating test");
+  endtask
+
+  // Some lanes off in traffic while a restore changes the taps, then every lane on again
+  task automatic lanes_off_and_on(input logic [7:0] enable);
+    logic [31:0] value;
+    int window_count;
+    int updates;
+    string what;
+    what = $sformatf("lane enable 0x%02h", enable);
+
+    // Off with their X/E buffers empty and no tap change due
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    taps_back = taps_now;
+    lane_check = enable;
+    write_lane_enable(enable);
+    expect_read(REG_LANE_CLOCK_ENABLE, 32'(enable), 32'hFF, what);
+    wait_lanes_gated(1, what);
+    check_status(what);
     mute_to = cycle + 100;
 
-    // Adaptation is suspended; a restore reaches the other lanes
-    command(RESTORE, 0, "restore with lane 3 off");
-    wait_switches(command_switches + 1, 3000, "restore with lane 3 off");
+    // Adaptation is suspended; a restore reaches the lanes that are on
+    command(RESTORE, 0, {"restore with ", what});
+    wait_switches(command_switches + 1, 3000, {"restore with ", what});
     updates = update_switches;
     window_count = windows_ended;
     wait_windows(window_count + 1, 3000);
 
-    // No errors for a whole window before the lane comes back
+    // No errors for a whole window before the lanes come back
     mute_from = cycle;
     mute_to = NEVER;
     window_count = windows_ended;
     wait_windows(window_count + 1, 3000);
     wait_dsp(UPDATE_BOUND + 100);
-    if (update_switches != updates) fail("taps updated while lane 3 was off");
+    if (update_switches != updates) fail($sformatf("taps updated with %s", what));
+    for (int l = 0; l < 8; l++) begin
+      back_old_blocks[l] = 0;
+      back_switched[l] = 0;
+    end
+    // Blocks that entered before the clocks were on again may hold undefined bins, so we check from a
+    // little after the acknowledge
     write_lane_enable(8'hFF);
+    lane_back_from = cycle + 16;
+    lane_back = ~enable;
     wait_dsp(300);
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      if (!lane_back[l]) continue;
+      $display("%s: lane %0d on its old taps for %0d blocks after it was turned on", what, l, back_old_blocks[l]);
+      if (back_old_blocks[l] == 0) fail($sformatf("lane %0d took a tap change while its clock was off", l));
+      if (!back_switched[l]) fail($sformatf("the working set was not applied again to lane %0d", l));
+    end
+    lane_back = 8'h00;
     lane_check = 8'hFF;
-    wait_lanes_gated(0, "lane 3 on");
-    check_status("lane 3 on");
+    wait_lanes_gated(0, "every lane on");
+    check_status("every lane on");
     mute_to = cycle;
 
     // Adaptation resumes in every lane
-    wait_updates(update_switches + 2, 6000, "updates after lane 3 is on");
-    mute_from = cycle;
-    mute_to = NEVER;
-    wait_quiet(6000);
-    command(SNAPSHOT, 0, "final snapshot");
-    check_snapshot("final snapshot");
-    check_counters("end of lane gating test");
+    wait_updates(update_switches + 2, 6000, {"updates after ", what});
   endtask
 
   // Register port edges
@@ -1126,6 +1246,8 @@ module fdeq_tb;
     logic [15:0] unmapped [8] = '{16'h000A, 16'h000F, 16'h001A, 16'h0020, 16'h03FF, 16'h0500, 16'h8000, 16'hFFFF};
     logic [31:0] value;
     logic [31:0] previous [COUNTERS];
+    bit sweep_done;
+    bit sweep_failed;
     start_run();
     check_reset_values("reset values");
     for (int i = 0; i < COUNTERS; i++) expect_read(REG_ERR_UNSAMPLED + 16'(i), 32'h0, '1, "counter after reset");
@@ -1183,6 +1305,28 @@ module fdeq_tb;
     check_status("access_dropped cleared");
     wait (dsp_rst_n == 1'b1);
     wait_cfg(20);
+
+    // lanes_gated stays 0 around dsp resets whose release is swept over several cfg periods
+    sweep_done = 0;
+    sweep_failed = 0;
+    fork
+      begin
+        for (int i = 0; i < 40; i++) dsp_reset(cycle + 8, 16 + i);
+        wait_dsp(20);
+        sweep_done = 1;
+      end
+      begin
+        logic [31:0] status;
+        while (!sweep_done) begin
+          read_register(REG_STATUS, status);
+          if (status[STATUS_LANES_GATED] && !sweep_failed) begin
+            fail("STATUS.lanes_gated reads 1 around a dsp reset with every lane enabled");
+            sweep_failed = 1;
+          end
+        end
+      end
+    join
+    check_status("after dsp resets");
 
     // Counters move with traffic and never step back
     error_delay = 64;

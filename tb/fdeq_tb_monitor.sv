@@ -19,6 +19,36 @@ module fdeq_tb_monitor (
     return 1;
   endfunction
 
+  function automatic bit lane_matches(input logic [39:0] expected [BINS], input int slot, input int lane);
+    for (int k = 0; k < BINS; k++) begin
+      /*verilator unroll_disable*/
+      if ((k % 16) / 2 == lane && expected[k] != block_y[slot][k]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // A lane turned on again uses the taps it held when it was turned off until the working set is applied again
+  function automatic void check_lanes_back(int id);
+    int slot;
+    logic [39:0] expected_back [BINS];
+    logic [39:0] expected_now [BINS];
+    slot = id % BLOCK_RING;
+    equalize_block(taps_back, block_x[slot], expected_back);
+    equalize_block(taps_now, block_x[slot], expected_now);
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      if (!lane_back[l]) continue;
+      if (!back_switched[l] && lane_matches(expected_back, slot, l)) begin
+        back_old_blocks[l]++;
+      end else if (lane_matches(expected_now, slot, l)) begin
+        back_switched[l] = 1;
+      end else begin
+        fail($sformatf("equalized block tag %0d: lane %0d, turned on again, fits neither its old taps nor the working set",
+                       block_tag[slot], l));
+      end
+    end
+  endfunction
+
   function automatic string first_difference(input logic [39:0] expected [BINS], input int slot);
     for (int k = 0; k < BINS; k++) begin
       /*verilator unroll_disable*/
@@ -137,6 +167,7 @@ module fdeq_tb_monitor (
     slot = id % BLOCK_RING;
     if (block_epoch[slot] != epoch) return;
     check_taps(id);
+    if (lane_back != 0 && block_start[slot] >= lane_back_from) check_lanes_back(id);
     schedule_ids.push_back(id);
   endfunction
 

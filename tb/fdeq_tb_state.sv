@@ -133,6 +133,13 @@ package fdeq_tb_state;
   int grad_shift = 0;
   int state_change_cycle = -100000;
 
+  // Lanes turned on again, checked against the taps they held when turned off until they switch
+  logic [7:0] lane_back = 8'h00;
+  int lane_back_from = 0;
+  arm_bins_t taps_back;
+  int back_old_blocks [8];
+  bit back_switched [8];
+
   // Expected tap changes, oldest first
   localparam int CHANGE_SLOTS = 8;
   int change_count = 0;
@@ -361,6 +368,7 @@ package fdeq_tb_state;
     grad_shift = 0;
     lane_enable = 8'hFF;
     lane_check = 8'hFF;
+    lane_back = 8'h00;
     next_window_to_end = 0;
     previous_tag = -1;
     ambiguous_since = -1;

@@ -148,6 +148,7 @@ module fdeq_lane
     .err_in_tag     (err_in_tag),
     .err_in_parity  (err_in_parity),
     .err_in_data    (err_in_data),
+    .err_in_flush   (err_in_flush),
     .held_wen       (held_wen),
     .held_waddr     (held_waddr),
     .held_wdata     (held_wdata),

@@ -24,6 +24,7 @@ module fdeq_lane_xe_buffer
   input  logic [TAG_BITS-1:0]         err_in_tag,
   input  logic                        err_in_parity,
   input  logic [63:0]                 err_in_data,
+  input  logic                        err_in_flush,
 
   // held-input SRAM
   output logic                        held_wen,
@@ -87,6 +88,7 @@ module fdeq_lane_xe_buffer
   // Error input register
   logic                error_valid;
   logic                error_first;
+  logic                error_flush;
   logic [TAG_BITS-1:0] error_tag;
   logic                error_parity;
   logic [63:0]         error_data;
@@ -95,9 +97,11 @@ module fdeq_lane_xe_buffer
     if (!rst_n) begin
       error_valid <= 1'b0;
       error_first <= 1'b0;
+      error_flush <= 1'b0;
     end else begin
       error_valid <= err_in_valid;
       error_first <= err_in_first;
+      error_flush <= err_in_flush;
     end
   end
 
@@ -153,7 +157,9 @@ module fdeq_lane_xe_buffer
   assign write_slot = block_start ? error_tag[SLOT_SHIFT+:SLOT_BITS] : fill_tag[SLOT_SHIFT+:SLOT_BITS];
   assign block_done = beat_write && write_beat == 2'(BEATS - 1);
   assign accept_mask = accept ? ENTRIES'(1) << new_entry : '0;
-  assign abandon_mask = block_start ? fill_mask : '0;
+  // A flush also ends a block that stopped short, because the block that cut it off may not
+  // have been forwarded to the lanes
+  assign abandon_mask = (block_start || error_flush) ? fill_mask : '0;
 
   always_ff @(posedge dsp_clk) begin
     if (!rst_n) begin
@@ -171,7 +177,7 @@ module fdeq_lane_xe_buffer
     end else if (beat_write) begin
       filling <= !block_done;
       fill_beat <= fill_beat + 2'd1;
-    end else if (clear) begin
+    end else if (clear || error_flush) begin
       filling <= 1'b0;
     end
   end

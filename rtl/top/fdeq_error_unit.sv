@@ -105,6 +105,7 @@ module fdeq_error_unit
   logic                        partner_gone;
   logic                        flush_pending;
   logic                        flush_issue;
+  logic                        short_abandon;
 
   logic [7:0]                  drop_seen;
   logic [7:0]                  drop_last;
@@ -263,6 +264,10 @@ module fdeq_error_unit
                        | (track_age > PARTNER_LATE_AGE));
   assign flush_issue = flush_pending & ~forward_beat & ~(block_open & block_forward);
 
+  // A forwarded block cut short by a block that is not forwarded would hold its X/E entry in the
+  // lanes, so the lanes are flushed, which also discards a partly received block
+  assign short_abandon = block_short & block_forward & ~start_accept;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       track_valid <= 1'b0;
@@ -289,7 +294,7 @@ module fdeq_error_unit
     end else begin
       lane_err_valid <= forward_beat;
       lane_err_first <= start_accept;
-      lane_err_flush <= flush_issue;
+      lane_err_flush <= flush_issue | short_abandon;
     end
   end
 
