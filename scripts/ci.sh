@@ -24,13 +24,14 @@ step() {
 # Reference model
 step model python3 -m pytest -q model tests/cases
 
-# Function: lock, design and bench at both levels
-step signoff_fdeq_lane_function signoff run signoff/fdeq_lane.toml --only lock,design,bench --out build/ci/signoff_fdeq_lane_function
-step signoff_fdeq_function signoff run signoff/fdeq.toml --only lock,design,bench --out build/ci/signoff_fdeq_function
+# Function: lock, design, bench and mutants at both levels
+step signoff_fdeq_lane_function signoff run signoff/fdeq_lane.toml --only lock,design,bench,mutants --out build/ci/signoff_fdeq_lane_function
+step signoff_fdeq_function signoff run signoff/fdeq.toml --only lock,design,bench,mutants --out build/ci/signoff_fdeq_function
 
 # Lane flow through global placement, then the early checks and the floorplan check
 step flow_fdeq_lane make ci-flow-lane NUM_THREADS=8
 step signoff_fdeq_lane_early signoff run signoff/fdeq_lane.toml --early build/fdeq_lane/3_place.odb --out build/ci/signoff_fdeq_lane_early
+step synth_fdeq make fdeq-synth NUM_THREADS=8
 step signoff_fdeq_early signoff run signoff/fdeq.toml --early build/fdeq/synth.v --out build/ci/signoff_fdeq_early
 step floorplan_check python3 scripts/check_floorplan.py fdeq_lane
 

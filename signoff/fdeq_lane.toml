@@ -6,6 +6,55 @@ synth = "build/fdeq_lane/synth.v"
 odb = "build/fdeq_lane/final.odb"
 gds = "build/fdeq_lane/final.gds"
 
+# Lane port budgets, derived from the boundary paths in the comments of
+# constraints/fdeq_lane.func.sdc (lane to its SRAMs and back, top to lane)
+[[timing.port]]
+name = "held_rdata*"
+input_ns = [0.12, 0.26]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "acc_rdata*"
+input_ns = [0.12, 0.26]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "held_*"
+output_ns = [-0.06, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "acc_*"
+output_ns = [-0.06, 0.15]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+against = "pin"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+against = "pin"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fdeq_lane.func.sdc"]
