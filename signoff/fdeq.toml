@@ -31,3 +31,105 @@ name = "fdeq_lane"
 lef = "build/fdeq_lane/views/fdeq_lane.lef"
 gds = "build/fdeq_lane/final.gds"
 lib = { slow = "build/fdeq_lane/views/fdeq_lane_SS.lib", typical = "build/fdeq_lane/views/fdeq_lane_TT.lib", fast = "build/fdeq_lane/views/fdeq_lane_FF.lib" }
+
+# Ports that the specification gives no budget, as the SDC constrains them
+# Clocks and static test controls: drivers alone
+[[timing.port]]
+name = "dsp_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_clk"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_enable"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Resets enter through synchronizers, bounded by set_max_delay in the SDC
+[[timing.port]]
+name = "dsp_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan ports in functional mode are static and get half a dsp period
+[[timing.port]]
+name = "scan_clk"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Functional ports in shift mode are held by the tester and get its half-period budget
+[[timing.port]]
+name = "scan_clk"
+modes = ["shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "err_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+[[timing.port]]
+name = "dsp_clk"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "cfg_clk"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
