@@ -823,10 +823,11 @@ module fdeq_tb;
     check_counters("end of cfg reset test");
   endtask
 
-  // Snapshot requested as each update writes its set back
+  // Snapshot requested as each update writes its set back, and one that is running as a window
+  // closes (offset 0), which the update must wait for and still apply within its bound
   task automatic test_snapshot();
     arm_bins_t taps;
-    int offsets [4] = '{400, 250, 150, 60};
+    int offsets [5] = '{400, 250, 150, 60, 0};
     int loop;
     int window_count;
     int issue;
@@ -841,11 +842,15 @@ module fdeq_tb;
     write_control(1, 1, 3);
     wait_updates(1, 5000, "first update");
     loop = loop_cycles_last > 100 ? loop_cycles_last : 400;
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 5; trial++) begin
       /*verilator unroll_disable*/
       window_count = windows_ended;
       wait_windows(window_count + 1, 3000);
-      issue = last_window_end + loop - offsets[trial] - command_round_trip / 2;
+      if (offsets[trial] == 0) begin
+        issue = last_window_end + 1024 - 40 - command_round_trip / 2;
+      end else begin
+        issue = last_window_end + loop - offsets[trial] - command_round_trip / 2;
+      end
       $display("snapshot %0d: window end %0d, command at %0d", trial, last_window_end, issue);
       while (cycle < issue) @(negedge dsp_clk);
       command(SNAPSHOT, 0, $sformatf("snapshot %0d", trial));
