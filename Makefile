@@ -1,0 +1,103 @@
+# Drywall-FDEQ build: make <level>-<stage>, for example make fdeq_lane-place
+#
+# A stage reruns when the content of its inputs changes. build/<level>/<stage>.hash holds the hash of
+# the stage's input files, and the hash of the stage before it is one of those inputs.
+
+SHELL := bash
+NUM_THREADS ?= 6
+STAGE_TIMEOUT ?= 7200
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+LEVELS := fdeq_lane fdeq
+
+RTL_fdeq_lane := rtl/common/fdeq_pkg.sv $(sort $(wildcard rtl/lane/*.sv))
+RTL_fdeq := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv rtl/lane/*.sv rtl/macros/*.sv))
+
+LIB := flow/lib/setup.tcl
+INPUTS_synth = flow/lib/synth.tcl flow/$(1)/settings.tcl $(RTL_$(1))
+INPUTS_floorplan = build/$(1)/synth.hash $(LIB) flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/report.tcl \
+	flow/lib/floorplan.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl constraints/$(1).func.sdc
+INPUTS_pdn = build/$(1)/floorplan.hash $(LIB) flow/lib/pdn.tcl flow/$(1)/pdn.tcl
+INPUTS_place = build/$(1)/pdn.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/place.tcl \
+	constraints/$(1).func.sdc
+INPUTS_cts = build/$(1)/place.hash $(LIB) flow/lib/cts.tcl constraints/$(1).func.sdc
+INPUTS_route = build/$(1)/cts.hash $(LIB) flow/lib/route.tcl constraints/$(1).func.sdc
+INPUTS_final = build/$(1)/route.hash $(LIB) flow/lib/views.tcl $(wildcard constraints/$(1).*.sdc)
+
+OUTPUT_synth = build/$(1)/synth.v
+OUTPUT_floorplan = build/$(1)/2_1_floorplan.odb
+OUTPUT_pdn = build/$(1)/2_2_pdn.odb
+OUTPUT_place = build/$(1)/3_place.odb
+OUTPUT_cts = build/$(1)/4_cts.odb
+OUTPUT_route = build/$(1)/5_route.odb
+OUTPUT_final = build/$(1)/final.odb
+
+COMMAND_synth = yosys -c flow/lib/synth.tcl
+COMMAND_floorplan = $(OPENROAD) flow/lib/floorplan.tcl
+COMMAND_pdn = $(OPENROAD) flow/lib/pdn.tcl
+COMMAND_place = $(OPENROAD) flow/lib/place.tcl
+COMMAND_cts = $(OPENROAD) flow/lib/cts.tcl
+COMMAND_route = $(OPENROAD) flow/lib/route.tcl
+COMMAND_final = $(OPENROAD) flow/lib/views.tcl
+
+STAGES := synth floorplan pdn place cts route final
+PREVIOUS_floorplan := synth
+PREVIOUS_pdn := floorplan
+PREVIOUS_place := pdn
+PREVIOUS_cts := place
+PREVIOUS_route := cts
+PREVIOUS_final := route
+
+# Run a stage if its input hash or its output is not what the last run left
+define stage_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $(PREVIOUS_$(2)),$(1)-$(PREVIOUS_$(2)))
+	@mkdir -p build/$(1)
+	@hash=$$$$(sha256sum $(call INPUTS_$(2),$(1)) | sha256sum | cut -d' ' -f1); \
+	if [ -f $(call OUTPUT_$(2),$(1)) ] && [ "$$$$(cat build/$(1)/$(2).hash 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1) $(2): up to date"; \
+	else \
+	  rm -f build/$(1)/$(2).hash; \
+	  echo "$(1) $(2): running, log in build/$(1)/$(2).log"; \
+	  start=$$$$(date +%s); \
+	  if LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(COMMAND_$(2)) > build/$(1)/$(2).log 2>&1 \
+	     && [ -f $(call OUTPUT_$(2),$(1)) ]; then \
+	    echo "$$$$hash" > build/$(1)/$(2).hash; \
+	    echo "$(1) $(2): done in $$$$(( ($$$$(date +%s) - start) / 60 )) min"; \
+	  else \
+	    grep -v STA-1212 build/$(1)/$(2).log | tail -n 30; \
+	    echo "$(1) $(2): FAILED (a time-out shows as exit 124)"; \
+	    exit 1; \
+	  fi; \
+	fi
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+
+# The top places the lane by its views
+fdeq-floorplan: fdeq_lane-final
+
+# CI: the lane through placement, with its floorplan report
+.PHONY: ci-flow-lane check-floorplan-lane
+ci-flow-lane: fdeq_lane-place
+
+check-floorplan-lane: fdeq_lane-place
+	python3 scripts/check_floorplan.py fdeq_lane
+
+# Placed layout picture of a level under runs/
+.PHONY: $(foreach level,$(LEVELS),$(level)-picture)
+$(foreach level,$(LEVELS),$(level)-picture): %-picture: %-place
+	LEVEL=$* STAGE=3_place PICTURE=build/$*/3_place.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 $(OPENROAD) flow/lib/picture.tcl > build/$*/picture.log 2>&1
+	magick build/$*/3_place.png -colors 8 runs/$*_place.png
+
+# Every level to its final database and views, then sign-off
+.PHONY: all signoff
+all: $(foreach level,$(LEVELS),$(level)-final)
+
+signoff: all
+	signoff run signoff/fdeq_lane.toml
+	signoff run signoff/fdeq.toml
+
+.PHONY: $(foreach level,$(LEVELS),clean-$(level))
+$(foreach level,$(LEVELS),clean-$(level)):
+	rm -rf build/$(patsubst clean-%,%,$@)

@@ -1,0 +1,3 @@
+# fdeq_lane, functional mode for timing views: the functional SDC without input drivers
+set views_sdc 1
+source constraints/fdeq_lane.func.sdc

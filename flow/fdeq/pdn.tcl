@@ -1,0 +1,28 @@
+# Top grid, under an assumed M9 bump grid of 40 um pitch: M9 and M8 straps over the whole block,
+# M5 straps down to the rails in the channels and the common region, M7 straps down to each lane's
+# M6 pins, and M5 straps over each SRAM down to its M4 pins
+# Each rail gets an M9 strap every 20 um, so every bump lands on a strap of its own net.
+define_pdn_grid -name top -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+# The default M8 to M9 via array breaks the spacing rule of the kit's deck.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes
+define_pdn_grid -name lanes -macro -cells fdeq_lane -voltage_domains CORE
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# pdngen packs the M6 to M7 cuts closer than the deck's V6 spacing.
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lanes -layers {M7 M8}
+
+# SRAMs
+define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8}

@@ -1,0 +1,137 @@
+# Top scan chains: chain k runs from scan_in[k] through a segment of top flops and a lockup latch
+# into chain k mod 2 of lane k/2, whose scan_out drives scan_out[k]. The cfg flops lead the last
+# chain, behind their own lockup latch, because they hang on the other root clock.
+
+# Nets that a clock port reaches through gates, up to the register clock pins
+proc clock_root_nets {port} {
+  set found {}
+  set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend front [$out getNet] }
+      }
+    }
+  }
+  return $found
+}
+
+proc inst_centre {inst} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# Flops in vertical strips of about strip_width, up one strip and down the next
+proc serpentine {flops strip_width} {
+  set placed [lmap inst $flops {list $inst {*}[inst_centre $inst]}]
+  set placed [lsort -real -index 1 $placed]
+  set order {}
+  set strip {}
+  set edge ""
+  set up 1
+  foreach entry $placed {
+    if {$edge eq ""} { set edge [expr {[lindex $entry 1] + $strip_width}] }
+    if {[lindex $entry 1] > $edge} {
+      lappend order {*}[lsort -real [expr {$up ? "-increasing" : "-decreasing"}] -index 2 $strip]
+      set strip {}
+      set up [expr {!$up}]
+      set edge [expr {[lindex $entry 1] + $strip_width}]
+    }
+    lappend strip $entry
+  }
+  lappend order {*}[lsort -real [expr {$up ? "-increasing" : "-decreasing"}] -index 2 $strip]
+  return [lmap entry $order {lindex $entry 0}]
+}
+
+# SI of each flop from the net before it; returns the last flop's output net
+proc stitch_segment {previous flops} {
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [scan_output_net $inst]
+  }
+  return $previous
+}
+
+# Lockup latch on the clock of the flop that drives net, open while that clock is low
+proc lockup_latch {name net clock_net near} {
+  global primary
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_$primary] $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $clock_net
+  set out [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out
+  lassign $near x y
+  $latch setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $latch setPlacementStatus PLACED
+  return $out
+}
+
+proc scan_stitch_top {{strip_width 10.0}} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set dsp_nets [clock_root_nets dsp_clk]
+  set cfg_nets [clock_root_nets cfg_clk]
+
+  # Top scan flops by root clock
+  set dsp_flops {}
+  set cfg_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    if {[dict exists $cfg_nets $clock]} {
+      lappend cfg_flops $inst
+    } elseif {[dict exists $dsp_nets $clock]} {
+      lappend dsp_flops $inst
+    } else {
+      error "scan: [$inst getName] is on neither root clock ($clock)"
+    }
+  }
+  set dsp_flops [serpentine $dsp_flops $strip_width]
+  set cfg_flops [serpentine $cfg_flops $strip_width]
+  set total [llength $dsp_flops]
+
+  set lengths {}
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    set lane [$block findInst u_lane[expr {$k / 2}]]
+    set lane_in [$lane findITerm "scan_in\[[expr {$k % 2}]\]"]
+    set lane_out [$lane findITerm "scan_out\[[expr {$k % 2}]\]"]
+    $lane_in disconnect
+    set net [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set segment {}
+
+    # cfg flops first on the last chain, then the hop to the dsp tree
+    if {$k == $scan_chains - 1 && [llength $cfg_flops]} {
+      set net [stitch_segment $net $cfg_flops]
+      set last [lindex $cfg_flops end]
+      set net [lockup_latch scan_lockup_cfg $net [[$last findITerm CLK] getNet] [inst_centre $last]]
+      set segment $cfg_flops
+    }
+
+    # dsp segment, then the hop into the lane
+    set flops [lrange $dsp_flops [expr {$k * $total / $scan_chains}] [expr {($k + 1) * $total / $scan_chains - 1}]]
+    set net [stitch_segment $net $flops]
+    set last [lindex $flops end]
+    set net [lockup_latch scan_lockup_$k $net [[$last findITerm CLK] getNet] [inst_centre $last]]
+    $lane_in connect $net
+
+    # Lane chain out to the port
+    set out [$lane_out getNet]
+    if {$out eq "NULL"} {
+      set out [odb::dbNet_create $block scan_lane_out_$k]
+      $lane_out connect $out
+    }
+    scan_drive_port "scan_out\[$k\]" $out
+    lappend lengths [expr {[llength $segment] + [llength $flops]}]
+  }
+  puts "scan: top segments of $lengths flops"
+  return $lengths
+}

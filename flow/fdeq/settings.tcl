@@ -1,0 +1,72 @@
+# fdeq flow settings
+
+# Design
+set design fdeq
+set rtl_files [lsort -unique [list rtl/common/fdeq_pkg.sv \
+  {*}[glob -directory $rtl_root -tails rtl/common/fdeq_*.sv] \
+  {*}[glob -directory $rtl_root -tails rtl/top/*.sv]]]
+set clock_port dsp_clk
+set clock_period 941
+
+# Synthesis
+# The lane is hardened on its own, so the top reads its Liberty view as a black box and none of
+# its RTL. The SRAMs come from their Liberty too.
+set vt_list {LVT RVT SLVT}
+# The reset synchronizers need DFFASRHQNx1, the kit's only flop with an asynchronous reset. It has
+# no scan twin, so those flops stay out of the chains.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set keep_modules {}
+set blackbox_modules {fdeq_lane}
+
+# Views of the lane and the SRAMs
+# LANE_VIEWS points at a stand-in abstract while the lane has no placed database.
+set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/fdeq_lane/views"}]
+set lane_lef $lane_views/fdeq_lane.lef
+set lane_libs [dict create ss $lane_views/fdeq_lane_SS.lib tt $lane_views/fdeq_lane_TT.lib ff $lane_views/fdeq_lane_FF.lib]
+set sram_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128}
+set macro_lefs [list {*}[lmap sram $sram_masters {string cat $platform_dir/lef/$sram.lef}] $lane_lef]
+# The flow library reads one list of macro views for every corner, so the lane's slow view stands
+# in at all of them for now. The SRAM views are typical only.
+set macro_libs [list {*}[lmap sram $sram_masters {string cat $platform_dir/lib/NLDM/$sram.lib}] [dict get $lane_libs ss]]
+
+# Scan
+set scan_chains 16
+set scan_enable_port scan_enable
+
+# Slot grid
+# Widths and heights in um. Channel sizes come from the wire counts of the floorplan chapter, and
+# the outline puts every lane on the track grid.
+set south_band 14.04
+set row_channels {8.64 10.8 10.8}
+set north_margin 1.08
+set trunk_channel 8.10
+set east_channel 8.10
+set sram_lane_gap 1.08
+set die_margin 1.08
+
+# The lane's SRAM origins above its lower edge, as the lane's pins expect them
+set sram_origins {acc 14.496 held 43.968}
+
+# Floorplan
+# The block starts at 52% by the specification's measure, lanes' cells included. The outline itself
+# follows from the lane's size and the channel widths above.
+set core_utilization 0.52
+set tap_distance 25
+set macro_halo {1.08 1.08}
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Power grid
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.60
+set place_timing_driven 1
+
+# Outline
+# Synthesis reads these settings before the lane has views, and needs no outline.
+if {[file exists $lane_lef]} { source flow/fdeq/outline.tcl }

@@ -1,0 +1,77 @@
+# Synthesis in yosys: yosys -c flow/lib/synth.tcl, with LEVEL (and RTL_ROOT for a patched copy) set
+yosys -import
+
+set level $::env(LEVEL)
+set rtl_root [expr {[info exists ::env(RTL_ROOT)] ? $::env(RTL_ROOT) : "."}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+source flow/$level/settings.tcl
+set out build/$level
+file mkdir $out/reports
+
+# Slow-corner libraries
+set vt_tags {LVT L RVT R SLVT SL}
+set primary [dict get $vt_tags [lindex $vt_list 0]]
+if {![info exists synth_vt_list]} { set synth_vt_list $vt_list }
+set libs {}
+foreach vt $synth_vt_list {
+  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
+                 SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+  }
+}
+set seq_lib $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_[lindex $vt_list 0]_SS_nldm_220123.lib
+set lib_args {}
+foreach lib $libs { lappend lib_args -liberty $lib }
+set dont_use_args {}
+foreach cell $dont_use_cells { lappend dont_use_args -dont_use $cell }
+foreach lib $libs { read_liberty -lib -ignore_miss_func $lib }
+
+# Macros and hardened blocks stand as their Liberty cells
+if {![info exists macro_libs]} { set macro_libs {} }
+if {![info exists blackboxes]} { set blackboxes {} }
+foreach lib $macro_libs { read_liberty -lib $lib }
+set blackbox_args {}
+foreach module $blackboxes { lappend blackbox_args --blackboxed-module $module }
+
+# Read
+set sources {}
+foreach file $rtl_files { lappend sources [file join $rtl_root $file] }
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design {*}$blackbox_args {*}$sources
+hierarchy -check -top $design
+
+# Generic synthesis, flat but for the kept modules
+foreach module $keep_modules {
+  setattr -mod -set keep_hierarchy 1 $module
+}
+# Booth multipliers and a Kogge-Stone carry chain, and no early ABC pass, because the final ABC
+# pass maps for delay and the default adder map is slow at the slow corner.
+set carry_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $design -flatten -booth -noabc -extra-map $carry_map
+
+# Registers keep their RTL names
+renames -wire
+opt -purge
+
+# Flops and gates
+techmap -map $platform_dir/yoSys/cells_latch_$primary.v
+dfflibmap -liberty $seq_lib {*}$dont_use_args
+opt
+setundef -zero
+set constraints $out/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary"
+puts $handle "set_load 3.9"
+close $handle
+set abc_script "+&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
+abc -script $abc_script {*}$lib_args {*}$dont_use_args -D $clock_period -constr $constraints
+
+# Clean-up and ties
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary H -locell TIELOx1_ASAP7_75t_$primary L
+insbuf -buf BUFx2_ASAP7_75t_$primary A Y
+check -assert -mapped
+
+# Netlist and cell count
+tee -o $out/reports/synth_stat.txt stat {*}$lib_args
+write_verilog -noexpr -noattr -nohex -nodec $out/synth.v

@@ -1,0 +1,48 @@
+# Views stage. Without CORNER: the final database, netlist, abstract, SPEF and GDS. With CORNER set
+# to ss, tt or ff: that corner's timing model, each in a session of its own, because with several
+# corners loaded every model gets the slow corner's clock-to-output.
+source flow/lib/setup.tcl
+
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+  load_stage final $corner
+  read_spef $build/final.spef
+  set clock_tree_built 1
+  read_mode views
+  set_propagated_clock [all_clocks]
+  write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
+} else {
+  load_stage 5_route ss
+  save_stage final
+  write_verilog $build/final.v
+  write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  write_def $build/final.def
+
+  # Parasitics with the platform's extraction rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/final.spef
+
+  # GDS: the DEF merged with the cells' layouts. The platform's layer technology names its LEF
+  # relative to the flow's own folder, so we write a copy that names every LEF by its full path.
+  set handle [open $platform_dir/KLayout/asap7.lyt]
+  set technology [read $handle]
+  close $handle
+  set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+  foreach vt $vt_list { lappend lefs $platform_dir/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef }
+  lappend lefs {*}$macro_lefs
+  set entries [join [lmap lef $lefs {string cat <lef-files> [file normalize $lef] </lef-files>}] "\n   "]
+  regsub {<lef-files>[^<]*</lef-files>} $technology $entries technology
+  set handle [open $build/asap7.lyt w]
+  puts -nonewline $handle $technology
+  close $handle
+  set gds_files [lmap vt $vt_list {string cat $platform_dir/gds/asap7sc7p5t_28_ [dict get $vt_tags $vt] _220121a.gds}]
+  exec klayout -zz -rd design_name=$design -rd in_def=$build/final.def -rd in_files=[join $gds_files] \
+    -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$build/asap7.lyt \
+    -rd layer_map= -rd allow_empty=fakeram.* -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+  # Timing models, one session a corner
+  foreach corner {ss tt ff} {
+    exec env CORNER=$corner openroad -no_init -exit flow/lib/views.tcl >@ stdout 2>@ stderr
+  }
+}
