@@ -44,40 +44,40 @@ Serious
      - The update owns the tap RAM port from its grant to its apply, commands wait, and a snapshot
        copies one committed set.
      - Bench run with a snapshot requested as every update's write-back starts.
-     - open
+     - passed in the snapshot run
    * - R5
      - With slots fixed at tag[6:3], a slot at 32 bins is reused after 256 cycles, before a 480-cycle
        error arrives.
      - 1024/N slots of N/16 words, so reuse stays at 512 cycles at every size.
      - Bench run at the latest allowed error arrival; derivation in the specification.
-     - open
+     - passed in the error_late run
    * - R6
      - After a dsp reset the neighbor still returns errors of old tags for up to 480 cycles, which
        would be multiplied with new inputs.
      - Every error block is dropped and counted for 512 cycles after the reset is released.
      - Bench run with dsp_rst_n in mid-traffic and old-tag errors arriving.
-     - open
+     - passed in the dsp_reset run
    * - R7
      - If the error stream stops across a window boundary, the first pair adds to a buffer that still
        holds an applied gradient.
      - A written bit per accumulator word, a write to an unwritten word skips the read, the read-out
        clears the bits, and a window with no pairs skips its update.
      - Bench run with an error gap across a window boundary, four-state Icarus run.
-     - open
+     - passed in the error_gap run and the four-state Icarus run
    * - R8
      - After a restart with skipped tags four sampled blocks can be live in a three-block buffer, and a
        block resuming after a stall can be older than its held input.
      - A block that finds the buffer full is dropped and counted, a block older than 120 blocks is
        dropped and counted, and skips are legal at the interface.
      - Bench runs with a restart that skips tags and with a stall over 480 cycles.
-     - open
+     - passed in the error_late and error_gap runs
    * - R9
      - A dsp reset in the middle of a write-back leaves some tap words new and some old.
      - Updates and copies write the spare set and commit by a pointer change. After a dsp reset every
        set is invalid (S4), the lanes run identity taps, and a restore is refused until a set is
        loaded again.
      - Bench run with dsp_rst_n during the write-back, then a restore that must be refused.
-     - open
+     - passed in the dsp_reset run
 
 Minor
 -----
@@ -95,18 +95,18 @@ Minor
      - A register access that needs the dsp domain is never acknowledged while dsp reset is held.
      - It completes at once with read data 0, the write is dropped, and STATUS.access_dropped is set.
      - Register-port bench run during a held dsp reset.
-     - open
+     - passed in the cfg_reset run
    * - R11
      - Two lanes read in one slot do not give the pair that the first radix-2 stage takes together.
      - A reorder word holds G[k] and G[k+32], both from one lane.
      - Model comparison of each update in the workload run.
-     - open
+     - passed in the workload run
    * - R12
      - Switching the window parity when tag 0 arrives sends the old window's last writes into the new
        buffer.
      - Each block carries its window parity.
      - Workload run's comparison of every update.
-     - open
+     - passed in the workload run
    * - R13
      - The clock table counted 19 SRAMs on dsp_clk.
      - 18 SRAMs plus the two snapshot write ports on dsp_clk, the two snapshot read ports on cfg_clk.
@@ -116,7 +116,7 @@ Minor
      - At one read-modify-write every two cycles four blocks are live in the X/E buffer.
      - The 32 read-modify-writes of a pair run back to back.
      - Full-rate error stream in the workload run, with the X/E high-water mark reported.
-     - open
+     - passed in the workload run (high-water mark 3 of 3)
    * - R15
      - The 245 ps target at the far lane port holds only with the clock pin at the foot of the trunk
        and the trunk on M7.
@@ -143,7 +143,7 @@ Second read
      - Commands are indivisible. The engine asks for the port before its transforms, and the grant
        waits for a running command. No command starts from the grant until the update is applied.
      - Bench runs with a command issued as a window closes (host tap run, snapshot run).
-     - open
+     - passed in the snapshot run
    * - S2
      - A reset synchronizer output falls at any point of the cycle, and registers behind it that use
        a synchronous reset see it on different edges, so one write can land in a set that the reset
@@ -151,7 +151,7 @@ Second read
      - Each synchronizer output passes through two plain flops, which drive every synchronous reset,
        so both edges of the reset are synchronous and timed.
      - Timing of the reset nets in sign-off, bench reset runs.
-     - open
+     - built (two plain flops after each synchronizer); reset timing awaits sign-off
    * - S3
      - A gated lane stalls the gradient read-out for every lane, misses tap broadcasts, and misses its
        synchronous reset.
@@ -168,4 +168,4 @@ Second read
        adaptation needs a valid working set. A set becomes valid when a whole copy commits, and the
        working set only once the lanes apply it.
      - Bench reset runs (restore refused after reset, fresh load accepted).
-     - open
+     - passed in the dsp_reset run

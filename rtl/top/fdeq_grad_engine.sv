@@ -76,7 +76,6 @@ module fdeq_grad_engine (
 
   // columns
   logic [1:0]  column_idle;
-  logic [63:0] column_data [2][4];
   logic        column_unit_valid [2];
   logic [4:0]  column_unit_twiddle [2];
   logic [COLUMN_TAG_BITS-1:0] column_unit_tag [2];
@@ -85,9 +84,9 @@ module fdeq_grad_engine (
   logic signed [15:0] column_v_i [2];
   logic signed [15:0] column_v_q [2];
   logic        column_result [2];
-  logic        column_write_valid [2];
-  logic [6:0]  column_write_addr [2];
-  logic [63:0] column_write_data [2];
+  logic [1:0]  column_write_valid;
+  logic [1:0][6:0] column_write_addr;
+  logic [1:0][63:0] column_write_data;
   logic        column_write_taken [2];
   logic        write_turn;
   logic        write_column;
@@ -262,7 +261,11 @@ module fdeq_grad_engine (
         end
         READOUT: begin
           if (readout_done) begin
-            state <= update_wanted ? REQUEST : IDLE;
+            if (update_wanted) begin
+              state <= REQUEST;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
         REQUEST: begin
@@ -314,9 +317,20 @@ module fdeq_grad_engine (
   end
 
   // Lane columns
+  // Icarus merges both sides of a genvar comparison on a port, so each column copies its index
   for (genvar c = 0; c < 2; c++) begin : gen_column
+    localparam int COLUMN = c;
+    logic [63:0] lane_data [4];
+    logic        write_valid;
+    logic [6:0]  write_addr;
+    logic [63:0] write_data;
+
+    assign column_write_valid[c] = write_valid;
+    assign column_write_addr[c] = write_addr;
+    assign column_write_data[c] = write_data;
+
     for (genvar j = 0; j < 4; j++) begin : gen_lane
-      assign column_data[c][j] = rd_data[4*c + j];
+      assign lane_data[j] = rd_data[4*c + j];
     end
 
     fdeq_grad_column #(
@@ -331,7 +345,7 @@ module fdeq_grad_engine (
       .idle         (column_idle[c]),
       .rd_req       (rd_req[4*c +: 4]),
       .rd_valid     (rd_valid[4*c +: 4]),
-      .rd_data      (column_data[c]),
+      .rd_data      (lane_data),
       .unit_valid   (column_unit_valid[c]),
       .unit_twiddle (column_unit_twiddle[c]),
       .unit_tag     (column_unit_tag[c]),
@@ -340,14 +354,14 @@ module fdeq_grad_engine (
       .unit_v_i     (column_v_i[c]),
       .unit_v_q     (column_v_q[c]),
       .result_valid (column_result[c]),
-      .result_tag   (c == 0 ? a_done_tag[COLUMN_TAG_BITS-1:0] : b_done_tag[COLUMN_TAG_BITS-1:0]),
-      .result_a_i   (c == 0 ? a_a_i[15:0] : b_a_i[15:0]),
-      .result_a_q   (c == 0 ? a_a_q[15:0] : b_a_q[15:0]),
-      .result_b_i   (c == 0 ? a_b_i[15:0] : b_b_i[15:0]),
-      .result_b_q   (c == 0 ? a_b_q[15:0] : b_b_q[15:0]),
-      .write_valid  (column_write_valid[c]),
-      .write_addr   (column_write_addr[c]),
-      .write_data   (column_write_data[c]),
+      .result_tag   (COLUMN == 0 ? a_done_tag[COLUMN_TAG_BITS-1:0] : b_done_tag[COLUMN_TAG_BITS-1:0]),
+      .result_a_i   (COLUMN == 0 ? a_a_i[15:0] : b_a_i[15:0]),
+      .result_a_q   (COLUMN == 0 ? a_a_q[15:0] : b_a_q[15:0]),
+      .result_b_i   (COLUMN == 0 ? a_b_i[15:0] : b_b_i[15:0]),
+      .result_b_q   (COLUMN == 0 ? a_b_q[15:0] : b_b_q[15:0]),
+      .write_valid  (write_valid),
+      .write_addr   (write_addr),
+      .write_data   (write_data),
       .write_taken  (column_write_taken[c])
     );
   end
