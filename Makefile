@@ -52,14 +52,14 @@ define stage_rule
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(if $(PREVIOUS_$(2)),$(1)-$(PREVIOUS_$(2)))
 	@mkdir -p build/$(1)
-	@hash=$$$$(sha256sum $(call INPUTS_$(2),$(1)) | sha256sum | cut -d' ' -f1); \
+	@hash=$$$$(sha256sum $(if $(INPUTS_$(2)_$(1)),$(INPUTS_$(2)_$(1)),$(call INPUTS_$(2),$(1))) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(call OUTPUT_$(2),$(1)) ] && [ "$$$$(cat build/$(1)/$(2).hash 2>/dev/null)" = "$$$$hash" ]; then \
 	  echo "$(1) $(2): up to date"; \
 	else \
 	  rm -f build/$(1)/$(2).hash; \
 	  echo "$(1) $(2): running, log in build/$(1)/$(2).log"; \
 	  start=$$$$(date +%s); \
-	  if LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(COMMAND_$(2)) > build/$(1)/$(2).log 2>&1 \
+	  if LEVEL=$(1) timeout $(STAGE_TIMEOUT) $(if $(COMMAND_$(2)_$(1)),$(COMMAND_$(2)_$(1)),$(COMMAND_$(2))) > build/$(1)/$(2).log 2>&1 \
 	     && [ -f $(call OUTPUT_$(2),$(1)) ]; then \
 	    echo "$$$$hash" > build/$(1)/$(2).hash; \
 	    echo "$(1) $(2): done in $$$$(( ($$$$(date +%s) - start) / 60 )) min"; \
@@ -70,6 +70,9 @@ $(1)-$(2): $(if $(PREVIOUS_$(2)),$(1)-$(PREVIOUS_$(2)))
 	  fi; \
 	fi
 endef
+
+# The top's own inputs and commands for some stages
+include flow/fdeq/fdeq.mk
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 

@@ -12,7 +12,8 @@ the reorder RAM, the two snapshot RAMs, the register block and the output regist
 .. figure:: ../runs/fdeq_place.png
    :width: 60%
 
-   The placed top, with the lanes as abstracts.
+   The placed top with the first top netlist, where each lane is a stand-in abstract of the lane's
+   first floorplan size. The colours show the cell density.
 
 Outline and slots
 -----------------
@@ -175,6 +176,12 @@ The vertical channels carry vertical wires on M3 and M5 (48.6 tracks per um, 31.
 Everything that enters the common region from the lanes passes the south band, the channel
 between rows 0 and 1 and the foot of the east channel, so there is no single entry that the
 design review's read-out count found too narrow.
+
+The first global route of the placed top does not yet confirm these widths. It ran with a
+stand-in lane abstract whose top-side pins all sit on the west half of its south edge, and after
+five rounds of rip-up it still overflowed by 172,609 (mostly M3). Nearly all of the overflow lies
+over the lanes and in the notch, where the router laid nets that found no room elsewhere, and most
+of the rest in the channel between rows 0 and 1.
 
 Pins
 ----

@@ -28,9 +28,9 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fdeq_lane"
-lef = "build/fdeq_lane/views/fdeq_lane.lef"
+lef = "build/fdeq_lane/fdeq_lane.lef"
 gds = "build/fdeq_lane/final.gds"
-lib = { slow = "build/fdeq_lane/views/fdeq_lane_SS.lib", typical = "build/fdeq_lane/views/fdeq_lane_TT.lib", fast = "build/fdeq_lane/views/fdeq_lane_FF.lib" }
+lib = { slow = "build/fdeq_lane/fdeq_lane_ss.lib", typical = "build/fdeq_lane/fdeq_lane_tt.lib", fast = "build/fdeq_lane/fdeq_lane_ff.lib" }
 
 # Ports that the specification gives no budget, as the SDC constrains them
 # Clocks and static test controls: drivers alone

@@ -2,11 +2,11 @@
 # The stage rule takes COMMAND_<stage>_fdeq and INPUTS_<stage>_fdeq where they exist. The top places
 # with its own script because its scan chains run through the lanes.
 
-LANE_VIEWS ?= build/fdeq_lane/views
+LANE_VIEWS ?= build/fdeq_lane
 export LANE_VIEWS
 
 INPUTS_floorplan_fdeq = $(call INPUTS_floorplan,fdeq) flow/fdeq/outline.tcl \
-	$(LANE_VIEWS)/fdeq_lane.lef $(LANE_VIEWS)/fdeq_lane_SS.lib
+	$(LANE_VIEWS)/fdeq_lane.lef $(LANE_VIEWS)/fdeq_lane_ss.lib
 INPUTS_pdn_fdeq = $(call INPUTS_pdn,fdeq) flow/fdeq/settings.tcl
 INPUTS_place_fdeq = build/fdeq/pdn.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl \
 	flow/fdeq/settings.tcl flow/fdeq/scan.tcl flow/fdeq/place.tcl constraints/fdeq.func.sdc
@@ -17,4 +17,5 @@ COMMAND_place_fdeq = $(OPENROAD) flow/fdeq/place.tcl
 fdeq-pictures: fdeq-place
 	LEVEL=fdeq timeout $(STAGE_TIMEOUT) xvfb-run -a openroad -no_init -gui -threads $(NUM_THREADS) \
 	  flow/fdeq/pictures.tcl > build/fdeq/pictures.log 2>&1
-	test -s runs/fdeq_place.png && test -s runs/fdeq_congestion.png
+	magick runs/fdeq_place.png -colors 32 runs/fdeq_place.png
+	magick runs/fdeq_congestion.png -colors 32 runs/fdeq_congestion.png

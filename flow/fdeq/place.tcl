@@ -13,9 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global placement
 # Not routability-driven: its estimate counts only M7 over a lane for every net whose box spans
 # one, and it inflated cells round after round without gain. The global route judges congestion.
-# The timing-driven passes keep none of their trial buffers. Kept ones stayed where the cells had
-# been at that pass, which left a port register's net running 350 um west and back.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+global_placement -timing_driven -density $place_density
 save_stage 3_1_place_gp
 
 # Scan chains by location

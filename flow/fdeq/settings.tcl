@@ -16,13 +16,13 @@ set vt_list {LVT RVT SLVT}
 # no scan twin, so those flops stay out of the chains.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set keep_modules {}
-set blackbox_modules {fdeq_lane}
+set blackboxes {fdeq_lane fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128}
 
 # Views of the lane and the SRAMs
 # LANE_VIEWS points at a stand-in abstract while the lane has no placed database.
-set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/fdeq_lane/views"}]
+set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/fdeq_lane"}]
 set lane_lef $lane_views/fdeq_lane.lef
-set lane_libs [dict create ss $lane_views/fdeq_lane_SS.lib tt $lane_views/fdeq_lane_TT.lib ff $lane_views/fdeq_lane_FF.lib]
+set lane_libs [dict create ss $lane_views/fdeq_lane_ss.lib tt $lane_views/fdeq_lane_tt.lib ff $lane_views/fdeq_lane_ff.lib]
 set sram_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128}
 set macro_lefs [list {*}[lmap sram $sram_masters {string cat $platform_dir/lef/$sram.lef}] $lane_lef]
 # The flow library reads one list of macro views for every corner, so the lane's slow view stands

@@ -1,0 +1,51 @@
+Runs
+====
+
+One line per run that decided something. Stage is the last stage reached. WNS and TNS are setup
+at SS in ps, hold is the worst hold slack in ps, overflow is global-route overflow, and area is
+standard-cell area in um2. Timing before the clock tree uses ideal clocks. Each record named in
+the last column has the tool's lines and the diagnosis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - fdeq_lane
+     - 0d3dbe6
+     - route
+     - +59 (global-route estimate)
+     - 0
+     - +10
+     - 0
+     - 0 (router)
+     - 5,993
+     - lane_place.rst
+   * - fdeq_lane
+     - bbbf573
+     - place
+     - +88
+     - 0
+     - +6.8
+     - not run
+     - not run
+     - 5,993
+     - lane_place.rst
+   * - fdeq
+     - synthesis of 05:11 (engine 60,526 cells)
+     - place
+     - -182
+     - -41,497
+     - +8.5
+     - see picture
+     - not run
+     - 11,932 (own)
+     - top_place.rst
