@@ -21,8 +21,10 @@ Outline and slots
 The outline is built from the lane's abstract and the channel widths below, so the flow recomputes
 it whenever the lane's size changes. Every lane sits with its pins on the routing tracks, so lane
 origins are multiples of 0.432 um in x (M5 pitch and site width) and 2.16 um in y (M4 pitch and
-row height). The die is the core grown by 1.08 um. The figures below are for the lane's first
-floorplan, 155.952 x 86.400 um.
+row height). The die is the core grown by 1.08 um. The figures below are for a stand-in of the
+lane's first floorplan, 155.952 x 86.400 um, made before the lane RTL was complete. The lane as
+now placed is 123.552 x 86.400 um with 39,103 synthesized cells, so the outline, the slot sizes
+and the utilization below are to be recomputed from its views.
 
 .. list-table:: Slot grid (core)
    :header-rows: 1
@@ -63,7 +65,8 @@ Utilization
 -----------
 
 The block's utilization is all standard cells of the block (every lane's and the top's own) plus
-the SRAMs, over the L-shaped core. The first synthesis of each level, with scan flops, gives:
+the SRAMs, over the L-shaped core. With the stand-in lane above, the first synthesis of each level,
+with scan flops, gives:
 
 .. list-table:: Block content
    :header-rows: 1

@@ -40,12 +40,12 @@ the last column has the tool's lines and the diagnosis.
      - 5,993
      - lane_place.rst
    * - fdeq
-     - synthesis of 05:11 (engine 60,526 cells)
-     - place
-     - -182
-     - -41,497
+     - working copy before 068814c, stand-in lane abstract
+     - place, global route
+     - -72.3
+     - -1,973
      - +8.5
-     - see picture
+     - 172,609
      - not run
-     - 11,932 (own)
+     - 13,071 (own, placed)
      - top_place.rst
