@@ -4,7 +4,8 @@
 set design fdeq
 set rtl_files [lsort -unique [list rtl/common/fdeq_pkg.sv \
   {*}[glob -directory $rtl_root -tails rtl/common/fdeq_*.sv] \
-  {*}[glob -directory $rtl_root -tails rtl/top/*.sv]]]
+  {*}[glob -directory $rtl_root -tails rtl/top/*.sv] \
+  {*}[glob -directory $rtl_root -tails rtl/lane/*.sv]]]
 set clock_port dsp_clk
 set clock_period 941
 
@@ -28,6 +29,9 @@ set macro_lefs [list {*}[lmap sram $sram_masters {string cat $platform_dir/lef/$
 # The flow library reads one list of macro views for every corner, so the lane's slow view stands
 # in at all of them for now. The SRAM views are typical only.
 set macro_libs [list {*}[lmap sram $sram_masters {string cat $platform_dir/lib/NLDM/$sram.lib}] [dict get $lane_libs ss]]
+# Synthesis keeps the lane as a black box, so it reads only the SRAM views and can run before the
+# lane has views of its own.
+set synth_macro_libs [lmap sram $sram_masters {string cat $platform_dir/lib/NLDM/$sram.lib}]
 
 # Scan
 set scan_chains 16

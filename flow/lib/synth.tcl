@@ -28,8 +28,9 @@ foreach lib $libs { read_liberty -lib -ignore_miss_func $lib }
 
 # Macros and hardened blocks stand as their Liberty cells
 if {![info exists macro_libs]} { set macro_libs {} }
+if {![info exists synth_macro_libs]} { set synth_macro_libs $macro_libs }
 if {![info exists blackboxes]} { set blackboxes {} }
-foreach lib $macro_libs { read_liberty -lib $lib }
+foreach lib $synth_macro_libs { read_liberty -lib $lib }
 set blackbox_args {}
 foreach module $blackboxes { lappend blackbox_args --blackboxed-module $module }
 

@@ -24,7 +24,7 @@ the next work.
 | Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 18 of 20; lane pass | `signoff run --only mutants`, both levels |
 | Four-state run | no control output unknown after reset | pass | `tests/fourstate/run.sh` |
 | Lane cells | 29,000 planned, 58,000 ceiling | 39,103 synthesized | `make fdeq_lane-synth` |
-| Top cells of its own | 18,000 planned, 36,000 ceiling | 81,426 synthesized (over) | `make fdeq-synth` |
+| Top cells of its own | 18,000 planned, 36,000 ceiling | 80,355 synthesized (over; 81,426 in the netlist placed) | `make fdeq-synth` |
 | Lane setup at SS after placement | WNS no worse than -47 ps | 0 ps (worst slack +88 ps) | `make fdeq_lane-place`, runs/lane_place.rst |
 | Block utilization | 52% | 51.0% after placement | runs/top_place.rst |
 | Top global-route overflow | none | 172,609 (open) | runs/top_place.rst |
@@ -36,7 +36,7 @@ are estimates.
 
 ## Open items
 
-- The top's own logic is 81,426 cells against 36,000, mostly the gradient engine (60,526). Two
+- The top's own logic is 80,355 cells against 36,000, mostly the gradient engine (60,526). Two
   smaller engines were built and measured and missed the update-loop bound or left no margin
   (runs/engine_area.rst). BLOCK_BINS = 32 would bring the block nearer the planned 250,000 cells
   but needs a 32-point engine; it was not evaluated.
