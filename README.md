@@ -80,6 +80,16 @@ It runs the model tests, the four-state Icarus run, `signoff run --only lock,des
 at both levels, the lane flow through placement, the top synthesis, `signoff run --early` at both
 levels and the floorplan check, and ends with a line `N passed, N failed`.
 
+## Own checks
+
+| Check | Command | Seen to fail on |
+|---|---|---|
+| Model and generated cases | `python3 -m pytest -q model tests/cases` | a changed line in a committed vector file |
+| Four-state run | `bash tests/fourstate/run.sh` | a copy of the output unit without the reset of eq_valid (`--replace`) |
+| Floorplan and scan settings | `python3 scripts/check_floorplan.py fdeq_lane` | tests/cases/floorplan_bad_lane.json |
+| Flow constraint checks | `make fdeq_lane-place` | tests/cases/fdeq_lane.unmatched.sdc, fdeq_lane.unconstrained.sdc |
+| Top outline | `make fdeq-floorplan` | tests/cases/lane_without_size/fdeq_lane.lef |
+
 ## Building
 
 `make fdeq_lane-place` and `make fdeq-place` run each level through placement, one database per
