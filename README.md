@@ -86,7 +86,7 @@ levels and the floorplan check, and ends with a line `N passed, N failed`.
 |---|---|---|
 | Model and generated cases | `python3 -m pytest -q model tests/cases` | a changed line in a committed vector file |
 | Four-state run | `bash tests/fourstate/run.sh` | a copy of the output unit without the reset of eq_valid (`--replace`) |
-| Floorplan and scan settings | `python3 scripts/check_floorplan.py fdeq_lane` | tests/cases/floorplan_bad_lane.json |
+| Floorplan and scan settings | `python3 scripts/check_floorplan.py fdeq_lane` | `--placed tests/cases/floorplan_bad_lane.json` |
 | Flow constraint checks | `make fdeq_lane-place` | tests/cases/fdeq_lane.unmatched.sdc, fdeq_lane.unconstrained.sdc |
 | Top outline | `make fdeq-floorplan` | tests/cases/lane_without_size/fdeq_lane.lef |
 
