@@ -33,4 +33,7 @@ package fdeq_pkg;
   // Accumulator RAM: two window buffers of arms x lane bins
   localparam int ACC_BUFFER_WORDS = ARMS * LANE_BINS;
 
+  // X/E buffer of a lane: two blocks being multiplied and one arriving
+  localparam int XE_ENTRIES = 3;
+
 endpackage

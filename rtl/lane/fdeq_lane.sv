@@ -67,7 +67,6 @@ module fdeq_lane
   output logic [1:0]   scan_out
 );
 
-  localparam int XE_ENTRIES = 3;
 
   // Taps
   logic                                              apply;
