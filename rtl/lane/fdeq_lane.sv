@@ -67,7 +67,6 @@ module fdeq_lane
   output logic [1:0]   scan_out
 );
 
-
   // Taps
   logic                                              apply;
   logic                                              identity;
