@@ -856,6 +856,35 @@ module fdeq_tb;
       command(SNAPSHOT, 0, $sformatf("snapshot %0d", trial));
       check_snapshot($sformatf("snapshot %0d", trial));
     end
+
+    // A load that runs as a window closes can't apply while the input stands still inside a block,
+    // so the read-out ends first. The update must wait for the load and then apply on top of it.
+    // The hold outlasts the read-out by more than the transforms take to their first word.
+    wait_windows(windows_ended + 1, 3000);
+    window_count = windows_ended;
+    issue = last_window_end + 1024 - 40 - command_round_trip / 2;
+    while (cycle < issue) @(negedge dsp_clk);
+    fork
+      command(LOAD_START, 0, "load at a window close");
+      begin
+        wait_windows(window_count + 1, 3000);
+        source_hold_until = last_window_end + 480;
+        $display("input held inside a block from cycle %0d to %0d", cycle, source_hold_until);
+        // The update loop bound assumes a running input, so this update only has the deadline of a
+        // window whose end is not known exactly
+        for (int i = 0; i < change_count; i++) begin
+          if (change_kind[i] == CHANGE_UPDATE && change_window_end[i] == last_window_end) begin
+            change_window_end[i] = -1;
+            change_deadline[i] = last_window_end + UPDATE_BOUND + 600;
+          end
+        end
+      end
+    join
+    wait_switches(command_switches + 1, 3000, "load at a window close");
+    wait_updates(update_switches + 1, 3000, "update after the held load");
+    command(SNAPSHOT, 0, "snapshot after the held load");
+    check_snapshot("snapshot after the held load");
+
     check_status("end of snapshot test");
     check_counters("end of snapshot test");
   endtask
@@ -1132,6 +1161,14 @@ module fdeq_tb;
     write_start_word(0, tap_word(other, 0));
     write_start_word(63, tap_word(other, 63));
     wait_updates(update_switches + 1, 5000, "second saturating update");
+
+    // A constrained gradient too wide for the tap queue must still saturate the taps
+    step_peak = 0;
+    error_pattern = 1;
+    wait_updates(update_switches + 2, 5000, "update with the widest gradient");
+    error_pattern = 0;
+    $display("largest scaled gradient %0d", step_peak);
+    if (step_peak < 65536) fail("bench: every scaled gradient value fitted in 17 bits");
     write_control(0, 0, 0);
     command(SNAPSHOT, 0, "snapshot of saturated taps");
     check_snapshot("snapshot of saturated taps");
@@ -1295,6 +1332,30 @@ module fdeq_tb;
     write_register(REG_STATUS, 32'h0000_0080);
     command_refused = 0;
     check_status("command_refused cleared");
+
+    // test_mode takes both clock roots to scan_clk, which stands still here, so a request waits
+    // until test_mode is 0 again. The switch is made while dsp_clk and cfg_clk are both low.
+    @(negedge cfg_clk);
+    @(negedge dsp_clk);
+    test_mode = 1;
+    fork
+      u_host.access(0, REG_ID, '0, 400, 0);
+      begin
+        bit answered;
+        answered = 0;
+        repeat (30) begin
+          @(posedge cfg_clk);
+          if (reg_ack !== 1'b0) answered = 1;
+        end
+        if (answered) fail("reg_ack while test_mode is 1 and scan_clk stands still");
+        @(negedge cfg_clk);
+        @(negedge dsp_clk);
+        test_mode = 0;
+      end
+    join
+    if (u_host.read_data !== ID_VALUE) fail($sformatf("ID reads 0x%08h after test_mode returns to 0", u_host.read_data));
+    if (u_host.access_cycles < 30) fail($sformatf("ID read answered after %0d cycles with test_mode at 1", u_host.access_cycles));
+    check_status("after test_mode");
 
     // access_dropped through a held dsp reset
     fork

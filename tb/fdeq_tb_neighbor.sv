@@ -50,6 +50,10 @@ module fdeq_tb_neighbor (
   function automatic void make_error(int id);
     int slot;
     slot = id % BLOCK_RING;
+    if (error_pattern) begin
+      make_wide_error(slot);
+      return;
+    end
     for (int k = 0; k < BINS; k++) begin
       /*verilator unroll_disable*/
       for (int f = 0; f < 4; f++) begin
@@ -59,6 +63,29 @@ module fdeq_tb_neighbor (
         target = sample(block_s[slot][k], f);
         got = eq_sample(block_y[slot][k], f);
         block_e[slot][k][8 * f +: 8] = 8'(saturate(longint'(target - got + random_below(8) - 4), 8));
+      end
+    end
+  endfunction
+
+  // Errors of full size in X only, at 45 degrees to Xx, so that every bin of the Wxx gradient
+  // saturates with I positive and Q of the sign given below. Q negative in the odd bins under 32
+  // drives the constrained gradient of bin 0 to about 77,000, past the 17 bits that the tap queue
+  // keeps (found with the model's constraint).
+  function automatic void make_wide_error(int slot);
+    for (int k = 0; k < BINS; k++) begin
+      real x_i;
+      real x_q;
+      real size;
+      real turn;
+      /*verilator unroll_disable*/
+      x_i = real'(sample(block_x[slot][k], 0));
+      x_q = real'(sample(block_x[slot][k], 1));
+      size = $sqrt(x_i * x_i + x_q * x_q);
+      turn = (k % 2 == 1 && k < 32) ? -1.0 : 1.0;
+      block_e[slot][k] = '0;
+      if (size > 0.0) begin
+        block_e[slot][k][7:0] = 8'(int'(127.0 * (x_i - turn * x_q) / (size * 1.41421356)));
+        block_e[slot][k][15:8] = 8'(int'(127.0 * (x_q + turn * x_i) / (size * 1.41421356)));
       end
     end
   endfunction

@@ -88,7 +88,9 @@ module fdeq_tb_source (
     ring_cycle[slot] = cycle;
     ring_id[slot] = -1;
     send = 0;
-    if (beat != 0) begin
+    if (beat != 0 && cycle < source_hold_until) begin
+      send = 0;
+    end else if (beat != 0) begin
       send = source_gap_percent == 0 || random_below(100) >= source_gap_percent;
     end else if (source_on) begin
       send = source_gap_percent == 0 || random_below(100) >= source_gap_percent;

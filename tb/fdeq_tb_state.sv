@@ -88,6 +88,8 @@ package fdeq_tb_state;
   bit source_on = 0;
   int source_gap_percent = 0;
   int source_level = 20;
+  // Beats 1 to 3 of a block wait until this cycle, so the input stands still inside a block
+  int source_hold_until = -1;
 
   // Input blocks by id
   localparam int BLOCK_RING = 1024;
@@ -232,12 +234,14 @@ package fdeq_tb_state;
   int first_input_cycle = -1;
   int first_input_epoch = -1;
   int measured_latency = -1;
+  int step_peak = 0;
 
   // Neighbor controls
   int error_delay = 64;
   int mute_from = -1;
   int mute_to = -1;
   int stall_until = -1;
+  bit error_pattern = 0;
   bit send_late = 0;
   int previous_tag = -1;
 
@@ -311,6 +315,12 @@ package fdeq_tb_state;
     end
   endfunction
 
+  function automatic int max_magnitude(int peak, int value);
+    if (value > peak) return value;
+    if (-value > peak) return -value;
+    return peak;
+  endfunction
+
   function automatic void end_window(int window, int end_cycle, bit exact);
     int slot;
     int mode;
@@ -337,6 +347,16 @@ package fdeq_tb_state;
       return;
     end
     constrain_gradient(window_acc[slot], grad_shift, constrained);
+    if (mode == MODE_MUST) begin
+      for (int a = 0; a < ARMS; a++) begin
+        /*verilator unroll_disable*/
+        for (int k = 0; k < BINS; k++) begin
+          /*verilator unroll_disable*/
+          step_peak = max_magnitude(step_peak, constrained.re[a][k] >>> step_shift);
+          step_peak = max_magnitude(step_peak, constrained.im[a][k] >>> step_shift);
+        end
+      end
+    end
     push_change(CHANGE_UPDATE, mode, end_cycle + UPDATE_BOUND + (exact ? 40 : 600), exact ? end_cycle : -1, step_shift,
                 constrained);
     if (mode != MODE_MUST) begin
