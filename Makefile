@@ -20,7 +20,8 @@ INPUTS_pdn = build/$(1)/floorplan.hash $(LIB) flow/lib/pdn.tcl flow/$(1)/pdn.tcl
 INPUTS_place = build/$(1)/pdn.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/place.tcl \
 	constraints/$(1).func.sdc
 INPUTS_cts = build/$(1)/place.hash $(LIB) flow/lib/cts.tcl constraints/$(1).func.sdc
-INPUTS_route = build/$(1)/cts.hash $(LIB) flow/lib/route.tcl constraints/$(1).func.sdc
+INPUTS_groute = build/$(1)/cts.hash $(LIB) flow/lib/groute.tcl constraints/$(1).func.sdc
+INPUTS_route = build/$(1)/groute.hash $(LIB) flow/lib/route.tcl constraints/$(1).func.sdc
 INPUTS_final = build/$(1)/route.hash $(LIB) flow/lib/views.tcl $(wildcard constraints/$(1).*.sdc)
 
 OUTPUT_synth = build/$(1)/synth.v
@@ -28,6 +29,7 @@ OUTPUT_floorplan = build/$(1)/2_1_floorplan.odb
 OUTPUT_pdn = build/$(1)/2_2_pdn.odb
 OUTPUT_place = build/$(1)/3_place.odb
 OUTPUT_cts = build/$(1)/4_cts.odb
+OUTPUT_groute = build/$(1)/5_1_groute.odb
 OUTPUT_route = build/$(1)/5_route.odb
 OUTPUT_final = build/$(1)/final.odb
 
@@ -36,15 +38,17 @@ COMMAND_floorplan = $(OPENROAD) flow/lib/floorplan.tcl
 COMMAND_pdn = $(OPENROAD) flow/lib/pdn.tcl
 COMMAND_place = $(OPENROAD) flow/lib/place.tcl
 COMMAND_cts = $(OPENROAD) flow/lib/cts.tcl
+COMMAND_groute = $(OPENROAD) flow/lib/groute.tcl
 COMMAND_route = $(OPENROAD) flow/lib/route.tcl
 COMMAND_final = $(OPENROAD) flow/lib/views.tcl
 
-STAGES := synth floorplan pdn place cts route final
+STAGES := synth floorplan pdn place cts groute route final
 PREVIOUS_floorplan := synth
 PREVIOUS_pdn := floorplan
 PREVIOUS_place := pdn
 PREVIOUS_cts := place
-PREVIOUS_route := cts
+PREVIOUS_groute := cts
+PREVIOUS_route := groute
 PREVIOUS_final := route
 
 # Run a stage if its input hash or its output is not what the last run left

@@ -45,13 +45,19 @@ set place_timing_driven 1
 
 # Clock tree and repair
 set clock_buffer_sizes {4 8 12}
+# Every lane copy has 350 ps from its clock port to its registers, so the top balances one figure.
+# A chain of buffers at the root makes up what the tree alone leaves short.
+set clock_insertion_target 350
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Hold inside the lane reads a few picoseconds worse in flat timing than alone, so we keep 10 ps.
 set hold_margin 10
 
 # Routing and fill
-set signal_layers M2-M6
-set clock_layers M4-M6
+# Signals stay on M2 to M5, and M6 carries only the supply straps, so the top can run its east-west
+# buses over the lanes on M6 between the straps. The abstract leaves M6 open there.
+set signal_layers M2-M5
+set clock_layers M4-M5
+set open_layers {M6}
 set routing_adjustment 0.25
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                 DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

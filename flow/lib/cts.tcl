@@ -18,6 +18,40 @@ detailed_placement
 estimate_parasitics -placement
 elapsed "clock tree"
 
+# Buffers at the root, one at a time near the clock pin, until the mean arrival at the registers
+# is within half a buffer of the level's insertion target
+proc mean_clock_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+if {[info exists clock_insertion_target]} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+  set x [expr {double([$pin_box xMin]) / $units + 1.0}]
+  set y [expr {double([$pin_box yMin]) / $units + 2.0}]
+  set mean [mean_clock_arrival]
+  puts [format "clock: mean arrival %.1f ps after the tree" $mean]
+  set index 0
+  while {$clock_insertion_target - $mean > 12} {
+    if {$index == 8} { error "clock: 8 root buffers leave the mean arrival at $mean ps" }
+    set root [[[$block findBTerm $clock_port] getNet] getName]
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net $root -location [list $x [expr {$y + 1.08 * $index}]] \
+      -buffer_name clock_root_delay_$index -net_name clock_root_delay_$index
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival]
+    puts [format "clock: mean arrival %.1f ps with %d root buffers" $mean [incr index]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # The port delays now count from the mean arrival of the built tree
 set clock_tree_built 1
 read_mode func

@@ -3,6 +3,51 @@
 # corners loaded every model gets the slow corner's clock-to-output.
 source flow/lib/setup.tcl
 
+# The abstract covers every layer that the level uses. A layer that only the supply straps use is
+# opened again, so that the level above can route over the block there. The straps stay in the
+# abstract as the supply pins' shapes. A signal wire or via on such a layer in the DEF stops the stage.
+proc open_abstract_layers {lef def layers} {
+  set handle [open $def]
+  set text [read $handle]
+  close $handle
+  set vias_start [string first "\nVIAS " $text]
+  set nets_start [string first "\nNETS " $text]
+  if {$nets_start < 0} { error "views: no NETS section in $def" }
+  set nets [string range $text $nets_start [string first "\nEND NETS" $text $nets_start]]
+  set used {}
+  if {$vias_start >= 0} {
+    foreach {match name body} [regexp -all -inline {\n\s*- (\S+)([^;]*);} [string range $text $vias_start [string first "\nEND VIAS" $text]]] {
+      foreach layer $layers {
+        if {[regexp "\\m$layer\\M" $body]} { lappend used $name }
+      }
+    }
+  }
+  foreach layer $layers {
+    set number [string range $layer 1 end]
+    foreach via [list VIA[expr {$number - 1}]$number VIA$number[expr {$number + 1}]] { lappend used $via }
+    if {[regexp "(ROUTED|NEW) $layer " $nets]} { error "views: a signal wire runs on $layer" }
+  }
+  foreach via $used {
+    if {[regexp "\\) $via\\M" $nets]} { error "views: a signal net uses via $via" }
+  }
+
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} { error "views: no obstructions in $lef" }
+  set head [string range $text 0 [expr {$start - 1}]]
+  set tail [string range $text $start end]
+  foreach layer $layers {
+    if {![regsub "\n\\s*LAYER $layer ;\n\\s*RECT \[^\n\]*;" $tail "" tail]} {
+      error "views: no obstruction on $layer in $lef"
+    }
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle $head$tail
+  close $handle
+}
+
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
   load_stage final $corner
@@ -17,6 +62,7 @@ if {[info exists ::env(CORNER)]} {
   write_verilog $build/final.v
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
   write_def $build/final.def
+  if {[info exists open_layers]} { open_abstract_layers $build/$design.lef $build/final.def $open_layers }
 
   # Parasitics with the platform's extraction rules
   define_process_corner -ext_model_index 0 X
