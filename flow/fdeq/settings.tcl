@@ -16,7 +16,11 @@ set vt_list {LVT RVT SLVT}
 # The reset synchronizers need DFFASRHQNx1, the kit's only flop with an asynchronous reset. It has
 # no scan twin, so those flops stay out of the chains.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-set keep_modules {}
+# ABC maps a netlist against its deepest path and relaxes every shorter path up to that depth. In a
+# flat top that depth is set by the engine's partial products, and the engine's adders came out as
+# ripple chains that missed timing once placed. The products and the last butterfly stage are
+# therefore mapped on their own.
+set keep_modules {fdeq_fft_product* fdeq_fft_result*}
 set blackboxes {fdeq_lane fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128}
 
 # Views of the lane and the SRAMs
@@ -58,9 +62,23 @@ set core_utilization 0.52
 set tap_distance 25
 set macro_halo {1.08 1.08}
 
-# Routing
+# Clock tree and repair
+# Arrivals from the dsp_clk pin at the slow corner. A lane's own tree takes 350 ps from its port to its
+# registers, and its SRAMs are clocked 40 ps ahead of them (design review R3).
+set clock_buffer_sizes {4 8 12}
+set lane_port_target 245
+set top_register_target 595
+set lane_sram_target 555
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_margin 10
+
+# Routing and fill
+# The lanes leave M6 open between their supply straps, so the top's buses cross them on M6 and M7.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 

@@ -66,6 +66,9 @@ close $handle
 set abc_script "+&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
 abc -script $abc_script {*}$lib_args {*}$dont_use_args -D $clock_period -constr $constraints
 
+# Kept modules were mapped on their own, and the netlist is flat again from here
+if {[llength $keep_modules]} { flatten }
+
 # Clean-up and ties
 splitnets
 opt_clean -purge

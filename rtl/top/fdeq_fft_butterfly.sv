@@ -53,14 +53,6 @@ module fdeq_fft_butterfly #(
   logic signed [16:0] c_plus_s_2;
   logic signed [16:0] s_minus_c_2;
 
-  logic signed [WIDTH+9:0] k1_high_3;
-  logic signed [WIDTH+9:0] k1_low_3;
-  logic signed [WIDTH+8:0] k2_high_3;
-  logic signed [WIDTH+8:0] k2_low_3;
-  logic signed [WIDTH+8:0] k3_high_3;
-  logic signed [WIDTH+8:0] k3_low_3;
-
-  logic signed [40:0] rounding;
   logic signed [40:0] product_i_4;
   logic signed [40:0] product_q_4;
 
@@ -137,23 +129,21 @@ module fdeq_fft_butterfly #(
     s_minus_c_2 <= s_minus_c_1;
   end
 
-  // Stage 3: partial products
-  always_ff @(posedge clk) begin
-    k1_high_3 <= x_sum_2 * $signed(c_2[16:8]);
-    k1_low_3 <= x_sum_2 * $signed({1'b0, c_2[7:0]});
-    k2_high_3 <= x_q_2 * $signed(c_plus_s_2[16:8]);
-    k2_low_3 <= x_q_2 * $signed({1'b0, c_plus_s_2[7:0]});
-    k3_high_3 <= x_i_2 * $signed(s_minus_c_2[16:8]);
-    k3_low_3 <= x_i_2 * $signed({1'b0, s_minus_c_2[7:0]});
-  end
-
-  // Stage 4: products with the rounding constant
-  assign rounding = dit[2] ? 41'sd8192 : 41'sd16384;
-
-  always_ff @(posedge clk) begin
-    product_i_4 <= ((41'(k1_high_3) - 41'(k2_high_3)) <<< 8) + 41'(k1_low_3) - 41'(k2_low_3) + rounding;
-    product_q_4 <= ((41'(k1_high_3) + 41'(k3_high_3)) <<< 8) + 41'(k1_low_3) + 41'(k3_low_3) + rounding;
-  end
+  // Stages 3 and 4: complex product with the rounding constant
+  fdeq_fft_product #(
+    .WIDTH (WIDTH)
+  ) u_product (
+    .clk       (clk),
+    .dit       (dit[1]),
+    .x_sum     (x_sum_2),
+    .x_i       (x_i_2),
+    .x_q       (x_q_2),
+    .c         (c_2),
+    .c_plus_s  (c_plus_s_2),
+    .s_minus_c (s_minus_c_2),
+    .product_i (product_i_4),
+    .product_q (product_q_4)
+  );
 
   // Stage 5: shift and saturation
   fdeq_fft_result #(

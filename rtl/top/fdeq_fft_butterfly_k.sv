@@ -27,8 +27,6 @@ module fdeq_fft_butterfly_k #(
   output logic signed [WIDTH-1:0] out_b_q
 );
 
-  localparam logic signed [15:0] HALF_ROOT = 16'sd11585;
-
   logic [4:0] valid;
   logic [TAG_BITS-1:0] tag [4];
   logic [3:0] dit;
@@ -48,12 +46,6 @@ module fdeq_fft_butterfly_k #(
   logic negate_q_2;
   logic diagonal_2;
 
-  logic signed [WIDTH+16:0] product_i_3;
-  logic signed [WIDTH+16:0] product_q_3;
-  logic negate_i_3;
-  logic negate_q_3;
-
-  logic signed [40:0] rounding;
   logic signed [40:0] product_i_4;
   logic signed [40:0] product_q_4;
 
@@ -168,26 +160,20 @@ module fdeq_fft_butterfly_k #(
     endcase
   end
 
-  // Stage 3: constant product or shift
-  always_ff @(posedge clk) begin
-    if (diagonal_2) begin
-      product_i_3 <= operand_i_2 * HALF_ROOT;
-      product_q_3 <= operand_q_2 * HALF_ROOT;
-    end else begin
-      product_i_3 <= (WIDTH+17)'(operand_i_2) <<< 14;
-      product_q_3 <= (WIDTH+17)'(operand_q_2) <<< 14;
-    end
-    negate_i_3 <= negate_i_2;
-    negate_q_3 <= negate_q_2;
-  end
-
-  // Stage 4: sign and rounding constant
-  assign rounding = dit[2] ? 41'sd8192 : 41'sd16384;
-
-  always_ff @(posedge clk) begin
-    product_i_4 <= negate_i_3 ? rounding - 41'(product_i_3) : rounding + 41'(product_i_3);
-    product_q_4 <= negate_q_3 ? rounding - 41'(product_q_3) : rounding + 41'(product_q_3);
-  end
+  // Stages 3 and 4: constant product with its sign and the rounding constant
+  fdeq_fft_product_k #(
+    .WIDTH (WIDTH)
+  ) u_product (
+    .clk       (clk),
+    .dit       (dit[1]),
+    .diagonal  (diagonal_2),
+    .operand_i (operand_i_2),
+    .operand_q (operand_q_2),
+    .negate_i  (negate_i_2),
+    .negate_q  (negate_q_2),
+    .product_i (product_i_4),
+    .product_q (product_q_4)
+  );
 
   // Stage 5: shift and saturation
   fdeq_fft_result #(
