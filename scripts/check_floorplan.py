@@ -41,6 +41,9 @@ TARGETS = {
         "sram_ports": {},
         "sram_height": 0.0,
         # master pattern: (count, allowed orientations)
+        # the lanes' cells count at the lane's own floorplan report
+        "blocks": {"fdeq_lane": "build/fdeq_lane/reports/2_1_floorplan.floorplan.json"},
+        "lane_chains": "build/fdeq_lane/reports/3_place.floorplan.json",
         "macros": {
             "fakeregfile_64x64": (18, {"MY"}),
             "fakeregfile_128x64": (1, {"R0", "MY"}),
@@ -67,8 +70,34 @@ def load_json(path):
         return json.load(handle)
 
 
+def outline_area(floorplan):
+    """Core area, of the outline polygon where the flow gives one"""
+    points = floorplan.get("core_outline") or []
+    if len(points) < 8:
+        return floorplan["core_area_um2"]
+    xs = [float(value) for value in points[0::2]]
+    ys = [float(value) for value in points[1::2]]
+    twice = sum(xs[i] * ys[(i + 1) % len(xs)] - xs[(i + 1) % len(xs)] * ys[i] for i in range(len(xs)))
+    return abs(twice) / 2
+
+
+def block_cell_area(floorplan, target):
+    """Standard cells of the level, with every hardened block's cells counted at its own report"""
+    area = floorplan["cell_area_um2"]
+    for master, report_path in target.get("blocks", {}).items():
+        block = load_json(Path(report_path))
+        copies = [macro for macro in floorplan["macros"] if macro["master"] == master]
+        area += len(copies) * block["cell_area_um2"]
+    sram_area = sum((macro["box"][2] - macro["box"][0]) * (macro["box"][3] - macro["box"][1])
+                    for macro in floorplan["macros"] if macro["master"] not in target.get("blocks", {}))
+    return area + sram_area
+
+
 def check_utilization(floorplan, target, problems):
-    utilization = floorplan["cell_area_um2"] / floorplan["core_area_um2"]
+    if target.get("blocks"):
+        utilization = block_cell_area(floorplan, target) / outline_area(floorplan)
+    else:
+        utilization = floorplan["cell_area_um2"] / outline_area(floorplan)
     low = target["utilization"] - target["utilization_tolerance"]
     high = target["utilization"] + target["utilization_tolerance"]
     if not low <= utilization <= high:
@@ -198,9 +227,35 @@ def check_chains(placed, target, problems):
     if len(seen) != counts.get("scan_flop", 0):
         problems.append(f"{len(seen)} of {counts.get('scan_flop', 0)} scan flops are on a chain")
     lengths = [chain["length"] for chain in chains]
+    if target.get("lane_chains"):
+        check_lane_hops(chains, problems, target["lane_chains"])
+        return lengths
     if lengths and max(lengths) - min(lengths) > 1 + 0.01 * sum(lengths) / len(lengths):
         problems.append(f"chain lengths {lengths} are not balanced")
     return lengths
+
+
+def check_lane_hops(chains, problems, lane_report):
+    """Top chain k runs through chain k mod 2 of lane k/2, behind a lockup latch, and the chains are
+    balanced with the lane's part counted"""
+    lane_lengths = [chain["length"] for chain in load_json(Path(lane_report))["chains"]]
+    totals = [chain["length"] + lane_lengths[chain["index"] % 2] for chain in chains]
+    if max(totals) - min(totals) > 1 + 0.01 * sum(totals) / len(totals):
+        problems.append(f"chain lengths with the lane's {totals} are not balanced")
+    for chain in chains:
+        index = chain["index"]
+        hops = chain.get("hops", [])
+        lanes = [hop for hop in hops if hop["kind"] == "block"]
+        if len(lanes) != 1:
+            problems.append(f"chain {index} passes {len(lanes)} lanes, expected 1")
+            continue
+        lane = lanes[0]
+        if lane["name"] != f"u_lane{index // 2}" or lane["chain"] != index % 2:
+            problems.append(f"chain {index} passes {lane['name']} chain {lane['chain']}, "
+                            f"expected u_lane{index // 2} chain {index % 2}")
+        position = hops.index(lane)
+        if position == 0 or hops[position - 1]["kind"] != "latch" or hops[position - 1]["after"] != lane["after"]:
+            problems.append(f"chain {index} enters {lane['name']} without a lockup latch")
 
 
 def main():

@@ -133,3 +133,11 @@ input_ns = [0.0, 5.0]
 name = "cfg_clk"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
+
+# Scan chains are stitched after placement, so the netlist's scan ports differ from the RTL's, which
+# leaves them open
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched by the flow after global placement"

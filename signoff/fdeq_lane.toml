@@ -75,3 +75,11 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
+
+# Scan chains are stitched after placement, so the netlist's scan ports differ from the RTL's, which
+# leaves them open
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched by the flow after global placement"

@@ -19,3 +19,7 @@ fdeq-pictures: fdeq-place
 	  flow/fdeq/pictures.tcl > build/fdeq/pictures.log 2>&1
 	magick runs/fdeq_place.png -colors 32 runs/fdeq_place.png
 	magick runs/fdeq_congestion.png -colors 32 runs/fdeq_congestion.png
+
+# The top's clock stage brings each branch to the clock plan
+INPUTS_cts_fdeq = build/fdeq/place.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/cts.tcl constraints/fdeq.func.sdc
+COMMAND_cts_fdeq = $(OPENROAD) flow/fdeq/cts.tcl

@@ -117,15 +117,19 @@ set notch_left [expr {$notch_x + $die_margin}]
 set notch_bottom [expr {$notch_y + $die_margin}]
 proc place_notch_port {port edge position layer} {
   global notch_left notch_bottom
-  set along [free_track $edge $layer $position]
+  # The notch's south edge takes the tracks of the die's south edge, its west edge those of the west
+  set along [free_track [expr {$edge eq "notch_south" ? "south" : $edge}] $layer $position]
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $units}]
-  if {$edge eq "west"} {
-    set location [list $notch_left $along]
+  set inset [expr {5 * $width}]
+  if {$edge eq "notch_west"} {
+    set location [list [expr {$notch_left - $inset}] $along]
     set size [list [expr {10 * $width}] $width]
-  } else {
-    set location [list $along $notch_bottom]
+  } elseif {$edge eq "notch_south"} {
+    set location [list $along [expr {$notch_bottom - $inset}]]
     set size [list $width [expr {10 * $width}]]
+  } else {
+    error "unknown notch edge $edge"
   }
   place_pin -pin_name $port -layer $layer -location $location -pin_size $size -placed_status
 }

@@ -97,7 +97,9 @@ proc scan_stitch_top {{strip_width 10.0}} {
   }
   set dsp_flops [serpentine $dsp_flops $strip_width]
   set cfg_flops [serpentine $cfg_flops $strip_width]
-  set total [llength $dsp_flops]
+
+  # Every top segment gets the same number of flops, the cfg flops of the last one included
+  set share [expr {double([llength $dsp_flops] + [llength $cfg_flops]) / $scan_chains}]
 
   set lengths {}
   for {set k 0} {$k < $scan_chains} {incr k} {
@@ -117,7 +119,9 @@ proc scan_stitch_top {{strip_width 10.0}} {
     }
 
     # dsp segment, then the hop into the lane
-    set flops [lrange $dsp_flops [expr {$k * $total / $scan_chains}] [expr {($k + 1) * $total / $scan_chains - 1}]]
+    set from [expr {round($k * $share)}]
+    set to [expr {$k == $scan_chains - 1 ? [llength $dsp_flops] - 1 : round(($k + 1) * $share) - 1}]
+    set flops [lrange $dsp_flops $from $to]
     set net [stitch_segment $net $flops]
     set last [lindex $flops end]
     set net [lockup_latch scan_lockup_$k $net [[$last findITerm CLK] getNet] [inst_centre $last]]

@@ -22,8 +22,20 @@ proc box_json {box} {
   return [json_list [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]]
 }
 
-# Edge of the die outline that a pin lies on, by the nearest side of the die's bounding box
+# Edge of the die outline that a pin lies on, by the nearest side of the die's bounding box, or
+# inner for a pin on an edge of the notch of an L-shaped die
 proc pin_edge {box die} {
+  global die_area
+  if {[info exists die_area] && [llength $die_area] == 12} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [lrange $die_area 6 7] notch_left notch_bottom
+    set notch_left [expr {round($notch_left * $units)}]
+    set notch_bottom [expr {round($notch_bottom * $units)}]
+    if {([$box xMax] == $notch_left && [$box yMin] >= $notch_bottom) ||
+        ([$box yMax] == $notch_bottom && [$box xMin] >= $notch_left)} {
+      return inner
+    }
+  }
   set distances [list \
     west [expr {abs([$box xMin] - [$die xMin])}] east [expr {abs([$die xMax] - [$box xMax])}] \
     south [expr {abs([$box yMin] - [$die yMin])}] north [expr {abs([$die yMax] - [$box yMax])}]]
@@ -54,8 +66,13 @@ proc scan_loads {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {[string match DLL* [$master getName]] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        lappend found [list block $inst $bit]
       } elseif {[is_buffer $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
@@ -66,7 +83,8 @@ proc scan_loads {net} {
   return $found
 }
 
-# Each chain from scan_in[k]: its flops in order and the port it ends on
+# Each chain from scan_in[k]: its flops in order, the lockup latches and hardened blocks it passes
+# (with the flop count before each), and the port it ends on
 proc trace_chains {} {
   global scan_chains
   set block [ord::get_db_block]
@@ -75,6 +93,7 @@ proc trace_chains {} {
     set bterm [$block findBTerm "scan_in\[$k\]"]
     set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     set flops {}
+    set hops {}
     set end ""
     set error ""
     while {$net ne "NULL"} {
@@ -83,21 +102,32 @@ proc trace_chains {} {
         set error "[llength $loads] scan loads after [llength $flops] flops"
         break
       }
-      lassign [lindex $loads 0] kind object
+      lassign [lindex $loads 0] kind object bit
       if {$kind eq "port"} { set end $object; break }
-      if {[llength $flops] > 1000000} { set error "loop"; break }
-      lappend flops [$object getName]
-      set net [[$object findITerm QN] getNet]
+      if {[llength $flops] + [llength $hops] > 1000000} { set error "loop"; break }
+      if {$kind eq "flop"} {
+        lappend flops [$object getName]
+        set net [[$object findITerm QN] getNet]
+      } elseif {$kind eq "latch"} {
+        lappend hops [json_object [list kind [json_string latch] name [json_string [$object getName]] after [llength $flops]]]
+        set net [[$object findITerm Q] getNet]
+      } else {
+        lappend hops [json_object [list kind [json_string block] name [json_string [$object getName]] \
+          chain $bit after [llength $flops]]]
+        set net [[$object findITerm "scan_out\[$bit\]"] getNet]
+      }
     }
     lappend chains [json_object [list index $k length [llength $flops] end [json_string $end] \
-      error [json_string $error] flops [json_list [lmap name $flops {json_string $name}]]]]
+      error [json_string $error] hops [json_list $hops] flops [json_list [lmap name $flops {json_string $name}]]]]
   }
   return [json_list $chains]
 }
 
 proc report_floorplan {name} {
   global reports level design signal_layers clock_layers supply_pin_layer core_utilization scan_chains
-  global sram_origins
+  global sram_origins core_area
+  set outline {}
+  if {[info exists core_area]} { set outline $core_area }
   set origins {}
   if {[info exists sram_origins]} { set origins $sram_origins }
   set block [ord::get_db_block]
@@ -169,7 +199,7 @@ proc report_floorplan {name} {
 
   set pairs [list \
     level [json_string $level] design [json_string $design] stage [json_string $name] \
-    die [box_json $die] core [box_json $core] \
+    die [box_json $die] core [box_json $core] core_outline [json_list $outline] \
     core_area_um2 [format %.3f [expr {double([$core dx]) * [$core dy] / $units / $units}]] \
     cell_area_um2 [format %.3f $cell_area] macro_area_um2 [format %.3f $macro_area] \
     counts [json_object $counts] \

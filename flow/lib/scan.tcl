@@ -24,9 +24,12 @@ proc scan_swap_flops {} {
     [$scan findITerm SE] connect $enable
     incr swapped
   }
-  set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
+  # Reset synchronizers keep their asynchronous flops, which have no scan twin and stay out of chains
+  set masters [lmap inst [$block getInsts] {[$inst getMaster] getName}]
+  set kept [llength [lsearch -all -regexp $masters {^DFFASRHQN}]]
+  set left [expr {[llength [lsearch -all -regexp $masters {^DFF}]] - $kept}]
   if {$left} { error "$left flops have no scan twin" }
-  puts "scan: $swapped flops swapped to scan flops"
+  puts "scan: $swapped flops swapped to scan flops, $kept reset synchronizer flops kept"
   return $swapped
 }
 
