@@ -509,8 +509,18 @@ module fdeq_fft_forward #(
     end
   end
 
+  // The checks start with the first reset, because a gate-level run starts every flop at random.
+  // Nothing but the assertions reads this flag, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(third_out_valid && fourth_out_valid))
         else $error("forward: stages 4 and 5 asked for the unit in the same cycle");
     end

@@ -234,9 +234,19 @@ module fdeq_fft_inverse #(
   assign write_addr = second_word ? second_addr : lower_addr;
   assign write_data = second_word ? second_data : {stage3_a_q, stage3_a_i, held_a};
 
+  // The checks start with the first reset, because a gate-level run starts every flop at random.
+  // Nothing but the assertions reads this flag, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The two writes of a result pair never meet, because results come every other cycle.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(stage3_done && write_count[0] && second_word))
         else $error("inverse write-back: two writes in one cycle");
     end

@@ -334,9 +334,19 @@ module fdeq_grad_column #(
   assign idle = ~reading & ~(|lanes_left) & ~bus_valid & ~scaled_valid & (in_flight == 4'd0)
               & ~(|stage0_done[0]) & ~(|stage0_done[1]) & ~write_valid;
 
+  // The checks start with the first reset, because a gate-level run starts every flop at random.
+  // Nothing but the assertions reads this flag, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Hazards that the schedule rules out
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(queue_push && queue_count > 4'(QUEUE_DEPTH - 2)))
         else $error("column %0d: write queue overflow", COLUMN);
       assert (!(issue_stage0 && pair_index == 2'd0

@@ -652,9 +652,19 @@ module fdeq_grad_engine (
     ram_read_data_q <= ram_read_data;
   end
 
+  // The checks start with the first reset, because a gate-level run starts every flop at random.
+  // Nothing but the assertions reads this flag, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Unit and port sharing rules that the schedule guarantees
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(inverse_s2_valid && forward_s3_valid))
         else $error("engine: inverse stage 2 and forward stage 3 met on the first unit");
       assert (!(inverse_s3_valid && forward_s2_valid))
