@@ -22,7 +22,8 @@ INPUTS_place = build/$(1)/pdn.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl 
 INPUTS_cts = build/$(1)/place.hash $(LIB) flow/lib/cts.tcl constraints/$(1).func.sdc
 INPUTS_groute = build/$(1)/cts.hash $(LIB) flow/lib/groute.tcl constraints/$(1).func.sdc
 INPUTS_route = build/$(1)/groute.hash $(LIB) flow/lib/route.tcl constraints/$(1).func.sdc
-INPUTS_final = build/$(1)/route.hash $(LIB) flow/lib/views.tcl $(wildcard constraints/$(1).*.sdc)
+INPUTS_eco = build/$(1)/route.hash $(LIB) flow/lib/eco.tcl flow/$(1)/eco.tcl $(wildcard constraints/$(1).*.sdc)
+INPUTS_final = build/$(1)/eco.hash $(LIB) flow/lib/views.tcl $(wildcard constraints/$(1).*.sdc)
 
 OUTPUT_synth = build/$(1)/synth.v
 OUTPUT_floorplan = build/$(1)/2_1_floorplan.odb
@@ -31,6 +32,7 @@ OUTPUT_place = build/$(1)/3_place.odb
 OUTPUT_cts = build/$(1)/4_cts.odb
 OUTPUT_groute = build/$(1)/5_1_groute.odb
 OUTPUT_route = build/$(1)/5_route.odb
+OUTPUT_eco = build/$(1)/5_2_eco.odb
 OUTPUT_final = build/$(1)/final.odb
 
 COMMAND_synth = yosys -c flow/lib/synth.tcl
@@ -40,16 +42,18 @@ COMMAND_place = $(OPENROAD) flow/lib/place.tcl
 COMMAND_cts = $(OPENROAD) flow/lib/cts.tcl
 COMMAND_groute = $(OPENROAD) flow/lib/groute.tcl
 COMMAND_route = $(OPENROAD) flow/lib/route.tcl
+COMMAND_eco = $(OPENROAD) flow/lib/eco.tcl
 COMMAND_final = $(OPENROAD) flow/lib/views.tcl
 
-STAGES := synth floorplan pdn place cts groute route final
+STAGES := synth floorplan pdn place cts groute route eco final
 PREVIOUS_floorplan := synth
 PREVIOUS_pdn := floorplan
 PREVIOUS_place := pdn
 PREVIOUS_cts := place
 PREVIOUS_groute := cts
 PREVIOUS_route := groute
-PREVIOUS_final := route
+PREVIOUS_eco := route
+PREVIOUS_final := eco
 
 # Run a stage if its input hash or its output is not what the last run left
 define stage_rule
@@ -108,3 +112,25 @@ signoff: all
 .PHONY: $(foreach level,$(LEVELS),clean-$(level))
 $(foreach level,$(LEVELS),clean-$(level)):
 	rm -rf build/$(patsubst clean-%,%,$@)
+
+# Scan shift simulation through every chain of a level's final netlist
+.PHONY: scan-shift-fdeq_lane scan-shift-fdeq scan-shift-cases
+scan-shift-fdeq_lane: fdeq_lane-final
+	python3 scripts/scan_shift.py build/fdeq_lane/final.v --chains 2
+
+scan-shift-fdeq: fdeq-final
+	python3 scripts/scan_shift.py build/fdeq/final.v build/fdeq_lane/final.v --chains 16
+
+# The hand-written two-lane top, then one broken chain for each check, which must fail there
+scan-shift-cases: fdeq_lane-final
+	python3 scripts/scan_shift.py tests/cases/scan_shift_top.v build/fdeq_lane/final.v --chains 4
+	mkdir -p build/scan_shift/broken
+	python3 tests/cases/scan_shift_break.py cut build/fdeq_lane/final.v build/scan_shift/broken/fdeq_lane_cut.v
+	python3 scripts/scan_shift.py build/scan_shift/broken/fdeq_lane_cut.v --chains 2 --name broken_cut \
+	  | tee build/scan_shift/broken_cut.log | grep -q '^SCAN SHIFT FAIL broken_cut: 1 of 2 chains failed'
+	python3 tests/cases/scan_shift_break.py enable build/fdeq_lane/final.v build/scan_shift/broken/fdeq_lane_enable.v
+	python3 scripts/scan_shift.py build/scan_shift/broken/fdeq_lane_enable.v --chains 2 --name broken_enable \
+	  | tee build/scan_shift/broken_enable.log | grep -q '^SCAN SHIFT FAIL broken_enable: 1 of 2 chains failed'
+	python3 tests/cases/scan_shift_break.py lockup tests/cases/scan_shift_top.v build/scan_shift/broken/top_lockup.v
+	python3 scripts/scan_shift.py build/scan_shift/broken/top_lockup.v build/fdeq_lane/final.v --chains 4 --name broken_lockup \
+	  | tee build/scan_shift/broken_lockup.log | grep -q '^SCAN SHIFT FAIL broken_lockup: 1 of 4 chains failed'

@@ -83,3 +83,19 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched by the flow after global placement"
+
+# Inputs that the lane leaves unread
+[[allow]]
+what = "unread_input"
+names = ["err_in_tag[0]", "err_in_tag[1]", "err_in_tag[2]"]
+reason = "only sampled error blocks reach the lane, and their tags are multiples of 8"
+
+[[allow]]
+what = "unread_input"
+names = ["bin_in_tag[7]"]
+reason = "the input tag selects a held-input slot by its bits 6 to 3 at 64 bins, and bit 7 selects nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no clock gate or clock mux, so test_mode has no load; the port stays for the top's wiring of every lane"

@@ -1,36 +1,67 @@
-# ECO stage: an ECO script of eco/ applied to the final database, then placement and routing of
-# what it changed. Set ECO to the script's name (eco/$ECO.tcl); the result is eco_$ECO.odb.
+# ECO stage: hold repair on the routed database in the level's ECO mode, timed on extracted
+# parasitics, then placement and routing of what changed. Unchanged cells stay where they are.
 source flow/lib/setup.tcl
+source flow/$level/eco.tcl
 
-set eco $::env(ECO)
-load_stage final {ss ff}
+load_stage 5_route {ss ff}
 set clock_tree_built 1
-read_mode func
-free_scan_enable
+read_mode $eco_mode
 set_propagated_clock [all_clocks]
 set_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $build/final.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -min > $reports/5_2_eco.before.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_2_eco.before.txt
 
-# Unchanged cells stay where they are
+# Cells and their places before the repair
 remove_fillers
-set fixed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
+set block [ord::get_db_block]
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName]]
 }
 
 global_route -start_incremental
-source eco/$eco.tcl
-detailed_placement
-foreach inst $fixed { $inst setPlacementStatus PLACED }
-global_route -end_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use $hold_cells
 
-detailed_route -output_drc $reports/eco_$eco.drc.rpt -verbose 1
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Nets of every new or moved cell lose their wires and are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getOrigin] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1
+elapsed "detailed route"
+
 filler_placement $fill_cells
 check_supplies
-report_stage eco_$eco
-save_stage eco_$eco
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 5_2_eco
+save_stage 5_2_eco

@@ -156,6 +156,7 @@ proc report_floorplan {name} {
     if {[string match TAPCELL* [$master getName]]} { set kind tap }
     if {[string match SDFH* [$master getName]]} { set kind scan_flop }
     if {[regexp {^(DFF|ASYNC_DFF)} [$master getName]]} { set kind flop }
+    if {[string match DFFASRHQN* [$master getName]]} { set kind reset_sync_flop }
     set vt none
     regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
     dict incr counts $kind

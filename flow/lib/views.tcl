@@ -57,7 +57,7 @@ if {[info exists ::env(CORNER)]} {
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 } else {
-  load_stage 5_route ss
+  load_stage 5_2_eco ss
   save_stage final
   write_verilog $build/final.v
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
