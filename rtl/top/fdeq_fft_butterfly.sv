@@ -33,19 +33,23 @@ module fdeq_fft_butterfly #(
   logic [TAG_BITS-1:0] tag [4];
   logic [3:0] dit;
   logic [1:0] width [4];
-  logic signed [WIDTH-1:0] upper_i [4];
-  logic signed [WIDTH-1:0] upper_q [4];
+  logic signed [WIDTH-1:0] upper_i [1:3];
+  logic signed [WIDTH-1:0] upper_q [1:3];
 
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
   logic signed [16:0] sine_signed;
 
-  logic signed [WIDTH-1:0] x_i_1;
-  logic signed [WIDTH-1:0] x_q_1;
+  logic signed [WIDTH-1:0] u_i_1;
+  logic signed [WIDTH-1:0] u_q_1;
+  logic signed [WIDTH-1:0] v_i_1;
+  logic signed [WIDTH-1:0] v_q_1;
   logic signed [16:0] c_1;
   logic signed [16:0] c_plus_s_1;
   logic signed [16:0] s_minus_c_1;
 
+  logic signed [WIDTH-1:0] x_i;
+  logic signed [WIDTH-1:0] x_q;
   logic signed [WIDTH:0] x_sum_2;
   logic signed [WIDTH-1:0] x_i_2;
   logic signed [WIDTH-1:0] x_q_2;
@@ -84,20 +88,14 @@ module fdeq_fft_butterfly #(
   end
 
   // Side data carried along
-  // The inverse form's upper output needs no product, so it is finished here; the forward form
-  // carries u instead.
   always_ff @(posedge clk) begin
     tag[0] <= in_tag;
     dit[0] <= in_dit;
     width[0] <= in_width;
-    upper_i[0] <= in_dit ? in_u_i : half_sum(in_u_i, in_v_i);
-    upper_q[0] <= in_dit ? in_u_q : half_sum(in_u_q, in_v_q);
     for (int i = 1; i < 4; i++) begin
       tag[i] <= tag[i-1];
       dit[i] <= dit[i-1];
       width[i] <= width[i-1];
-      upper_i[i] <= upper_i[i-1];
-      upper_q[i] <= upper_q[i-1];
     end
   end
 
@@ -111,19 +109,34 @@ module fdeq_fft_butterfly #(
 
   assign sine_signed = in_dit ? -17'(sine) : 17'(sine);
 
+  // The operands arrive through the engine's unit selection, so they are only registered here and
+  // their sums wait for stage 2.
   always_ff @(posedge clk) begin
-    x_i_1 <= in_dit ? in_v_i : in_u_i - in_v_i;
-    x_q_1 <= in_dit ? in_v_q : in_u_q - in_v_q;
+    u_i_1 <= in_u_i;
+    u_q_1 <= in_u_q;
+    v_i_1 <= in_v_i;
+    v_q_1 <= in_v_q;
     c_1 <= 17'(cosine);
     c_plus_s_1 <= 17'(cosine) + sine_signed;
     s_minus_c_1 <= sine_signed - 17'(cosine);
   end
 
-  // Stage 2: sum of the operand parts
+  // Stage 2: operand of the product and the sum of its parts
+  // The inverse form's upper output needs no product, so it is finished here; the forward form
+  // carries u instead.
+  assign x_i = dit[0] ? v_i_1 : u_i_1 - v_i_1;
+  assign x_q = dit[0] ? v_q_1 : u_q_1 - v_q_1;
+
   always_ff @(posedge clk) begin
-    x_sum_2 <= (WIDTH+1)'(x_i_1) + (WIDTH+1)'(x_q_1);
-    x_i_2 <= x_i_1;
-    x_q_2 <= x_q_1;
+    x_sum_2 <= (WIDTH+1)'(x_i) + (WIDTH+1)'(x_q);
+    x_i_2 <= x_i;
+    x_q_2 <= x_q;
+    upper_i[1] <= dit[0] ? u_i_1 : half_sum(u_i_1, v_i_1);
+    upper_q[1] <= dit[0] ? u_q_1 : half_sum(u_q_1, v_q_1);
+    upper_i[2] <= upper_i[1];
+    upper_q[2] <= upper_q[1];
+    upper_i[3] <= upper_i[2];
+    upper_q[3] <= upper_q[2];
     c_2 <= c_1;
     c_plus_s_2 <= c_plus_s_1;
     s_minus_c_2 <= s_minus_c_1;
