@@ -1021,7 +1021,7 @@ module fdeq_tb;
     check_snapshot("final snapshot");
   endtask
 
-  // A gap across a window boundary, a window without errors, and an X/E overflow
+  // A gap across a window boundary, a window without errors, and X/E overflows
   task automatic test_error_gap();
     arm_bins_t taps;
     logic [31:0] value;
@@ -1079,12 +1079,81 @@ module fdeq_tb;
     wait_dsp(3000);
     if (update_switches < updates + 1) fail("adaptation did not resume after the X/E overflow");
 
+    // X/E buffers full with adaptation on, at the ends of two kinds of job
+    full_at_lone_second();
+    full_at_readout();
+    wait_updates(update_switches + 2, 4000, "updates of the windows with a full X/E buffer");
+
     mute_from = cycle;
     mute_to = NEVER;
     wait_quiet(6000);
     check_counters("end of error gap test");
     command(SNAPSHOT, 0, "final snapshot");
     check_snapshot("final snapshot");
+  endtask
+
+  // X/E overflow with adaptation on. A block that meets full X/E buffers is dropped by every lane or by
+  // none, and ERR_FULL, read before and after it, tells which, so its window's update is fully known.
+  // The offsets (dsp cycles) put that block where one lane freeing an entry early would take it while
+  // the others drop it. They come from the present pipeline and do not affect what the check accepts.
+  localparam int LONE_RUN_END = 39;
+  localparam int FIRST_PARTNER = 190;
+  localparam int FIRST_FULL = 213;
+
+  task automatic settle_full(input int window, input logic [31:0] full_before, input string what);
+    logic [31:0] full_after;
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_after);
+    $display("%s: ERR_FULL from %0d to %0d", what, full_before, full_after);
+    if (full_after - full_before > 1) fail($sformatf("%s: ERR_FULL went from %0d to %0d with one block at risk", what, full_before, full_after));
+    settle_full_block(window, full_after == full_before);
+  endtask
+
+  // A second block whose first was never sent runs alone once its held input is back. Two more blocks
+  // fill the X/E buffers, and the next one arrives as that run ends.
+  task automatic full_at_lone_second();
+    logic [31:0] full_before;
+    int id;
+    int start;
+    mute_from = cycle;
+    mute_to = NEVER;
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
+    wait_window_position(100, 160);
+    id = recent_block(0, 48);
+
+    // One lone second ahead of them leaves no first block waiting
+    u_neighbor.inject(id - 8, block_tag[(id - 8) % BLOCK_RING], 4, 0);
+    start = cycle + 120;
+    for (int i = 1; i <= 3; i++) u_neighbor.inject_at(id + 8 * i, block_tag[(id + 8 * i) % BLOCK_RING], 4, 0, start);
+    u_neighbor.inject_at(id + 32, block_tag[(id + 32) % BLOCK_RING], 4, 1, start + LONE_RUN_END);
+    wait_dsp(LONE_RUN_END + 180);
+    settle_full(block_sequence(id) / 256, full_before, "block after a lone second");
+    mute_to = cycle;
+  endtask
+
+  // A waiting first block runs alone at a read-out of its own window only. Here the first block of the
+  // next window waits through the read-out of the window that has just ended, which reaches the last
+  // lane about 165 cycles after the window end. Its second then comes, and the pair and one more block
+  // hold the X/E buffers until the pair has run.
+  task automatic full_at_readout();
+    logic [31:0] full_before;
+    int count;
+    int close;
+    int id;
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
+    count = windows_ended;
+    while (windows_ended == count) @(negedge dsp_clk);
+    mute_from = cycle;
+    mute_to = NEVER;
+    if (!last_window_end_exact) fail("bench: window end not seen at its last error block");
+    close = last_window_end;
+    id = epoch_base_id + 256 * next_window_to_end;
+    u_neighbor.inject_at(id, 0, 4, 0, close + 40);
+    u_neighbor.inject_at(id + 8, 8, 4, 0, close + FIRST_PARTNER);
+    u_neighbor.inject_at(id + 16, 16, 4, 0, close + FIRST_PARTNER);
+    u_neighbor.inject_at(id + 24, 24, 4, 1, close + FIRST_FULL);
+    while (cycle < close + FIRST_FULL + 60) @(negedge dsp_clk);
+    settle_full(next_window_to_end, full_before, "block while a first waits out a read-out");
+    mute_to = cycle;
   endtask
 
   // Host tap load, save and restore, and refused commands

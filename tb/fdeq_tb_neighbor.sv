@@ -18,6 +18,7 @@ module fdeq_tb_neighbor (
   int inject_tag [$];
   int inject_beats [$];
   bit inject_full [$];
+  int inject_cycle [$];
   int reset_planned = -100;
 
   // Block on the port
@@ -132,6 +133,7 @@ module fdeq_tb_neighbor (
     bit late_sure;
     bit use_sure;
     bit use_maybe;
+    int full_log;
     t = pending_cycle;
     slot = pending_id % BLOCK_RING;
     tag = pending_tag;
@@ -181,6 +183,7 @@ module fdeq_tb_neighbor (
       use_sure = 1;
     end
 
+    full_log = log_count;
     if (drops != 0) begin
       if (use_maybe) begin
         for (int i = 0; i < 5; i++) if (drops[i]) log_event(i, t, t + 60, 0);
@@ -203,9 +206,15 @@ module fdeq_tb_neighbor (
       int window_slot_index;
       window_slot_index = window_slot(window);
       window_used[window_slot_index] = 1;
-      if (use_maybe) window_unsure[window_slot_index] = 1;
+      if (use_maybe) begin
+        window_unsure[window_slot_index] = 1;
+        window_full_blocks[window_slot_index]++;
+        window_full_id[window_slot_index] = pending_id;
+        window_full_log[window_slot_index] = full_log;
+      end
       if (use_sure) begin
         blocks_used++;
+        window_sure_blocks[window_slot_index]++;
         for (int k = 0; k < BINS; k++) begin
           /*verilator unroll_disable*/
           if (lane_enable[(k % 16) / 2]) correlate_bin(window_acc[window_slot_index], k, block_x[slot][k], block_e[slot][k]);
@@ -261,8 +270,11 @@ module fdeq_tb_neighbor (
     if (send_id >= 0 && send_beat >= send_beats) send_id = -1;
     if (send_id < 0 && !keep_clear(cycle)) begin
       if (inject_id.size() > 0) begin
-        start_block(inject_id.pop_front(), inject_tag.pop_front(), inject_beats.pop_front(), inject_full.pop_front());
-        started = 1;
+        if (cycle >= inject_cycle[0]) begin
+          void'(inject_cycle.pop_front());
+          start_block(inject_id.pop_front(), inject_tag.pop_front(), inject_beats.pop_front(), inject_full.pop_front());
+          started = 1;
+        end
       end else if (cycle >= stall_until) begin
         // A block that cannot go at its time is skipped, unless the test asks for late blocks
         while (queue_id.size() > 0 && queue_target[0] <= cycle && (muted(cycle) || (!send_late && queue_target[0] < cycle))) begin
@@ -302,10 +314,16 @@ module fdeq_tb_neighbor (
   endfunction
 
   function automatic void inject(int id, int tag, int beats, bit full);
+    inject_at(id, tag, beats, full, 0);
+  endfunction
+
+  // Injected blocks keep their order, and each starts no earlier than its cycle
+  function automatic void inject_at(int id, int tag, int beats, bit full, int start);
     inject_id.push_back(id);
     inject_tag.push_back(tag);
     inject_beats.push_back(beats);
     inject_full.push_back(full);
+    inject_cycle.push_back(start);
   endfunction
 
   // The newest sampled blocks still waiting, back to back; which of them the X/E buffers take is not known

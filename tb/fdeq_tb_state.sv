@@ -162,6 +162,10 @@ package fdeq_tb_state;
   int window_key [4];
   bit window_used [4];
   bit window_unsure [4];
+  int window_sure_blocks [4];
+  int window_full_blocks [4];
+  int window_full_id [4];
+  int window_full_log [4];
   bit window_ended [4];
   arm_bins_t window_acc [4];
   int next_window_to_end = 0;
@@ -262,6 +266,10 @@ package fdeq_tb_state;
       window_key[slot] = key;
       window_used[slot] = 0;
       window_unsure[slot] = 0;
+      window_sure_blocks[slot] = 0;
+      window_full_blocks[slot] = 0;
+      window_full_id[slot] = -1;
+      window_full_log[slot] = -1;
       window_ended[slot] = 0;
       clear_arm_bins(window_acc[slot]);
     end
@@ -363,6 +371,36 @@ package fdeq_tb_state;
       change_log[change_count - 1] = log_count;
       log_event(COUNT_SKIPPED, end_cycle, end_cycle + UPDATE_BOUND + 100, mode == MODE_MUST_NOT);
     end
+  endfunction
+
+  // A block that may have met full X/E buffers, once ERR_FULL has told whether it was dropped. A dropped
+  // block is used by no lane, so the window's gradient is that of its other blocks.
+  function automatic void settle_full_block(int window, bit used);
+    int slot;
+    int id;
+    slot = window_slot(window);
+    if (window_ended[slot] || window_full_blocks[slot] != 1) begin
+      fail($sformatf("bench: window %0d has %0d blocks to settle", window, window_full_blocks[slot]));
+      return;
+    end
+    id = window_full_id[slot];
+
+    // The drop was logged as possible, under ERR_FULL and the sum of the ERR_ counters
+    for (int i = window_full_log[slot]; i < window_full_log[slot] + 2; i++) begin
+      if (used) log_counter[i] = -1;
+      else log_sure[i] = 1;
+    end
+
+    if (used) begin
+      window_sure_blocks[slot]++;
+      for (int k = 0; k < BINS; k++) begin
+        /*verilator unroll_disable*/
+        if (lane_enable[(k % 16) / 2]) correlate_bin(window_acc[slot], k, block_x[id % BLOCK_RING][k], block_e[id % BLOCK_RING][k]);
+      end
+    end
+    window_used[slot] = window_sure_blocks[slot] > 0;
+    window_unsure[slot] = 0;
+    window_full_blocks[slot] = 0;
   endfunction
 
   // Close every window of the epoch up to and including the given one
