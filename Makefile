@@ -22,7 +22,7 @@ INPUTS_place = build/$(1)/pdn.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl 
 INPUTS_cts = build/$(1)/place.hash $(LIB) flow/lib/cts.tcl constraints/$(1).func.sdc
 INPUTS_groute = build/$(1)/cts.hash $(LIB) flow/lib/groute.tcl constraints/$(1).func.sdc
 INPUTS_route = build/$(1)/groute.hash $(LIB) flow/lib/route.tcl constraints/$(1).func.sdc
-INPUTS_eco = build/$(1)/route.hash $(LIB) flow/lib/eco.tcl flow/$(1)/eco.tcl $(wildcard constraints/$(1).*.sdc)
+INPUTS_eco = build/$(1)/route.hash $(LIB) flow/lib/eco.tcl flow/lib/extract.tcl flow/$(1)/eco.tcl $(wildcard constraints/$(1).*.sdc)
 INPUTS_final = build/$(1)/eco.hash $(LIB) flow/lib/views.tcl $(wildcard constraints/$(1).*.sdc)
 
 OUTPUT_synth = build/$(1)/synth.v
@@ -106,8 +106,9 @@ $(foreach level,$(LEVELS),$(level)-picture): %-picture: %-place
 all: $(foreach level,$(LEVELS),$(level)-final)
 
 signoff: all
-	signoff run signoff/fdeq_lane.toml
-	signoff run signoff/fdeq.toml
+	signoff run signoff/fdeq_lane.toml --out build/signoff/fdeq_lane
+	signoff run signoff/fdeq.toml --out build/signoff/fdeq
+	$(MAKE) checks
 
 .PHONY: $(foreach level,$(LEVELS),clean-$(level))
 $(foreach level,$(LEVELS),clean-$(level)):
@@ -134,3 +135,26 @@ scan-shift-cases: fdeq_lane-final
 	python3 tests/cases/scan_shift_break.py lockup tests/cases/scan_shift_top.v build/scan_shift/broken/top_lockup.v
 	python3 scripts/scan_shift.py build/scan_shift/broken/top_lockup.v build/fdeq_lane/final.v --chains 4 --name broken_lockup \
 	  | tee build/scan_shift/broken_lockup.log | grep -q '^SCAN SHIFT FAIL broken_lockup: 1 of 4 chains failed'
+
+# Own physical checks on the built levels, outside CI, one at a time (each uses up to 4 threads)
+FLAT_TOP := --top fdeq --netlist build/fdeq/final.v --netlist build/fdeq_lane/final.v \
+	--spef build/fdeq/final.spef --block-spef fdeq_lane=build/fdeq_lane/final.spef
+FLAT_LANE := --top fdeq_lane --netlist build/fdeq_lane/final.v --spef build/fdeq_lane/final.spef
+
+.PHONY: checks check-hold-buffers check-slvt check-utilization check-clock-tree check-flat-timing
+checks: check-hold-buffers check-slvt check-utilization check-clock-tree check-flat-timing scan-shift-fdeq_lane scan-shift-fdeq
+
+check-hold-buffers: all
+	scripts/checks/hold_buffers.tcl build/fdeq/final.odb build/fdeq_lane/final.odb
+check-slvt: all
+	scripts/checks/slvt_share.tcl build/fdeq/final.odb build/fdeq_lane/final.odb
+check-utilization: fdeq-floorplan
+	scripts/checks/utilization.tcl build/fdeq/2_1_floorplan.odb build/fdeq_lane/2_1_floorplan.odb
+check-clock-tree: all
+	status=0; for mode in func shift; do for corner in ss ff; do \
+	  scripts/checks/clock_tree.tcl --corner $$corner --mode $$mode $(FLAT_LANE) --sdc constraints/fdeq_lane.$$mode.sdc || status=1; \
+	  scripts/checks/clock_tree.tcl --corner $$corner --mode $$mode $(FLAT_TOP) --sdc constraints/fdeq.$$mode.sdc || status=1; \
+	done; done; exit $$status
+check-flat-timing: all
+	scripts/checks/flat_timing.py $(FLAT_TOP) --mode func=constraints/fdeq.func.sdc \
+	  --mode shift=constraints/fdeq.shift.sdc --out build/checks/flat

@@ -23,12 +23,34 @@ case in the error_late run fails on the old RTL and passes on the fixed one.
    * - fdeq, after the new cases and the fix
      - 26 of 30
      - 18 of 20
-   * - fdeq_lane
-     - pass
-     - pass
+   * - fdeq, with the X/E overflow cases (commit cdaf27a)
+     - 26 of 30
+     - 20 of 20
+   * - fdeq_lane, commit cdaf27a
+     - 29 of 30
+     - 14 of 20
 
 The remaining survivors of the top were argued to change no behaviour that the ports define:
 a saturation bound that the zeroed samples keep out of reach, a read-out counter that always
 wraps, a queue flag whose word is never queued, a write clock inversion that matters only for a
 same-cycle read and write that the job order rules out, and two correlator conditions that only
 move timing inside the bound.
+
+Two control survivors of the top (a lane that released a waiting first block at any lane's
+read-out, and one that let a lone second block take a buffer) were answered in the error_gap run.
+Two blocks are brought to a full X/E buffer at the moments that those mutants change, the
+ERR_FULL count is read before and after, and the window's update must then match exactly. A copy of
+the RTL with the first fault planted in lane 7 (tests/cases/bad_lane_first_released_by_other_readout.patch)
+fails the new case and passes the old bench.
+
+The lane is tested where it stands, by the top bench, and its seven survivors change nothing that
+the top's ports show:
+
+* ``bin_out_first`` and ``bin_out_valid`` of a lane (three survivors) reach no top logic, because
+  the output unit keeps its own block marks. Those eight flops of each lane serve nothing at the
+  top, which is a fault of the design that is listed as open.
+* A tap word taken in during reset is always overwritten by the full broadcast before any apply.
+* ``parity_busy`` of the correlator only moves the read-out start by a few cycles, and the
+  specification bounds only the update loop.
+* Extra reads of the held-input SRAM while idle, and SRAM write address and data that move while
+  the write enable is low, have no reader.
