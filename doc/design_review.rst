@@ -24,21 +24,23 @@ Serious
      - Utilization is measured flat, and each channel's width comes from a count of the wires that
        cross it (floorplan chapter).
      - Floorplan check in CI, global-route overflow of the first top placement.
-     - open
+     - utilization passed (block 52.6% at the floorplan, lane 58.3%); the top's global route is open
    * - R2
      - Outputs of seven lanes, eight accumulator read-outs and the tap broadcast need 1,232 tracks
        through two 12 um channels that offer 875.
      - Each lane registers its read-out and each lane column shares one 64-bit read-out bus, so 128
        read-out wires reach the common region.
      - Global-route congestion map of the top.
-     - open
+     - open; a trial route with M6 opened over the lanes overflowed by 17,907 (172,609 before), with
+       misplaced error pins that have since been moved
    * - R3
      - The typical-only SRAM view asks 50 ps of hold at FF, a lane flop gives about 55 ps against 79
        ps needed, and padding 1,600 SRAM inputs at the top would use most of its hold budget.
      - Lane SRAMs are clocked about 40 ps early, and the lane's ``held_*`` and ``acc_*`` outputs get
        a minimum output delay, so that the padding lands in the lane.
      - Flat timing at FF, hold-buffer area per level.
-     - open
+     - lane passed alone (no hold buffer on an SRAM net, 1.24% of cell area); flat timing at FF
+       waits for the routed top
    * - R4
      - A snapshot or copy during an update loses a gradient word or copies a half-new set.
      - The update owns the tap RAM port from its grant to its apply, commands wait, and a snapshot
@@ -111,7 +113,7 @@ Minor
      - The clock table counted 19 SRAMs on dsp_clk.
      - 18 SRAMs plus the two snapshot write ports on dsp_clk, the two snapshot read ports on cfg_clk.
      - Sink count of the skew and insertion script.
-     - open
+     - passed on the top's floorplan netlist: 20 SRAM instances on dsp_clk, 2 on cfg_clk
    * - R14
      - At one read-modify-write every two cycles four blocks are live in the X/E buffer.
      - The 32 read-modify-writes of a pair run back to back.

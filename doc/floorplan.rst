@@ -12,8 +12,7 @@ the reorder RAM, the two snapshot RAMs, the register block and the output regist
 .. figure:: ../runs/fdeq_place.png
    :width: 60%
 
-   The placed top with the first top netlist, where each lane is a stand-in abstract of the lane's
-   first floorplan size. The colours show the cell density.
+   The placed top. The colours show the cell density.
 
 Outline and slots
 -----------------
@@ -21,10 +20,8 @@ Outline and slots
 The outline is built from the lane's abstract and the channel widths below, so the flow recomputes
 it whenever the lane's size changes. Every lane sits with its pins on the routing tracks, so lane
 origins are multiples of 0.432 um in x (M5 pitch and site width) and 2.16 um in y (M4 pitch and
-row height). The die is the core grown by 1.08 um. The figures below are for a stand-in of the
-lane's first floorplan, 155.952 x 86.400 um, made before the lane RTL was complete. The lane as
-now placed is 123.552 x 86.400 um with 39,103 synthesized cells, so the outline, the slot sizes
-and the utilization below are to be recomputed from its views.
+row height). The die is the core grown by 1.08 um. The lane is 123.552 x 86.400 um, a core of
+84.24 um height whose width follows from its cells at 58%.
 
 .. list-table:: Slot grid (core)
    :header-rows: 1
@@ -33,29 +30,29 @@ and the utilization below are to be recomputed from its views.
      - Width (um)
      - Height (um)
    * - Lane
-     - 155.95
+     - 123.55
      - 86.40
-   * - SRAM column (one 64x64 SRAM, 8.36 um, and the gap to the lane)
-     - 9.72
+   * - SRAM column (one 64x64 SRAM, 8.36 um, the 1.08 um gap to the lane, and the track grid)
+     - 9.50
      - 86.40
    * - West column: SRAM column, lane and trunk channel
-     - 173.7
+     - 141.5
      - 
    * - Middle column: SRAM column, lane and east channel
-     - 173.8
+     - 141.1
      - 
    * - East column (common region below the notch)
-     - 173.7
+     - 141.3
      - 109.1
    * - Core bounding box
-     - 521.2
+     - 424.0
      - 391.0
    * - Notch
-     - 173.7
+     - 141.3
      - 281.9
 
-The notch is 24.0% of the core's bounding box, because the east column is as wide as a lane
-column.
+The L core is 125,914 um2. The notch is 24.0% of the core's bounding box, because the east column
+is as wide as a lane column.
 
 The two SRAMs of a lane start 14.496 um (``u_acc``) and 43.968 um (``u_held``) above the lane's
 lower edge, where the lane's west pins meet them track for track. Their clock pins are at the
@@ -65,8 +62,8 @@ Utilization
 -----------
 
 The block's utilization is all standard cells of the block (every lane's and the top's own) plus
-the SRAMs, over the L-shaped core. With the stand-in lane above, the first synthesis of each level,
-with scan flops, gives:
+the SRAMs, over the L-shaped core. The lane's cells count as the lane's own floorplan gives them,
+with scan flops and taps. At the floorplan stage of the current netlists:
 
 .. list-table:: Block content
    :header-rows: 1
@@ -74,38 +71,42 @@ with scan flops, gives:
    * - Item
      - Cells
      - Area (um2)
-   * - Lane, 58% of a 153.79 x 84.24 um core, eight times
-     - 8 x 56,920
-     - 8 x 7,502 = 60,016
-   * - Top
-     - 81,426
-     - 11,932
+   * - Lane, 58% of its 121.39 x 84.24 um core, eight times
+     - 8 x 40,355
+     - 8 x 5,958 = 47,663
+   * - Top, with taps
+     - 95,794
+     - 12,648
    * - SRAMs: 18 of 64x64 (234.1 each), one 128x64 (280.9), one 256x128 (1,404.5)
      - 
      - 5,899
    * - Total
-     - 536,786
-     - 77,847
+     - 418,634
+     - 66,210
 
-At 52% this needs an L core of 149,700 um2, or 16,630 um2 for each of the nine slots. A lane with
-its SRAM column takes 165.7 x 86.4 = 14,310 um2, which leaves channels of about 8.9 um on each
-side of a slot. The wire count below asks for 8.64 to 10.80 um between rows, 14.04 um for the
-south band and 8.10 um for each vertical channel, so the channels are set by the count and the
-outline follows from them. The L core is then 154,800 um2, and the block starts at 50.3%. The top's
-cells need most of the common region (18,950 um2, of which the SRAMs take 2,150), and the
-placer spreads the rest into the south band and the channels next to it.
+That is 52.6% of the L core, against the 52% start. The channel widths come from the wire count
+below, and the outline follows from them and the lane. The top's cells need more than the common
+region (15,400 um2 less its 2,150 um2 of SRAMs), so the placer spreads the rest of the engine into
+the south band and the channels next to the common region.
 
 Channels and wire counts
 ------------------------
 
-Lanes block M1 to M6, so over a lane the top can only run north and south on M7. Every east-west
-wire of the top runs in a row channel or in the south band. A channel's horizontal capacity is
-the M4 and M6 tracks (20.8 and 15.6 per um), of which we plan to fill 65%, or 23.7 wires per um.
-The figure leaves room for pin access and for the power vias that drop through M6.
+The lane routes its signals on M2 to M5. Its M6 carries only the supply straps, a pair 0.672 um
+wide every 10.8 um, and the lane's abstract leaves M6 open between them. Over a lane the top
+therefore has M6 for east-west wires and M7 for north-south ones. M6 over one lane row offers
+86.4 um x 15.6 tracks per um, less the straps, or about 1,250 tracks, and at the 65% fill that we
+plan for, about 810 wires. Every lane row can thus take the east-west wires that cross the lane
+columns, and the row channels carry mainly the wires that enter or leave the lanes' south pins.
+
+Without the open M6, every east-west wire of the top would have to run in a row channel or in the
+south band, whose horizontal capacity is the M4 and M6 tracks (20.8 and 15.6 per um), of which we
+plan to fill 65%, or 23.7 wires per um. The first global route of the top, made with a lane that
+blocked M6, overflowed by 172,609 (runs/top_place.rst).
 
 The lane's pins are grouped by where their wires go:
 
-.. list-table:: Lane pin sides assumed by the top
+.. list-table:: Lane pin sides
    :header-rows: 1
 
    * - Edge
@@ -122,16 +123,9 @@ The lane's pins are grouped by where their wires go:
        ``sts_*``, scan and test
      - face the channel below the lane
 
-The counts below assume these sides. With the outputs and errors on the north or south edge
-instead, each row channel would also carry a middle lane's 158 output and error wires past half of
-that lane, and the upper row channels would need about 17 um, over the 12 um limit.
-
-With the sides above, a middle lane's outputs and errors cross into the east channel or the common
-region through its own east edge. A west lane's outputs and errors enter the trunk channel and
-must cross the middle column in a row channel. That crossing sets the channel widths. Each count
-below is at the busiest cut of the channel, which is inside the middle column's span. Lane control
-is ``ctl_acc_clear``, ``sts_*``, ``grad_rd_req``, ``grad_rd_parity``, ``rst_n``, ``test_mode``,
-``scan_enable`` and the four scan ports, 13 wires a lane.
+A west lane's outputs and errors (158 wires) leave its east edge into the trunk channel and must
+cross the middle column, and a middle lane's inputs (74) cross the west column. Those are the
+east-west wires that use M6 over the lanes. The row channels then carry, at their busiest cut:
 
 .. list-table:: Wires through each channel
    :header-rows: 1
@@ -141,50 +135,36 @@ is ``ctl_acc_clear``, ``sts_*``, ``grad_rd_req``, ``grad_rd_parity``, ``rst_n``,
      - Count
      - Width (um)
    * - South band (below row 0)
-     - lane 0 outputs 82 and errors 76, both read-out buses 130, control of lanes 0 and 4 26,
-       output flags 10
-     - 324
+     - lane 0 and 4 inputs 148, both read-out buses 130, tap broadcast 136, control of lanes 0
+       and 4 26, output flags 10
+     - 450
      - 14.04
    * - Row 0 to 1
-     - lane 1 outputs 82 and errors 76, control of lanes 1 and 5 26
-     - 184
+     - lane 1 and 5 inputs 148, control 26
+     - 174
      - 8.64
    * - Row 1 to 2
-     - lane 2 outputs and errors 158, control 26, half of the tap broadcast 68
-     - 252
+     - lane 2 and 6 inputs 148, control 26, half of the tap broadcast 68
+     - 242
      - 10.80
    * - Row 2 to 3
-     - lane 3 outputs and errors 158, control 26, half of the tap broadcast 68
-     - 252
+     - lane 3 and 7 inputs 148, control 26, half of the tap broadcast 68
+     - 242
      - 10.80
 
-The tap broadcast (136 wires) goes up the east channel and splits between the two upper row
-channels, and from there runs north and south on M7 over each column to the lanes' ``tap_*`` pins.
-The read-out buses run on M7 up each column and turn east in the south band. The inputs of a
-middle lane (74 wires) cross the west column in its row's channel, where the west lane's outputs
-and errors do not run, so they do not add to the counts above. Each width is the count over 23.7
-wires per um, rounded up to the 2.16 um grid.
+Each width is the count over 23.7 wires per um, rounded up to the 2.16 um grid, except the south
+band, whose count includes the tap broadcast's run to the east column and which also holds top
+cells. The tap broadcast (136 wires) goes up the east channel and from the row channels runs north
+and south on M7 over each column to the lanes' ``tap_*`` pins. The read-out buses run on M7 up
+each column and turn east in the south band.
 
 The vertical channels carry vertical wires on M3 and M5 (48.6 tracks per um, 31.6 at 65%):
 
 * The trunk channel between the west and middle columns (8.10 um) takes a west lane's 158 output
-  and error wires from its east edge down to the channel below it, which need 5.0 um of M3 and
-  M5, the dsp_clk trunk on M7 and the eight lane clock gates.
+  and error wires from its east edge up or down to M6, the dsp_clk trunk on M7 and the eight lane
+  clock gates.
 * The east channel between the middle column and the notch (8.10 um) takes the error port
-  registers and the middle lanes' east edges. At its foot it carries the outputs of the middle
-  lanes of rows 1 to 3 (246), of the west lanes of rows 2 and 3 (164) and the tap broadcast (136),
-  546 wires. The east channel itself holds 256 of them, and the rest runs on M7 over the east
-  half of the middle lanes.
-
-Everything that enters the common region from the lanes passes the south band, the channel
-between rows 0 and 1 and the foot of the east channel, so there is no single entry that the
-design review's read-out count found too narrow.
-
-The first global route of the placed top does not yet confirm these widths. It ran with a
-stand-in lane abstract whose top-side pins all sit on the west half of its south edge, and after
-five rounds of rip-up it still overflowed by 172,609 (mostly M3). Nearly all of the overflow lies
-over the lanes and in the notch, where the router laid nets that found no room elsewhere, and most
-of the rest in the channel between rows 0 and 1.
+  registers and the middle lanes' east edges, and the tap broadcast at its foot.
 
 Pins
 ----
@@ -249,13 +229,23 @@ to M4.
 Clocks
 ------
 
-The dsp_clk pin and its root mux sit at the foot of the trunk channel. The trunk runs up that
-channel on M7, with a rib into each row channel. The floorplan fixes each lane's clock gate at the
-trunk, in the row channel below its lane, and the gate's branch feeds the lane's clock pin and the
-clock pins of the lane's two SRAMs. A middle lane's pin and SRAMs are within 15 um of the trunk.
-A west lane's are at the far end of the rib, about 165 um west, and the tree builder balances the
-difference. The common region's registers and SRAMs hang on their own branch from the trunk's
-foot.
+The dsp_clk pin and its root mux sit at the foot of the trunk channel, and the floorplan fixes the
+mux there, since the placer would pull a plain gate towards its sinks. A strong buffer beside the
+mux drives two branches:
+
+* The trunk, a buffer midway up the trunk channel that feeds one buffer between the row channels
+  of rows 0 and 1 and one between rows 2 and 3. Each of those drives the clock gates of its two
+  rows, which stand at the trunk in the row channel below their lane, so that every gate sees the
+  same wire.
+* The top branch, one buffer ahead of the tree that the tree builder makes for the top's own
+  registers and SRAMs.
+
+Below each lane's gate, the lane's clock pin and the branch of its two SRAMs part. The lane clock
+pin is at the west end of the lane's south edge, next to its SRAMs. That end faces the trunk for a
+middle lane but lies about 125 um from it for a west lane, so each lane port gets buffers of its own
+until it reaches its target. The flow's clock stage brings each group to its arrival with buffers
+in front of it, one at a time, measured at the slow corner: first the latest lane port at the root,
+then every lane port on its own, then the top branch, then each lane's SRAM branch.
 
 .. list-table:: Clock targets
    :header-rows: 1

@@ -398,8 +398,10 @@ in which at least one sampled error block was used ends with a tap update. The c
 of the window is added to the working taps (see *Arithmetic*), written as the new working set, sent
 to the lanes and applied at a block boundary. The update is applied at most 800 cycles after the
 window end, which is the end of the last use of an error block of that window (the window's last
-sampled error block, or the point where it can no longer arrive). When adapt_enable is 0 or
-working_valid is 0 the gradient is discarded.
+sampled error block, or the point where it can no longer arrive). The bound holds while input
+blocks keep arriving, because the apply waits for a block boundary; if the input stops inside a
+block, the apply waits for the block to complete. When adapt_enable is 0 or working_valid is 0 the
+gradient is discarded.
 
 Lane clock enables
 ------------------

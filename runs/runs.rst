@@ -49,3 +49,43 @@ the last column has the tool's lines and the diagnosis.
      - not run
      - 13,071 (own, placed)
      - top_place.rst
+   * - fdeq_lane
+     - bbc378f
+     - GDS, whole sign-off
+     - +45.5 (sign-off, SS)
+     - 0
+     - -232 (shift, scan_in)
+     - 0
+     - 0 (router and deck)
+     - 6,225
+     - lane_route.rst
+   * - fdeq_lane
+     - f059029, ECO stage of this commit's successor
+     - GDS after ECO, whole sign-off
+     - -318 (scan_in to SI, func); other paths met
+     - -634
+     - met
+     - 0
+     - 0 (router)
+     - 6,262
+     - lane_route.rst
+   * - fdeq
+     - working copy before 869c624, abstract of the placed lane
+     - global route (trial)
+     - not judged
+     - 
+     - 
+     - 17,907
+     - not run
+     - 
+     - top_place.rst
+   * - fdeq
+     - 542a52a
+     - place
+     - -22.8 after repair, -179.8 after legalization
+     - -1,916
+     - +8.4
+     - not run
+     - not run
+     - 
+     - top_place.rst

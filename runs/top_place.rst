@@ -37,3 +37,57 @@ The overflow lies nearly all over the lanes and in the notch, with most of the r
 channel between rows 0 and 1. Over a lane only M7 is free to the top, so the channel widths of
 the floorplan chapter are not confirmed by this route. The early sign-off check on the top's power
 grid database gave SIGNOFF PARTIAL, with sdc 22 of 22 and constrained 12 of 12.
+
+Second placement: the lane's routed abstract, M6 open over the lanes
+--------------------------------------------------------------------
+
+The lane now routes its signals on M2 to M5 and leaves M6 to its supply straps, and its abstract
+leaves M6 open between them (runs/lane_route.rst). A trial top placement with an abstract of the
+placed lane showed, at its first global route, a total overflow of 17,907 instead of 172,609, with
+M6 over the lanes carrying 23% of its capacity. The overflow that was left sat in two places, and
+reading its gcells found two faults of the floorplan script:
+
+* The error pins of rows 1 to 3 had been placed with the tracks of the wrong edge, so 384 of them
+  stood inside the core along the row channel between rows 0 and 1, from x = 110 to 400 um. The
+  notch's pins now take their own edges' tracks and lie inside the die, and the floorplan check
+  now fails such a pin as being on the south edge instead of the notch's inner edge.
+* The placement regions that were meant to hold the port registers beside their pins held nothing,
+  because the placer reads a region's group and not its own list, and once they had groups the
+  placer diverged on them (GPL-0304). The port registers, with the inverter or buffer between each
+  and its pin, are now moved beside their pins after global placement.
+
+The worst placed path of the first netlist ran through 16 MAJ cells in the engine's last butterfly
+stage. The engine synthesized alone gave that stage 406 ps, and inside the flat top 758 ps: ABC maps
+the whole flat netlist against its deepest path (a partial product, 808 ps in ABC's model) and
+relaxes every shorter path up to that depth, and placement then adds wire. The products and the
+last stage are now separate modules that synthesis maps on their own. The rest of the engine is then
+mapped against 624 ps instead of 808 ps, which costs cells: the top's own logic rose from 80,355 to
+86,878 cells. The next worst paths ran from the engine's unit selection through
+the butterfly's first adders in one cycle (-67 ps). The butterfly now registers its operands as
+they arrive and forms their sums in its second stage, at the same five-cycle latency.
+
+The root clock mux, a plain gate, had been placed 200 um from its pin, in the middle of its sinks.
+The floorplan now fixes both root muxes beside their clock pins.
+
+With these fixes, the top placed on the lane's routed views (commit 542a52a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - Setup WNS at SS, after repair, before legalization
+     - -72.3 ps (first netlist)
+     - -22.8 ps, 7 endpoints (eq_data outputs)
+   * - Setup WNS at SS, after legalization
+     - 
+     - -179.8 ps, TNS -1,916 ps
+   * - Block utilization at the floorplan (specification's measure)
+     - 50.3% (stand-in lane)
+     - 52.6%
+
+Legalization could not place three repair buffers at first (DPL-0036): repair had dropped them into
+the notch, more than 500 sites from any row. With a wider reach it placed them, but moved cells up
+to 97 um, and the paths through them, in the engine's second butterfly, fell to -180 ps. A repair
+after legalization, or keeping repair out of the notch, is the next step; it was not done.

@@ -1,9 +1,14 @@
 include = "signoff/fdeq.limits.toml"
 design = "designs/fdeq.json"
 
+# The database under judgement: the final one, or an earlier stage's for the logic checks while the
+# layout is unfinished (-D stage=3_place)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/fdeq/synth.v"
-odb = "build/fdeq/final.odb"
+odb = "build/fdeq/$stage.odb"
 gds = "build/fdeq/final.gds"
 
 [[mode]]
@@ -141,3 +146,43 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched by the flow after global placement"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch at every hop of a scan chain between clock trees (cfg to dsp, top to lane)"
+
+# Crossings between cfg_clk and dsp_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.handover_ack", "u_control.handover_busy", "u_control.status_busy", "u_control.status_lanes_gated", "u_control.status_last_good_valid", "u_control.status_snapshot_valid", "u_control.status_start_valid", "u_control.status_working_valid", "u_registers.handover_req"]
+reason = "request and acknowledge of the register handover, and the status levels that the register block reads, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n"]
+to = ["u_clock_reset.u_dsp_seen_sync.meta_n", "u_clock_reset.u_dsp_seen_sync.rst_out_n", "u_clock_reset.u_dsp_sync.meta_n", "u_clock_reset.u_dsp_sync.rst_out_n"]
+reason = "the dsp reset pin enters its reset synchronizers on dsp_clk and, for the register block, on cfg_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clock_reset.u_cfg_sync.meta_n", "u_clock_reset.u_cfg_sync.rst_out_n"]
+reason = "the cfg reset pin enters its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.dsp_in_reset_cfg"]
+reason = "the dsp reset as the cfg side sees it, out of its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.handover_rdata", "u_control.handover_refused"]
+to = ["u_registers.reg_rdata", "u_registers.command_refused"]
+reason = "read data and the refusal flag are held by the dsp side until the register block has seen the synchronized acknowledge, and taken on it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.handover_tap_data", "u_registers.handover_tap_addr", "u_registers.handover_write", "u_registers.handover_wdata", "u_registers.handover_index"]
+reason = "request words are held by the register block until the acknowledge, and the dsp side takes them on the synchronized request"

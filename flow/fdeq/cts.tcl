@@ -26,53 +26,115 @@ proc centre_of {insts} {
 }
 
 # Branches
-# The top's own registers and SRAMs go on a branch of their own below the root clock, and each
-# lane's two SRAMs on a branch below the lane's clock gate, so that each group can be brought to
-# its own arrival. The lane clock gates stay on the root.
-set top_insts {}
-foreach iterm [[$block findNet dsp_root_clk] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm getIoType] ne "INPUT" || [string match ICG* [[$inst getMaster] getName]]} continue
-  lappend top_insts $inst
-}
-set top_pins [get_pins -of_objects [get_nets dsp_root_clk] -filter "direction == input"]
-set top_pins [lsearch -all -inline -not -glob [lmap pin $top_pins {
-  expr {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] ? "" : $pin}
-}] ""]
-insert_buffer -buffer_cell [lindex $clock_buffers 0] -net dsp_root_clk -load_pins $top_pins \
-  -location [centre_of $top_insts] -buffer_name clock_top_branch -net_name clock_top
-puts "clock: [llength $top_pins] top sinks on their own branch"
-
-set lane_gates {}
+# The tree builder puts every sink of a root on one tree, and leaves alone a net that already has a
+# buffer. The lane clock gates and the lane SRAMs' clock pins therefore leave their nets while it
+# builds the top's own tree below the root, and come back afterwards: the gates on the root ahead
+# of that tree, and each lane's SRAMs on a branch of their own below the lane's gate. Each group
+# can then be brought to its own arrival.
+set gate_pins {}
+set sram_pins_by_lane {}
 for {set lane 0} {$lane < 8} {incr lane} {
-  set lane_pin [[$block findInst u_lane$lane] findITerm dsp_clk]
-  set gated [[$lane_pin getNet] getName]
-  set sram_insts {}
-  set sram_pins {}
-  foreach pin [get_pins -of_objects [get_nets $gated] -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match fakeregfile* [get_property $cell ref_name]]} {
-      lappend sram_pins $pin
-      lappend sram_insts [sta::sta_to_db_inst $cell]
+  set gated [[[$block findInst u_lane$lane] findITerm dsp_clk] getNet]
+  foreach iterm [$gated getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate_pins [list $iterm [[$iterm getInst] findITerm CLK]]
+    } elseif {[string match fakeregfile* [[$inst getMaster] getName]]} {
+      dict lappend sram_pins_by_lane $lane $iterm
     }
   }
-  if {[llength $sram_pins] != 4} { error "clock: lane $lane has [llength $sram_pins] SRAM clock pins, not 4" }
-  insert_buffer -buffer_cell [lindex $clock_buffers 0] -net $gated -load_pins $sram_pins \
-    -location [centre_of [lsort -unique $sram_insts]] -buffer_name clock_sram_branch_$lane -net_name clock_sram_$lane
-  lappend lane_gates $lane_pin
+  if {[llength [dict get $sram_pins_by_lane $lane]] != 4} { error "clock: lane $lane has not 4 SRAM clock pins" }
+}
+if {[llength $gate_pins] != 8} { error "clock: [llength $gate_pins] lane clock gates, not 8" }
+set root [$block findNet dsp_root_clk]
+foreach pair $gate_pins { [lindex $pair 1] disconnect }
+dict for {lane iterms} $sram_pins_by_lane {
+  foreach iterm $iterms { $iterm disconnect }
 }
 
-# Trees
-clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels
+# Trees of the top's registers and SRAMs, on each root clock
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable
 set_propagated_clock [all_clocks]
+
+# One buffer on the root ahead of all that the tree builder made heads the top branch
+set root_loads [get_pins -of_objects [get_nets dsp_root_clk] -filter "direction == input"]
+insert_buffer -buffer_cell [lindex $clock_buffers 0] -net dsp_root_clk -load_pins $root_loads \
+  -location [centre_of [list [$root getFirstDriverInst]]] -buffer_name clock_top_branch -net_name clock_top
+set top_net [get_full_name [get_nets -of_objects [lindex $root_loads 0]]]
+set top_buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $top_net] -filter "direction == output"]]]
+
+# Trunk to the lane clock gates, up the trunk channel: a buffer midway between the row channels of
+# rows 1 and 2 feeds one buffer for rows 0 and 1 and one for rows 2 and 3, each midway between its
+# two rows, so that the four rows' gates see the same wire
+proc clock_cell {name master x y} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name driver loads} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach iterm $loads { $iterm connect $net }
+  return $net
+}
+
+set gate_rows {}
+foreach pair $gate_pins {
+  set lane ""
+  foreach load [[[lindex $pair 0] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "fdeq_lane"} { regexp {(\d)$} [[$load getInst] getName] -> lane }
+  }
+  if {$lane eq ""} { error "clock: a lane clock gate drives no lane" }
+  dict lappend gate_rows [expr {$lane % 4 < 2 ? "low" : "high"}] [lindex $pair 1]
+}
+set gate_y [lmap y $lane_y {expr {$y - 2.16}}]
+set low_y [expr {([lindex $gate_y 0] + [lindex $gate_y 1]) / 2}]
+set high_y [expr {([lindex $gate_y 2] + [lindex $gate_y 3]) / 2}]
+set trunk_buffer [lindex $clock_buffers end]
+
+# The root mux is a plain gate, so a strong buffer beside it drives the trunk and the top branch
+set root_loads [get_pins -of_objects [get_nets dsp_root_clk] -filter "direction == input"]
+insert_buffer -buffer_cell $trunk_buffer -net dsp_root_clk -load_pins $root_loads \
+  -location [centre_of [list [$root getFirstDriverInst]]] -buffer_name clock_root -net_name clock_root
+set root_net [get_full_name [get_nets -of_objects [lindex $root_loads 0]]]
+set centre [clock_cell clock_trunk_centre $trunk_buffer $trunk_x [expr {($low_y + $high_y) / 2}]]
+set low [clock_cell clock_trunk_low $trunk_buffer $trunk_x $low_y]
+set high [clock_cell clock_trunk_high $trunk_buffer $trunk_x $high_y]
+[$centre findITerm A] connect [$block findNet $root_net]
+clock_net clock_trunk $centre [list [$low findITerm A] [$high findITerm A]]
+clock_net clock_trunk_low $low [dict get $gate_rows low]
+clock_net clock_trunk_high $high [dict get $gate_rows high]
+global_connect
+set sram_nets {}
+set sram_buffers {}
+dict for {lane iterms} $sram_pins_by_lane {
+  set gated [[[$block findInst u_lane$lane] findITerm dsp_clk] getNet]
+  foreach iterm $iterms { $iterm connect $gated }
+  set pins [get_pins -of_objects [get_nets [$gated getName]] -filter "direction == input"]
+  set pins [lsearch -all -inline -not -glob [lmap pin $pins {
+    expr {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : ""}
+  }] ""]
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$gated getName] -load_pins $pins \
+    -location [centre_of [lsort -unique [lmap iterm $iterms {$iterm getInst}]]] \
+    -buffer_name clock_sram_branch_$lane -net_name clock_sram_$lane
+  # The tool appends a number to the names that it is given, so the branch is found from a sink
+  set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+  dict set sram_nets $lane $net
+  dict set sram_buffers $lane [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]]
+}
 repair_clock_nets
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 elapsed "clock tree"
 
 # Arrivals by group, at the slow corner
 proc mean_arrival {pins} {
+  if {![llength $pins]} { error "clock: no sinks to measure" }
   set total 0.0
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   return [expr {$total / [llength $pins]}]
@@ -92,7 +154,8 @@ proc tree_sinks {net} {
     foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
-        lappend nets [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        set out [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[llength $out] && $out ne "NULL"} { lappend nets [get_full_name $out] }
       } else {
         lappend sinks $pin
       }
@@ -102,40 +165,77 @@ proc tree_sinks {net} {
 }
 
 proc top_register_pins {} {
-  return [tree_sinks clock_top]
+  global top_net
+  return [tree_sinks $top_net]
 }
 
 proc sram_pins {lane} {
-  return [tree_sinks clock_sram_$lane]
+  global sram_nets
+  return [tree_sinks [dict get $sram_nets $lane]]
 }
 
-# Root buffers, one a round at the head of a branch, while the branch is short of its target by
-# more than half a buffer
-proc delay_branch {net target pins_command label location} {
+# Delay buffers, one a round in front of a branch's load pins, while the branch's measure is short
+# of its target by more than half a buffer
+proc delay_branch {loads_command target measure_command label location} {
   global clock_buffers
   set rounds 0
-  set mean [mean_arrival [{*}$pins_command]]
-  while {$target - $mean > 12} {
-    if {$rounds == 24} { error "clock: $label is $mean ps after 24 buffers, target $target" }
-    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net $net \
-      -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] \
+  set value [{*}$measure_command]
+  while {$target - $value > 12} {
+    if {$rounds == 24} { error "clock: $label is $value ps after 24 buffers, target $target" }
+    set loads [{*}$loads_command]
+    set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net $net -load_pins $loads \
       -location $location -buffer_name ${label}_delay_$rounds -net_name ${label}_delay_$rounds
     estimate_parasitics -placement
-    set mean [mean_arrival [{*}$pins_command]]
+    set value [{*}$measure_command]
     incr rounds
   }
-  puts [format "clock: %s at %.1f ps with %d added buffers (target %d)" $label $mean $rounds $target]
+  puts [format "clock: %s at %.1f ps with %d added buffers (target %d)" $label $value $rounds $target]
 }
 
-set root_driver [centre_of [list [[[$block findNet dsp_root_clk] get1stSignalDriver] getInst]]]
-delay_branch dsp_root_clk $lane_port_target lane_port_pins lanes $root_driver
-delay_branch clock_top $top_register_target top_register_pins top \
-  [centre_of [list [$block findInst clock_top_branch]]]
-for {set lane 0} {$lane < 8} {incr lane} {
-  delay_branch clock_sram_$lane $lane_sram_target [list sram_pins $lane] sram_$lane \
-    [centre_of [list [$block findInst clock_sram_branch_$lane]]]
+proc latest_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
 }
-detailed_placement
+
+proc root_loads {} {
+  return [get_pins -of_objects [get_nets dsp_root_clk] -filter "direction == input"]
+}
+
+proc buffer_input {buffer} {
+  return [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
+}
+
+proc lane_port {lane} {
+  return [get_pins u_lane$lane/dsp_clk]
+}
+
+proc latest_lane_port {} { return [latest_arrival [lane_port_pins]] }
+proc lane_port_arrival {lane} { return [mean_arrival [list [lane_port $lane]]] }
+proc top_register_arrival {} { return [mean_arrival [top_register_pins]] }
+proc sram_arrival {lane} { return [mean_arrival [sram_pins $lane]] }
+
+# The latest lane port first, at the root. Where the trunk alone is later than the plan's port
+# arrival, every lane port is brought to the latest one, and the top registers and lane SRAMs keep
+# their places relative to the lane registers behind those ports.
+set root_driver [centre_of [list [$root getFirstDriverInst]]]
+delay_branch root_loads $lane_port_target latest_lane_port lanes $root_driver
+set port_target [expr {max($lane_port_target, round([latest_lane_port]))}]
+set register_target [expr {max($top_register_target, $port_target + $lane_tree_insertion)}]
+set sram_target [expr {$register_target - $top_register_target + $lane_sram_target}]
+puts "clock: targets lane ports $port_target ps, registers $register_target ps, lane SRAMs $sram_target ps"
+for {set lane 0} {$lane < 8} {incr lane} {
+  set pin_box [[[$block findInst u_lane$lane] findITerm dsp_clk] getBBox]
+  set near [list [expr {double([$pin_box xMin]) / $units}] [expr {double([$pin_box yMin]) / $units - 1.5}]]
+  delay_branch [list lane_port $lane] $port_target [list lane_port_arrival $lane] lane_$lane $near
+}
+delay_branch [list buffer_input $top_buffer] $register_target top_register_arrival top \
+  [centre_of [list [$block findInst $top_buffer]]]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set buffer [dict get $sram_buffers $lane]
+  delay_branch [list buffer_input $buffer] $sram_target [list sram_arrival $lane] sram_$lane \
+    [centre_of [list [$block findInst $buffer]]]
+}
+detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
 # The port delays now count from the mean arrival of the built tree
@@ -158,7 +258,7 @@ repair_timing -setup -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 check_placement -verbose
 estimate_parasitics -placement
 elapsed repair

@@ -8,7 +8,7 @@ export LANE_VIEWS
 INPUTS_floorplan_fdeq = $(call INPUTS_floorplan,fdeq) flow/fdeq/outline.tcl \
 	$(LANE_VIEWS)/fdeq_lane.lef $(LANE_VIEWS)/fdeq_lane_ss.lib
 INPUTS_pdn_fdeq = $(call INPUTS_pdn,fdeq) flow/fdeq/settings.tcl
-INPUTS_place_fdeq = build/fdeq/pdn.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl \
+INPUTS_place_fdeq = build/fdeq/pdn.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/pins.tcl \
 	flow/fdeq/settings.tcl flow/fdeq/scan.tcl flow/fdeq/place.tcl constraints/fdeq.func.sdc
 COMMAND_place_fdeq = $(OPENROAD) flow/fdeq/place.tcl
 
@@ -23,3 +23,7 @@ fdeq-pictures: fdeq-place
 # The top's clock stage brings each branch to the clock plan
 INPUTS_cts_fdeq = build/fdeq/place.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/cts.tcl constraints/fdeq.func.sdc
 COMMAND_cts_fdeq = $(OPENROAD) flow/fdeq/cts.tcl
+
+# The top's global route legalizes with a wider reach, for cells that repair drops into the notch
+INPUTS_groute_fdeq = build/fdeq/cts.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/groute.tcl constraints/fdeq.func.sdc
+COMMAND_groute_fdeq = $(OPENROAD) flow/fdeq/groute.tcl

@@ -179,53 +179,30 @@ for {set column 0} {$column < 2} {incr column} {
 place_port_group {cfg_clk cfg_rst_n reg_*} south [expr {$snapshot_x + 12.0}] [expr {$tap_ram_x - 4.0}] \
   $pin_layer_vertical
 
-# Port registers
-# An input, error or output register has one two-pin net to its pin and one to its logic, so the
-# placer may leave it anywhere between the two. A region holds each group beside its edge.
-proc port_registers {patterns} {
-  set flops {}
-  foreach name [port_names $patterns] {
-    set net [[[ord::get_db_block] findBTerm $name] getNet]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        lappend flops $inst
-      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
-        foreach pin [$inst getITerms] {
-          if {[$pin getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL" || [$pin getNet] eq $net} continue
-          foreach far [[$pin getNet] getITerms] {
-            if {[[[$far getInst] getMaster] isSequential]} { lappend flops [$far getInst] }
-          }
-        }
-      }
-    }
-  }
-  return [lsort -unique $flops]
-}
-
-proc port_region {name patterns boxes} {
+# Root clock muxes beside their clock pins, in the south band
+# The mux is a plain gate that the placer would pull towards its thousands of sinks.
+proc place_beside_row {inst x y} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set x [expr {round(round($x / 0.054) * 0.054 * $units)}]
+  set y [expr {round($y * $units)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      return
+    }
   }
-  set flops [port_registers $patterns]
-  foreach inst $flops { $region addInst $inst }
-  puts "floorplan: [llength $flops] registers held in $name"
+  error "no row at the root clock mux [$inst getName]"
 }
-
-set middle_east [expr {[lindex $lane_x 1] + $lane_width}]
-port_region input_registers {in_valid in_first in_data[*]} \
-  [list [list $die_margin $die_margin [expr {[lindex $lane_x 0] - $sram_lane_gap}] $top_y]]
-port_region output_registers {eq_valid eq_first eq_tag[*] eq_data[*]} \
-  [list [list [expr {$right_x - $output_strip}] $die_margin $right_x $notch_y]]
-port_region error_registers {err_valid err_first err_tag[*] err_data[*]} \
-  [list [list $middle_east $notch_y $notch_x $top_y] \
-        [list $notch_x [expr {$notch_y - 10.8}] $right_x $notch_y]]
+foreach {root pin} {dsp_root_clk dsp_clk cfg_root_clk cfg_clk} {
+  set mux [[$block findNet $root] getFirstDriverInst]
+  if {$mux eq "NULL"} { error "no driver of $root" }
+  set box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
+  place_beside_row $mux [expr {double([$box xMin]) / $units + 1.0}] [expr {$die_margin + 3.0}]
+}
 
 # Keep-outs
 # The global placer spreads cells, and its repair drops buffers, over the core's bounding box, so a

@@ -3,6 +3,7 @@ source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/fdeq/scan.tcl
+source flow/lib/pins.tcl
 
 load_stage 2_2_pdn ss
 read_mode func
@@ -15,6 +16,68 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # one, and it inflated cells round after round without gain. The global route judges congestion.
 global_placement -timing_driven -density $place_density
 save_stage 3_1_place_gp
+
+# Port registers beside their pins
+# An input, error or output register has one two-pin net to its pin and one to its logic, so global
+# placement may leave it anywhere between the two, and its regions made the placer diverge. Each
+# register, with any buffer or inverter between it and its pin, is moved beside the pin instead, and
+# legalization finds it room.
+proc port_cells {bterm} {
+  set cells {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst in $cells} continue
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          lappend cells $inst
+        } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+          lappend cells $inst
+          foreach other [$inst getITerms] {
+            if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+lassign [lmap value [lrange $die_area 6 7] {expr {round($value * $units)}}] notch_left notch_bottom
+set die [$block getDieArea]
+set moved 0
+foreach name [port_names {in_valid in_first in_data[*] err_valid err_first err_tag[*] err_data[*] eq_valid eq_first eq_tag[*] eq_data[*]}] {
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] == [$die xMin]} {
+    set step [list 1 0]
+  } elseif {[$box xMax] == [$die xMax]} {
+    set step [list -1 0]
+  } elseif {[$box xMax] == $notch_left} {
+    set step [list -1 0]
+  } elseif {[$box yMax] == $notch_bottom} {
+    set step [list 0 -1]
+  } else {
+    error "port $name is on no edge of the outline"
+  }
+  set distance [expr {round(1.5 * $units)}]
+  foreach inst [port_cells $bterm] {
+    $inst setLocation [expr {$x + [lindex $step 0] * $distance}] [expr {$y + [lindex $step 1] * $distance}]
+    set distance [expr {$distance + round(1.5 * $units)}]
+    incr moved
+  }
+}
+puts "place: $moved port cells moved beside their pins"
 
 # Scan chains by location
 scan_stitch_top
@@ -35,7 +98,7 @@ estimate_parasitics -placement
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap
 
 # Detailed placement
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -63,12 +63,15 @@ set tap_distance 25
 set macro_halo {1.08 1.08}
 
 # Clock tree and repair
-# Arrivals from the dsp_clk pin at the slow corner. A lane's own tree takes 350 ps from its port to its
-# registers, and its SRAMs are clocked 40 ps ahead of them (design review R3).
+# Arrivals from the dsp_clk pin at the slow corner, by the clock plan: 245 ps at the lane ports and
+# 595 ps at every register, 350 ps inside a lane, with the lane SRAMs 40 ps ahead of the lane's
+# registers (design review R3). The routed lane's own tree measures 299 ps (mean at SS, sign-off's
+# figure), which is what the top balances against.
 set clock_buffer_sizes {4 8 12}
 set lane_port_target 245
 set top_register_target 595
 set lane_sram_target 555
+set lane_tree_insertion 299
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 10
 
@@ -88,6 +91,9 @@ set supply_pin_layer M9
 # Placement
 set place_density 0.60
 set place_timing_driven 1
+# Repair buffers on a net whose tree crosses the notch land in it, up to 140 um from the nearest row,
+# so legalization may move a cell that far (sites, rows).
+set legalize_displacement {2700 70}
 
 # Outline
 # Synthesis reads these settings before the lane has views, and needs no outline.

@@ -10,8 +10,8 @@ set_propagated_clock [all_clocks]
 set_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+exec env LEVEL=$level STAGE=5_route openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+read_spef $build/5_route.spef
 report_worst_slack -min > $reports/5_2_eco.before.txt
 report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_2_eco.before.txt
 
@@ -23,10 +23,31 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getOrigin] [[$inst getMaster] getName]]
 }
 
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
+
+# The repair can stop short on a few endpoints (RSZ-0064). Each of those gets delay cells in front
+# of its pin, one at a time, while it still misses.
+set delay_cell [lindex [get_lib_cells [lindex $hold_cells end]] 0]
+set added 0
+# The endpoints are taken before any edit, since an edit invalidates the timing paths found.
+set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 50 -slack_max [expr {$hold_margin - 0.5}]] {
+  get_property $path endpoint
+}]
+foreach pin $endpoints {
+  set name [get_full_name $pin]
+  for {set round 0} {$round < 8} {incr round} {
+    set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+    if {$slack >= $hold_margin} break
+    insert_buffer -buffer_cell [get_name $delay_cell] -load_pins $pin -buffer_name eco_hold_$added -net_name eco_hold_$added
+    incr added
+  }
+  puts [format "eco: %s hold slack %.1f ps" $name [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]]
+}
+puts "eco: $added delay cells added by hand"
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -56,12 +77,12 @@ dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1
 elapsed "detailed route"
 
 filler_placement $fill_cells
 check_supplies
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+estimate_parasitics -global_routing
 report_stage 5_2_eco
 save_stage 5_2_eco

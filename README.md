@@ -7,47 +7,66 @@ input, and adapts the taps once every 1,024 cycles through a constrained gradien
 FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened levels: the lane
 `fdeq_lane` (eight instances) and the top `fdeq`.
 
-![Placed lane](runs/fdeq_lane_place.png)
+![Routed lane](runs/fdeq_lane_route.png)
 
-**State: first pass, not signed off.** The specification, model, RTL, testbench, constraints and
-the flow through placement are in place. Routing, clock trees, views and the whole sign-off run are
-the next work.
+**State: not signed off.** The lane is routed to GDS and has a whole `signoff run`. The top is
+placed with the lane's routed views and has its clock stage; its routing, its GDS and its whole
+sign-off run are the next work.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 4,000 symbols per kcycle | 4,000 | bench workload, commit below |
+| Throughput | 4,000 symbols per kcycle | 4,000 | bench workload |
 | Input to output latency | at most 10 cycles | 9 | bench workload |
 | Window end to new taps | at most 800 cycles | 745 | bench workload |
-| Bench runs | all pass | 9 of 9 | `signoff run --only lock,design,bench`, both levels |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 18 of 20; lane pass | `signoff run --only mutants`, both levels |
+| Bench runs | all pass | 9 of 9, both levels | `signoff run --only lock,design,bench` |
+| Coverage | 90% of lines and branches | 100% and 100%, both levels | `signoff run --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20; lane 29 of 30 and 14 of 20 | `signoff run --only mutants` (runs/mutants.rst) |
 | Four-state run | no control output unknown after reset | pass | `tests/fourstate/run.sh` |
 | Lane cells | 29,000 planned, 58,000 ceiling | 39,103 synthesized | `make fdeq_lane-synth` |
-| Top cells of its own | 18,000 planned, 36,000 ceiling | 80,355 synthesized (over; 81,426 in the netlist placed) | `make fdeq-synth` |
-| Lane setup at SS after placement | WNS no worse than -47 ps | 0 ps (worst slack +88 ps) | `make fdeq_lane-place`, runs/lane_place.rst |
-| Block utilization | 52% | 51.0% after placement | runs/top_place.rst |
-| Top global-route overflow | none | 172,609 (open) | runs/top_place.rst |
-| Top setup at SS after placement | WNS no worse than -47 ps | -72.3 ps with a stand-in lane abstract (open) | `make fdeq-place`, runs/top_place.rst |
+| Top cells of its own | 18,000 planned, 54,000 allowed | 86,432 synthesized (over) | `make fdeq-synth`, signoff size |
+| Block cells | about 250,000 | 418,634 at the floorplan (8 x 40,355 + 95,794, taps included) | floorplan reports |
+| Lane utilization at start | 58% | 58.3% | `scripts/checks/utilization.tcl` |
+| Block utilization at start | 52% | 52.6% of the L core | `scripts/checks/utilization.tcl` |
+| Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
+| Lane, routed and signed off | SIGNOFF PASS | FAIL on two scan-input paths in functional setup (-318 ps); DRC, LVS, equivalence, crossings, hold at every corner and mode pass | runs/lane_route.rst |
+| Lane hold buffers | under 10% of cell area | 1.24% (first routed lane) | `scripts/checks/hold_buffers.tcl` |
+| Lane SLVT share | at most 25% | 0.09% | `scripts/checks/slvt_share.tcl` |
+| Lane tree, port to registers | 350 ps | 299 ps mean at SS | signoff mean clock arrival, `scripts/checks/clock_tree.tcl` |
+| Lane skew | 80 ps | 17 ps at SS | `scripts/checks/clock_tree.tcl` |
+| Top setup at SS, placed | WNS no worse than -47 ps | -22.8 ps after repair, -179.8 ps after legalization (open) | `make fdeq-place`, runs/top_place.rst |
+| Top global-route overflow | none | 17,907 in a trial with a placed-lane abstract, before the pin fix (open) | runs/top_place.rst |
+| Lane port arrival | 245 ps | 381 to 388 ps, the trunk alone (open) | top clock stage log |
+| Top, routed and signed off | SIGNOFF PASS | not run yet | |
 
-BLOCK_BINS is 64. The figures above come from the commit that last changed this README, with the
-bench and mutant runs made on that RTL. SRAM-based figures rest on typical-only SRAM views and
-are estimates.
+The figures come from the commit that last changed this README, with the lane's layout from the
+ECO stage of that commit and the top's placement from commit 542a52a with the same RTL.
+
+BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
+are in runs/, with the table of runs in runs/runs.rst.
 
 ## Open items
 
-- The top's own logic is 80,355 cells against 36,000, mostly the gradient engine (60,526). Two
-  smaller engines were built and measured and missed the update-loop bound or left no margin
-  (runs/engine_area.rst). BLOCK_BINS = 32 would bring the block nearer the planned 250,000 cells
-  but needs a 32-point engine; it was not evaluated.
-- The top's placed timing misses the -47 ps goal (an engine adder chain and output buffers left
-  by global placement), and the top was placed against a stand-in of the lane's abstract.
-- The top's first global route overflows (172,609, mostly M3 over the lanes), so the channel
-  widths of the floorplan chapter are not confirmed.
-- Clock trees, routing, views, flat timing, scan shift simulation and the whole `signoff run` are
-  not done for either level.
-- The own checks for hold-buffer area, SLVT share, skew and insertion and flat timing are not
-  written yet.
+- The lane's sign-off fails on two paths: the ECO's shift-mode hold padding at `scan_in[0]` and
+  `scan_in[1]` breaks their functional budget (-318 ps at SS). The shift budget of the lane's scan
+  inputs is to be derived from the top's lockup latches and the ECO made again.
+- The top's own logic is 86,432 cells against the 54,000 that sign-off allows, mostly the gradient
+  engine (61,168). Two smaller engines were built and measured and missed the update-loop bound or
+  left no margin (runs/engine_area.rst). BLOCK_BINS = 32 was not evaluated.
+- The top's placement reached -22.8 ps after repair and -179.8 ps after legalization, which moved
+  repair buffers out of the notch by up to 97 um. Repair after legalization is the next step.
+- The top's clock plan: the lane ports arrive at 381 to 388 ps, not 245 ps, because the root mux,
+  the trunk and the lane clock gates alone take that long. The top balances its registers (about
+  680 ps) and the lane SRAMs (40 ps ahead of the lane registers) against the lanes instead, so the
+  block's insertion is about 680 ps against the plan's 595 ps.
+- The lane's tree measures 299 ps, not 350 ps: its root buffers were chosen on placement estimates.
+- The top's global route, detailed route, GDS, views and its whole `signoff run` are not done, so
+  flat timing, the far lane port (design review R15) and the block's hold-buffer share are not
+  measured yet.
+- Each lane's `bin_out_first` and `bin_out_valid` outputs (eight flops a lane) reach no top logic;
+  three lane mutants survive there. It needs an RTL change that was not made.
+- RTL freeze is not declared, because the top's timing is not closed.
 
 ## Layout
 
@@ -57,10 +76,11 @@ are estimates.
 | model/ | bit-accurate Python model and its tests |
 | rtl/ | SystemVerilog: common wrappers and package, lane, top, SRAM behavioral models |
 | tb/ | self-checking top testbench (9 runs) |
-| tests/ | generated cases with their generator, four-state Icarus run |
+| tests/ | generated cases with their generator, bad inputs of the own checks, four-state Icarus run |
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl flow library and per-level scripts, driven by the Makefile |
-| signoff/ | sign-off configuration and the locked limits |
+| scripts/ | CI test command, floorplan check, scan shift simulation, physical checks |
+| signoff/ | sign-off configuration, the locked limits and the pending list |
 | runs/ | run records and layout pictures |
 
 ## Tools
@@ -86,11 +106,24 @@ levels and the floorplan check, and ends with a line `N passed, N failed`.
 |---|---|---|
 | Model and generated cases | `python3 -m pytest -q model tests/cases` | a changed line in a committed vector file |
 | Four-state run | `bash tests/fourstate/run.sh` | a copy of the output unit without the reset of eq_valid (`--replace`) |
-| Floorplan and scan settings | `python3 scripts/check_floorplan.py fdeq_lane` | `--placed tests/cases/floorplan_bad_lane.json` |
+| Floorplan and scan settings | `python3 scripts/check_floorplan.py LEVEL` | `--placed tests/cases/floorplan_bad_lane.json`; the top's first placement, whose error pins lay inside the core |
 | Flow constraint checks | `make fdeq_lane-place` | tests/cases/fdeq_lane.unmatched.sdc, fdeq_lane.unconstrained.sdc |
 | Top outline | `make fdeq-floorplan` | tests/cases/lane_without_size/fdeq_lane.lef |
+| Scan shift simulation | `make scan-shift-fdeq_lane`, `make scan-shift-fdeq` | `make scan-shift-cases`: a cut chain, a scan enable tied low, a lockup latch on the wrong clock |
+| Hold-buffer area | `scripts/checks/hold_buffers.tcl TOP.odb LANE.odb` | `tests/cases/checks_bad_databases.tcl hold_over` (14.2%) |
+| SLVT share | `scripts/checks/slvt_share.tcl DB...` | `checks_bad_databases.tcl slvt_over` (30.1%) |
+| Utilization | `scripts/checks/utilization.tcl TOP_2_1.odb LANE_2_1.odb` | `checks_bad_databases.tcl utilization_high` (64.7%) |
+| Clock skew and insertion, flat | `make check-clock-tree` | tests/cases/checks_lane_slow_leaf.sdc (skew 181 ps) |
+| Flat timing | `make check-flat-timing` | tests/cases/checks_lane_hold_margin.sdc (hold -162 ps) |
+
+Each returns non-zero on a miss and when it can't run (a missing file, tool or report section).
+The mutants' bad inputs in tests/cases/*.patch are RTL changes for `BENCH_RTL` copies, each caught
+by the bench.
 
 ## Building
 
-`make fdeq_lane-place` and `make fdeq-place` run each level through placement, one database per
-stage under `build/LEVEL/`. A stage reruns when the content of its inputs changes.
+`make fdeq_lane-final` takes the lane from RTL to its views (synthesis, floorplan, power grid,
+placement, clock tree, global route, detailed route, ECO, then the database, netlist, abstract,
+SPEF, GDS and one Liberty view per corner). `make fdeq-final` does the same for the top with the
+lane's views. Each stage saves its database under `build/LEVEL/` and reruns when the content of
+its inputs changes. `make signoff` runs both levels and then the sign-off command on each.
