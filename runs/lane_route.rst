@@ -84,8 +84,11 @@ own and the ECO reads its SPEF. The hold repair then stopped short on the two sc
      - 17 hold buffers from the repair and 6 delay cells by hand, 264 nets routed again, 0
        violations after routing, 30 min
    * - Sign-off
-     - hold in shift mode met; setup of ``scan_in[0]`` and ``scan_in[1]`` to their first flop
-       fails in functional mode by 318 ps (SS) and 52 ps (TT)
+     - 25 checks pass, among them DRC, LVS, routing (no wire on M6), equivalence, gate-level
+       simulation from random and all-ones starts, static IR drop (0.72% against 1%, at 25.9 mW)
+       and hold in both modes at SS, TT and FF (worst +7.8 ps). Slack fails: setup of
+       ``scan_in[0]`` and ``scan_in[1]`` to their first flop in functional mode, by 318 ps (SS) and
+       52 ps (TT)
 
 The padding that shift mode asks at the scan inputs (a minimum of 0 ns against the clock pin, with
 the lane's tree at 299 ps) breaks the functional budget of 470 ps on the same two paths. The

@@ -60,14 +60,14 @@ the last column has the tool's lines and the diagnosis.
      - 6,225
      - lane_route.rst
    * - fdeq_lane
-     - f059029, ECO stage of this commit's successor
+     - 850eec7
      - GDS after ECO, whole sign-off
      - -318 (scan_in to SI, func); other paths met
      - -634
-     - met
+     - +7.8
      - 0
-     - 0 (router)
-     - 6,262
+     - 0 (router and deck)
+     - 6,239
      - lane_route.rst
    * - fdeq
      - working copy before 869c624, abstract of the placed lane

@@ -30,11 +30,13 @@ sign-off run are the next work.
 | Lane utilization at start | 58% | 58.3% | `scripts/checks/utilization.tcl` |
 | Block utilization at start | 52% | 52.6% of the L core | `scripts/checks/utilization.tcl` |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
-| Lane, routed and signed off | SIGNOFF PASS | FAIL on two scan-input paths in functional setup (-318 ps); DRC, LVS, equivalence, crossings, hold at every corner and mode pass | runs/lane_route.rst |
+| Lane, routed and signed off | SIGNOFF PASS | 25 checks pass, slack fails on two scan-input paths in functional setup (-318 ps at SS); every other path meets setup, hold meets at SS, TT and FF in both modes (worst +7.8 ps) | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst |
+| Lane static IR drop | 1% (the lane's share of 3%) | 0.72% at 25.9 mW | same run |
+| Lane DRC and routing | clean | 0 router violations, 0 DRC; no wire on M6 | same run |
 | Lane hold buffers | under 10% of cell area | 1.24% (first routed lane) | `scripts/checks/hold_buffers.tcl` |
 | Lane SLVT share | at most 25% | 0.09% | `scripts/checks/slvt_share.tcl` |
-| Lane tree, port to registers | 350 ps | 299 ps mean at SS | signoff mean clock arrival, `scripts/checks/clock_tree.tcl` |
-| Lane skew | 80 ps | 17 ps at SS | `scripts/checks/clock_tree.tcl` |
+| Lane tree, port to registers | 350 ps | 299 ps mean at SS | same run |
+| Lane skew | 80 ps | 16.6 ps at SS | same run |
 | Top setup at SS, placed | WNS no worse than -47 ps | -22.8 ps after repair, -179.8 ps after legalization (open) | `make fdeq-place`, runs/top_place.rst |
 | Top global-route overflow | none | 17,907 in a trial with a placed-lane abstract, before the pin fix (open) | runs/top_place.rst |
 | Lane port arrival | 245 ps | 381 to 388 ps, the trunk alone (open) | top clock stage log |
