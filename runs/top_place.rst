@@ -91,3 +91,31 @@ Legalization could not place three repair buffers at first (DPL-0036): repair ha
 the notch, more than 500 sites from any row. With a wider reach it placed them, but moved cells up
 to 97 um, and the paths through them, in the engine's second butterfly, fell to -180 ps. A repair
 after legalization, or keeping repair out of the notch, is the next step; it was not done.
+
+Clock stage (first run, not finished at the time of this record)
+----------------------------------------------------------------
+
+The top's clock stage (flow/fdeq/cts.tcl) built the top tree with the lane gates and the lane SRAMs
+taken off their nets, then the trunk to the eight gates, the lane SRAM branches and the per-lane
+port buffers, and brought each branch to its arrival at SS (placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Plan
+     - Reached
+   * - Lane clock ports
+     - 245 ps
+     - 372.5 to 388.0 ps (the trunk alone reaches 381 ps)
+   * - Top registers and SRAMs, mean
+     - 595 ps
+     - 692.1 ps (the tree builder's own tree, no buffer added)
+   * - Lane SRAMs, mean per lane
+     - 40 ps ahead of the lane's registers (about 642 ps here)
+     - 630.2 to 650.2 ps
+
+The hold repair that follows had inserted about 4,900 buffers and stood at -572 ps on the first
+flop after ``scan_in[0]``, whose functional minimum input delay of 0 counts from the ideal edge
+while the top's registers are clocked 692 ps later. The scan inputs' budgets have to follow the
+tree, as the lane's do, before this stage is run again.
