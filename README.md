@@ -9,9 +9,10 @@ FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened lev
 
 ![Routed lane](runs/fdeq_lane_route.png)
 
-**State: not signed off.** The lane is routed to GDS and has a whole `signoff run`. The top is
-placed with the lane's routed views and has its clock stage; its routing, its GDS and its whole
-sign-off run are the next work.
+**State: not signed off.** The lane is routed to GDS and has a whole `signoff run`, in which one
+check (two scan-input paths) fails. The top is placed with the lane's routed views, and its first
+clock stage built the trees to the branch targets but stalled in hold repair. The top's routing,
+its GDS and its whole sign-off run are the next work.
 
 ## Targets and results
 
@@ -39,7 +40,7 @@ sign-off run are the next work.
 | Lane skew | 80 ps | 16.6 ps at SS | same run |
 | Top setup at SS, placed | WNS no worse than -47 ps | -22.8 ps after repair, -179.8 ps after legalization (open) | `make fdeq-place`, runs/top_place.rst |
 | Top global-route overflow | none | 17,907 in a trial with a placed-lane abstract, before the pin fix (open) | runs/top_place.rst |
-| Lane port arrival | 245 ps | 381 to 388 ps, the trunk alone (open) | top clock stage log |
+| Lane port arrival | 245 ps | 372 to 388 ps; top registers 692 ps against 595 (open) | top clock stage, runs/top_place.rst |
 | Top, routed and signed off | SIGNOFF PASS | not run yet | |
 
 The figures come from the commit that last changed this README, with the lane's layout from the
