@@ -15,7 +15,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_enable]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+# The timing views are written without input drivers, so that the level above times its own.
+if {![info exists views_sdc]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Derates
@@ -72,13 +75,14 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks cfg_clk]
 
 # Scan ports
-# The scan ports are static in this mode and get half a dsp period so that each has a delay. The
-# shift mode holds them to their own budget. scan_clk stops at the root muxes here.
+# The scan ports are static in this mode and get half a dsp period, counted like the other dsp
+# ports from the mean arrival at their registers. The shift mode holds them to their own budget at
+# the pins. scan_clk stops at the root muxes here.
 set scan_inputs [get_ports {scan_clk scan_in[*]}]
-set_input_delay -clock dsp_clk -max 470 $scan_inputs
-set_input_delay -clock dsp_clk -min 0 $scan_inputs
-set_output_delay -clock dsp_clk -max 470 [get_ports {scan_out[*]}]
-set_output_delay -clock dsp_clk -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$dsp_outside -max 470 $scan_inputs
+set_input_delay {*}$dsp_outside -min 0 $scan_inputs
+set_output_delay {*}$dsp_outside -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$dsp_outside -min 0 [get_ports {scan_out[*]}]
 # scan_out carries the end of a lane's chain, which holds still while scan_enable is low, and the
 # lane's timing view does not carry that condition.
 set_false_path -to [get_ports {scan_out[*]}]

@@ -23,8 +23,13 @@ source /opt/signoff/sdc.tcl
 set lane_clock [at_mean_arrival scan_clk]
 
 # Scan ports, against the clock pin
-set_input_delay -clock scan_clk -max 5000 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+# A lane scan input is driven by a lockup latch on the top's tree, which opens on the falling edge,
+# so its data changes from half a period after the edge plus the top's insertion less the lane
+# port's (about 5.2 ns at the slow corner). The window of 4.5 to 6.0 ns holds for any top tree
+# within 700 ps of the lane port. A minimum of 0 asked for 300 ps of hold padding on the chain's
+# first flop, which then broke the functional budget of the same path.
+set_input_delay -clock scan_clk -max 6000 [get_ports scan_in*]
+set_input_delay -clock scan_clk -min 4500 [get_ports scan_in*]
 set_output_delay -clock scan_clk -max 5000 [get_ports scan_out*]
 set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
 

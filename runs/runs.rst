@@ -89,3 +89,13 @@ the last column has the tool's lines and the diagnosis.
      - not run
      - 
      - top_place.rst
+   * - fdeq
+     - 542a52a
+     - place, trial global route
+     - -0.04
+     - -0.04
+     - +8.4
+     - 5,718 (trial, five rounds)
+     - not run
+     - 
+     - top_place.rst

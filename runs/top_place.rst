@@ -92,6 +92,71 @@ the notch, more than 500 sites from any row. With a wider reach it placed them, 
 to 97 um, and the paths through them, in the engine's second butterfly, fell to -180 ps. A repair
 after legalization, or keeping repair out of the notch, is the next step; it was not done.
 
+Repair after legalization (second placement, RTL of 542a52a)
+---------------------------------------------------------------
+
+Global placement is now a stage of its own (``make fdeq-gplace``), and the placement stage starts
+from its database, so this run reused the global placement above. Two changes followed from the
+paths of the first placement. Its worst paths, in the engine's second butterfly, had x1 drivers on
+wires that legalization had stretched (an ``INVx1`` with 17.8 fF at 283 ps slew, an ``OR3x1`` at
+260 ps). Repair had put 1,570 cells inside the notch, on the trees of nets between the common
+region and the middle column. Each such cell is now moved straight out across the nearer notch edge
+before legalization (flow/fdeq/notch.tcl), and repair runs again on the legal placement for as long
+as it gains:
+
+.. code-block:: text
+
+   notch: 1570 cells moved out
+   max displacement           60.6 u
+   place: repair round 0, WNS -179.0 ps to -16.0 ps
+   place: repair round 1, WNS -16.0 ps to -2.3 ps
+   place: repair round 2, WNS -2.3 ps to 0.1 ps
+   3_place: tns max -0.04
+   wns max -0.04
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First placement (542a52a)
+     - Second placement
+   * - Setup WNS at SS, placed
+     - -179.8 ps
+     - -0.04 ps (one eq_data output, after mirroring)
+   * - TNS
+     - -1,916 ps
+     - -0.04 ps
+   * - Largest legalization move
+     - 96.7 um
+     - 60.6 um in the first round, 0 in the last
+   * - Cells placed, taps included
+     - 103,148
+     - 103,311
+   * - Repair buffers
+     - 12,477
+     - 12,640
+
+The lane views were those of the routed lane before its last ECO, which changes only hold buffers
+inside the lane. Timing is on placement estimates with ideal clocks.
+
+The trial global route that draws the committed pictures (``make fdeq-pictures``, five congestion
+rounds on this placement) ends with 5,718 overflow against 17,907 before the pin fix:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              962241        409364           42.54%             6 /  1 / 1023
+   M3             1306644        465124           35.60%             1 /  4 / 2111
+   M6             1485837        299379           20.15%             4 /  0 / 1008
+   Total          7973230       2117158           26.55%            19 / 12 / 5718
+
+Summed by 40 um squares, nearly all of it lies within 80 um of the notch's inner corner, and 2,964
+of it in gcells of the notch itself, which have no capacity. The engine fills the common region
+and spills up the east channel beside the middle column to about y = 170 um, so its nets between
+the channel and the common region turn the notch corner, where the error bus also enters. The clock
+stage's global route, with the router's full set of congestion rounds, decides whether the
+floorplan needs more room there.
+
 Clock stage (first run, not finished at the time of this record)
 ----------------------------------------------------------------
 

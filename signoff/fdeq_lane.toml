@@ -32,10 +32,11 @@ output_ns = [-0.06, 0.15]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The top's lockup latch in front of a lane scan input changes it only from the falling edge on
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [4.5, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 against = "pin"

@@ -8,8 +8,18 @@ export LANE_VIEWS
 INPUTS_floorplan_fdeq = $(call INPUTS_floorplan,fdeq) flow/fdeq/outline.tcl \
 	$(LANE_VIEWS)/fdeq_lane.lef $(LANE_VIEWS)/fdeq_lane_ss.lib
 INPUTS_pdn_fdeq = $(call INPUTS_pdn,fdeq) flow/fdeq/settings.tcl
-INPUTS_place_fdeq = build/fdeq/pdn.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/pins.tcl \
-	flow/fdeq/settings.tcl flow/fdeq/scan.tcl flow/fdeq/place.tcl constraints/fdeq.func.sdc
+
+# Global placement is a stage of its own at the top, since it takes an hour and the steps after it
+# are where placement is tuned
+PREVIOUS_gplace := pdn
+OUTPUT_gplace = build/$(1)/3_1_place_gp.odb
+INPUTS_gplace_fdeq = build/fdeq/pdn.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/gplace.tcl constraints/fdeq.func.sdc
+COMMAND_gplace_fdeq = $(OPENROAD) flow/fdeq/gplace.tcl
+$(eval $(call stage_rule,fdeq,gplace))
+fdeq-place: fdeq-gplace
+
+INPUTS_place_fdeq = build/fdeq/gplace.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/pins.tcl \
+	flow/fdeq/settings.tcl flow/fdeq/scan.tcl flow/fdeq/notch.tcl flow/fdeq/place.tcl constraints/fdeq.func.sdc
 COMMAND_place_fdeq = $(OPENROAD) flow/fdeq/place.tcl
 
 # Placed layout and global-route congestion pictures. The GUI draws them under a virtual display.
@@ -21,9 +31,9 @@ fdeq-pictures: fdeq-place
 	magick runs/fdeq_congestion.png -colors 32 runs/fdeq_congestion.png
 
 # The top's clock stage brings each branch to the clock plan
-INPUTS_cts_fdeq = build/fdeq/place.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/cts.tcl constraints/fdeq.func.sdc
+INPUTS_cts_fdeq = build/fdeq/place.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/notch.tcl flow/fdeq/cts.tcl constraints/fdeq.func.sdc
 COMMAND_cts_fdeq = $(OPENROAD) flow/fdeq/cts.tcl
 
 # The top's global route legalizes with a wider reach, for cells that repair drops into the notch
-INPUTS_groute_fdeq = build/fdeq/cts.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/groute.tcl constraints/fdeq.func.sdc
+INPUTS_groute_fdeq = build/fdeq/cts.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/notch.tcl flow/fdeq/groute.tcl constraints/fdeq.func.sdc
 COMMAND_groute_fdeq = $(OPENROAD) flow/fdeq/groute.tcl

@@ -1,21 +1,16 @@
-# Top placement at the slow corner: global placement, repair and detailed placement
+# Top placement after global placement: port registers, scan chains, repair and detailed placement
 source flow/lib/setup.tcl
 source flow/lib/scan.tcl
 source flow/lib/report.tcl
 source flow/fdeq/scan.tcl
+source flow/fdeq/notch.tcl
 source flow/lib/pins.tcl
 
-load_stage 2_2_pdn ss
+load_stage 3_1_place_gp ss
 read_mode func
 set_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Global placement
-# Not routability-driven: its estimate counts only M7 over a lane for every net whose box spans
-# one, and it inflated cells round after round without gain. The global route judges congestion.
-global_placement -timing_driven -density $place_density
-save_stage 3_1_place_gp
 
 # Port registers beside their pins
 # An input, error or output register has one two-pin net to its pin and one to its logic, so global
@@ -96,9 +91,28 @@ repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_$primary/L
 repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_$primary/H
 estimate_parasitics -placement
 repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap
+leave_notch
+detailed_placement -max_displacement $legalize_displacement
+elapsed "first repair"
+
+# Repair on the legal placement
+# Legalization still moves some cells far, and leaves small drivers on long wires (WNS -22.8 ps
+# before it, -179.8 ps after, in the first placement). Repair runs again on the legal placement
+# while it gains, and each round is legalized.
+estimate_parasitics -placement
+for {set round 0} {$round < 3 && [worst_slack -max] < 0} {incr round} {
+  set before [worst_slack -max]
+  repair_design
+  repair_timing -setup -sequence unbuffer,sizeup,swap,buffer,vt_swap
+  leave_notch
+  detailed_placement -max_displacement $legalize_displacement
+  estimate_parasitics -placement
+  puts [format "place: repair round %d, WNS %.1f ps to %.1f ps" $round $before [worst_slack -max]]
+  elapsed "repair round $round"
+  if {[worst_slack -max] - $before < 5} break
+}
 
 # Detailed placement
-detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

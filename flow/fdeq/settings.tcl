@@ -30,6 +30,7 @@ set lane_lef $lane_views/fdeq_lane.lef
 set lane_libs [dict create ss $lane_views/fdeq_lane_ss.lib tt $lane_views/fdeq_lane_tt.lib ff $lane_views/fdeq_lane_ff.lib]
 set sram_masters {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128}
 set macro_lefs [list {*}[lmap sram $sram_masters {string cat $platform_dir/lef/$sram.lef}] $lane_lef]
+set macro_gds [list $lane_views/final.gds]
 # The flow library reads one list of macro views for every corner, so the lane's slow view stands
 # in at all of them for now. The SRAM views are typical only.
 set macro_libs [list {*}[lmap sram $sram_masters {string cat $platform_dir/lib/NLDM/$sram.lib}] [dict get $lane_libs ss]]

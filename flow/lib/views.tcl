@@ -82,10 +82,12 @@ if {[info exists ::env(CORNER)]} {
   set handle [open $build/asap7.lyt w]
   puts -nonewline $handle $technology
   close $handle
+  # The kit's SRAMs are abstracts without a layout, and stay empty cells in the GDS.
   set gds_files [lmap vt $vt_list {string cat $platform_dir/gds/asap7sc7p5t_28_ [dict get $vt_tags $vt] _220121a.gds}]
+  if {[info exists macro_gds]} { lappend gds_files {*}$macro_gds }
   exec klayout -zz -rd design_name=$design -rd in_def=$build/final.def -rd in_files=[join $gds_files] \
     -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$build/asap7.lyt \
-    -rd layer_map= -rd allow_empty=fakeram.* -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+    -rd layer_map= -rd {allow_empty=fakeram.*|fakeregfile.*} -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
   # Timing models, one session a corner
   foreach corner {ss tt ff} {
