@@ -5,7 +5,8 @@
 
 SHELL := bash
 NUM_THREADS ?= 6
-STAGE_TIMEOUT ?= 7200
+# The top's detailed route takes hours
+STAGE_TIMEOUT ?= 14400
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 LEVELS := fdeq_lane fdeq
 

@@ -75,11 +75,12 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks cfg_clk]
 
 # Scan ports
-# The scan ports are static in this mode and get half a dsp period, counted like the other dsp
-# ports from the mean arrival at their registers. The shift mode holds them to their own budget at
-# the pins. scan_clk stops at the root muxes here.
+# The scan ports are static in this mode and are counted like the other dsp ports, from the mean
+# arrival at their registers. A scan input gets 100 ps, because in shift mode its budget counts
+# from the pin, so the first flop of each chain takes about one insertion delay of hold padding,
+# and that padding must still fit in this mode's period. scan_clk stops at the root muxes here.
 set scan_inputs [get_ports {scan_clk scan_in[*]}]
-set_input_delay {*}$dsp_outside -max 470 $scan_inputs
+set_input_delay {*}$dsp_outside -max 100 $scan_inputs
 set_input_delay {*}$dsp_outside -min 0 $scan_inputs
 set_output_delay {*}$dsp_outside -max 470 [get_ports {scan_out[*]}]
 set_output_delay {*}$dsp_outside -min 0 [get_ports {scan_out[*]}]

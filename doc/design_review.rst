@@ -124,7 +124,11 @@ Minor
        and the trunk on M7.
      - The lane's clock pin sits at the end of its edge nearest the trunk.
      - Skew and insertion script after the first clock tree.
-     - open
+     - open: the top's clock stage reaches the lane ports at 372 to 388 ps (slow corner, placement
+       estimates). The root mux and the trunk bring the clock to the gates at 246 ps and the gate
+       adds 48 ps. One lane layout serves both columns, so its pin is at the west end, 125 um from
+       the trunk for a west lane, which costs 86 ps and two repeaters after the gate. The top's
+       registers and SRAMs follow at 692 ps.
 
 Second read
 -----------

@@ -157,8 +157,8 @@ the channel and the common region turn the notch corner, where the error bus als
 stage's global route, with the router's full set of congestion rounds, decides whether the
 floorplan needs more room there.
 
-Clock stage (first run, not finished at the time of this record)
-----------------------------------------------------------------
+Clock stage (first run, stopped)
+--------------------------------
 
 The top's clock stage (flow/fdeq/cts.tcl) built the top tree with the lane gates and the lane SRAMs
 taken off their nets, then the trunk to the eight gates, the lane SRAM branches and the per-lane
@@ -184,3 +184,49 @@ The hold repair that follows had inserted about 4,900 buffers and stood at -572 
 flop after ``scan_in[0]``, whose functional minimum input delay of 0 counts from the ideal edge
 while the top's registers are clocked 692 ps later. The scan inputs' budgets have to follow the
 tree, as the lane's do, before this stage is run again.
+
+Clock stage (second run, on the second placement)
+-------------------------------------------------
+
+The functional scan inputs now count from the mean arrival at their registers, like every other dsp
+port, so the hold repair no longer chases 690 ps on the first flop of each chain. The tree builder
+and the branch buffers gave the same arrivals as the first run. Setup repair then left five
+endpoints, all of them ``scan_in`` to the first flop of the cfg chain under the 470 ps budget of the
+time (-314 ps), and hold repair closed the input and error ports:
+
+.. code-block:: text
+
+   clock: lanes at 381.4 ps with 0 added buffers (target 245)
+   clock: top at 692.0 ps with 0 added buffers (target 680)
+   [INFO RSZ-0094] Found 194 endpoints with setup violations.
+   final |  18 |  377 |  108 |  0 |  39 | +0.0% | -313.988 | ... | 5 | u_registers.reg_rdata\[4\]$_SDFF_PP0_/SI
+   [INFO RSZ-0046] Found 4176 endpoints with hold violations.
+       0 |   0 |    0 |  0 | +0.0% | -161.750 | -94817.422 | u_input.port_data[2]$_DFF_P_/D
+   final |   0 | 5491 |  0 | +0.5% |   -2.066 |    -18.008 | u_input.port_data[32]$_DFF_P_/D
+
+The scan inputs now get 100 ps in functional mode instead of 470 ps. They are static there, and in
+shift mode the first flop of each chain needs about one insertion delay of hold padding behind its
+pin, which must still fit in the functional period.
+
+A walk back from the lane clock ports shows where the 381 ps go (slow corner, placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Arrival at its output
+   * - Root mux (``AO21x1``, fixed beside the pin)
+     - 38.6 ps
+   * - Root buffer, a repeater, the trunk centre buffer
+     - 168.7 ps
+   * - Trunk buffer of rows 0 and 1
+     - 236.9 ps
+   * - Lane clock gate (``ICGx2``)
+     - 294.5 ps
+   * - Two repeaters over 125 um to lane 0's pin at its west end
+     - 380.9 ps at the pin
+
+A middle lane's pin faces the trunk, so the clock stage gives it two delay buffers to match. The
+245 ps of the plan would need the trunk and gate stages at about half their delay and the west
+lanes' pins at their east ends. Design review R15 stays open with these figures.
+

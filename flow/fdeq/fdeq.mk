@@ -5,6 +5,15 @@
 LANE_VIEWS ?= build/fdeq_lane
 export LANE_VIEWS
 
+# The top runs at its own fixed thread counts, so that its results repeat: 8, and 12 for the
+# detailed route, its longest stage
+OPENROAD_TOP := openroad -no_init -exit -threads 8
+COMMAND_floorplan_fdeq = $(OPENROAD_TOP) flow/lib/floorplan.tcl
+COMMAND_pdn_fdeq = $(OPENROAD_TOP) flow/lib/pdn.tcl
+COMMAND_route_fdeq = openroad -no_init -exit -threads 12 flow/lib/route.tcl
+COMMAND_eco_fdeq = $(OPENROAD_TOP) flow/lib/eco.tcl
+COMMAND_final_fdeq = $(OPENROAD_TOP) flow/lib/views.tcl
+
 INPUTS_floorplan_fdeq = $(call INPUTS_floorplan,fdeq) flow/fdeq/outline.tcl \
 	$(LANE_VIEWS)/fdeq_lane.lef $(LANE_VIEWS)/fdeq_lane_ss.lib
 INPUTS_pdn_fdeq = $(call INPUTS_pdn,fdeq) flow/fdeq/settings.tcl
@@ -14,13 +23,13 @@ INPUTS_pdn_fdeq = $(call INPUTS_pdn,fdeq) flow/fdeq/settings.tcl
 PREVIOUS_gplace := pdn
 OUTPUT_gplace = build/$(1)/3_1_place_gp.odb
 INPUTS_gplace_fdeq = build/fdeq/pdn.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/gplace.tcl constraints/fdeq.func.sdc
-COMMAND_gplace_fdeq = $(OPENROAD) flow/fdeq/gplace.tcl
+COMMAND_gplace_fdeq = $(OPENROAD_TOP) flow/fdeq/gplace.tcl
 $(eval $(call stage_rule,fdeq,gplace))
 fdeq-place: fdeq-gplace
 
 INPUTS_place_fdeq = build/fdeq/gplace.hash $(LIB) flow/lib/scan.tcl flow/lib/report.tcl flow/lib/pins.tcl \
 	flow/fdeq/settings.tcl flow/fdeq/scan.tcl flow/fdeq/notch.tcl flow/fdeq/place.tcl constraints/fdeq.func.sdc
-COMMAND_place_fdeq = $(OPENROAD) flow/fdeq/place.tcl
+COMMAND_place_fdeq = $(OPENROAD_TOP) flow/fdeq/place.tcl
 
 # Placed layout and global-route congestion pictures. The GUI draws them under a virtual display.
 .PHONY: fdeq-pictures
@@ -31,9 +40,9 @@ fdeq-pictures: fdeq-place
 	magick runs/fdeq_congestion.png -colors 32 runs/fdeq_congestion.png
 
 # The top's clock stage brings each branch to the clock plan
-INPUTS_cts_fdeq = build/fdeq/place.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/notch.tcl flow/fdeq/cts.tcl constraints/fdeq.func.sdc
-COMMAND_cts_fdeq = $(OPENROAD) flow/fdeq/cts.tcl
+INPUTS_cts_fdeq = build/fdeq/place.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/cts.tcl constraints/fdeq.func.sdc
+COMMAND_cts_fdeq = $(OPENROAD_TOP) flow/fdeq/cts.tcl
 
 # The top's global route legalizes with a wider reach, for cells that repair drops into the notch
 INPUTS_groute_fdeq = build/fdeq/cts.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/notch.tcl flow/fdeq/groute.tcl constraints/fdeq.func.sdc
-COMMAND_groute_fdeq = $(OPENROAD) flow/fdeq/groute.tcl
+COMMAND_groute_fdeq = $(OPENROAD_TOP) flow/fdeq/groute.tcl

@@ -11,7 +11,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Detailed route on the global route that the database holds
 if {![grt::have_routes]} { error "5_1_groute.odb holds no global route" }
-detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
+set route_args {}
+if {[info exists route_iterations]} { lappend route_args -droute_end_iter $route_iterations }
+detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1 {*}$route_args
 elapsed "detailed route"
 
 # Fill and supplies
