@@ -1,5 +1,7 @@
 include = "signoff/fdeq.limits.toml"
 design = "designs/fdeq.json"
+# The flat top is about ten times the lane, so its tools get four times their time-outs
+patience = 4
 
 # The database under judgement: the final one, or an earlier stage's for the logic checks while the
 # layout is unfinished (-D stage=3_place)
@@ -72,18 +74,19 @@ input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Scan ports in functional mode are static and get half a dsp period
+# Scan ports in functional mode are static
 [[timing.port]]
 name = "scan_clk"
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Static here; a short budget leaves room for the shift mode's hold padding at the pins
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
