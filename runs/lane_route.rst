@@ -94,7 +94,50 @@ The padding that shift mode asks at the scan inputs (a minimum of 0 ns against t
 the lane's tree at 299 ps) breaks the functional budget of 470 ps on the same two paths. The
 top's lockup latch in front of each lane scan input releases data half a scan period after the
 edge, so the lane's shift budget for ``scan_in`` can be derived from it, and the ECO made again.
-That is open.
+
+Third pass: scan-input budget from the top's lockup latch, SIGNOFF PASS
+-----------------------------------------------------------------------
+
+The lane's shift SDC now gives ``scan_in`` a window of 4.5 to 6.0 ns from the clock pin. The top's
+lockup latch opens on the falling edge, so the data changes from about 5.2 ns at the slow corner,
+and the window holds for any top tree within 700 ps of the lane port. The ECO stage ran again from
+the same routed database (commit 43c6f07):
+
+.. code-block:: text
+
+   worst slack min 7.24                      (before the ECO, shift mode, extracted)
+   [INFO RSZ-0032] Inserted 12 hold buffers.
+   eco: 0 delay cells added by hand
+   eco: 248 nets routed again
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. code-block:: text
+
+   PASS  slack        31 of 31 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS fdeq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second pass
+     - Third pass
+   * - Setup WNS, worst mode and corner
+     - -318 ps (scan inputs, functional, SS)
+     - +47.0 ps (functional, SS)
+   * - Hold WNS
+     - +7.8 ps
+     - +7.8 ps (functional, FF)
+   * - Hold buffers from the ECO
+     - 17 and 6 by hand
+     - 12
+   * - Cell area
+     - 6,238.7 um2
+     - 6,237.6 um2
+   * - Verdict
+     - SIGNOFF FAIL (slack)
+     - SIGNOFF PASS
 
 The flat skew script found that the routed lane's tree reaches its registers at 299 ps mean at SS
 (sign-off's figure), not the 352 ps that the clock stage measured on placement estimates when it

@@ -99,3 +99,13 @@ the last column has the tool's lines and the diagnosis.
      - not run
      - 
      - top_place.rst
+   * - fdeq_lane
+     - 542a52a
+     - GDS after the second ECO, whole sign-off: SIGNOFF PASS
+     - +47.0 (sign-off, SS)
+     - 0
+     - +7.8
+     - 0
+     - 0 (router and deck)
+     - 6,238
+     - lane_route.rst

@@ -1,0 +1,52 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 542a52a, the last commit that changed ``rtl/``. From here on an RTL
+change needs a reason from a report, a review or a failing test, and is recorded below with it.
+
+State at the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Bench runs
+     - 9 of 9 at both levels, with the four FIGUREs
+     - ``signoff run --only lock,design,bench``
+   * - Coverage
+     - 100% of lines and branches at both levels
+     - ``signoff run --only coverage``
+   * - Lane setup at SS, placed
+     - worst slack +86 ps
+     - runs/lane_route.rst
+   * - Top setup at SS, placed
+     - WNS -0.04 ps, TNS -0.04 ps
+     - runs/top_place.rst, second placement
+   * - Block utilization at the floorplan
+     - 52.6% of the L core (specification's measure)
+     - ``scripts/checks/utilization.tcl``
+
+The outline that 52% gives, with the lane at 123.552 x 86.4 um and the channel widths of the
+floorplan chapter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die (bounding box)
+     - 426.114 x 393.120 um
+   * - Core, an L
+     - 125,914 um2, corners (1.08, 1.08), (425.034, 1.08), (425.034, 110.16), (283.716, 110.16),
+       (283.716, 392.04), (1.08, 392.04)
+   * - Notch at the north-east corner
+     - 141.318 x 281.880 um of the die, 24.0% of the core's bounding box
+
+Changes wanted after the freeze
+-------------------------------
+
+* Each lane's ``bin_out_first`` and ``bin_out_valid`` outputs reach no top logic, which costs eight
+  flops a lane, and three lane mutants survive there (runs/mutants.rst). Removing them changes the
+  lane's ports, so it waits for the next rebuild of both levels.

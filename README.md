@@ -9,10 +9,10 @@ FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened lev
 
 ![Routed lane](runs/fdeq_lane_route.png)
 
-**State: not signed off.** The lane is routed to GDS and has a whole `signoff run`, in which one
-check (two scan-input paths) fails. The top is placed with the lane's routed views, and its first
-clock stage built the trees to the branch targets but stalled in hold repair. The top's routing,
-its GDS and its whole sign-off run are the next work.
+**State: the lane is signed off; the block is not.** The lane (`fdeq_lane`) is routed to GDS and
+its whole `signoff run` ends in SIGNOFF PASS. The top is placed with setup met at the slow corner
+(-0.04 ps), its clock stage and global route are built, and its detailed route, GDS and whole
+sign-off run are the next work. RTL freeze is declared (runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -31,45 +31,43 @@ its GDS and its whole sign-off run are the next work.
 | Lane utilization at start | 58% | 58.3% | `scripts/checks/utilization.tcl` |
 | Block utilization at start | 52% | 52.6% of the L core | `scripts/checks/utilization.tcl` |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
-| Lane, routed and signed off | SIGNOFF PASS | 25 checks pass, slack fails on two scan-input paths in functional setup (-318 ps at SS); every other path meets setup, hold meets at SS, TT and FF in both modes (worst +7.8 ps) | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst |
+| Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass) |
 | Lane static IR drop | 1% (the lane's share of 3%) | 0.72% at 25.9 mW | same run |
 | Lane DRC and routing | clean | 0 router violations, 0 DRC; no wire on M6 | same run |
-| Lane hold buffers | under 10% of cell area | 1.24% (first routed lane) | `scripts/checks/hold_buffers.tcl` |
+| Lane hold buffers | under 10% of cell area | 1.24% (first routed lane; not measured again) | `scripts/checks/hold_buffers.tcl` |
 | Lane SLVT share | at most 25% | 0.09% | `scripts/checks/slvt_share.tcl` |
 | Lane tree, port to registers | 350 ps | 299 ps mean at SS | same run |
 | Lane skew | 80 ps | 16.6 ps at SS | same run |
-| Top setup at SS, placed | WNS no worse than -47 ps | -22.8 ps after repair, -179.8 ps after legalization (open) | `make fdeq-place`, runs/top_place.rst |
-| Top global-route overflow | none | 17,907 in a trial with a placed-lane abstract, before the pin fix (open) | runs/top_place.rst |
+| Top setup at SS, placed | WNS no worse than -47 ps | -0.04 ps, TNS -0.04 ps | `make fdeq-place`, runs/top_place.rst (second placement) |
+| Top global-route overflow | none | 5,718 in the trial route of the placement, at the notch's inner corner (open) | `make fdeq-pictures`, runs/top_place.rst |
 | Lane port arrival | 245 ps | 372 to 388 ps; top registers 692 ps against 595 (open) | top clock stage, runs/top_place.rst |
 | Top, routed and signed off | SIGNOFF PASS | not run yet | |
 
-The figures come from the commit that last changed this README, with the lane's layout from the
-ECO stage of that commit and the top's placement from commit 542a52a with the same RTL.
+The lane's figures come from its sign-off run on commit 43c6f07 (RTL of 542a52a, the frozen RTL),
+the top's from its placement and clock stage on commit 865201c with the same RTL.
 
 BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
 are in runs/, with the table of runs in runs/runs.rst.
 
 ## Open items
 
-- The lane's sign-off fails on two paths: the ECO's shift-mode hold padding at `scan_in[0]` and
-  `scan_in[1]` breaks their functional budget (-318 ps at SS). The shift budget of the lane's scan
-  inputs is to be derived from the top's lockup latches and the ECO made again.
 - The top's own logic is 86,432 cells against the 54,000 that sign-off allows, mostly the gradient
   engine (61,168). Two smaller engines were built and measured and missed the update-loop bound or
   left no margin (runs/engine_area.rst). BLOCK_BINS = 32 was not evaluated.
-- The top's placement reached -22.8 ps after repair and -179.8 ps after legalization, which moved
-  repair buffers out of the notch by up to 97 um. Repair after legalization is the next step.
-- The top's clock plan: the lane ports arrive at 381 to 388 ps, not 245 ps, because the root mux,
-  the trunk and the lane clock gates alone take that long. The top balances its registers (about
-  680 ps) and the lane SRAMs (40 ps ahead of the lane registers) against the lanes instead, so the
-  block's insertion is about 680 ps against the plan's 595 ps.
+- The top's global route leaves overflow at the notch's inner corner, where the engine, which does
+  not fit in the common region, spills up the east channel. The detailed route starts with it.
+- The top's clock plan (design review R15): the lane ports arrive at 372 to 388 ps, not 245 ps.
+  The root mux, the trunk and the lane clock gate reach 295 ps, and a west lane's clock pin lies
+  125 um from the trunk, because one lane layout serves both columns. The top balances its
+  registers (692 ps) and the lane SRAMs (40 ps ahead of the lane registers) against the lanes, so
+  the block's insertion is about 690 ps against the plan's 595 ps.
 - The lane's tree measures 299 ps, not 350 ps: its root buffers were chosen on placement estimates.
-- The top's global route, detailed route, GDS, views and its whole `signoff run` are not done, so
-  flat timing, the far lane port (design review R15) and the block's hold-buffer share are not
-  measured yet.
+- The top's detailed route, GDS, views and its whole `signoff run` are not done, so flat timing,
+  the far lane port's routed figure, the block's hold-buffer share and the top's scan shift
+  simulation are not measured yet.
 - Each lane's `bin_out_first` and `bin_out_valid` outputs (eight flops a lane) reach no top logic;
-  three lane mutants survive there. It needs an RTL change that was not made.
-- RTL freeze is not declared, because the top's timing is not closed.
+  three lane mutants survive there. The change waits for the next rebuild of both levels
+  (runs/rtl_freeze.rst).
 
 ## Layout
 
