@@ -230,3 +230,54 @@ A middle lane's pin faces the trunk, so the clock stage gives it two delay buffe
 245 ps of the plan would need the trunk and gate stages at about half their delay and the west
 lanes' pins at their east ends. Design review R15 stays open with these figures.
 
+
+Global route (first run with the clock trees, stopped)
+------------------------------------------------------
+
+Run with the router's 50 congestion rounds, the stage had not finished after 25 minutes, and a
+run with 10 rounds then repeated them after each clock net whose wide-spacing rule the router
+dropped:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 9/10
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_2_1_dsp_root_clk_regs
+   [INFO GRT-0102] Start extra iteration 1/10
+   ...
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_1_dsp_clk
+   [INFO GRT-0102] Start extra iteration 1/10
+
+Each repetition took about 17 minutes, with 41 clock nets under the rule. The stage now drops the
+rule from every clock net before routing (sign-off times the top without crosstalk) and runs ten
+rounds, leaving the rest to the detailed router.
+
+Global route (second run)
+-------------------------
+
+.. code-block:: text
+
+   groute: wide-spacing rule dropped from 41 clock nets
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              961035        457196           47.57%             5 /  1 / 814
+   M3             1306644        514664           39.39%             1 /  8 / 2407
+   M4              996739        456221           45.77%             8 /  0 / 561
+   M5             1027951        202286           19.68%             1 /  5 / 825
+   M6             1485837        283004           19.05%             5 /  0 / 830
+   M7             2193818        336979           15.36%             1 /  4 / 579
+   Total          7972024       2250350           28.23%            21 / 18 / 6016
+   [INFO GRT-0303] Global routing runtime = 00:21:53
+   5_1_groute_before_repair: tns max -52023.54
+   wns max -325.69
+   worst slack min -80.47
+
+On the global route's parasitics, setup at SS fell from -0.04 ps (placement, ideal clocks) to
+-325.7 ps with the built trees, on 1,374 endpoints, and hold to -80.5 ps. The clock stage had added
+3,391 clock buffers (582 um2) and 5,491 hold buffers. The overflow lies at the notch's inner corner
+as in the trial route.
+
+The common region below the notch has 15,417 um2 of core, of which its four SRAMs take 2,154 um2.
+The top's own cells come to 14,920 um2 after the clock stage (taps, clock and hold buffers
+included), 112% of what is left, so the engine must spread into the channels at any placement
+density. The outline was sized for 18,000 cells of the top's own, against 86,432 synthesized
+(``fdeq:size`` in signoff/pending). A common region with room for the engine, or the engine's
+area brought down, is the fix that the floorplan needs. Neither is made in this record.

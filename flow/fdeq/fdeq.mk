@@ -11,7 +11,9 @@ OPENROAD_TOP := openroad -no_init -exit -threads 8
 COMMAND_floorplan_fdeq = $(OPENROAD_TOP) flow/lib/floorplan.tcl
 COMMAND_pdn_fdeq = $(OPENROAD_TOP) flow/lib/pdn.tcl
 COMMAND_route_fdeq = openroad -no_init -exit -threads 12 flow/lib/route.tcl
-COMMAND_eco_fdeq = $(OPENROAD_TOP) flow/lib/eco.tcl
+# The top's ECO repairs hold in functional mode, then in shift mode, one session each
+COMMAND_eco_fdeq = bash -c 'ECO_MODE=func ECO_TO=5_2_eco_func $(OPENROAD_TOP) flow/lib/eco.tcl && \
+	ECO_MODE=shift ECO_FROM=5_2_eco_func $(OPENROAD_TOP) flow/lib/eco.tcl'
 COMMAND_final_fdeq = $(OPENROAD_TOP) flow/lib/views.tcl
 
 INPUTS_floorplan_fdeq = $(call INPUTS_floorplan,fdeq) flow/fdeq/outline.tcl \

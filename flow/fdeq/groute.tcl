@@ -12,22 +12,40 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-# Global route, then repair on its parasitics with the changed nets routed again
+# Clock nets at the default rule
+# With overflow left at the notch corner, the router drops the clock tree's wide-spacing rule from
+# one net at a time and runs all its rounds again after each (GRT-0273, 17 min a time). The rule is
+# dropped from every clock net here instead. Sign-off times the top without crosstalk, so the rule
+# bought no timing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "groute: wide-spacing rule dropped from $ndr_nets clock nets"
+
+# Global route
 # The router's rounds take two minutes each here, and the overflow that they leave sits at the
 # notch's inner corner, where the engine's spill up the east channel meets the common region. Ten
 # rounds are run and what is left goes to the detailed router, with its figure in the report.
 global_route -congestion_iterations 10 -allow_congestion \
-  -congestion_report_file $reports/5_1_groute.congestion.rpt -verbose
+  -congestion_report_file $reports/5_1_groute.first.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_1_groute_before_repair
-global_route -start_incremental
+
+# Repair on the global route's parasitics, then the global route again
+# Repair inside the incremental router made no move in 20 minutes here, since each change was
+# routed again with its congestion rounds, so the repair works on the parasitics as they stand.
 repair_timing -setup -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use $hold_cells
 leave_notch
 detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental
+global_route -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $reports/5_1_groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
 elapsed "global route"
 

@@ -3,17 +3,23 @@
 source flow/lib/setup.tcl
 source flow/$level/eco.tcl
 
-load_stage 5_route {ss ff}
+# A level that repairs in more than one mode runs this script once a mode, each pass from the
+# database of the one before (ECO_MODE, ECO_FROM and ECO_TO).
+if {[info exists ::env(ECO_MODE)]} { set eco_mode $::env(ECO_MODE) }
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_2_eco"}]
+
+load_stage $eco_from {ss ff}
 set clock_tree_built 1
 read_mode $eco_mode
 set_propagated_clock [all_clocks]
 set_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-exec env LEVEL=$level STAGE=5_route openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
-read_spef $build/5_route.spef
-report_worst_slack -min > $reports/5_2_eco.before.txt
-report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_2_eco.before.txt
+exec env LEVEL=$level STAGE=$eco_from openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+read_spef $build/$eco_from.spef
+report_worst_slack -min > $reports/$eco_to.before.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $reports/$eco_to.before.txt
 
 # Cells and their places before the repair
 remove_fillers
@@ -78,11 +84,11 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/5_2_eco.drc.rpt -verbose 1
+detailed_route -output_drc $reports/$eco_to.drc.rpt -verbose 1
 elapsed "detailed route"
 
 filler_placement $fill_cells
 check_supplies
 estimate_parasitics -global_routing
-report_stage 5_2_eco
-save_stage 5_2_eco
+report_stage $eco_to
+save_stage $eco_to

@@ -34,17 +34,20 @@ sign-off run are the next work. RTL freeze is declared (runs/rtl_freeze.rst).
 | Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass) |
 | Lane static IR drop | 1% (the lane's share of 3%) | 0.72% at 25.9 mW | same run |
 | Lane DRC and routing | clean | 0 router violations, 0 DRC; no wire on M6 | same run |
-| Lane hold buffers | under 10% of cell area | 1.24% (first routed lane; not measured again) | `scripts/checks/hold_buffers.tcl` |
-| Lane SLVT share | at most 25% | 0.09% | `scripts/checks/slvt_share.tcl` |
-| Lane tree, port to registers | 350 ps | 299 ps mean at SS | same run |
+| Lane hold buffers | under 10% of cell area | 1.44% (90.2 um2, 884 cells) | `scripts/checks/hold_buffers.tcl build/fdeq_lane/final.odb` |
+| Lane SLVT share | at most 25% | 0.09% (35 of 40,433 cells) | `scripts/checks/slvt_share.tcl` |
+| Lane tree, port to registers | 350 ps | 299.1 ps mean at SS, 289.5 to 306.1 (open) | `scripts/checks/clock_tree.tcl`, same run |
 | Lane skew | 80 ps | 16.6 ps at SS | same run |
 | Top setup at SS, placed | WNS no worse than -47 ps | -0.04 ps, TNS -0.04 ps | `make fdeq-place`, runs/top_place.rst (second placement) |
-| Top global-route overflow | none | 5,718 in the trial route of the placement, at the notch's inner corner (open) | `make fdeq-pictures`, runs/top_place.rst |
+| Top global-route overflow | none | 6,016 after ten rounds with the clock trees, at the notch's inner corner (open) | `make fdeq-groute`, runs/top_place.rst |
 | Lane port arrival | 245 ps | 372 to 388 ps; top registers 692 ps against 595 (open) | top clock stage, runs/top_place.rst |
+| Top setup at SS, global route | met | -325.7 ps on the global route's parasitics before repair, 1,374 endpoints (open) | `make fdeq-groute`, runs/top_place.rst |
+| Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
 | Top, routed and signed off | SIGNOFF PASS | not run yet | |
 
 The lane's figures come from its sign-off run on commit 43c6f07 (RTL of 542a52a, the frozen RTL),
-the top's from its placement and clock stage on commit 865201c with the same RTL.
+the top's from its placement, clock stage and global route on commits 865201c and after, with the
+same RTL.
 
 BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
 are in runs/, with the table of runs in runs/runs.rst.
@@ -54,8 +57,11 @@ are in runs/, with the table of runs in runs/runs.rst.
 - The top's own logic is 86,432 cells against the 54,000 that sign-off allows, mostly the gradient
   engine (61,168). Two smaller engines were built and measured and missed the update-loop bound or
   left no margin (runs/engine_area.rst). BLOCK_BINS = 32 was not evaluated.
-- The top's global route leaves overflow at the notch's inner corner, where the engine, which does
-  not fit in the common region, spills up the east channel. The detailed route starts with it.
+- The top's own cells (14,920 um2 after the clock stage) are 112% of the rows that the common
+  region has beside its SRAMs, so the engine spreads up the east channel. Its wires then crowd the
+  notch's inner corner: the global route leaves 6,016 overflow there, and setup on the global
+  route's parasitics is -325.7 ps. The floorplan needs room for the engine, or the engine less
+  area; neither is done (runs/top_place.rst).
 - The top's clock plan (design review R15): the lane ports arrive at 372 to 388 ps, not 245 ps.
   The root mux, the trunk and the lane clock gate reach 295 ps, and a west lane's clock pin lies
   125 um from the trunk, because one lane layout serves both columns. The top balances its
