@@ -281,3 +281,44 @@ included), 112% of what is left, so the engine must spread into the channels at 
 density. The outline was sized for 18,000 cells of the top's own, against 86,432 synthesized
 (``fdeq:size`` in signoff/pending). A common region with room for the engine, or the engine's
 area brought down, is the fix that the floorplan needs. Neither is made in this record.
+
+Two paths of the clock stage's database (slow corner, propagated clocks, placement estimates)
+show where the top's time goes. The top registers' tree has 17 buffer levels below the top branch,
+two of them repeaters of 55 and 60 ps that the tree builder's root needed to reach the middle of
+its sinks, so an output register is clocked at 707 ps. The register behind ``eq_data[250]`` sits
+about 100 um from its pin, because the east edge below the notch is full, and four buffers carry
+its output there (115.7, 145.2 and 87.0 ps for the three long ones). That path meets by 37.2 ps on
+placement estimates and misses by 215 ps on the global route's parasitics, where it is the worst
+endpoint of the repair:
+
+.. code-block:: text
+
+   0.0 ... 707.1 ^ u_output.eq_data[250]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   1 30.3 29.1 115.7  936.8 v place22684/Y (BUFx16f_ASAP7_75t_SL)
+   1 26.1 29.0 145.2 1082.0 v wire29450/Y (BUFx16f_ASAP7_75t_R)
+   1  2.0 17.8  87.0 1169.0 v place22682/Y (BUFx6f_ASAP7_75t_SL)
+   ... 1194.2 data arrival, 1231.4 required, 37.2 slack (MET)
+
+Repair on the global route's parasitics (third global route run, outside the incremental router):
+
+.. code-block:: text
+
+   final | 151 | 1460 | 244 | 4 | 148 | +0.0% | -215.228 | -2978.3 | -3030.4 | 53 | eq_data[250]
+   [INFO RSZ-0046] Found 941 endpoints with hold violations.
+       0 |   0 |    0 |   0 | +0.0% |  -80.466 | -2018.129 | u_output.pipe_data[322]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at SS, global-route parasitics
+     - Before repair
+     - After repair
+   * - WNS
+     - -325.7 ps
+     - -215.2 ps (``eq_data[250]``, the far output register above)
+   * - TNS
+     - -52,024 ps
+     - -3,030 ps
+   * - Violating endpoints
+     - 1,374
+     - 53
