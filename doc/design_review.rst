@@ -24,23 +24,27 @@ Serious
      - Utilization is measured flat, and each channel's width comes from a count of the wires that
        cross it (floorplan chapter).
      - Floorplan check in CI, global-route overflow of the first top placement.
-     - utilization passed (block 52.6% at the floorplan, lane 58.3%); the top's global route is open
+     - utilization passed (block 52.6% at the floorplan, lane 58.3%); the top's global route
+       leaves 6,016 overflow after ten rounds, nearly all at the notch's inner corner, because
+       the top's own cells exceed the common region's rows by 12% and spread into the channels
+       (open)
    * - R2
      - Outputs of seven lanes, eight accumulator read-outs and the tap broadcast need 1,232 tracks
        through two 12 um channels that offer 875.
      - Each lane registers its read-out and each lane column shares one 64-bit read-out bus, so 128
        read-out wires reach the common region.
      - Global-route congestion map of the top.
-     - open; a trial route with M6 opened over the lanes overflowed by 17,907 (172,609 before), with
-       misplaced error pins that have since been moved
+     - open; with the pins fixed and the lane's real abstract, the global route leaves 6,016
+       overflow (17,907 before the pin fix, 172,609 with the stand-in lane), 5,535 of it within
+       the 80 um square at the notch's inner corner and 361 in the south band beside the clock root
    * - R3
      - The typical-only SRAM view asks 50 ps of hold at FF, a lane flop gives about 55 ps against 79
        ps needed, and padding 1,600 SRAM inputs at the top would use most of its hold budget.
      - Lane SRAMs are clocked about 40 ps early, and the lane's ``held_*`` and ``acc_*`` outputs get
        a minimum output delay, so that the padding lands in the lane.
      - Flat timing at FF, hold-buffer area per level.
-     - lane passed alone (no hold buffer on an SRAM net, 1.24% of cell area); flat timing at FF
-       waits for the routed top
+     - lane passed alone (no hold buffer on an SRAM net, 1.44% of cell area after its last ECO);
+       flat timing at FF waits for the routed top
    * - R4
      - A snapshot or copy during an update loses a gradient word or copies a half-new set.
      - The update owns the tap RAM port from its grant to its apply, commands wait, and a snapshot

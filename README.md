@@ -41,12 +41,12 @@ sign-off run are the next work. RTL freeze is declared (runs/rtl_freeze.rst).
 | Top setup at SS, placed | WNS no worse than -47 ps | -0.04 ps, TNS -0.04 ps | `make fdeq-place`, runs/top_place.rst (second placement) |
 | Top global-route overflow | none | 6,016 after ten rounds with the clock trees, at the notch's inner corner (open) | `make fdeq-groute`, runs/top_place.rst |
 | Lane port arrival | 245 ps | 372 to 388 ps; top registers 692 ps against 595 (open) | top clock stage, runs/top_place.rst |
-| Top setup at SS, global route | met | -325.7 ps on the global route's parasitics before repair, 1,374 endpoints (open) | `make fdeq-groute`, runs/top_place.rst |
+| Top setup at SS, global route | met | -215.2 ps after repair on the global route's parasitics, 53 endpoints (-325.7 ps and 1,374 before it) (open) | `make fdeq-groute`, runs/top_place.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
 | Top, routed and signed off | SIGNOFF PASS | not run yet | |
 
-The lane's figures come from its sign-off run on commit 43c6f07 (RTL of 542a52a, the frozen RTL),
-the top's from its placement, clock stage and global route on commits 865201c and after, with the
+The lane's figures come from its sign-off run on commit 9437693 (RTL of 542a52a, the frozen RTL),
+the top's from its placement, clock stage and global route on commits 865201c to 776a8e5, with the
 same RTL.
 
 BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
