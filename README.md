@@ -50,7 +50,9 @@ the top's from its placement, clock stage and global route on commits 865201c to
 same RTL.
 
 BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
-are in runs/, with the table of runs in runs/runs.rst.
+are in runs/, with the table of runs in runs/runs.rst. runs/signoff.csv, which the sign-off's record
+check compares against, is written from a run's report by `scripts/record_figures.py LEVEL
+build/signoff/LEVEL/report.json`.
 
 ## Open items
 
