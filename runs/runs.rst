@@ -109,3 +109,13 @@ the last column has the tool's lines and the diagnosis.
      - 0 (router and deck)
      - 6,238
      - lane_route.rst
+   * - fdeq
+     - 542a52a
+     - global route, repaired
+     - -228.0 (global-route parasitics)
+     - -10,024
+     - -63.4
+     - 6,168
+     - not run
+     - 
+     - top_place.rst

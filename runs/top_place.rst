@@ -322,3 +322,37 @@ Repair on the global route's parasitics (third global route run, outside the inc
    * - Violating endpoints
      - 1,374
      - 53
+
+After the repair the global route was made again, which changes the parasitics of the nets around
+the corner once more:
+
+.. code-block:: text
+
+   Total          7972023       2257670           28.32%            19 / 21 / 6168
+   [INFO GRT-0303] Global routing runtime = 00:20:26
+   5_1_groute: tns max -10023.52
+   wns max -228.03
+   worst slack min -63.38
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - First route
+     - After repair and a second route
+   * - Overflow
+     - 6,016
+     - 6,168
+   * - Setup WNS and TNS at SS
+     - -325.7 ps, -52,024 ps
+     - -228.0 ps, -10,024 ps
+   * - Hold WNS
+     - -80.5 ps
+     - -63.4 ps
+   * - Stage time
+     - 
+     - 134 min
+
+The detailed route was started on this database with the overflow left in it, so that the first
+layout of the top shows what the notch's corner costs in the router. The floorplan change above is
+what can remove it.

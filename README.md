@@ -11,8 +11,9 @@ FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened lev
 
 **State: the lane is signed off; the block is not.** The lane (`fdeq_lane`) is routed to GDS and
 its whole `signoff run` ends in SIGNOFF PASS. The top is placed with setup met at the slow corner
-(-0.04 ps), its clock stage and global route are built, and its detailed route, GDS and whole
-sign-off run are the next work. RTL freeze is declared (runs/rtl_freeze.rst).
+(-0.04 ps) and its clock stage and global route are built, but its own logic does not fit the
+common region, and the global route leaves overflow and -228 ps of setup. Its detailed route, GDS
+and whole sign-off run are not done. RTL freeze is declared (runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -39,9 +40,9 @@ sign-off run are the next work. RTL freeze is declared (runs/rtl_freeze.rst).
 | Lane tree, port to registers | 350 ps | 299.1 ps mean at SS, 289.5 to 306.1 (open) | `scripts/checks/clock_tree.tcl`, same run |
 | Lane skew | 80 ps | 16.6 ps at SS | same run |
 | Top setup at SS, placed | WNS no worse than -47 ps | -0.04 ps, TNS -0.04 ps | `make fdeq-place`, runs/top_place.rst (second placement) |
-| Top global-route overflow | none | 6,016 after ten rounds with the clock trees, at the notch's inner corner (open) | `make fdeq-groute`, runs/top_place.rst |
+| Top global-route overflow | none | 6,168 after ten rounds with the clock trees, nearly all at the notch's inner corner (open) | `make fdeq-groute`, runs/top_place.rst |
 | Lane port arrival | 245 ps | 372 to 388 ps; top registers 692 ps against 595 (open) | top clock stage, runs/top_place.rst |
-| Top setup at SS, global route | met | -215.2 ps after repair on the global route's parasitics, 53 endpoints (-325.7 ps and 1,374 before it) (open) | `make fdeq-groute`, runs/top_place.rst |
+| Top setup at SS, global route | met | -228.0 ps, TNS -10,024 ps, hold -63.4 ps on the stage's final global route (-325.7 ps before its repair) (open) | `make fdeq-groute`, runs/top_place.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
 | Top, routed and signed off | SIGNOFF PASS | not run yet | |
 
@@ -61,8 +62,8 @@ build/signoff/LEVEL/report.json`.
   left no margin (runs/engine_area.rst). BLOCK_BINS = 32 was not evaluated.
 - The top's own cells (14,920 um2 after the clock stage) are 112% of the rows that the common
   region has beside its SRAMs, so the engine spreads up the east channel. Its wires then crowd the
-  notch's inner corner: the global route leaves 6,016 overflow there, and setup on the global
-  route's parasitics is -325.7 ps. The floorplan needs room for the engine, or the engine less
+  notch's inner corner: the global route leaves 6,168 overflow there, and setup on the global
+  route's parasitics is -228.0 ps after repair. The floorplan needs room for the engine, or the engine less
   area; neither is done (runs/top_place.rst).
 - The top's clock plan (design review R15): the lane ports arrive at 372 to 388 ps, not 245 ps.
   The root mux, the trunk and the lane clock gate reach 295 ps, and a west lane's clock pin lies
