@@ -24,7 +24,7 @@ Serious
      - Utilization is measured flat, and each channel's width comes from a count of the wires that
        cross it (floorplan chapter).
      - Floorplan check in CI, global-route overflow of the first top placement.
-     - utilization passed (block 52.6% at the floorplan, lane 58.3%); the top's global route
+     - utilization passed (block 52.6% at the floorplan, lane 58.3%); the top's first global route
        leaves 6,016 overflow after ten rounds, nearly all at the notch's inner corner, because
        the top's own cells exceed the common region's rows by 12% and spread into the channels
        (open)
@@ -34,7 +34,7 @@ Serious
      - Each lane registers its read-out and each lane column shares one 64-bit read-out bus, so 128
        read-out wires reach the common region.
      - Global-route congestion map of the top.
-     - open; with the pins fixed and the lane's real abstract, the global route leaves 6,016
+     - open; with the pins fixed and the lane's real abstract, the first global route leaves 6,016
        overflow (17,907 before the pin fix, 172,609 with the stand-in lane), 5,535 of it within
        the 80 um square at the notch's inner corner and 361 in the south band beside the clock root
    * - R3
