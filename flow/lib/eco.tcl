@@ -84,7 +84,9 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $reports/$eco_to.drc.rpt -verbose 1
+set route_args [list -output_drc $reports/$eco_to.drc.rpt -verbose 1]
+if {[info exists route_iterations]} { lappend route_args -droute_end_iter $route_iterations }
+detailed_route {*}$route_args
 elapsed "detailed route"
 
 filler_placement $fill_cells

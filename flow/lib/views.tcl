@@ -58,6 +58,19 @@ if {[info exists ::env(CORNER)]} {
   write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 } else {
   load_stage 5_2_eco ss
+
+  # Verilog keeps instances and nets in one name space, so a net named as an instance (the top's
+  # trunk buffers and their nets) gets a suffix before the netlist is written
+  set block [ord::get_db_block]
+  set instance_names [dict create]
+  foreach inst [$block getInsts] { dict set instance_names [$inst getName] 1 }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $instance_names $name]} {
+      $net rename ${name}_net
+      puts "views: net $name renamed ${name}_net"
+    }
+  }
   save_stage final
   write_verilog $build/final.v
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
@@ -82,12 +95,14 @@ if {[info exists ::env(CORNER)]} {
   set handle [open $build/asap7.lyt w]
   puts -nonewline $handle $technology
   close $handle
-  # The kit's SRAMs are abstracts without a layout, and stay empty cells in the GDS.
+  # The kit's SRAMs are abstracts without a layout, and stay empty cells in the GDS. The merge script
+  # takes that list from the environment only.
+  set ::env(GDS_ALLOW_EMPTY) {fakeram.*|fakeregfile.*}
   set gds_files [lmap vt $vt_list {string cat $platform_dir/gds/asap7sc7p5t_28_ [dict get $vt_tags $vt] _220121a.gds}]
   if {[info exists macro_gds]} { lappend gds_files {*}$macro_gds }
   exec klayout -zz -rd design_name=$design -rd in_def=$build/final.def -rd in_files=[join $gds_files] \
     -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$build/asap7.lyt \
-    -rd layer_map= -rd {allow_empty=fakeram.*|fakeregfile.*} -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+    -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
   # Timing models, one session a corner
   foreach corner {ss tt ff} {
