@@ -143,9 +143,11 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 
 # Scan chains are stitched after placement, so the netlist's scan ports differ from the RTL's, which
-# leaves them open
+# leaves them open. A lane's scan_in is driven by a lockup latch of the top's chain in the layout and by
+# the top's port in the RTL. With scan_enable at 0 it reaches only the deselected SI pin of the lane's
+# first scan flop, and the lane's own run proves the lane, so the comparison holds it at 0.
 [[inserted]]
-hold = { scan_enable = 0 }
+hold = { scan_enable = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched by the flow after global placement"

@@ -4,6 +4,6 @@
 # command runs the two passes (flow/fdeq/fdeq.mk); shift is the mode of a single pass.
 set eco_mode shift
 
-# Each pass's detailed route works on what the route stage left, so three rounds a pass keep the
-# two passes within about an hour
-set route_iterations 3
+# Each pass routes only the nets that its repair touched, in one round, and leaves what the route
+# stage left
+set route_iterations 1
