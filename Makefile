@@ -102,6 +102,13 @@ $(foreach level,$(LEVELS),$(level)-picture): %-picture: %-place
 	  timeout 600 $(OPENROAD) flow/lib/picture.tcl > build/$*/picture.log 2>&1
 	magick build/$*/3_place.png -colors 8 runs/$*_place.png
 
+# Routed layout picture of a level under runs/
+.PHONY: $(foreach level,$(LEVELS),$(level)-route-picture)
+$(foreach level,$(LEVELS),$(level)-route-picture): %-route-picture: %-final
+	LEVEL=$* STAGE=final PICTURE=build/$*/final.png QT_QPA_PLATFORM=offscreen \
+	  timeout 900 $(OPENROAD) flow/lib/picture.tcl > build/$*/route_picture.log 2>&1
+	magick build/$*/final.png -colors 32 runs/$*_route.png
+
 # Every level to its final database and views, then sign-off
 .PHONY: all signoff
 all: $(foreach level,$(LEVELS),$(level)-final)
