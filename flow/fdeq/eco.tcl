@@ -4,6 +4,6 @@
 # command runs the two passes (flow/fdeq/fdeq.mk); shift is the mode of a single pass.
 set eco_mode shift
 
-# Each pass routes only the nets that its repair touched, in one round, and leaves what the route
-# stage left
-set route_iterations 1
+# Each pass routes only the nets that its repair touched, in the router's first round (round 0),
+# and leaves what the route stage left
+set route_iterations 0

@@ -57,7 +57,9 @@ if {[info exists ::env(CORNER)]} {
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$corner -cell_name $design $build/${design}_$corner.lib
 } else {
-  load_stage 5_2_eco ss
+  # VIEWS_FROM names another stage database, for views of a layout that has not been through the ECO
+  set views_from [expr {[info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "5_2_eco"}]
+  load_stage $views_from ss
 
   # Verilog keeps instances and nets in one name space, so a net named as an instance (the top's
   # trunk buffers and their nets) gets a suffix before the netlist is written
