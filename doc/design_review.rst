@@ -36,7 +36,8 @@ Serious
      - Global-route congestion map of the top.
      - open; with the pins fixed and the lane's real abstract, the first global route leaves 6,016
        overflow (17,907 before the pin fix, 172,609 with the stand-in lane), 5,535 of it within
-       the 80 um square at the notch's inner corner and 361 in the south band beside the clock root
+       the 80 um square at the notch's inner corner and 361 in the south band beside the clock root;
+       the first detailed route leaves 9,831 violations, 5,635 of them around that corner
    * - R3
      - The typical-only SRAM view asks 50 ps of hold at FF, a lane flop gives about 55 ps against 79
        ps needed, and padding 1,600 SRAM inputs at the top would use most of its hold budget.
@@ -44,7 +45,8 @@ Serious
        a minimum output delay, so that the padding lands in the lane.
      - Flat timing at FF, hold-buffer area per level.
      - lane passed alone (no hold buffer on an SRAM net, 1.44% of cell area after its last ECO);
-       flat timing at FF waits for the routed top
+       on the first routed top, SRAM pins take 0.3% of the block's hold-buffer area (2.10% of cell
+       area in all); flat timing at FF of the routed top was started and did not finish (open)
    * - R4
      - A snapshot or copy during an update loses a gradient word or copies a half-new set.
      - The update owns the tap RAM port from its grant to its apply, commands wait, and a snapshot

@@ -119,3 +119,23 @@ the last column has the tool's lines and the diagnosis.
      - not run
      - 
      - top_place.rst
+   * - fdeq
+     - 542a52a
+     - detailed route, five rounds, stopped in the second
+     - 
+     - 
+     - 
+     - 6,168
+     - 48,316 after the first round
+     - 
+     - top_route.rst
+   * - fdeq
+     - 542a52a
+     - detailed route of two rounds, views without the ECO, whole sign-off (drc unfinished at this record)
+     - -144.1 (sign-off, SS)
+     - -9,404
+     - -60.7 (FF); -689.2 in shift mode
+     - 6,168
+     - 9,831 (router)
+     - 
+     - top_route.rst

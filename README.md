@@ -7,13 +7,15 @@ input, and adapts the taps once every 1,024 cycles through a constrained gradien
 FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened levels: the lane
 `fdeq_lane` (eight instances) and the top `fdeq`.
 
-![Routed lane](runs/fdeq_lane_route.png)
+![Routed top](runs/fdeq_route.png)
 
 **State: the lane is signed off; the block is not.** The lane (`fdeq_lane`) is routed to GDS and
-its whole `signoff run` ends in SIGNOFF PASS. The top is placed with setup met at the slow corner
-(-0.04 ps) and its clock stage and global route are built, but its own logic does not fit the
-common region, and the global route leaves overflow and -228 ps of setup. Its detailed route, GDS
-and whole sign-off run are not done. RTL freeze is declared (runs/rtl_freeze.rst).
+its whole `signoff run` ends in SIGNOFF PASS. The top is routed to GDS on its present floorplan,
+whose common region is too small for the top's own logic. Its first whole `signoff run` had
+finished every check but drc, levels and record at this commit (drc was still running), and every
+miss so far stands in signoff/pending. Its figures come from a detailed route of
+two rounds (9,831 router violations, most at the notch's inner corner) and from views written
+without the ECO stage (runs/top_route.rst). RTL freeze is declared (runs/rtl_freeze.rst).
 
 ## Targets and results
 
@@ -30,7 +32,7 @@ and whole sign-off run are not done. RTL freeze is declared (runs/rtl_freeze.rst
 | Top cells of its own | 18,000 planned, 54,000 allowed | 86,432 synthesized (over) | `make fdeq-synth`, signoff size |
 | Block cells | about 250,000 | 418,634 at the floorplan (8 x 40,355 + 95,794, taps included) | floorplan reports |
 | Lane utilization at start | 58% | 58.3% | `scripts/checks/utilization.tcl` |
-| Block utilization at start | 52% | 52.6% of the L core | `scripts/checks/utilization.tcl` |
+| Block utilization at start | 52% | 52.5% of the L core | `scripts/checks/utilization.tcl` |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
 | Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass) |
 | Lane static IR drop | 1% (the lane's share of 3%) | 0.72% at 25.9 mW | same run |
@@ -44,11 +46,18 @@ and whole sign-off run are not done. RTL freeze is declared (runs/rtl_freeze.rst
 | Lane port arrival | 245 ps | 372 to 388 ps; top registers 692 ps against 595 (open) | top clock stage, runs/top_place.rst |
 | Top setup at SS, global route | met | -228.0 ps, TNS -10,024 ps, hold -63.4 ps on the stage's final global route (-325.7 ps before its repair) (open) | `make fdeq-groute`, runs/top_place.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
-| Top, routed and signed off | SIGNOFF PASS | not run yet | |
+| Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,937 flops | `scripts/scan_shift.py` on both final netlists, runs/top_route.rst |
+| Top detailed route | clean | 9,831 router violations after two rounds, 5,635 of them within 80 um of the notch's inner corner (open) | `make fdeq-route`, runs/top_route.rst |
+| Top setup at SS, routed | met | -144.1 ps, 297 failing endpoints (-9,404 ps in all); output ports -232.4 ps (open) | top sign-off run, runs/top_route.rst |
+| Top hold, routed, without the ECO | met | functional -60.7 ps at FF (650 endpoints, lane outputs into the output registers); shift -689.2 ps at SS (scan inputs) (open) | same run |
+| Top static IR drop | 2% (the top's share of 3%) | VDD 6.21%, VSS 8.89%, fed only at the top's 21 M9 pin shapes (open) | same run |
+| Block hold buffers | under 10% of cell area | 2.10% in all, top 4.32% (649.0 um2), lane 1.44%; SRAM pins 0.3% of it | `scripts/checks/hold_buffers.tcl`, top views of runs/top_route.rst |
+| Top SLVT share | at most 25% | 11.48% (12,032 of 104,782 cells) | `scripts/checks/slvt_share.tcl`, same views |
+| Top, routed and signed off | SIGNOFF PASS | not signed off: 17 checks pass, 8 fail with rows in signoff/pending, size open; drc, levels and record unfinished | `signoff run signoff/fdeq.toml`, runs/top_route.rst |
 
 The lane's figures come from its sign-off run on commit 9437693 (RTL of 542a52a, the frozen RTL),
-the top's from its placement, clock stage and global route on commits 865201c to 776a8e5, with the
-same RTL.
+the top's from its placement, clock stage and global route on commits 865201c to 776a8e5, and its
+detailed route, views and first sign-off run on the flow of commit 0176e07, all with the same RTL.
 
 BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
 are in runs/, with the table of runs in runs/runs.rst. runs/signoff.csv, which the sign-off's record
@@ -71,9 +80,21 @@ build/signoff/LEVEL/report.json`.
   registers (692 ps) and the lane SRAMs (40 ps ahead of the lane registers) against the lanes, so
   the block's insertion is about 690 ps against the plan's 595 ps.
 - The lane's tree measures 299 ps, not 350 ps: its root buffers were chosen on placement estimates.
-- The top's detailed route, GDS, views and its whole `signoff run` are not done, so flat timing,
-  the far lane port's routed figure, the block's hold-buffer share and the top's scan shift
-  simulation are not measured yet.
+- The top's first layout is routed in two rounds and keeps 9,831 router violations, and its views
+  were written without the ECO stage, so setup (-144.1 ps), hold (-60.7 ps functional, -689.2 ps
+  in shift mode), slew (808 pins) and port skew (84.1 ps against 47.05 ps) miss at sign-off
+  (runs/top_route.rst). The ECO stage has not run on the top.
+- Sign-off's `rtl` check fails on the top (961 of 14,282 registers differ). Synthesis renames the bits of register arrays, so 788 of the
+  RTL's registers find no partner. Mapping the arrays by element and keeping the state machines as
+  written cut the differing registers from 961 to 424 in a trial on the floorplan database; it is
+  not in the flow yet, because it rebuilds the top (runs/top_route.rst).
+- The top's IR drop reads 6.21% (VDD) and 8.89% (VSS) against 2%, with the grid fed only at its 21
+  M9 pin shapes instead of the bump grid that the specification assumes.
+- The shift-mode budgets of the functional ports are set from the clock pin in the shift SDC but
+  counted from the mean clock arrival by the configuration (sign-off `sdc`).
+- Flat timing of the routed top was started and stopped unfinished; its functional mode needs
+  `scan_enable` held at 0, and its boundary reports take too long. The clock tree script has not
+  run on the routed top.
 - Each lane's `bin_out_first` and `bin_out_valid` outputs (eight flops a lane) reach no top logic;
   three lane mutants survive there. The change waits for the next rebuild of both levels
   (runs/rtl_freeze.rst).
