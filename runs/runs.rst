@@ -131,11 +131,11 @@ the last column has the tool's lines and the diagnosis.
      - top_route.rst
    * - fdeq
      - 542a52a
-     - detailed route of two rounds, views without the ECO, whole sign-off (drc unfinished at this record)
+     - detailed route of two rounds, views without the ECO, whole sign-off: SIGNOFF FAIL
      - -144.1 (sign-off, SS)
      - -9,404
      - -60.7 (FF); -689.2 in shift mode
      - 6,168
      - 9,831 (router)
-     - 
+     - 14,769
      - top_route.rst

@@ -174,6 +174,9 @@ that fail, each with its row in signoff/pending:
    * - lvs
      - 420 shorts
      - the same violations
+   * - drc
+     - 18 rules that stock blocks keep, on 344 of 1,720 windows
+     - the same violations
    * - slack
      - setup -144.1 ps at SS (297 endpoints, -9,404 ps in all), output ports -232.4 ps; hold
        -60.7 ps at FF in functional mode, -689.2 ps in shift mode; removal -650.5 ps in shift mode
@@ -204,8 +207,24 @@ the output register with no logic between.
 
 These passed: lock, design, bench (14 of 14), coverage, mutants, gatesim (18 of 18), equiv (6 of
 6), structure, crossings (8 of 8), placement, macros (19 of 19), grid, parasitics, corners, power,
-constrained (19 of 19) and exceptions. drc, which reads the GDS in 344 windows, and levels and
-record after it had not finished when this record was written.
+constrained (19 of 19), exceptions, levels and goals. The run took 108 min at ``-j 10`` and ended
+in SIGNOFF FAIL, because drc and record had no rows in the pending list then:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 21 items passed, 6493 s
+           note: the deck ran on 344 of the die's 1720 windows; --seed draws others
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for fdeq: run once with --record, and commit it
+   SIGNOFF FAIL fdeq (not signed off): 19 passed; failed: rtl, routing, ir, drc, lvs, slack, clocks,
+   electrical, sdc, record; open: size; not applicable: frozen, antenna, rebuilt, faults
+
+drc fails 18 rules that stock blocks keep (251 M4 bends, 248 and 194 M4 spacings, 337 M6 widths
+among them), nearly all near the notch's inner corner, where the router left its violations. It
+now has its row, and runs/signoff.csv has the run's figures (``scripts/record_figures.py``), so the
+next whole run ends in SIGNOFF OPEN if nothing new fails. Power reads 443.8 mW with each lane at its
+own run's 25.9 mW, an estimate, since the SRAMs' power is only what their views and the limits
+give.
 
 Flat timing, clock tree and scan shift of the top
 -------------------------------------------------

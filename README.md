@@ -11,9 +11,9 @@ FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened lev
 
 **State: the lane is signed off; the block is not.** The lane (`fdeq_lane`) is routed to GDS and
 its whole `signoff run` ends in SIGNOFF PASS. The top is routed to GDS on its present floorplan,
-whose common region is too small for the top's own logic. Its first whole `signoff run` had
-finished every check but drc, levels and record at this commit (drc was still running), and every
-miss so far stands in signoff/pending. Its figures come from a detailed route of
+whose common region is too small for the top's own logic. Its first whole `signoff run` ended
+in SIGNOFF FAIL, because drc and record had no rows then. Every miss now stands in signoff/pending,
+and the run's figures are in runs/signoff.csv. Its figures come from a detailed route of
 two rounds (9,831 router violations, most at the notch's inner corner) and from views written
 without the ECO stage (runs/top_route.rst). RTL freeze is declared (runs/rtl_freeze.rst).
 
@@ -53,7 +53,7 @@ without the ECO stage (runs/top_route.rst). RTL freeze is declared (runs/rtl_fre
 | Top static IR drop | 2% (the top's share of 3%) | VDD 6.21%, VSS 8.89%, fed only at the top's 21 M9 pin shapes (open) | same run |
 | Block hold buffers | under 10% of cell area | 2.10% in all, top 4.32% (649.0 um2), lane 1.44%; SRAM pins 0.3% of it | `scripts/checks/hold_buffers.tcl`, top views of runs/top_route.rst |
 | Top SLVT share | at most 25% | 11.48% (12,032 of 104,782 cells) | `scripts/checks/slvt_share.tcl`, same views |
-| Top, routed and signed off | SIGNOFF PASS | not signed off: 17 checks pass, 8 fail with rows in signoff/pending, size open; drc, levels and record unfinished | `signoff run signoff/fdeq.toml`, runs/top_route.rst |
+| Top, routed and signed off | SIGNOFF PASS | SIGNOFF FAIL, not signed off: 19 checks pass; rtl, routing, ir, drc, lvs, slack, clocks, electrical and sdc fail (rows in signoff/pending), size open, record had no row yet | `signoff run signoff/fdeq.toml`, runs/top_route.rst |
 
 The lane's figures come from its sign-off run on commit 9437693 (RTL of 542a52a, the frozen RTL),
 the top's from its placement, clock stage and global route on commits 865201c to 776a8e5, and its
