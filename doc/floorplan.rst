@@ -210,9 +210,14 @@ Pins
      - under the register block, west of the tap RAM
 
 The input, error and output registers stay beside their pins. Each has a two-pin net on either
-side, so the placer would leave it anywhere between the pin and its logic. Placement regions hold
-the input registers in the west SRAM column, the output registers in a 10.8 um strip at the east
-edge, and the error registers in the east channel and along the notch's south edge.
+side, so the placer would leave it anywhere between the pin and its logic. After global placement
+the flow therefore moves each port register, with any buffer or inverter between it and its pin,
+to the pin, and legalization finds it room: the input registers along the west edge, the output
+registers in the 10.8 um strip at the east edge, and the error registers in the east channel and
+along the notch's south edge. Global placement leaves its repair buffers on long port nets, and
+the flow takes those chains out first, since a chain between a register and its pin hid the
+register from the move (264 output registers stayed beside their lanes in the first rebuilt
+placement).
 
 Common region
 -------------
@@ -318,6 +323,14 @@ equal segments in strips from west to east, so the west column's chains take the
 The flops of the cfg tree lead the last chain and meet the dsp segment through a lockup latch of
 their own. Each lockup latch opens while the clock of the flop before it is low. The reset
 synchronizers use the kit's asynchronous-reset flop, which has no scan twin, and are in no chain.
+
+Once the clock tree is built, each run of flops between two fixed points (a port, a lockup latch
+or a lane) is stitched again by clock net. The flops of one leaf net stay together in their old
+order, and the leaf nets follow each other by their flops' mean place in the old run, so a run
+keeps its members and its path across the floorplan. A hop between two leaf nets can see their
+skew, and one whose capture clock is later than its launch clock needs hold padding. Stitched by
+location alone, the chains changed clock net at 10,907 hops, and the first regional trees padded
+such hops with 5,277 of the top's 9,954 hold delay cells. Stitched again, they change at 2,250.
 
 Power grid
 ----------

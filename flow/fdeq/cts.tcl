@@ -1,6 +1,8 @@
 # Top clock stage: the tree builder's trees, then root buffers that bring each branch to the clock
 # plan (lane clock ports, lane SRAMs, top registers and SRAMs), then setup and hold repair
 source flow/lib/setup.tcl
+source flow/lib/scan.tcl
+source flow/fdeq/scan.tcl
 
 load_stage 3_place {ss ff}
 read_mode func
@@ -448,6 +450,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
+
+# Scan runs by clock net, now that every flop hangs on its leaf
+scan_reorder_by_clock
 
 # The port delays now count from the mean arrival of the built tree
 set clock_tree_built 1

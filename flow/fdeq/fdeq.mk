@@ -42,7 +42,8 @@ fdeq-pictures: fdeq-place
 	magick runs/fdeq_congestion.png -colors 32 runs/fdeq_congestion.png
 
 # The top's clock stage brings each branch to the clock plan
-INPUTS_cts_fdeq = build/fdeq/place.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/cts.tcl constraints/fdeq.func.sdc
+INPUTS_cts_fdeq = build/fdeq/place.hash $(LIB) flow/lib/scan.tcl flow/fdeq/settings.tcl flow/fdeq/scan.tcl flow/fdeq/cts.tcl \
+	constraints/fdeq.func.sdc
 COMMAND_cts_fdeq = $(OPENROAD_TOP) flow/fdeq/cts.tcl
 
 # The top's global route legalizes with a wider reach, for cells that repair drops into the notch

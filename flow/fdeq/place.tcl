@@ -44,12 +44,40 @@ proc port_cells {bterm} {
   return $cells
 }
 
+# Timing-driven global placement keeps the buffers that its repair put on long port nets. Where
+# such a chain separates a register from its pin, the search above stops short of the register, and
+# in the first rebuilt placement 264 output registers stayed beside their lanes, up to 340 um from
+# the east edge. The chains are taken out first, and repair buffers the register's input instead.
+proc port_buffers {bterm} {
+  set buffers {}
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} { lappend next [$iterm getInst] }
+    }
+    if {[llength $next] != 1 || ![string match BUF* [[[lindex $next 0] getMaster] getName]]} break
+    set buffer [lindex $next 0]
+    lappend buffers [$buffer getName]
+    set net [[$buffer findITerm [expr {$output ? "A" : "Y"}]] getNet]
+  }
+  return $buffers
+}
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set port_patterns {in_valid in_first in_data[*] err_valid err_first err_tag[*] err_data[*] eq_valid eq_first eq_tag[*] eq_data[*]}
+set buffers {}
+foreach name [port_names $port_patterns] {
+  lappend buffers {*}[port_buffers [$block findBTerm $name]]
+}
+if {[llength $buffers]} { remove_buffers {*}$buffers }
+puts "place: [llength $buffers] buffers taken off port nets"
 lassign [lmap value [lrange $die_area 6 7] {expr {round($value * $units)}}] notch_left notch_bottom
 set die [$block getDieArea]
 set moved 0
-foreach name [port_names {in_valid in_first in_data[*] err_valid err_first err_tag[*] err_data[*] eq_valid eq_first eq_tag[*] eq_data[*]}] {
+foreach name [port_names $port_patterns] {
   set bterm [$block findBTerm $name]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]

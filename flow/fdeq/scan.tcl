@@ -142,3 +142,132 @@ proc scan_stitch_top {{strip_width 10.0}} {
   puts "scan: top segments of $lengths flops"
   return $lengths
 }
+
+# Reorder by clock net
+# Stitched by location alone, a chain hops between neighbouring flops on different clock nets, and
+# each hop whose capture clock comes later than its launch clock needs hold padding. On the first
+# regional trees 5,277 of the top's 9,954 hold delay cells padded such hops, a quarter of them at
+# the common region's corner. Once the tree is built, each run of flops between two fixed points
+# (a port, a lockup latch or a lane) is therefore stitched again: the flops of one clock net stay
+# together in their old order, and the nets follow each other in the order of their flops' mean
+# place in the old run, so the run keeps its path across the floorplan.
+
+# Next element of a chain after net, through the buffers that repair put on it: a scan flop's SI, a
+# lockup latch's D or a lane's scan input
+proc scan_next {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* [$master getName]] && $pin eq "SI"} { return $iterm }
+      if {[string match DLL* [$master getName]] && $pin eq "D"} { return $iterm }
+      if {[$master isBlock] && [string match scan_in* $pin]} { return $iterm }
+      if {[regexp {^(BUF|HB)} [$master getName]]} { lappend nets [[$inst findITerm Y] getNet] }
+    }
+  }
+  return ""
+}
+
+# Hops of a run whose two flops hang on different clock nets
+proc clock_changes {flops} {
+  set changes 0
+  set previous ""
+  foreach inst $flops {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && $clock ne $previous} { incr changes }
+    set previous $clock
+  }
+  return $changes
+}
+
+proc restitch_run {start flops end} {
+  set groups [dict create]
+  set index 0
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $index]
+    incr index
+  }
+  set places {}
+  dict for {clock members} $groups {
+    set sum 0
+    foreach member $members { incr sum [lindex $member 1] }
+    lappend places [list $clock [expr {double($sum) / [llength $members]}]]
+  }
+  set order {}
+  foreach place [lsort -real -index 1 $places] {
+    foreach member [dict get $groups [lindex $place 0]] { lappend order [lindex $member 0] }
+  }
+
+  set previous $start
+  foreach inst $order {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [scan_output_net $inst]
+  }
+  $end disconnect
+  $end connect $previous
+  return $order
+}
+
+# Buffers that drive nothing once their scan input has moved
+proc remove_idle_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+        if {[llength [lsearch -all -exact [lmap iterm [$net getITerms] {$iterm isInputSignal}] 1]]} continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+proc scan_reorder_by_clock {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set before 0
+  set after 0
+  set runs 0
+  for {set k 0} {$k < $scan_chains} {incr k} {
+    set start [[$block findBTerm "scan_in\[$k\]"] getNet]
+    set net $start
+    set flops {}
+    while {1} {
+      set next [scan_next $net]
+      if {$next eq ""} { error "scan: chain $k ends at net [$net getName]" }
+      set inst [$next getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[llength $flops] > 100000} { error "scan: chain $k loops" }
+        lappend flops $inst
+        set net [scan_output_net $inst]
+        continue
+      }
+      if {[llength $flops]} {
+        incr before [clock_changes $flops]
+        incr after [clock_changes [restitch_run $start $flops $next]]
+        incr runs
+      }
+      if {[[$inst getMaster] isBlock]} break
+      set start [[$inst findITerm Q] getNet]
+      set net $start
+      set flops {}
+    }
+  }
+  set removed [remove_idle_buffers]
+  puts "scan: $runs runs stitched again by clock net, clock changes $before before and $after after, $removed idle buffers removed"
+}
