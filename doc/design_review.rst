@@ -24,10 +24,11 @@ Serious
      - Utilization is measured flat, and each channel's width comes from a count of the wires that
        cross it (floorplan chapter).
      - Floorplan check in CI, global-route overflow of the first top placement.
-     - utilization passed (block 52.6% at the floorplan, lane 58.3%); the top's first global route
-       leaves 6,016 overflow after ten rounds, nearly all at the notch's inner corner, because
-       the top's own cells exceed the common region's rows by 12% and spread into the channels
-       (open)
+     - utilization passed (block 52.6% at the floorplan with the first engine, 50.1% now, lane
+       58.3%); the top's first global route left 6,016 overflow, nearly all at the notch's inner
+       corner. With the smaller engine the foot of the east channel still overflowed (1,270),
+       because the wire count of that channel had left out the middle lanes' outputs; at 12.96 um
+       instead of 8.10 the first global route overflows by 315, along row channel 0 (open)
    * - R2
      - Outputs of seven lanes, eight accumulator read-outs and the tap broadcast need 1,232 tracks
        through two 12 um channels that offer 875.

@@ -39,20 +39,20 @@ row height). The die is the core grown by 1.08 um. The lane is 123.552 x 86.400 
      - 141.5
      - 
    * - Middle column: SRAM column, lane and east channel
-     - 141.1
+     - 146.0
      - 
    * - East column (common region below the notch)
-     - 141.3
+     - 143.7
      - 109.1
    * - Core bounding box
-     - 424.0
-     - 391.0
+     - 431.2
+     - 386.6
    * - Notch
-     - 141.3
-     - 281.9
+     - 143.7
+     - 277.6
 
-The L core is 125,914 um2. The notch is 24.0% of the core's bounding box, because the east column
-is as wide as a lane column.
+The L core is 126,838 um2. The notch is 23.9% of the core's bounding box, because the east column
+is half as wide as the two lane columns together.
 
 The two SRAMs of a lane start 14.496 um (``u_acc``) and 43.968 um (``u_held``) above the lane's
 lower edge, where the lane's west pins meet them track for track. Their clock pins are at the
@@ -75,16 +75,18 @@ with scan flops and taps. At the floorplan stage of the current netlists:
      - 8 x 40,355
      - 8 x 5,958 = 47,663
    * - Top, with taps
-     - 95,794
-     - 12,648
+     - 67,502
+     - 10,002
    * - SRAMs: 18 of 64x64 (234.1 each), one 128x64 (280.9), one 256x128 (1,404.5)
      - 
      - 5,899
    * - Total
-     - 418,634
-     - 66,210
+     - 390,342
+     - 63,564
 
-That is 52.6% of the L core, against the 52% start. The channel widths come from the wire count
+That is 50.1% of the L core, against the 52% start. It was 52.6% with the first gradient engine,
+whose rewrite for area took 2,650 um2 out of the top, and the wider east channel below added
+924 um2 of core. The channel widths come from the wire count
 below, and the outline follows from them and the lane. The top's cells need more than the common
 region (15,400 um2 less its 2,150 um2 of SRAMs), so the placer spreads the rest of the engine into
 the south band and the channels next to the common region.
@@ -146,15 +148,17 @@ east-west wires that use M6 over the lanes. The row channels then carry, at thei
    * - Row 1 to 2
      - lane 2 and 6 inputs 148, control 26, half of the tap broadcast 68
      - 242
-     - 10.80
+     - 8.64
    * - Row 2 to 3
      - lane 3 and 7 inputs 148, control 26, half of the tap broadcast 68
      - 242
-     - 10.80
+     - 8.64
 
-Each width is the count over 23.7 wires per um, rounded up to the 2.16 um grid, except the south
-band, whose count includes the tap broadcast's run to the east column and which also holds top
-cells. The tap broadcast (136 wires) goes up the east channel and from the row channels runs north
+Each width was first the count over 23.7 wires per um, rounded up to the 2.16 um grid, except the
+south band, whose count includes the tap broadcast's run to the east column and which also holds
+top cells. That gave 10.80 um to the two upper row channels. The global routes of the rebuilt top
+left no overflow in them, since the router also takes M2 there, and they gave 2.16 um each to the
+east channel below. The tap broadcast (136 wires) goes up the east channel and from the row channels runs north
 and south on M7 over each column to the lanes' ``tap_*`` pins. The read-out buses run on M7 up
 each column and turn east in the south band.
 
@@ -163,8 +167,13 @@ The vertical channels carry vertical wires on M3 and M5 (48.6 tracks per um, 31.
 * The trunk channel between the west and middle columns (8.10 um) takes a west lane's 158 output
   and error wires from its east edge up or down to M6, the dsp_clk trunk on M7 and the eight lane
   clock gates.
-* The east channel between the middle column and the notch (8.10 um) takes the error port
-  registers and the middle lanes' east edges, and the tap broadcast at its foot.
+* The east channel between the middle column and the notch (12.96 um) takes the error port
+  registers and the middle lanes' east edges, and at its foot the tap broadcast, the middle
+  column's read-out bus and the 240 output wires of lanes 5 to 7 on their way to the ``eq_*``
+  pins. The first count left those outputs out. At 8.10 um the channel offered about 370 vertical
+  tracks at its foot, every one of them was taken from y 100 to 125 um, and the first global route
+  of the rebuilt top overflowed by 1,270, most of it there. At 12.96 um the same netlist overflowed
+  by 315, along row channel 0 (runs/top_room.rst).
 
 Pins
 ----

@@ -33,10 +33,10 @@ INPUTS_place_fdeq = build/fdeq/gplace.hash $(LIB) flow/lib/scan.tcl flow/lib/rep
 	flow/fdeq/settings.tcl flow/fdeq/scan.tcl flow/fdeq/notch.tcl flow/fdeq/place.tcl constraints/fdeq.func.sdc
 COMMAND_place_fdeq = $(OPENROAD_TOP) flow/fdeq/place.tcl
 
-# Placed layout and global-route congestion pictures. The GUI draws them under a virtual display.
+# Placed layout and global-route congestion pictures. The GUI draws them on Qt's offscreen platform.
 .PHONY: fdeq-pictures
 fdeq-pictures: fdeq-place
-	LEVEL=fdeq timeout $(STAGE_TIMEOUT) xvfb-run -a openroad -no_init -gui -threads $(NUM_THREADS) \
+	LEVEL=fdeq QT_QPA_PLATFORM=offscreen timeout $(STAGE_TIMEOUT) openroad -no_init -gui -threads $(NUM_THREADS) \
 	  flow/fdeq/pictures.tcl > build/fdeq/pictures.log 2>&1
 	magick runs/fdeq_place.png -colors 32 runs/fdeq_place.png
 	magick runs/fdeq_congestion.png -colors 32 runs/fdeq_congestion.png

@@ -1,4 +1,4 @@
-# Placed layout and global-route congestion pictures of the top (openroad -gui under xvfb-run)
+# Placed layout and global-route congestion pictures of the top (openroad -gui on the offscreen platform)
 source flow/lib/setup.tcl
 
 load_stage 3_place ss

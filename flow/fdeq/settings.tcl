@@ -47,10 +47,13 @@ set scan_enable_port scan_enable
 # Widths and heights in um. Channel sizes come from the wire counts of the floorplan chapter, and
 # the outline puts every lane on the track grid.
 set south_band 14.04
-set row_channels {8.64 10.8 10.8}
+set row_channels {8.64 8.64 8.64}
 set north_margin 1.08
 set trunk_channel 8.10
-set east_channel 8.10
+# The middle lanes' 240 output wires come down the east channel to the common region, with the tap
+# broadcast and the read-out bus, and at 8.10 um its foot was full on every track from y 100 to
+# 125 um (1,270 overflow on the first global route). The upper row channels gave it their width.
+set east_channel 12.96
 set sram_lane_gap 1.08
 set die_margin 1.08
 

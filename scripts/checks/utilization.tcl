@@ -9,7 +9,7 @@ exec env CHECK_ARGS="$*" openroad -no_init -exit -threads 4 "$0"
 # The lane's core width is computed from its cell area at 58% in 0.432 um steps, so only that step
 # and the taps move it, by under 0.3 points: we allow 1 point. The block's outline follows from
 # the lane slots and from channel widths that come from wire counts on a 2.16 um grid, and the
-# Floorplan chapter (Utilization) itself starts the block at 50.3%: we allow 2 points.
+# Floorplan chapter (Utilization) itself starts the block at 50.1%: we allow 2 points.
 set targets {fdeq_lane {0.58 0.01} fdeq {0.52 0.02}}
 
 proc is_sram {master} {
