@@ -199,3 +199,24 @@ the last column has the tool's lines and the diagnosis.
      - not run
      - 12,788
      - top_clock.rst
+   * - fdeq
+     - 19f185d
+     - global route, 8.10 um east channel, scan runs stitched again by clock net and output
+       registers at their pins (flow of a5e0dfd)
+     - -64.8 (second global route, after repair on the first)
+     - -409.2
+     - -37.4
+     - 1,352 (1,270 on the first route)
+     - not run
+     - not counted
+     - top_room.rst
+   * - fdeq
+     - 19f185d
+     - global route, 12.96 um east channel (flow of ae93f1d; a trial at 3 threads gave the same)
+     - -41.4 (second global route, after repair on the first)
+     - -276.7
+     - -28.3
+     - 333 (315 on the first route)
+     - not run
+     - not counted
+     - top_room.rst

@@ -15,10 +15,12 @@ build folder. The top was routed to GDS once, with the first engine, and its who
 then ended in SIGNOFF FAIL (runs/top_route.rst). Its common region could not hold the top's own
 cells, and most of its 9,831 router violations sat at the notch's inner corner. The gradient engine
 was then rewritten for area (53,840 cells of the top's own logic by the size check, against 54,000),
-and the top is being built again on the same outline. Its clock stage now builds regional trees
-and closes hold at that stage (runs/top_clock.rst), but its global route still overflows at the
-foot of the east channel, where the common region's wires leave for the lanes. The rebuilt top is
-not routed in detail, and no routed sign-off check has judged it. RTL freeze is declared
+and the top is being built again. Its clock stage builds regional trees and closes hold at that
+stage (runs/top_clock.rst). The foot of the east channel, where the middle lanes' outputs come down
+to the common region, was too narrow for its wires, and the east channel is now 12.96 um instead
+of 8.10 um; with the scan chains stitched again by clock net after the tree and the output
+registers at their pins, the global route overflows by 333 instead of 2,541 (runs/top_room.rst).
+The rebuilt top is not yet routed in detail, and no routed sign-off check has judged it. RTL freeze is declared
 (runs/rtl_freeze.rst), and the engine change is recorded there as a change after the freeze with
 its reason.
 
@@ -37,7 +39,7 @@ its reason.
 | Top cells of its own | 18,000 planned, 54,000 allowed | 53,840 by the size check (80,392 with the first engine) | `make fdeq-synth`, `signoff run --only size` (runs/top_replace.rst) |
 | Block cells | about 250,000 | 390,342 at the floorplan with the smaller engine (8 x 40,355 + 67,502, taps included; 418,634 with the first) | floorplan reports of the rebuilt top |
 | Lane utilization at start | 58% | 58.3% | `scripts/checks/utilization.tcl` |
-| Block utilization at start | 52% | 50.5% of the L core with the smaller engine (52.6% with the first) | `scripts/checks/utilization.tcl` on the rebuilt top's floorplan |
+| Block utilization at start | 52% | 50.1% of the L core with the smaller engine and the 12.96 um east channel (52.6% with the first engine) | `scripts/checks/utilization.tcl` on the rebuilt top's floorplan |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
 | Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass) |
 | Lane static IR drop | 1% (the lane's share of 3%) | 0.72% at 25.9 mW | same run |
@@ -46,10 +48,11 @@ its reason.
 | Lane SLVT share | at most 25% | 0.09% (35 of 40,433 cells) | `scripts/checks/slvt_share.tcl` |
 | Lane tree, port to registers | 350 ps | 299.1 ps mean at SS, 289.5 to 306.1 (open) | `scripts/checks/clock_tree.tcl`, same run |
 | Lane skew | 80 ps | 16.6 ps at SS | same run |
-| Top setup at SS, placed | WNS no worse than -47 ps | +10.0 ps, hold +8.5 ps (rebuilt top, lane enable flops beside their gates) | `make fdeq-place`, runs/top_clock.rst |
-| Top global-route overflow | none | rebuilt top on regional trees: 1,076 before repair and 2,541 after it with ten rounds, 1,509 with thirty (setup then -1,203 ps), at the foot of the east channel; 6,168 with the first engine (open) | `make fdeq-groute`, runs/top_clock.rst |
+| Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +28.7 ps, hold +9.3 ps, 12.96 um east channel) | `make fdeq-place`, runs/top_room.rst |
+| Top global-route overflow | none | 315 before repair and 333 after it, horizontal along row channel 0 and in the south band (12.96 um east channel); 1,076 and 2,541 on the 8.10 um channel, 6,168 with the first engine (open) | `make fdeq-groute`, runs/top_room.rst |
+| Top setup and hold at SS and FF, global route | met | setup -41.4 ps (TNS -276.7 ps; the engine's last butterfly and input port registers), hold -28.3 ps, left to the routed ECO (open) | `make fdeq-groute`, runs/top_room.rst |
 | Lane port arrival | 245 ps | 386.5 to 402.3 ps, set by the top registers' 697.3 ps (against 595) less the lane's own 299 ps; the engine's 62 gated groups 620.7 to 663.1 ps against 633.2 ps ungated (open) | top clock stage, runs/top_clock.rst |
-| Top setup at SS, clock stage | met | -27.0 ps, TNS -499.9 ps; hold +5.8 ps after 9,954 hold delay cells (8.0% of the top's cell area) (rebuilt top, regional trees) (open) | `make fdeq-cts`, runs/top_clock.rst |
+| Top setup at SS, clock stage | met | -34.0 ps, TNS -495.6 ps, at input port registers; hold +9.7 ps after 5,013 hold delay cells (9,954 before the chains were stitched by clock net) (open) | `make fdeq-cts`, runs/top_room.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
 | Top scan shift simulation | every chain | first routed top: pass, 16 chains through the lanes, 58,937 flops | `scripts/scan_shift.py` on both final netlists, runs/top_route.rst |
 | Flat timing across both levels | met | first routed top: setup -379.5 ps at SS (tap broadcast into lane 7), hold -66.1 ps at FF (lane outputs into the top), shift hold -689.2 ps (open) | `scripts/checks/flat_timing.py`, runs/flat_timing.rst |
@@ -66,9 +69,10 @@ The lane's figures come from its sign-off run on commit 9437693 (RTL of 542a52a)
 reproduced exactly by a rebuild and a whole sign-off run on commit ec180e8 (setup +47.02 ps, hold
 +7.78 ps, 25.891 mW). The figures marked "first routed top" or "first engine" come from the top's
 detailed route, views and first sign-off run on the flow of commit 0176e07 with the RTL of 542a52a.
-The rebuilt top's placement, clock stage and global-route figures come from the flow of commits
-60be940 to ef54e65 with the RTL of 19f185d (runs/top_clock.rst), and its earlier global routes from
-commit 13e8302 (runs/top_replace.rst).
+The rebuilt top's figures come from the RTL of 19f185d: its clock stage and global route on the
+12.96 um east channel from the flow of commit ae93f1d (runs/top_room.rst), the runs on the 8.10 um
+channel from the flow of commits 60be940 to a5e0dfd (runs/top_clock.rst, runs/top_room.rst), and
+its earlier global routes from commit 13e8302 (runs/top_replace.rst).
 
 BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
 are in runs/, with the table of runs in runs/runs.rst. runs/signoff.csv, which the sign-off's record
@@ -77,17 +81,14 @@ build/signoff/LEVEL/report.json`.
 
 ## Open items
 
-- The rebuilt top's global route overflows at the foot of the east channel, where the common
-  region's wires leave for the lanes (up the 8.1 um east channel, west along row channel 0 and over
-  lane 4 on M6). On the regional clock trees it left 1,076 overflow before repair and 2,541 after it
-  with ten rounds, and setup on the second route was -150.5 ps at output ports whose wires detour
-  round the corner (runs/top_clock.rst). Thirty rounds cut the overflow to 1,509 but detoured the
-  lanes' error tags to -1,203 ps of setup, so the stage went back to ten and the detailed route
-  was not started. The corner needs room: about a quarter of the top's 9,954 hold delay cells and
-  the forward transform's spill sit there.
-- The error and output port registers spread over 106 ps and 205 ps of clock arrival on the
-  balanced tree, against the port skew limit of 47.05 ps. The regional trees give the notch's edge
-  a tree of its own, and the spread has not been measured on them.
+- The rebuilt top's global route leaves 333 overflow, horizontal along row channel 0 and in the
+  south band (runs/top_room.rst). The top's detailed route, ECO, views and whole sign-off run on
+  this layout have not been made yet.
+- The port registers' clock spreads on the regional trees: input port registers along the west
+  edge arrive about 80 ps before the ports' mean (619.7 ps against 702.7 ps at SS), which costs
+  the input ports 2,543 hold delay cells and up to 18 ps of setup at the global route. The first
+  routed top's port skew was 84.1 ps against the limit of 47.05 ps. A tree of their own for the
+  port registers has not been tried.
 - The engine's 62 gated groups arrive at 620.7 to 663.1 ps against 633.2 ps for the ungated
   registers after the clock stage (design review E3), which has not been measured routed.
 - The lane clock gates' enables come from flops that now stand beside the gates. They still missed
