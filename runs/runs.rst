@@ -220,3 +220,13 @@ the last column has the tool's lines and the diagnosis.
      - not run
      - not counted
      - top_room.rst
+   * - fdeq
+     - 19f185d
+     - GDS and views after the ECO in both modes, 12.96 um east channel (flow of ae93f1d)
+     - ECO: functional hold -41.5 to +10.0, shift hold -623.3 to +10.0 on extracted parasitics
+     - not measured here
+     - +10.0 (ECO's own extraction)
+     - 333
+     - 6,022 (router, after the ECO; 3,874 after the route stage)
+     - 12,061 (own)
+     - top_routed.rst

@@ -20,7 +20,8 @@ stage (runs/top_clock.rst). The foot of the east channel, where the middle lanes
 to the common region, was too narrow for its wires, and the east channel is now 12.96 um instead
 of 8.10 um; with the scan chains stitched again by clock net after the tree and the output
 registers at their pins, the global route overflows by 333 instead of 2,541 (runs/top_room.rst).
-The rebuilt top is not yet routed in detail, and no routed sign-off check has judged it. RTL freeze is declared
+The rebuilt top is now routed to GDS with its ECO and views (runs/top_routed.rst), with 6,022
+router violations left in the common region's dense logic. RTL freeze is declared
 (runs/rtl_freeze.rst), and the engine change is recorded there as a change after the freeze with
 its reason.
 
@@ -54,23 +55,24 @@ its reason.
 | Lane port arrival | 245 ps | 386.5 to 402.3 ps, set by the top registers' 697.3 ps (against 595) less the lane's own 299 ps; the engine's 62 gated groups 620.7 to 663.1 ps against 633.2 ps ungated (open) | top clock stage, runs/top_clock.rst |
 | Top setup at SS, clock stage | met | -34.0 ps, TNS -495.6 ps, at input port registers; hold +9.7 ps after 5,013 hold delay cells (9,954 before the chains were stitched by clock net) (open) | `make fdeq-cts`, runs/top_room.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
-| Top scan shift simulation | every chain | first routed top: pass, 16 chains through the lanes, 58,937 flops | `scripts/scan_shift.py` on both final netlists, runs/top_route.rst |
+| Top scan shift simulation | every chain | rebuilt top: pass, 16 chains through the lanes, 58,421 flops | `scripts/scan_shift.py` on both final netlists, runs/top_routed.rst |
 | Flat timing across both levels | met | first routed top: setup -379.5 ps at SS (tap broadcast into lane 7), hold -66.1 ps at FF (lane outputs into the top), shift hold -689.2 ps (open) | `scripts/checks/flat_timing.py`, runs/flat_timing.rst |
-| Block clock skew and insertion | 100 ps, 595 ps | first routed top: 216.0 ps, sinks 560.8 to 776.9 ps (open) | `scripts/checks/clock_tree.tcl`, runs/flat_timing.rst |
-| Top detailed route | clean | first engine: 9,831 router violations after two rounds, 5,635 of them within 80 um of the notch's inner corner (open); rebuilt top not routed yet | `make fdeq-route`, runs/top_route.rst |
+| Block clock skew and insertion | 100 ps, 595 ps | rebuilt top at SS: 196.9 ps, sinks 529.7 to 726.6 ps, the top's own registers 561.2 to 726.6 ps; 119.7 ps at FF (open) | `scripts/checks/clock_tree.tcl`, runs/top_routed.rst |
+| Top detailed route | clean | rebuilt top: 3,874 router violations after the route stage's two rounds and 6,022 after the ECO's two single rounds, in the common region's logic (open); first engine: 9,831 | `make fdeq-route`, `make fdeq-final`, runs/top_routed.rst |
 | Top setup at SS, routed | met | first engine: -144.1 ps, 297 failing endpoints (-9,404 ps in all); output ports -232.4 ps (open) | top sign-off run, runs/top_route.rst |
 | Top hold, routed, without the ECO | met | first engine: functional -60.7 ps at FF (650 endpoints, lane outputs into the output registers); shift -689.2 ps at SS (scan inputs) (open) | same run |
 | Top static IR drop | 2% (the top's share of 3%) | first routed top: VDD 13.52%, VSS 9.92% fed at the bump sites, one point a bump; the M9 pitch has since gone from 20 um to 5.6 um, not yet measured (open) | `signoff run --only ir`, runs/top_replace.rst |
-| Block hold buffers | under 10% of cell area | first routed top: 2.10% in all, top 4.32% (649.0 um2), lane 1.44%; SRAM pins 0.3% of it | `scripts/checks/hold_buffers.tcl`, top views of runs/top_route.rst |
-| Top SLVT share | at most 25% | first routed top: 11.48% (12,032 of 104,782 cells) | `scripts/checks/slvt_share.tcl`, same views |
+| Block hold buffers | under 10% of cell area | rebuilt top: 2.31% in all, top 5.95% (718.2 um2), lane 1.44%; SRAM pins 0.7% of it | `scripts/checks/hold_buffers.tcl`, runs/top_routed.rst |
+| Top SLVT share | at most 25% | rebuilt top: 10.89% (8,058 of 73,962 cells) | `scripts/checks/slvt_share.tcl`, runs/top_routed.rst |
 | Top, routed and signed off | SIGNOFF PASS | first engine: SIGNOFF FAIL, not signed off (19 checks pass; rtl, routing, ir, drc, lvs, slack, clocks, electrical and sdc failed, and drc and record had no row then); sdc now passes on that database | `signoff run signoff/fdeq.toml`, runs/top_route.rst, runs/top_replace.rst |
 
 The lane's figures come from its sign-off run on commit 9437693 (RTL of 542a52a). They were
 reproduced exactly by a rebuild and a whole sign-off run on commit ec180e8 (setup +47.02 ps, hold
 +7.78 ps, 25.891 mW). The figures marked "first routed top" or "first engine" come from the top's
 detailed route, views and first sign-off run on the flow of commit 0176e07 with the RTL of 542a52a.
-The rebuilt top's figures come from the RTL of 19f185d: its clock stage and global route on the
-12.96 um east channel from the flow of commit ae93f1d (runs/top_room.rst), the runs on the 8.10 um
+The rebuilt top's figures come from the RTL of 19f185d: its clock stage, global route, detailed
+route, ECO and own checks on the 12.96 um east channel from the flow of commit ae93f1d
+(runs/top_room.rst, runs/top_routed.rst), the runs on the 8.10 um
 channel from the flow of commits 60be940 to a5e0dfd (runs/top_clock.rst, runs/top_room.rst), and
 its earlier global routes from commit 13e8302 (runs/top_replace.rst).
 
@@ -82,8 +84,11 @@ build/signoff/LEVEL/report.json`.
 ## Open items
 
 - The rebuilt top's global route leaves 333 overflow, horizontal along row channel 0 and in the
-  south band (runs/top_room.rst). The top's detailed route, ECO, views and whole sign-off run on
-  this layout have not been made yet.
+  south band (runs/top_room.rst), and its route 6,022 router violations after the ECO, in the
+  common region's dense logic (runs/top_routed.rst). The route stage runs two rounds and each ECO
+  pass one, which were set when a round took an hour; here a round took under 20 min.
+- The scan runs stitched again by clock net leave 153 hops over 50 um (the longest 292 um),
+  unbuffered, since the reorder comes after the placement's repair.
 - The port registers' clock spreads on the regional trees: input port registers along the west
   edge arrive about 80 ps before the ports' mean (619.7 ps against 702.7 ps at SS), which costs
   the input ports 2,543 hold delay cells and up to 18 ps of setup at the global route. The first
@@ -99,17 +104,18 @@ build/signoff/LEVEL/report.json`.
   245 ps, because one lane layout serves both columns and a west lane's clock pin lies 125 um from
   the trunk. The top balances its registers against the lanes, so the block's insertion is about
   700 ps against the plan's 595 ps. The lane's own tree measures 299 ps, not 350 ps.
-- Flat timing and the clock tree script ran on the first routed top only (runs/flat_timing.rst):
-  setup -379.5 ps at SS on the tap broadcast into lane 7, hold -66.1 ps at FF from lane outputs
-  into top registers clocked 128 ps later, shift hold -689.2 ps without ECO padding, block skew
-  216.0 ps against 100.
+- Flat timing ran on the first routed top only (runs/flat_timing.rst): setup -379.5 ps at SS on
+  the tap broadcast into lane 7, hold -66.1 ps at FF from lane outputs into top registers clocked
+  128 ps later, shift hold -689.2 ps without ECO padding. On the rebuilt top the clock tree script
+  reads a block skew of 196.9 ps at SS, mostly the spread of the top's own registers (561.2 to
+  726.6 ps).
 - The top's IR drop on its first layout was 13.52% (VDD) and 9.92% (VSS) against 2%, fed at the
   bump sites. The M9 straps are now 5.6 um apart instead of 20 um and sign-off is fed over each
   bump's pad, which has not been measured.
 - Sign-off's `rtl` check failed on the first routed top (961 of 14,282 registers differ); the
   synthesis now maps register arrays by element, which has not reached sign-off yet.
-- The top's ECO stage has not run on a routed top, and the first routed top's routing, LVS, DRC,
-  slack, slew and port skew misses stand in signoff/pending with their figures.
+- The first routed top's routing, LVS, DRC, slack, slew and port skew misses stand in
+  signoff/pending with their figures until the rebuilt top's whole sign-off run replaces them.
 - BLOCK_BINS other than 64 is not supported by the engine (design review E7). The top's 13
   assertions each have a kept bad input, which `make bad-inputs` runs outside CI (E5).
 - Each lane's `bin_out_first` and `bin_out_valid` outputs (eight flops a lane) reach no top logic;
