@@ -469,6 +469,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 close $handle
 
+# Slew and load of the scan hops that the chains' new order made long
+repair_design
+estimate_parasitics -placement
+
 # Setup, then hold with the delay cells that the synthesis dont-use list keeps out
 repair_timing -setup -verbose
 unset_dont_use $hold_cells

@@ -148,9 +148,8 @@ proc scan_stitch_top {{strip_width 10.0}} {
 # each hop whose capture clock comes later than its launch clock needs hold padding. On the first
 # regional trees 5,277 of the top's 9,954 hold delay cells padded such hops, a quarter of them at
 # the common region's corner. Once the tree is built, each run of flops between two fixed points
-# (a port, a lockup latch or a lane) is therefore stitched again: the flops of one clock net stay
-# together in their old order, and the nets follow each other in the order of their flops' mean
-# place in the old run, so the run keeps its path across the floorplan.
+# (a port, a lockup latch or a lane) is therefore stitched again, nearest flop first, with a
+# change of clock net counted as extra distance. Each run keeps its flops.
 
 # Next element of a chain after net, through the buffers that repair put on it: a scan flop's SI, a
 # lockup latch's D or a lane's scan input
@@ -185,22 +184,45 @@ proc clock_changes {flops} {
   return $changes
 }
 
+# Place of a chain's fixed point: its port pin or the cell that drives it
+proc net_point {net} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL"} { error "scan: no driver or pin on [$net getName]" }
+  return [inst_centre $driver]
+}
+
+# Each next flop is the nearest one left, where a flop on another clock net than the last counts
+# clock_change_cost um further away. Grouping by leaf net alone, in the order of the old run, had
+# left 153 hops over 50 um, unbuffered, and those broke the slew limit.
+set clock_change_cost 20.0
 proc restitch_run {start flops end} {
-  set groups [dict create]
-  set index 0
-  foreach inst $flops {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $index]
-    incr index
-  }
-  set places {}
-  dict for {clock members} $groups {
-    set sum 0
-    foreach member $members { incr sum [lindex $member 1] }
-    lappend places [list $clock [expr {double($sum) / [llength $members]}]]
-  }
+  global clock_change_cost
+  set points [lmap inst $flops {list $inst {*}[inst_centre $inst] [[[$inst findITerm CLK] getNet] getName]}]
+  lassign [net_point $start] x y
+  set clock ""
   set order {}
-  foreach place [lsort -real -index 1 $places] {
-    foreach member [dict get $groups [lindex $place 0]] { lappend order [lindex $member 0] }
+  while {[llength $points]} {
+    set best 0
+    set best_cost Inf
+    set index 0
+    foreach point $points {
+      lassign $point inst point_x point_y point_clock
+      set cost [expr {abs($point_x - $x) + abs($point_y - $y)}]
+      if {$clock ne "" && $point_clock ne $clock} { set cost [expr {$cost + $clock_change_cost}] }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $index
+      }
+      incr index
+    }
+    lassign [lindex $points $best] inst x y clock
+    lappend order $inst
+    set points [lreplace $points $best $best]
   }
 
   set previous $start
