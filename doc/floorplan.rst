@@ -334,12 +334,13 @@ their own. Each lockup latch opens while the clock of the flop before it is low.
 synchronizers use the kit's asynchronous-reset flop, which has no scan twin, and are in no chain.
 
 Once the clock tree is built, each run of flops between two fixed points (a port, a lockup latch
-or a lane) is stitched again by clock net. The flops of one leaf net stay together in their old
-order, and the leaf nets follow each other by their flops' mean place in the old run, so a run
-keeps its members and its path across the floorplan. A hop between two leaf nets can see their
-skew, and one whose capture clock is later than its launch clock needs hold padding. Stitched by
-location alone, the chains changed clock net at 10,907 hops, and the first regional trees padded
-such hops with 5,277 of the top's 9,954 hold delay cells. Stitched again, they change at 2,250.
+or a lane) is stitched again, so that it keeps its flops but changes clock net as seldom as it
+can. From the run's start, the next flop is always the nearest one left, where a flop on another
+leaf net than the last counts 20 um further away, and electrical repair then buffers the few long
+hops that this leaves. A hop between two leaf nets can see their skew, and one whose capture clock
+is later than its launch clock needs hold padding. Stitched by location alone, the chains changed
+clock net at 10,907 hops, and the first regional trees padded such hops with 5,277 of the top's
+9,954 hold delay cells. Stitched again, they change at about 2,200.
 
 Power grid
 ----------
