@@ -70,5 +70,25 @@ Changes after the freeze
        not hold those cells (runs/top_route.rst). The change brings the top to 53,840 cells with the
        flow's present synthesis. Its review is in the design review table (engine area change).
 
-The outline stays as above, since it follows from the lane's size and the channel widths. With the
-smaller top the block's utilization at the floorplan is given in runs/top_replace.rst.
+The outline follows from the lane's size and the channel widths. The east channel was later
+widened from 8.10 to 12.96 um, because the middle lanes' outputs had been left out of its wire
+count, and the two upper row channels, which no global route had overflowed, were narrowed from
+10.80 to 8.64 um (runs/top_room.rst). The outline at the freeze is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Die (bounding box)
+     - 433.404 x 388.800 um
+   * - Core, an L
+     - 126,838 um2, corners (1.08, 1.08), (432.324, 1.08), (432.324, 110.16), (288.576, 110.16),
+       (288.576, 387.72), (1.08, 387.72)
+   * - Notch at the north-east corner
+     - 143.748 x 277.560 um of the die, 23.9% of the core's bounding box
+
+With the smaller top the block's utilization at the floorplan is 50.1% of this core, 1.9 points
+under the specification's 52% start and inside the floorplan check's 2 points. A core sized to
+52% would need narrower channels than the global routes allow, so the outline is kept at the
+channel widths.

@@ -230,3 +230,13 @@ the last column has the tool's lines and the diagnosis.
      - 6,022 (router, after the ECO; 3,874 after the route stage)
      - 12,061 (own)
      - top_routed.rst
+   * - fdeq
+     - 19f185d
+     - whole sign-off run of the GDS above: SIGNOFF OPEN, 21 checks pass (flow of ae93f1d)
+     - -662.4 (sign-off, SS, scan hops)
+     - -8,781
+     - -39.5 (shift, FF)
+     - 333
+     - 1,384 shorts and 34 rules (sign-off's routing check); 15 deck rules on 344 windows
+     - 11,799
+     - top_routed.rst

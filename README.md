@@ -7,12 +7,14 @@ input, and adapts the taps once every 1,024 cycles through a constrained gradien
 FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened levels: the lane
 `fdeq_lane` (eight instances) and the top `fdeq`.
 
-![Routed top, first engine (runs/top_route.rst)](runs/fdeq_route.png)
+![Routed top on the 12.96 um east channel (runs/top_routed.rst)](runs/fdeq_route.png)
 
 **State: the lane is signed off; the block is not.** The lane (`fdeq_lane`) is routed to GDS and
 its whole `signoff run` ends in SIGNOFF PASS, with the same figures on a rebuild from a clean
-build folder. The top was routed to GDS once, with the first engine, and its whole `signoff run`
-then ended in SIGNOFF FAIL (runs/top_route.rst). Its common region could not hold the top's own
+build folder. The rebuilt top is routed to GDS, and its whole `signoff run` ends in SIGNOFF OPEN:
+21 checks pass, and rtl, routing, ir, drc, lvs, slack, clocks and electrical stand open in
+signoff/pending with their figures (runs/top_routed.rst). The top was first routed with the first
+engine, whose whole run ended in SIGNOFF FAIL (runs/top_route.rst). Its common region could not hold the top's own
 cells, and most of its 9,831 router violations sat at the notch's inner corner. The gradient engine
 was then rewritten for area (53,840 cells of the top's own logic by the size check, against 54,000),
 and the top is being built again. Its clock stage builds regional trees and closes hold at that
@@ -40,7 +42,7 @@ its reason.
 | Top cells of its own | 18,000 planned, 54,000 allowed | 53,840 by the size check (80,392 with the first engine) | `make fdeq-synth`, `signoff run --only size` (runs/top_replace.rst) |
 | Block cells | about 250,000 | 390,342 at the floorplan with the smaller engine (8 x 40,355 + 67,502, taps included; 418,634 with the first) | floorplan reports of the rebuilt top |
 | Lane utilization at start | 58% | 58.3% | `scripts/checks/utilization.tcl` |
-| Block utilization at start | 52% | 50.1% of the L core with the smaller engine and the 12.96 um east channel (52.6% with the first engine) | `scripts/checks/utilization.tcl` on the rebuilt top's floorplan |
+| Block utilization at start | 52% | 50.1% of the L core with the smaller engine and the 12.96 um east channel (52.6% with the first engine), 1.9 points under the start and inside the floorplan check's 2 points (open) | `scripts/checks/utilization.tcl` on the rebuilt top's floorplan |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
 | Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass) |
 | Lane static IR drop | 1% (the lane's share of 3%) | 0.72% at 25.9 mW | same run |
@@ -56,30 +58,32 @@ its reason.
 | Top setup at SS, clock stage | met | -34.0 ps, TNS -495.6 ps, at input port registers; hold +9.7 ps after 5,013 hold delay cells (9,954 before the chains were stitched by clock net) (open) | `make fdeq-cts`, runs/top_room.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
 | Top scan shift simulation | every chain | rebuilt top: pass, 16 chains through the lanes, 58,421 flops | `scripts/scan_shift.py` on both final netlists, runs/top_routed.rst |
-| Flat timing across both levels | met | first routed top: setup -379.5 ps at SS (tap broadcast into lane 7), hold -66.1 ps at FF (lane outputs into the top), shift hold -689.2 ps (open) | `scripts/checks/flat_timing.py`, runs/flat_timing.rst |
+| Flat timing across both levels | met | rebuilt top: setup -684.1 ps at SS (scan hops), -39.8 ps on the tap broadcast into lane 3; hold -21.4 ps at FF (lane read-outs into the engine), shift hold -39.5 ps (open); first routed top: -379.5 ps, -66.1 ps | `scripts/checks/flat_timing.py`, runs/top_routed.rst |
 | Block clock skew and insertion | 100 ps, 595 ps | rebuilt top at SS: 196.9 ps, sinks 529.7 to 726.6 ps, the top's own registers 561.2 to 726.6 ps; 119.7 ps at FF (open) | `scripts/checks/clock_tree.tcl`, runs/top_routed.rst |
 | Top detailed route | clean | rebuilt top: 3,874 router violations after the route stage's two rounds and 6,022 after the ECO's two single rounds, in the common region's logic (open); first engine: 9,831 | `make fdeq-route`, `make fdeq-final`, runs/top_routed.rst |
-| Top setup at SS, routed | met | first engine: -144.1 ps, 297 failing endpoints (-9,404 ps in all); output ports -232.4 ps (open) | top sign-off run, runs/top_route.rst |
-| Top hold, routed, without the ECO | met | first engine: functional -60.7 ps at FF (650 endpoints, lane outputs into the output registers); shift -689.2 ps at SS (scan inputs) (open) | same run |
-| Top static IR drop | 2% (the top's share of 3%) | first routed top: VDD 13.52%, VSS 9.92% fed at the bump sites, one point a bump; the M9 pitch has since gone from 20 um to 5.6 um, not yet measured (open) | `signoff run --only ir`, runs/top_replace.rst |
+| Top setup at SS, routed | met | rebuilt top: -662.4 ps, 27 endpoints, the worst at scan inputs and long scan hops; functional paths to -39.8 ps in flat timing (open); first engine: -144.1 ps | top sign-off run, runs/top_routed.rst |
+| Top hold, routed, after the ECO | met | rebuilt top: functional -16.8 ps at FF (56 endpoints), shift -39.5 ps at FF (59 endpoints) (open); first engine without ECO: -60.7 ps and -689.2 ps | same run |
+| Top static IR drop | 2% (the top's share of 3%) | rebuilt top: VDD 5.82%, VSS 8.61%, fed over each bump's 16 um pad (open); first routed top: 13.52% and 9.92% | same run |
 | Block hold buffers | under 10% of cell area | rebuilt top: 2.31% in all, top 5.95% (718.2 um2), lane 1.44%; SRAM pins 0.7% of it | `scripts/checks/hold_buffers.tcl`, runs/top_routed.rst |
 | Top SLVT share | at most 25% | rebuilt top: 10.89% (8,058 of 73,962 cells) | `scripts/checks/slvt_share.tcl`, runs/top_routed.rst |
-| Top, routed and signed off | SIGNOFF PASS | first engine: SIGNOFF FAIL, not signed off (19 checks pass; rtl, routing, ir, drc, lvs, slack, clocks, electrical and sdc failed, and drc and record had no row then); sdc now passes on that database | `signoff run signoff/fdeq.toml`, runs/top_route.rst, runs/top_replace.rst |
+| Top, routed and signed off | SIGNOFF PASS | rebuilt top: SIGNOFF OPEN, not signed off (21 checks pass; rtl, routing, ir, drc, lvs, slack, clocks and electrical open); first engine: SIGNOFF FAIL | `signoff run signoff/fdeq.toml`, runs/top_routed.rst |
 
 The lane's figures come from its sign-off run on commit 9437693 (RTL of 542a52a). They were
 reproduced exactly by a rebuild and a whole sign-off run on commit ec180e8 (setup +47.02 ps, hold
-+7.78 ps, 25.891 mW). The figures marked "first routed top" or "first engine" come from the top's
++7.78 ps, 25.891 mW), and once more into build/signoff/fdeq_lane on the flow of ae93f1d. The
+figures marked "first routed top" or "first engine" come from the top's
 detailed route, views and first sign-off run on the flow of commit 0176e07 with the RTL of 542a52a.
 The rebuilt top's figures come from the RTL of 19f185d: its clock stage, global route, detailed
-route, ECO and own checks on the 12.96 um east channel from the flow of commit ae93f1d
-(runs/top_room.rst, runs/top_routed.rst), the runs on the 8.10 um
+route, ECO, own checks and whole sign-off run on the 12.96 um east channel from the flow of
+commit ae93f1d (runs/top_room.rst, runs/top_routed.rst; the sign-off figures in runs/signoff.csv
+were written by that run), the runs on the 8.10 um
 channel from the flow of commits 60be940 to a5e0dfd (runs/top_clock.rst, runs/top_room.rst), and
 its earlier global routes from commit 13e8302 (runs/top_replace.rst).
 
 BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
 are in runs/, with the table of runs in runs/runs.rst. runs/signoff.csv, which the sign-off's record
-check compares against, is written from a run's report by `scripts/record_figures.py LEVEL
-build/signoff/LEVEL/report.json`.
+check compares against, is written by a run with `--record`, or from a run's report by
+`scripts/record_figures.py LEVEL build/signoff/LEVEL/report.json`.
 
 ## Open items
 
@@ -109,13 +113,16 @@ build/signoff/LEVEL/report.json`.
   128 ps later, shift hold -689.2 ps without ECO padding. On the rebuilt top the clock tree script
   reads a block skew of 196.9 ps at SS, mostly the spread of the top's own registers (561.2 to
   726.6 ps).
-- The top's IR drop on its first layout was 13.52% (VDD) and 9.92% (VSS) against 2%, fed at the
-  bump sites. The M9 straps are now 5.6 um apart instead of 20 um and sign-off is fed over each
-  bump's pad, which has not been measured.
-- Sign-off's `rtl` check failed on the first routed top (961 of 14,282 registers differ); the
-  synthesis now maps register arrays by element, which has not reached sign-off yet.
-- The first routed top's routing, LVS, DRC, slack, slew and port skew misses stand in
-  signoff/pending with their figures until the rebuilt top's whole sign-off run replaces them.
+- The rebuilt top's IR drop is 5.82% (VDD) and 8.61% (VSS) against 2%, worst at the west lane
+  SRAMs.
+- Sign-off's `rtl` check finds 312 of 14,466 registers whose next state differs from the RTL (961
+  on the first routed top), while the equivalence of the synthesized and final netlists passes.
+  The registers have not been traced.
+- The deck's V6 spacing fails 18,932 times on the top grid's M5 to M8 via stacks, whose
+  connection has no cut pitch of its own, and M6 widths fail on the same stacks.
+- Slew on 351 pins and the worst setup misses sit on scan hops that the first reorder by clock net
+  left long; the reorder of commit 5a41783 bounds them, and the layout has not been rebuilt with it.
+- Port skew 61.0 ps against 47.05 ps at SS, and block skew 196.9 ps against 100 ps.
 - BLOCK_BINS other than 64 is not supported by the engine (design review E7). The top's 13
   assertions each have a kept bad input, which `make bad-inputs` runs outside CI (E5).
 - Each lane's `bin_out_first` and `bin_out_valid` outputs (eight flops a lane) reach no top logic;
