@@ -388,6 +388,11 @@ bump sites, each modelled as a 16 um pad that touches every M9 strap of its net 
 points 2 um apart. ``scripts/bump_sites.py`` writes those points from the top's DEF into
 signoff/fdeq.bumps.toml.
 
+The via stacks from the M5 straps to M8 have a 0.08 um cut pitch, which leaves one column on a
+0.12 um strap, and at most seven rows. pdngen's own arrays there put 32 nm V6 cuts 34 nm apart, against the deck's 45 nm, on M6
+pads 1.55 um long, against its 640 nm, and the first rebuilt top's sign-off found 18,932 such V6
+spacings. The limited arrays leave 48 nm between cuts and 512 nm pads.
+
 The pocket above the top west lane's SRAMs, between the core's west edge and the lane, is reached
 by no strap. The floorplan makes no rows there.
 

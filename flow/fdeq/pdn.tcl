@@ -12,7 +12,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# pdngen's own M5 to M8 stacks put V6 cuts 34 nm apart on 1.55 um M6 pads, against the deck's 45 nm
+# and 640 nm, so they get a 0.08 um cut pitch, which leaves one column on a 0.12 um strap, and at
+# most seven rows.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 # The default M8 to M9 via array breaks the spacing rule of the kit's deck.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -27,4 +30,4 @@ add_pdn_connect -grid lanes -layers {M7 M8}
 define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
