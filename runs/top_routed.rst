@@ -190,5 +190,6 @@ spacings come from pdngen's via stacks from M5 to M8 in the top's grid, whose co
 cut pitch of its own (the lane grid's M6 to M7 connection has one). The power grid database shows
 the generated vias: where a 0.12 um M5 strap crosses a 1.6 um M8 strap, the stack puts two columns
 of 32 nm V6 cuts at a 66 nm pitch, 34 nm apart against the deck's 45 nm, on M6 and M7 pads of
-120 x 1,550 nm, where the deck allows M6 640 nm across. A cut pitch of 0.08 um and a row limit on
-that connection are the change to try, judged by the deck on the next layout. The router's violations need more rounds than the route stage's two.
+120 x 1,550 nm, where the deck allows M6 640 nm across. Commit d870787 gives that connection a 0.08 um
+cut pitch and at most seven rows. In the power grid database of that flow the V6 arrays are one
+column of up to seven cuts 48 nm apart on 512 nm pads; the deck has not judged them yet. The router's violations need more rounds than the route stage's two.

@@ -118,8 +118,10 @@ check compares against, is written by a run with `--record`, or from a run's rep
 - Sign-off's `rtl` check finds 312 of 14,466 registers whose next state differs from the RTL (961
   on the first routed top), while the equivalence of the synthesized and final netlists passes.
   The registers have not been traced.
-- The deck's V6 spacing fails 18,932 times on the top grid's M5 to M8 via stacks, whose
-  connection has no cut pitch of its own, and M6 widths fail on the same stacks.
+- The deck's V6 spacing fails 18,932 times on the top grid's M5 to M8 via stacks, and M6 widths
+  fail on the same stacks. The grid now gives those stacks a 0.08 um cut pitch and at most seven
+  rows (commit d870787), checked on the generated vias only; the layout has not been rebuilt with
+  it.
 - Slew on 351 pins and the worst setup misses sit on scan hops that the first reorder by clock net
   left long; the reorder of commit 5a41783 bounds them, and the layout has not been rebuilt with it.
 - Port skew 61.0 ps against 47.05 ps at SS, and block skew 196.9 ps against 100 ps.
