@@ -4,6 +4,7 @@
 # command runs the two passes (flow/fdeq/fdeq.mk); shift is the mode of a single pass.
 set eco_mode shift
 
-# Each pass routes only the nets that its repair touched, in the router's first round (round 0),
-# and leaves what the route stage left
-set route_iterations 0
+# Each pass routes the nets that its repair touched in two rounds of the detailed router. Its
+# rounds work over the whole layout, and one round alone left more violations than it found
+# (4,920 after 3,874 on the first rebuilt top).
+set route_iterations 1

@@ -85,11 +85,10 @@ set hold_margin 10
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
-# The detailed router stops after its second round at the top (the router counts rounds from 0),
-# since on the present floorplan each round takes about an hour at 12 threads and the second still
-# left 30,000 violations. The layout is judged at its global route until the common region has
-# room for the engine.
-set route_iterations 1
+# The detailed router stops after its fifth round at the top (it counts rounds from 0). On the
+# 12.96 um east channel its first two rounds took 33 min at 12 threads and left 3,874 violations,
+# and the later rounds work only round what is left.
+set route_iterations 4
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                 DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 set pin_layer_vertical M5

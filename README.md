@@ -89,8 +89,9 @@ check compares against, is written by a run with `--record`, or from a run's rep
 
 - The rebuilt top's global route leaves 333 overflow, horizontal along row channel 0 and in the
   south band (runs/top_room.rst), and its route 6,022 router violations after the ECO, in the
-  common region's dense logic (runs/top_routed.rst). The route stage runs two rounds and each ECO
-  pass one, which were set when a round took an hour; here a round took under 20 min.
+  common region's dense logic (runs/top_routed.rst). That layout's route stage ran two rounds and each
+  ECO pass one, set when a round took an hour; here a round took under 20 min, and the flow now
+  runs five and two, which have not run yet.
 - The scan runs stitched again by clock net leave 153 hops over 50 um (the longest 292 um),
   unbuffered, since the reorder comes after the placement's repair.
 - The port registers' clock spreads on the regional trees: input port registers along the west
