@@ -4,10 +4,11 @@
 # command runs the two passes (flow/fdeq/fdeq.mk); shift is the mode of a single pass.
 set eco_mode shift
 
-# Each pass routes the nets that its repair touched in two rounds of the detailed router. Its
-# rounds work over the whole layout, and one round alone left more violations than it found
-# (4,920 after 3,874 on the first rebuilt top).
-set route_iterations 1
+# Each pass routes the nets that its repair touched in five rounds of the detailed router, as the
+# route stage does. Its rounds work over the whole layout: one round alone left more violations
+# than it found (4,920 after 3,874 on the first rebuilt top), and two a pass left 189 where the
+# route stage's five had left 13 (runs/top_rebuild.rst). The router stops early at none.
+set route_iterations 4
 
 # Lane views by corner
 # The stages before this one read the lane's slow view at every corner. The ECO reads each corner's
