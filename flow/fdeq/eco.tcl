@@ -21,3 +21,7 @@ proc corner_libs {corner} {
   set slow [dict get $lane_libs ss]
   return [lmap lib [corner_libs_slow_lane $corner] {expr {$lib eq $slow ? [dict get $lane_libs $corner] : $lib}}]
 }
+
+# Electrical repair in the first pass, on extracted parasitics: the first rebuilt top's sign-off
+# read 215 pins over the 320 ps slew limit at SS after its ECO, which repaired hold alone
+set eco_repair_design_modes {func}

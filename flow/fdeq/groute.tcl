@@ -38,6 +38,10 @@ report_stage 5_1_groute_before_repair
 # Repair on the global route's parasitics, then the global route again
 # Repair inside the incremental router made no move in 20 minutes here, since each change was
 # routed again with its congestion rounds, so the repair works on the parasitics as they stand.
+# Electrical repair comes first: placement repairs slew and load on its own wire estimates, and
+# the first rebuilt top's sign-off still read 215 pins over the 320 ps slew limit at SS (worst
+# 499.9 ps on the error unit's lane data), on nets whose routes run longer than those estimates.
+repair_design -verbose
 repair_timing -setup -verbose
 # One pass of hold repair over the failing endpoints. The repair's pass limit counts endpoints
 # (the first column of its log), so 300 ends it after the first pass over the 1,123 endpoints

@@ -45,6 +45,15 @@ foreach inst [$block getInsts] {
 
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
+
+# Electrical repair on the extracted parasitics, in the modes that the level names
+# (eco_repair_design_modes), ahead of the hold repair
+if {[info exists eco_repair_design_modes] && $eco_mode in $eco_repair_design_modes} {
+  report_check_types -max_slew -max_capacitance -violators > $reports/$eco_to.electrical_before.txt
+  repair_design -verbose
+  report_check_types -max_slew -max_capacitance -violators > $reports/$eco_to.electrical_after.txt
+  puts "eco: electrical repair done, reports $eco_to.electrical_before.txt and $eco_to.electrical_after.txt"
+}
 # The repair goes on while a pass over the failing endpoints adds a buffer. Its pass limit counts
 # endpoints, so it stops after the pass that reaches 5,000, and the loop below mends what is left.
 unset_dont_use $hold_cells
