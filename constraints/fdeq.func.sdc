@@ -89,8 +89,10 @@ set_output_delay {*}$dsp_outside -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 # A scan input reaches only the SI pin of its chain's first flop, through the shift mode's hold
 # padding (about 1.45 ns at SS), and an SI pin loads nothing while scan_enable is low
-# (scripts/checks/scan_in_isolation.py proves both on the netlist).
-set_false_path -from [get_ports {scan_in[*]}]
+# (scripts/checks/scan_in_isolation.py proves both on the netlist). The exception names its
+# endpoints, since one given by -from alone leaves those pins without an arrival, which the timer
+# counts as unconstrained (before the scan stitch, the lanes' scan inputs).
+set_false_path -from [get_ports {scan_in[*]}] -to [all_registers -data_pins]
 
 # Lane scan inputs
 # A lane's scan_in reaches only SI pins inside the lane, which capture nothing while scan_enable is
