@@ -30,7 +30,7 @@ fdeq_lane,excepted_endpoints,0
 fdeq_lane,exceptions,4
 fdeq_lane,hold_slack_ns,0.007776
 fdeq_lane,period_ns,0.941
-fdeq_lane,power_mw,25.8893
+fdeq_lane,power_mw,25.891
 fdeq_lane,setup_slack_ns,0.04702
 fdeq_lane,synth_cells,39103
 fdeq_lane,timed_endpoints,22592

@@ -111,7 +111,30 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $reports/$eco_to.drc.rpt -verbose 1]
 if {[info exists route_iterations]} { lappend route_args -droute_end_iter $route_iterations }
-detailed_route {*}$route_args
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not
+# touch, beside a new cell (the top's first functional pass, at an SE pin in the engine). That net
+# loses its wires too, and the route starts again. The same pin twice, or another error, stops
+# the stage.
+set unreachable {}
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} { error $message }
+  if {[dict exists $unreachable $pin_name] || [dict size $unreachable] >= 40} { error "eco: no access to $pin_name after retries" }
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL" || [$net isSpecial]} { error "eco: $pin_name has no routable net" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set unreachable $pin_name [$net getName]
+  puts "eco: no access point at $pin_name, net [$net getName] routed again"
+}
 elapsed "detailed route"
 
 filler_placement $fill_cells
