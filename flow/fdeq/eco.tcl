@@ -25,3 +25,6 @@ proc corner_libs {corner} {
 # Electrical repair in the first pass, on extracted parasitics: the first rebuilt top's sign-off
 # read 215 pins over the 320 ps slew limit at SS after its ECO, which repaired hold alone
 set eco_repair_design_modes {func}
+
+# Nets of the cells beside each new cell are routed again too (flow/lib/eco.tcl)
+set eco_route_neighbours 1

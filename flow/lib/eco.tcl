@@ -104,6 +104,40 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+# Where the level asks for it (eco_route_neighbours), the nets of the cells that abut a new or
+# moved cell in its row are routed again too, clock nets aside. The router keeps the pin access of
+# an untouched cell, and a new neighbour can take it away: the route stopped on such a pin
+# (DRT-1231) twice in the top's functional pass, each time an SE pin, and each restart cost a whole
+# route of about 35 minutes.
+if {[info exists eco_route_neighbours] && $eco_route_neighbours} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  set neighbour_nets 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getOrigin] [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x_min x_max neighbour
+      if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        if {[dict exists $touched [$net getName]]} continue
+        dict set touched [$net getName] $net
+        incr neighbour_nets
+      }
+    }
+  }
+  puts "eco: $neighbour_nets nets of neighbouring cells added"
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
