@@ -50,7 +50,12 @@ global_route -start_incremental
 # (eco_repair_design_modes), ahead of the hold repair
 if {[info exists eco_repair_design_modes] && $eco_mode in $eco_repair_design_modes} {
   report_check_types -max_slew -max_capacitance -violators > $reports/$eco_to.electrical_before.txt
+  # The resizer leaves nets under case analysis alone, and the scan enable and test mode trees
+  # kept 13 clock gates' test pins over the limit in the top's first such repair
+  set test_ports [get_ports -quiet {scan_enable test_mode}]
+  if {[llength $test_ports]} { unset_case_analysis $test_ports }
   repair_design -verbose
+  if {[llength $test_ports]} { set_case_analysis 0 $test_ports }
   report_check_types -max_slew -max_capacitance -violators > $reports/$eco_to.electrical_after.txt
   puts "eco: electrical repair done, reports $eco_to.electrical_before.txt and $eco_to.electrical_after.txt"
 }

@@ -20,15 +20,18 @@ ECO (6,022 on the layout before), 67 LVS shorts (766) and 54 markers of the DRC 
 scan inputs, whose shift-mode hold padding (1.45 ns at SS) does not fit the 100 ps that the
 functional SDC gives a static scan input.
 
-Since that layout the flow has three more changes, which have not been through routing yet:
-synthesis keeps the registers without reset that Yosys merged away from the RTL, so sign-off's
-`rtl` check passes on the new netlist's placed database (runs/top_rtl_check.rst); the power grid
-has wider and denser M8 straps, which measured 1.85% and 2.62% of static drop on the earlier
-layout against 7.44% and 10.19% (runs/top_ir.rst); and the clock stage balances the leaves of the
-port registers and the ECO reads the lane's own view at each corner. RTL freeze is declared
-(runs/rtl_freeze.rst), and the engine change is recorded there as a change after the freeze with
-its reason. The history of the top's earlier builds is in runs/top_route.rst (first engine,
-SIGNOFF FAIL), runs/top_clock.rst, runs/top_room.rst and runs/top_routed.rst.
+Both levels were then built again from an empty build folder on the flow of commit f51e229
+(runs/top_rebuild2.rst). The lane came out identical and signed off again with the same figures.
+The top, with the flow changes made since e7003e0 (synthesis that keeps every RTL register, the
+denser M8 grid, balanced port leaves, the scan inputs' false path, slew repair after global route
+and in the ECO, and five route rounds in each ECO pass), reached detailed route with 52 router
+violations (13 on the layout of e7003e0), global-route overflow 84 and 103 after repair (129 and
+164), and setup -22.8 ps and hold -38.6 ps at global route. Its ECO stopped twice on a pin left
+without an access point (DRT-1231) and restarted each time, and it had not finished when this
+state was committed, so that layout has no views and no sign-off run yet. ECO_STATE
+RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
+after the freeze with its reason. The history of the top's earlier builds is in runs/top_route.rst
+(first engine, SIGNOFF FAIL), runs/top_clock.rst, runs/top_room.rst and runs/top_routed.rst.
 
 ## Targets and results
 
@@ -47,23 +50,23 @@ SIGNOFF FAIL), runs/top_clock.rst, runs/top_room.rst and runs/top_routed.rst.
 | Lane utilization at start | 58% | 58.3% | `scripts/checks/utilization.tcl` |
 | Block utilization at start | 52% | 50.1% of the L core with the smaller engine and the 12.96 um east channel (52.6% with the first engine), 1.9 points under the start and inside the floorplan check's 2 points (open) | `scripts/checks/utilization.tcl` on the rebuilt top's floorplan |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
-| Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass) |
+| Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes; again on the rebuild from an empty build folder (26 checks, flow of 5d6c937, same figures) | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass), runs/top_rebuild2.rst |
 | Lane static IR drop | 1% (the lane's share of 3%) | 0.72% at 25.9 mW | same run |
 | Lane DRC and routing | clean | 0 router violations, 0 DRC; no wire on M6 | same run |
 | Lane hold buffers | under 10% of cell area | 1.44% (90.2 um2, 884 cells) | `scripts/checks/hold_buffers.tcl build/fdeq_lane/final.odb` |
 | Lane SLVT share | at most 25% | 0.09% (35 of 40,433 cells) | `scripts/checks/slvt_share.tcl` |
 | Lane tree, port to registers | 350 ps | 299.1 ps mean at SS, 289.5 to 306.1 (open) | `scripts/checks/clock_tree.tcl`, same run |
 | Lane skew | 80 ps | 16.6 ps at SS | same run |
-| Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +28.7 ps, hold +9.3 ps, 12.96 um east channel) | `make fdeq-place`, runs/top_room.rst |
-| Top global-route overflow | none | 129 before repair and 164 after it (flow of e7003e0); 315 and 333 on the flow of ae93f1d (open) | `make fdeq-groute`, runs/top_rebuild.rst |
-| Top setup and hold at SS and FF, global route | met | setup -13.0 ps (TNS -49.3 ps), hold -26.1 ps, left to the routed ECO (flow of e7003e0) (open) | `make fdeq-groute`, runs/top_rebuild.rst |
+| Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +43.8 ps, hold +9.3 ps; flow of f51e229) | `make fdeq-place`, runs/top_rebuild2.rst |
+| Top global-route overflow | none | 84 before repair and 103 after it, all at the notch's inner corner (flow of f51e229); 129 and 164 on the flow of e7003e0 (open) | `make fdeq-groute`, runs/top_rebuild2.rst |
+| Top setup and hold at SS and FF, global route | met | setup -22.8 ps (TNS -189.4 ps), hold -38.6 ps, left to the routed ECO (flow of f51e229); -13.0 ps and -26.1 ps on the flow of e7003e0 (open) | `make fdeq-groute`, runs/top_rebuild2.rst |
 | Lane port arrival | 245 ps | 386.5 to 402.3 ps, set by the top registers' 697.3 ps (against 595) less the lane's own 299 ps; the engine's 62 gated groups 620.7 to 663.1 ps against 633.2 ps ungated (open) | top clock stage, runs/top_clock.rst |
-| Top setup at SS, clock stage | met | -35.2 ps at input port registers; hold +9.9 ps after 5,283 hold delay cells (flow of e7003e0) (open) | `make fdeq-cts`, runs/top_rebuild.rst |
+| Top setup at SS, clock stage | met | -30.2 ps (TNS -197.6 ps); hold +9.7 ps after 5,169 hold delay cells (flow of f51e229) (open) | `make fdeq-cts`, runs/top_rebuild2.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
 | Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,421 flops (flow of e7003e0) | `scripts/scan_shift.py` on both final netlists, runs/top_rebuild.rst |
 | Flat timing across both levels | met | setup -748.1 ps at SS (scan inputs), -59.7 ps on the tap broadcast into lane 7; hold -27.2 ps at FF (lane outputs into the output pipeline), shift hold -34.2 ps (flow of e7003e0) (open); first routed top: -379.5 ps, -66.1 ps | `scripts/checks/flat_timing.py`, runs/top_rebuild.rst |
 | Block clock skew and insertion | 100 ps, 595 ps | at SS 193.2 ps, sinks 531.1 to 724.3 ps, the top's own registers 549.8 to 724.3 ps; 123.8 ps at FF (flow of e7003e0) (open) | `scripts/checks/clock_tree.tcl`, runs/top_rebuild.rst |
-| Top detailed route | clean | 13 router violations after the route stage's five rounds and 189 after the ECO (flow of e7003e0); 6,022 on the flow of ae93f1d (open) | `make fdeq-route`, `make fdeq-final`, runs/top_rebuild.rst |
+| Top detailed route | clean | 52 router violations after the route stage's five rounds, 48 of them at the notch's inner corner (flow of f51e229), ECO_ROW; 13 after the route stage and 189 after the ECO on the flow of e7003e0 (open) | `make fdeq-route`, `make fdeq-final`, runs/top_rebuild2.rst, runs/top_rebuild.rst |
 | Top setup at SS, routed | met | -730.7 ps, 49 endpoints, all from the scan inputs through their shift-mode hold padding (flow of e7003e0) (open) | top sign-off run, runs/top_rebuild.rst |
 | Top hold, routed, after the ECO | met | functional -17.0 ps at FF (57 endpoints, lane outputs into the output pipeline), shift -34.2 ps at FF (70 endpoints) (flow of e7003e0) (open) | same run |
 | Top static IR drop | 2% (the top's share of 3%) | VDD 7.46%, VSS 10.14% (flow of e7003e0, whose via stacks added about 11 mV); the grid of the next build measured 1.85% and 2.62% on the earlier layout in OpenROAD's analysis (open; estimates) | same run, runs/top_ir.rst |
@@ -80,9 +83,12 @@ stage, global route, detailed route, ECO, own checks and whole sign-off run (run
 the sign-off figures in runs/signoff.csv were written by that run). Figures named "flow of
 ae93f1d" come from the layout before it (runs/top_room.rst, runs/top_routed.rst), the runs on the
 8.10 um east channel from the flow of commits 60be940 to a5e0dfd (runs/top_clock.rst), and the
-earlier global routes from commit 13e8302 (runs/top_replace.rst). The flow changes after e7003e0
-were judged on trial runs only: the synthesis and the `rtl` check on a placed database, the grid
-in OpenROAD's drop analysis of the earlier routed layout, and the port leaves at the clock stage.
+earlier global routes from commit 13e8302 (runs/top_replace.rst). Figures named "flow of f51e229" come
+from the build of both levels from an empty build folder on that commit, whose top stages ran
+through detailed route (runs/top_rebuild2.rst); the lane's second sign-off run in it was made on
+commit 5d6c937, with the lane's layout identical. The flow changes after e7003e0 have no sign-off
+run yet: the synthesis and the `rtl` check were judged on a placed database, and the grid in
+OpenROAD's drop analysis of the earlier routed layout.
 
 BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
 are in runs/, with the table of runs in runs/runs.rst. runs/signoff.csv, which the sign-off's record
@@ -97,8 +103,8 @@ Figures are from the layout on the flow of e7003e0 unless they say otherwise.
   shift mode's hold padding from the pin (about 450 ps at FF, 1.45 ns at SS), and the functional
   SDC gives a static scan input 100 ps from the mean clock arrival. A scan input reaches only SI
   pins, which capture nothing while scan_enable is low, so the functional SDC now has a false
-  path from the scan inputs, with its proof in `make check-scan-in`; no layout has been built with
-  it yet. Behind the scan inputs, flat timing finds functional misses of up to 82.1 ps in the
+  path from the scan inputs to register data pins, with its proof in `make check-scan-in`; the
+  build of f51e229 carries it, and its layout has no sign-off run yet. Behind the scan inputs, flat timing finds functional misses of up to 82.1 ps in the
   engine's last butterfly (`u_engine.u_butterfly_k.upper_i`) and 59.7 ps on the tap broadcast
   into lane 7, which the ECO, a hold repair only, does not touch.
 - Hold at FF misses by 17.0 ps on the lane boundary (lane 4's outputs into the output pipeline),
@@ -106,8 +112,16 @@ Figures are from the layout on the flow of e7003e0 unless they say otherwise.
   now reads each corner's own view; the other stages still do not.
 - Routing: 189 router violations and 80 shorts after the ECO, 67 LVS shorts, mostly in the south
   band at x 376 to 398 um and at the lane SRAMs' read data along the west edge. DRC: 54 markers on
-  six rules, 42 of them V7 at one place (165.8, 204.5).
-- Slew over 320 ps on 215 pins at SS (worst 499.9 ps on the error unit's lane data).
+  six rules, 42 of them V7 at one place (165.8, 204.5). On the flow of f51e229 the route stage left
+  52 violations, 48 of them at the notch's inner corner (x 280 to 320 um, y 80 to 120 um), where
+  all of the global route's overflow lies too. The ECO's detailed route there stopped twice on an
+  untouched SE pin without an access point (DRT-1231); the ECO now also routes again the nets of
+  the cells beside each new cell (commit ff33ded), which no finished run has tried yet.
+- Slew over 320 ps on 215 pins at SS (worst 499.9 ps on the error unit's lane data). The global
+  route stage now repairs slew (102 misses, 133 buffers on the flow of f51e229) and so does the
+  ECO's functional pass (70 misses at its start, 53 buffers); no sign-off run has read the result.
+  The test pins of the top's clock gates stay over the limit at the ECO, since the resizer leaves
+  the nets under case analysis (test_mode) alone.
 - IR drop VDD 7.46%, VSS 10.14% against 2%. The new grid measured 1.85% and 2.62% on the earlier
   layout (runs/top_ir.rst), so VSS stays over; the rest follows from the VSS bumps starting 40 um
   from the west edge. The locked limits add the specification's 3 or 5 mW on top of each SRAM's
