@@ -55,7 +55,7 @@ if {[info exists eco_repair_design_modes] && $eco_mode in $eco_repair_design_mod
   set test_ports [get_ports -quiet {scan_enable test_mode}]
   if {[llength $test_ports]} { unset_case_analysis $test_ports }
   repair_design -verbose
-  if {[llength $test_ports]} { set_case_analysis 0 $test_ports }
+  if {[llength $test_ports]} { set_case_analysis [expr {$eco_mode eq "shift" ? 1 : 0}] $test_ports }
   report_check_types -max_slew -max_capacitance -violators > $reports/$eco_to.electrical_after.txt
   puts "eco: electrical repair done, reports $eco_to.electrical_before.txt and $eco_to.electrical_after.txt"
 }
