@@ -270,3 +270,25 @@ the last column has the tool's lines and the diagnosis.
      - 189 router markers and 80 shorts; 6 deck rules, 54 markers, on 344 windows
      - 11,836
      - top_rebuild.rst
+   * - fdeq_lane
+     - 542a52a
+     - GDS, whole sign-off on the build from an empty build folder (flow of 5d6c937): SIGNOFF PASS,
+       layout identical to the one before
+     - +47.0 (sign-off, SS)
+     - 0
+     - +7.8
+     - 0
+     - 0 (router and deck)
+     - 6,238
+     - top_rebuild2.rst
+   * - fdeq
+     - 19f185d
+     - detailed route on the build from an empty build folder (flow of f51e229); the ECO did not
+       finish before this record
+     - -22.8 (global route); +65.8 after the route stage (estimate)
+     - -189.4 (global route)
+     - -64.9 (route stage, before the ECO)
+     - 103 (84 on the first route)
+     - 52 (router, route stage)
+     - 11,954 (global route)
+     - top_rebuild2.rst

@@ -26,9 +26,13 @@ The top, with the flow changes made since e7003e0 (synthesis that keeps every RT
 denser M8 grid, balanced port leaves, the scan inputs' false path, slew repair after global route
 and in the ECO, and five route rounds in each ECO pass), reached detailed route with 52 router
 violations (13 on the layout of e7003e0), global-route overflow 84 and 103 after repair (129 and
-164), and setup -22.8 ps and hold -38.6 ps at global route. Its ECO stopped twice on a pin left
-without an access point (DRT-1231) and restarted each time, and it had not finished when this
-state was committed, so that layout has no views and no sign-off run yet. ECO_STATE
+164), and setup -22.8 ps and hold -38.6 ps at global route. Its ECO's detailed route stopped three times on a pin
+left without an access point (DRT-1231) and restarted each time, and the run was stopped after
+two hours in the functional pass, so that layout has no views and no sign-off run yet. The ECO
+now also routes again the nets of the cells beside each new cell (ff33ded) and repairs
+slew on the scan enable and test mode trees (8ee2503, d76129a); a second ECO run with those
+changes was still unfinished at this state.
+
 RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
 after the freeze with its reason. The history of the top's earlier builds is in runs/top_route.rst
 (first engine, SIGNOFF FAIL), runs/top_clock.rst, runs/top_room.rst and runs/top_routed.rst.
@@ -66,7 +70,7 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,421 flops (flow of e7003e0) | `scripts/scan_shift.py` on both final netlists, runs/top_rebuild.rst |
 | Flat timing across both levels | met | setup -748.1 ps at SS (scan inputs), -59.7 ps on the tap broadcast into lane 7; hold -27.2 ps at FF (lane outputs into the output pipeline), shift hold -34.2 ps (flow of e7003e0) (open); first routed top: -379.5 ps, -66.1 ps | `scripts/checks/flat_timing.py`, runs/top_rebuild.rst |
 | Block clock skew and insertion | 100 ps, 595 ps | at SS 193.2 ps, sinks 531.1 to 724.3 ps, the top's own registers 549.8 to 724.3 ps; 123.8 ps at FF (flow of e7003e0) (open) | `scripts/checks/clock_tree.tcl`, runs/top_rebuild.rst |
-| Top detailed route | clean | 52 router violations after the route stage's five rounds, 48 of them at the notch's inner corner (flow of f51e229), ECO_ROW; 13 after the route stage and 189 after the ECO on the flow of e7003e0 (open) | `make fdeq-route`, `make fdeq-final`, runs/top_rebuild2.rst, runs/top_rebuild.rst |
+| Top detailed route | clean | 52 router violations after the route stage's five rounds, 48 of them at the notch's inner corner (flow of f51e229), the ECO unfinished; 13 after the route stage and 189 after the ECO on the flow of e7003e0 (open) | `make fdeq-route`, `make fdeq-final`, runs/top_rebuild2.rst, runs/top_rebuild.rst |
 | Top setup at SS, routed | met | -730.7 ps, 49 endpoints, all from the scan inputs through their shift-mode hold padding (flow of e7003e0) (open) | top sign-off run, runs/top_rebuild.rst |
 | Top hold, routed, after the ECO | met | functional -17.0 ps at FF (57 endpoints, lane outputs into the output pipeline), shift -34.2 ps at FF (70 endpoints) (flow of e7003e0) (open) | same run |
 | Top static IR drop | 2% (the top's share of 3%) | VDD 7.46%, VSS 10.14% (flow of e7003e0, whose via stacks added about 11 mV); the grid of the next build measured 1.85% and 2.62% on the earlier layout in OpenROAD's analysis (open; estimates) | same run, runs/top_ir.rst |
