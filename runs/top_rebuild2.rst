@@ -110,8 +110,9 @@ error port registers (up to 392.8 ps), on buffers of the scan enable tree built 
 on two SRAM clock branches, which the resizer does not touch. It added 2,433 neighbouring nets to
 the 1,440 that the repair touched. Its first round
 went through without a stop and left 13,018 violations, against 4,163 without the neighbouring
-nets, and the second round was under way when this record was committed (10,691 at 20%). Whether
-the rounds converge and whether the router still stops on a pin are therefore not known yet.
+nets. The second round went through too and left 930 (398 without them). The three rounds after
+it were still to come when this record was committed, so whether they converge, and whether the
+router still stops on a pin, is not known yet.
 
 What was not run
 ----------------
