@@ -92,7 +92,11 @@ set_false_path -to [get_ports {scan_out[*]}]
 # (scripts/checks/scan_in_isolation.py proves both on the netlist). The exception names its
 # endpoints, since one given by -from alone leaves those pins without an arrival, which the timer
 # counts as unconstrained (before the scan stitch, the lanes' scan inputs).
-set_false_path -from [get_ports {scan_in[*]}] -to [all_registers -data_pins]
+set_false_path -from [get_ports {scan_in[*]}] -to [all_registers -clock dsp_clk -data_pins]
+# A chain whose first flop is on cfg_clk (dsp_seen_stage_n in the clock and reset unit) makes that
+# path a crossing from the dsp_clk-timed scan input, and a crossing gets a bound rather than a false
+# path. The bound is the scan ports' 5 ns, which the hold padding fits.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [all_registers -clock cfg_clk -data_pins]
 
 # Lane scan inputs
 # A lane's scan_in reaches only SI pins inside the lane, which capture nothing while scan_enable is
