@@ -10,6 +10,26 @@ set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_2_eco"}]
 
 load_stage $eco_from {ss ff}
+
+# A net named exactly like an instance (the top's region and delay buffers of the clock stage)
+# shares one index with it in the SPEF name map, and the timer then lost over 1,000 pins of the
+# top's routed parasitics (STA-1652). Such nets get a suffix, and the extraction reads the renamed
+# database.
+set instance_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] { dict set instance_names [$inst getName] 1 }
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+set extract_from $eco_from
+if {$renamed} {
+  set extract_from ${eco_to}_named
+  save_stage $extract_from
+}
+puts "eco: $renamed nets renamed apart from their instances"
 set clock_tree_built 1
 read_mode $eco_mode
 set_propagated_clock [all_clocks]
@@ -30,8 +50,8 @@ if {[llength $forced_gates]} {
 set_parasitics
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-exec env LEVEL=$level STAGE=$eco_from openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
-read_spef $build/$eco_from.spef
+exec env LEVEL=$level STAGE=$extract_from openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+read_spef $build/$extract_from.spef
 report_worst_slack -min > $reports/$eco_to.before.txt
 report_checks -path_delay min -group_path_count 20 -format end >> $reports/$eco_to.before.txt
 
@@ -78,7 +98,7 @@ foreach pin $endpoints {
   for {set round 0} {$round < 8} {incr round} {
     set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
     if {$slack >= $hold_margin} break
-    insert_buffer -buffer_cell [get_name $delay_cell] -load_pins $pin -buffer_name eco_hold_$added -net_name eco_hold_$added
+    insert_buffer -buffer_cell [get_name $delay_cell] -load_pins $pin -buffer_name eco_hold_$added -net_name eco_hold_net_$added
     incr added
   }
   puts [format "eco: %s hold slack %.1f ps" $name [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]]
