@@ -292,3 +292,34 @@ the last column has the tool's lines and the diagnosis.
      - 52 (router, route stage)
      - 11,954 (global route)
      - top_rebuild2.rst
+   * - fdeq
+     - 19f185d
+     - GDS and whole sign-off of the same build (flow of 0497f43, ECO by ``make fdeq-final``;
+       SDC with the crossing bound of the next commit): SIGNOFF OPEN
+     - -30.5 (sign-off, SS)
+     - -339.5
+     - -41.0 (shift, FF); functional hold met
+     - 103 (84 on the first route)
+     - 36 router markers at sign-off (35 at the notch's inner corner); 2 deck rules, 3 markers
+     - 11,849
+     - top_rebuild2.rst
+   * - fdeq
+     - 19f185d
+     - global route, trial with the notch's inner corner placed at 45% (not kept)
+     - -38.6 (global route)
+     - -303.7
+     - -21.4
+     - 183 (139 at the common region's south-west mouth)
+     - 
+     - 
+     - top_corner.rst
+   * - fdeq
+     - 19f185d
+     - global route, trial with both west mouths of the common region placed at 45% (not kept)
+     - -167.4 (global route)
+     - -873.4
+     - -4.3
+     - 271 (215 at the inner corner)
+     - 
+     - 
+     - top_corner.rst

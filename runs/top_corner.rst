@@ -1,0 +1,94 @@
+Lighter placement at the notch's inner corner
+=============================================
+
+The top of runs/top_rebuild2.rst had all of its global-route overflow at the notch's inner corner,
+and its sign-off (this page's last section) found nearly every router marker, every deck marker
+and most LVS shorts there too. We tried twice to give the corner more room by letting global
+placement fill it less, each time from the floorplan onwards on a second checkout of the flow of
+0497f43, and judged both at global route. Neither is in the flow.
+
+What the corner holds
+---------------------
+
+A count of standard-cell area in 10 um tiles of the global-route database showed the top-left
+corner of the common region (x 270 to 290 um, y 60 to 110 um) at 58 to 74% against the placer's
+target of 60%, mostly the engine's forward transform and the column 1 read-out. The row channel
+above lane 4 held 31 to 39%. The congestion report's misses there are horizontal, on M2, M4 and
+M6, where the row channel's wires to the west lanes and the east channel's wires meet the engine.
+
+Trials
+------
+
+Both trials also kept the error pins 4 um away from the inner corner on both notch edges, in place
+of 1 um, and renamed the clock nets that share a name with their buffer (see below).
+
+1. A partial placement blockage of 45% over x 240.6 to 312.6 um, y 85.2 to 110.2 um. The detailed
+   placer takes any blockage as a hard one: the placement check then failed on the 143 tap and
+   end cells under it (``DPL-0004 Placed in rows check failed (143)``), so the blockage was taken
+   off again after global placement. The corner came down to 26 to 42% after placement, and its
+   overflow from 91 to 21. But the engine moved to the common region's south-west mouth, where
+   the south band's wires leave to the west, and the overflow moved with it: 139 in x 240 to
+   280 um, y 0 to 20 um, 183 in all.
+2. A second blockage of the same density over that mouth (x 240.6 to 312.6 um, y 1.1 to
+   25.1 um). The overflow went back to the inner corner, 271 in all, and setup at global route
+   fell to -167.4 ps.
+
+.. list-table:: Global route, after repair
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Of it at the inner corner
+     - Setup after the tree (ps)
+     - Setup at global route (ps)
+     - Hold at global route (ps)
+   * - Flow of 0497f43 (runs/top_rebuild2.rst)
+     - 103 (84 before repair)
+     - 91
+     - -30.2
+     - -22.8
+     - -38.6
+   * - Trial 1, inner corner light
+     - 183 (170)
+     - 21
+     - -43.2
+     - -38.6
+     - -21.4
+   * - Trial 2, both mouths light
+     - 271 (261)
+     - 215
+     - -36.5
+     - -167.4
+     - -4.3
+
+Overflow is the global router's total after the repair at global route, with the total of the
+first route in brackets. The share at the inner corner (x 260 to 300 um, y 80 to 120 um) sums the
+congestion report's entries there, in the 20 um tiles of runs/top_rebuild2.rst.
+
+Diagnosis
+---------
+
+The cells at the corner are not the cause. The wires that pass the common region's two west
+mouths are: the tap broadcast, the read-out buses, the outputs of the middle lanes, the error bits
+of rows 0 to 3 and the south band's traffic. Spreading the engine only moves its own short nets
+into whichever mouth is left. A fix has to add horizontal tracks at the mouths or take wires out
+of them, for example a wider channel above lane 4, error registers for rows 1 to 3 that stay on
+the notch's west edge, or output registers for lanes 5 to 7 nearer the east channel's foot. None
+of these has been tried yet.
+
+A flow fault found on the way
+----------------------------
+
+The clock stage names some nets exactly like the buffer that drives them (the region buffers such
+as ``clock_region_common`` and the ``*_delay_N`` buffers), and the ECO's hand-inserted hold cells
+did the same (``eco_hold_N``). The SPEF name map then gives one index to both, and the ECO's
+timer dropped over 1,000 pins of the routed parasitics, among them clock nets of the common
+region::
+
+    [WARNING STA-1652] build/fdeq/5_route.spef line 284269, pin gates_delay_26:10 not found.
+    [WARNING STA-1652] build/fdeq/5_route.spef line 448079, pin clock_region_common:28 not found.
+
+The final views rename such nets, so sign-off reads whole parasitics. The ECO now renames them
+before its extraction, and its hold cells' nets get their own names. The trials above carried a
+rename at the end of the clock stage instead, which the ECO's fix makes unnecessary. On the
+route database the ECO's rename finds 151 such nets and leaves none.

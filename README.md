@@ -7,31 +7,20 @@ input, and adapts the taps once every 1,024 cycles through a constrained gradien
 FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened levels: the lane
 `fdeq_lane` (eight instances) and the top `fdeq`.
 
-![Routed top, flow of e7003e0 (runs/top_rebuild.rst)](runs/fdeq_route.png)
+![Routed top, flow of 0497f43 (runs/top_rebuild2.rst)](runs/fdeq_route.png)
 
 **State: the lane is signed off; the block is not.** The lane (`fdeq_lane`) is routed to GDS and
-its whole `signoff run` ends in SIGNOFF PASS, with the same figures on a rebuild from a clean
-build folder. The top is routed to GDS on the flow of commit e7003e0, and its whole `signoff run`
-ends in SIGNOFF OPEN: 21 checks pass, and rtl, routing, ir, drc, lvs, slack, clocks and
-electrical stand open in signoff/pending with their figures (runs/top_rebuild.rst). With five
-rounds of the detailed router and two in each ECO pass, 189 router violations are left after the
-ECO (6,022 on the layout before), 67 LVS shorts (766) and 54 markers of the DRC deck on six rules
-(18,932 V6 spacings alone before the grid's via stacks changed). Setup at SS misses only on the
-scan inputs, whose shift-mode hold padding (1.45 ns at SS) does not fit the 100 ps that the
-functional SDC gives a static scan input.
-
-Both levels were then built again from an empty build folder on the flow of commit f51e229
-(runs/top_rebuild2.rst). The lane came out identical and signed off again with the same figures.
-The top, with the flow changes made since e7003e0 (synthesis that keeps every RTL register, the
-denser M8 grid, balanced port leaves, the scan inputs' false path, slew repair after global route
-and in the ECO, and five route rounds in each ECO pass), reached detailed route with 52 router
-violations (13 on the layout of e7003e0), global-route overflow 84 and 103 after repair (129 and
-164), and setup -22.8 ps and hold -38.6 ps at global route. Its ECO's detailed route stopped three times on a pin
-left without an access point (DRT-1231) and restarted each time, and the run was stopped after
-two hours in the functional pass, so that layout has no views and no sign-off run yet. The ECO
-now also routes again the nets of the cells beside each new cell (ff33ded) and repairs
-slew on the scan enable and test mode trees (8ee2503, d76129a); a second ECO run with those
-changes was still unfinished at this state.
+its whole `signoff run` ends in SIGNOFF PASS, with the same figures on every rebuild, the last on
+this layout's build. The top was built from an empty build folder on the flow of commit 0497f43
+and routed to GDS, ECO included (runs/top_rebuild2.rst). Its whole `signoff run` ends in SIGNOFF
+OPEN: routing, lvs, drc, ir, slack, clocks and electrical stand open in signoff/pending with their
+figures, and every other check passes. Against the layout before it (flow of e7003e0,
+runs/top_rebuild.rst), setup at SS went from -730.7 ps to -30.5 ps, functional hold at FF from
+-17.0 ps to met, router markers from 189 to 36, LVS shorts from 67 to 8, deck markers from 54 to
+3, slew misses from 215 to 75 pins, and static drop from 10.14% to 2.62% on VSS (VDD now within its
+2%). Nearly all of the remaining router, LVS and deck markers lie at the notch's inner corner,
+where the global route's overflow lies too. Two trials that placed the corner more loosely moved
+the overflow to the common region's other mouth or made it worse (runs/top_corner.rst).
 
 RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
 after the freeze with its reason. The history of the top's earlier builds is in runs/top_route.rst
@@ -54,7 +43,7 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Lane utilization at start | 58% | 58.3% | `scripts/checks/utilization.tcl` |
 | Block utilization at start | 52% | 50.1% of the L core with the smaller engine and the 12.96 um east channel (52.6% with the first engine), 1.9 points under the start and inside the floorplan check's 2 points (open) | `scripts/checks/utilization.tcl` on the rebuilt top's floorplan |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
-| Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes; again on the rebuild from an empty build folder (26 checks, flow of 5d6c937, same figures) | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass), runs/top_rebuild2.rst |
+| Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes; again on the rebuild from an empty build folder (26 checks, flow of 5d6c937) and on the flow of 0497f43, same figures | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass), runs/top_rebuild2.rst |
 | Lane static IR drop | 1% (the lane's share of 3%) | 0.72% at 25.9 mW | same run |
 | Lane DRC and routing | clean | 0 router violations, 0 DRC; no wire on M6 | same run |
 | Lane hold buffers | under 10% of cell area | 1.44% (90.2 um2, 884 cells) | `scripts/checks/hold_buffers.tcl build/fdeq_lane/final.odb` |
@@ -64,35 +53,32 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +43.8 ps, hold +9.3 ps; flow of f51e229) | `make fdeq-place`, runs/top_rebuild2.rst |
 | Top global-route overflow | none | 84 before repair and 103 after it, all at the notch's inner corner (flow of f51e229); 129 and 164 on the flow of e7003e0 (open) | `make fdeq-groute`, runs/top_rebuild2.rst |
 | Top setup and hold at SS and FF, global route | met | setup -22.8 ps (TNS -189.4 ps), hold -38.6 ps, left to the routed ECO (flow of f51e229); -13.0 ps and -26.1 ps on the flow of e7003e0 (open) | `make fdeq-groute`, runs/top_rebuild2.rst |
-| Lane port arrival | 245 ps | 386.5 to 402.3 ps, set by the top registers' 697.3 ps (against 595) less the lane's own 299 ps; the engine's 62 gated groups 620.7 to 663.1 ps against 633.2 ps ungated (open) | top clock stage, runs/top_clock.rst |
+| Lane port arrival | 245 ps | 327.3 to 355.2 ps at SS (far port u_lane5); the lanes' registers follow at 642.9 ps mean and the top's own at 597.0 ps (flow of 0497f43) (open) | `scripts/checks/clock_tree.tcl`, runs/top_rebuild2.rst |
 | Top setup at SS, clock stage | met | -30.2 ps (TNS -197.6 ps); hold +9.7 ps after 5,169 hold delay cells (flow of f51e229) (open) | `make fdeq-cts`, runs/top_rebuild2.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
-| Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,421 flops (flow of e7003e0) | `scripts/scan_shift.py` on both final netlists, runs/top_rebuild.rst |
-| Flat timing across both levels | met | setup -748.1 ps at SS (scan inputs), -59.7 ps on the tap broadcast into lane 7; hold -27.2 ps at FF (lane outputs into the output pipeline), shift hold -34.2 ps (flow of e7003e0) (open); first routed top: -379.5 ps, -66.1 ps | `scripts/checks/flat_timing.py`, runs/top_rebuild.rst |
-| Block clock skew and insertion | 100 ps, 595 ps | at SS 193.2 ps, sinks 531.1 to 724.3 ps, the top's own registers 549.8 to 724.3 ps; 123.8 ps at FF (flow of e7003e0) (open) | `scripts/checks/clock_tree.tcl`, runs/top_rebuild.rst |
-| Top detailed route | clean | 52 router violations after the route stage's five rounds, 48 of them at the notch's inner corner (flow of f51e229), the ECO unfinished; 13 after the route stage and 189 after the ECO on the flow of e7003e0 (open) | `make fdeq-route`, `make fdeq-final`, runs/top_rebuild2.rst, runs/top_rebuild.rst |
-| Top setup at SS, routed | met | -730.7 ps, 49 endpoints, all from the scan inputs through their shift-mode hold padding (flow of e7003e0) (open) | top sign-off run, runs/top_rebuild.rst |
-| Top hold, routed, after the ECO | met | functional -17.0 ps at FF (57 endpoints, lane outputs into the output pipeline), shift -34.2 ps at FF (70 endpoints) (flow of e7003e0) (open) | same run |
-| Top static IR drop | 2% (the top's share of 3%) | VDD 7.46%, VSS 10.14% (flow of e7003e0, whose via stacks added about 11 mV); the grid of the next build measured 1.85% and 2.62% on the earlier layout in OpenROAD's analysis (open; estimates) | same run, runs/top_ir.rst |
-| Block hold buffers | under 10% of cell area | 2.37% in all, top 6.24% (754.5 um2), lane 1.44%; SRAM pins 0.1% of it (flow of e7003e0) | `scripts/checks/hold_buffers.tcl`, runs/top_rebuild.rst |
-| Top SLVT share | at most 25% | 10.80% (8,023 of 74,282 cells, flow of e7003e0) | `scripts/checks/slvt_share.tcl`, runs/top_rebuild.rst |
-| Top, routed and signed off | SIGNOFF PASS | SIGNOFF OPEN, not signed off (21 checks pass; rtl, routing, ir, drc, lvs, slack, clocks and electrical open; flow of e7003e0); first engine: SIGNOFF FAIL | `signoff run signoff/fdeq.toml`, runs/top_rebuild.rst |
+| Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,463 flops (flow of 0497f43) | `scripts/scan_shift.py` on both final netlists, runs/top_rebuild2.rst |
+| Flat timing across both levels | met | setup -66.6 ps at SS (152 endpoints, the input port registers), -52.1 ps on the tap broadcast into lane 3; functional hold met at every corner (+1.3 ps at FF); shift hold -41.0 ps at FF (scan inputs) (flow of 0497f43) (open); flow of e7003e0: -748.1 ps, hold -27.2 ps | `scripts/checks/flat_timing.py`, runs/top_rebuild2.rst |
+| Block clock skew and insertion | 100 ps, 595 ps | at SS 217.9 ps, sinks 501.1 to 719.1 ps (SRAM clock pins earliest, engine registers latest); 143.0 ps at FF (flow of 0497f43) (open) | `scripts/checks/clock_tree.tcl`, runs/top_rebuild2.rst |
+| Top detailed route | clean | 36 router markers at sign-off, 35 of them at the notch's inner corner (flow of 0497f43); 52 after the route stage and 94 after the ECO in the router's own count (open); 189 on the flow of e7003e0 | `make fdeq-final`, runs/top_rebuild2.rst |
+| Top setup at SS, routed | met | -30.5 ps, 30 endpoints, TNS -339.5 ps, all at input port registers against their port's mean arrival (flow of 0497f43) (open); -730.7 ps on the flow of e7003e0 | top sign-off run, runs/top_rebuild2.rst |
+| Top hold, routed, after the ECO | met | functional met at every corner; shift -41.0 ps at FF (9 endpoints, scan inputs), output hold -4.3 ps on 16 reg_rdata ports (flow of 0497f43) (open) | same run |
+| Top static IR drop | 2% (the top's share of 3%) | VDD within 2%, VSS 2.62% at u_acc0 on the west edge (flow of 0497f43) (open; estimates); VDD 7.46%, VSS 10.14% on the flow of e7003e0 | same run, runs/top_ir.rst |
+| Block hold buffers | under 10% of cell area | 2.34% in all, top 6.07% (735.3 um2, 7,208 cells), lane 1.44%; SRAM pins 0.5% of the top's (flow of 0497f43) | `scripts/checks/hold_buffers.tcl`, runs/top_rebuild2.rst |
+| Top SLVT share | at most 25% | 10.93% (8,125 of 74,362 cells, flow of 0497f43) | `scripts/checks/slvt_share.tcl`, runs/top_rebuild2.rst |
+| Top, routed and signed off | SIGNOFF PASS | SIGNOFF OPEN, not signed off (routing, lvs, drc, ir, slack, clocks and electrical open; flow of 0497f43 with the SDC of the commit that records it); flow of e7003e0: SIGNOFF OPEN; first engine: SIGNOFF FAIL | `signoff run signoff/fdeq.toml`, runs/top_rebuild2.rst |
 
-The lane's figures come from its sign-off run on commit 9437693 (RTL of 542a52a). They were
-reproduced exactly by a rebuild and a whole sign-off run on commit ec180e8 (setup +47.02 ps, hold
-+7.78 ps, 25.891 mW), and once more into build/signoff/fdeq_lane on the flow of ae93f1d. The figures marked "first routed top" or "first engine" come from the top's
-detailed route, views and first sign-off run on the flow of commit 0176e07 with the RTL of 542a52a.
-The top's present figures come from the RTL of 19f185d on the flow of commit e7003e0: its clock
-stage, global route, detailed route, ECO, own checks and whole sign-off run (runs/top_rebuild.rst;
-the sign-off figures in runs/signoff.csv were written by that run). Figures named "flow of
-ae93f1d" come from the layout before it (runs/top_room.rst, runs/top_routed.rst), the runs on the
-8.10 um east channel from the flow of commits 60be940 to a5e0dfd (runs/top_clock.rst), and the
-earlier global routes from commit 13e8302 (runs/top_replace.rst). Figures named "flow of f51e229" come
-from the build of both levels from an empty build folder on that commit, whose top stages ran
-through detailed route (runs/top_rebuild2.rst); the lane's second sign-off run in it was made on
-commit 5d6c937, with the lane's layout identical. The flow changes after e7003e0 have no sign-off
-run yet: the synthesis and the `rtl` check were judged on a placed database, and the grid in
-OpenROAD's drop analysis of the earlier routed layout.
+The top's present figures, named "flow of 0497f43", come from the build of both levels from an
+empty build folder: the top's stages through detailed route ran on the flow of f51e229, whose
+files for those stages are the same at 0497f43; the ECO and the views ran by `make fdeq-final` on
+0497f43; the own checks and the whole sign-off runs of both levels ran on the commit that records
+them, whose functional SDC adds a crossing bound for the scan inputs that the layout was built
+without (runs/top_rebuild2.rst). The sign-off figures in runs/signoff.csv were written by those
+runs. Figures named "flow of e7003e0" come from the layout before it (runs/top_rebuild.rst), and
+"first routed top" or "first engine" from the top's first sign-off on the flow of 0176e07 with
+the RTL of 542a52a. The lane's figures come from its sign-off run on commit 9437693 (RTL of
+542a52a), reproduced exactly by every rebuild and sign-off run since. Earlier records are
+runs/top_room.rst and runs/top_routed.rst (flow of ae93f1d), runs/top_clock.rst (the 8.10 um east
+channel, flow of 60be940 to a5e0dfd) and runs/top_replace.rst (global routes of 13e8302).
 
 BLOCK_BINS is 64. SRAM-based figures rest on typical-only SRAM views and are estimates. Run records
 are in runs/, with the table of runs in runs/runs.rst. runs/signoff.csv, which the sign-off's record
@@ -101,45 +87,31 @@ check compares against, is written by a run with `--record`, or from a run's rep
 
 ## Open items
 
-Figures are from the layout on the flow of e7003e0 unless they say otherwise.
+Figures are from the layout on the flow of 0497f43 unless they say otherwise.
 
-- Setup at SS misses by 730.7 ps on the scan inputs alone. Each chain's first flop carries the
-  shift mode's hold padding from the pin (about 450 ps at FF, 1.45 ns at SS), and the functional
-  SDC gives a static scan input 100 ps from the mean clock arrival. A scan input reaches only SI
-  pins, which capture nothing while scan_enable is low, so the functional SDC now has a false
-  path from the scan inputs to register data pins, with its proof in `make check-scan-in`; the
-  build of f51e229 carries it, and its layout has no sign-off run yet. Behind the scan inputs, flat timing finds functional misses of up to 82.1 ps in the
-  engine's last butterfly (`u_engine.u_butterfly_k.upper_i`) and 59.7 ps on the tap broadcast
-  into lane 7, which the ECO, a hold repair only, does not touch.
-- Hold at FF misses by 17.0 ps on the lane boundary (lane 4's outputs into the output pipeline),
-  where the ECO read +10.0 ps: the flow's stages read the lane's slow view at every corner. The ECO
-  now reads each corner's own view; the other stages still do not.
-- Routing: 189 router violations and 80 shorts after the ECO, 67 LVS shorts, mostly in the south
-  band at x 376 to 398 um and at the lane SRAMs' read data along the west edge. DRC: 54 markers on
-  six rules, 42 of them V7 at one place (165.8, 204.5). On the flow of f51e229 the route stage left
-  52 violations, 48 of them at the notch's inner corner (x 280 to 320 um, y 80 to 120 um), where
-  all of the global route's overflow lies too. The ECO's detailed route there stopped twice on an
-  untouched SE pin without an access point (DRT-1231); the ECO now also routes again the nets of
-  the cells beside each new cell (commit ff33ded), which no finished run has tried yet.
-- Slew over 320 ps on 215 pins at SS (worst 499.9 ps on the error unit's lane data). The global
-  route stage now repairs slew (102 misses, 133 buffers on the flow of f51e229) and so does the
-  ECO's functional pass (70 misses at its start, 53 buffers); no sign-off run has read the result.
-  The test pins of the top's clock gates stay over the limit at the ECO, since the resizer leaves
-  the nets under case analysis (test_mode) alone.
-- IR drop VDD 7.46%, VSS 10.14% against 2%. The new grid measured 1.85% and 2.62% on the earlier
-  layout (runs/top_ir.rst), so VSS stays over; the rest follows from the VSS bumps starting 40 um
-  from the west edge. The locked limits add the specification's 3 or 5 mW on top of each SRAM's
-  Liberty power, about 8.84 mW an SRAM where the specification assumes 3 mW.
-- Port skew 49.8 ps against 47.05 ps; the clock stage now balances the port registers' leaves
-  (at the clock stage 676 to 727 ps for the input registers, mean 706 ps, against 692 to 768 ps),
-  not yet routed. Clock slew 92 ps on four forward-transform registers 90 um from their leaf.
-- Block skew 193.2 ps against 100 ps and the clock plan (design review R15): the lane ports
-  arrive at 334 to 368 ps, not 245 ps, because one lane layout serves both columns and a west
-  lane's clock pin lies 125 um from the trunk; the top balances its registers against the lanes,
-  so the block's insertion is about 640 ps against 595 ps. The lane's own tree measures 299 ps,
-  not 350 ps.
-- Sign-off's `rtl` check fails on the layout of e7003e0 (314 registers); the next build's
-  synthesis fixes it, which passed on that netlist's placed database (runs/top_rtl_check.rst).
+- The notch's inner corner. All of the global route's overflow (103) lies there, and so do 35 of
+  the 36 router markers (all 16 shorts among them, which give the 8 LVS shorts) and the 3 deck
+  markers at sign-off, and the worst slew
+  (635 ps on an output pipeline net that goes round the corner) and clock slew (193.2 ps at TT on
+  one engine register). Placing the corner more loosely did not help (runs/top_corner.rst): the
+  wires through the common region's west mouths are the cause, and the next floorplan has to add
+  tracks there or take wires out.
+- Setup at SS misses by 30.5 ps on 30 input port registers, whose clock arrives up to 61 ps
+  before their port's mean (port skew 60.9 ps against 47.05 ps). Flat timing also finds 52.1 ps
+  on the tap broadcast into lane 3.
+- Shift hold at FF misses by 41.0 ps on the scan inputs of chains 13 and 14, whose padding falls
+  short, and output hold by 4.3 ps on 16 reg_rdata ports. The ECO's timer lost over 1,000 pins of
+  parasitics to nets named like their buffers; the ECO now renames them before it extracts, which
+  no run has used yet.
+- Slew over 320 ps on 75 pins at SS. The ECO buffers long nets on estimated wires, and where the
+  routes detour round the corner they come out longer.
+- Static drop on VSS 2.62% against 2%, at the west lane SRAMs. The locked limits add the
+  specification's 3 or 5 mW on top of each SRAM's Liberty power, about 8.84 mW an SRAM where the
+  specification assumes 3 mW.
+- Block skew 217.9 ps against 100 ps and the clock plan (design review R15): the lane ports
+  arrive at 327 to 355 ps, not 245 ps, because one lane layout serves both columns and a west
+  lane's clock pin lies 125 um from the trunk; the lane's own tree measures 300 ps, not 350 ps,
+  and its SRAMs run 21 to 102 ps ahead of its registers against 40 +- 28 ps.
 - The lane clock gates' enables come from flops that stand beside the gates. They missed setup by
   98.1 ps before the clock stage's repair, which closed them, and a register clocked at the trunk,
   or an exception with its proof, is still open.
@@ -149,6 +121,8 @@ Figures are from the layout on the flow of e7003e0 unless they say otherwise.
 - Each lane's `bin_out_first` and `bin_out_valid` outputs (eight flops a lane) reach no top logic;
   three lane mutants survive there. The change waits for the next rebuild of both levels
   (runs/rtl_freeze.rst).
+- `make signoff` from a clean checkout has not been run on this flow. The SDC and the ECO changed
+  after this layout was built, so the next build runs every top stage again.
 
 ## Layout
 
