@@ -72,9 +72,16 @@ The cells at the corner are not the cause. The wires that pass the common region
 mouths are: the tap broadcast, the read-out buses, the outputs of the middle lanes, the error bits
 of rows 0 to 3 and the south band's traffic. Spreading the engine only moves its own short nets
 into whichever mouth is left. A fix has to add horizontal tracks at the mouths or take wires out
-of them, for example a wider channel above lane 4, error registers for rows 1 to 3 that stay on
-the notch's west edge, or output registers for lanes 5 to 7 nearer the east channel's foot. None
+of them, for example a wider channel above lane 4, a path for row 0's error bits that does not
+turn the corner, or output registers for lanes 5 to 7 nearer the east channel's foot. None
 of these has been tried yet.
+
+A look at the error unit on the routed layout of runs/top_rebuild2.rst points the same way. The
+distribution registers for lanes 1 to 3 stand in the trunk channel and those for lanes 5 to 7 in
+the east channel, beside their lanes. Those for lanes 0 and 4, whose pins are on the notch's south
+edge (x 302 to 431 um), stand at x 134 to 334 um and y 63 to 112 um, reaching the corner, and
+lane 1's port registers start at the corner (y 110 to 153 um). So 128 error bits
+from the south edge turn the corner on their way west to the two row-0 lanes.
 
 A flow fault found on the way
 ----------------------------
