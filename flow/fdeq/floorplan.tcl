@@ -180,23 +180,28 @@ proc place_notch_port {port edge position layer} {
   }
   place_pin -pin_name $port -layer $layer -location $location -pin_size $size -placed_status
 }
+# No error pin stands within 4 um of the notch's inner corner. With row 1's first pin 0.23 um above
+# the corner and row 0's first 2.5 um beside it, the router left its shorts at the corner, where the
+# die's edge turns and the pins of both edges meet the east channel's foot.
+set corner_clearance 4.0
 for {set row 1} {$row < 4} {incr row} {
   set y [lindex $lane_y $row]
   set ports {}
   foreach lane [list $row [expr {$row + 4}]] {
     for {set bit [expr {64 * $lane}]} {$bit < 64 * $lane + 64} {incr bit} { lappend ports "err_data\[$bit\]" }
   }
-  set step [expr {($lane_height - 2.0) / [llength $ports]}]
+  set from [expr {max($y + 1.0, $notch_bottom + $corner_clearance)}]
+  set step [expr {($y + $lane_height - 1.0 - $from) / [llength $ports]}]
   set index 0
   foreach port $ports {
-    place_notch_port $port notch_west [expr {$y + 1.0 + ($index + 0.5) * $step}] $pin_layer_horizontal
+    place_notch_port $port notch_west [expr {$from + ($index + 0.5) * $step}] $pin_layer_horizontal
     incr index
   }
 }
 set ports [port_names {err_valid err_first err_tag[*]}]
 for {set bit 0} {$bit < 64} {incr bit} { lappend ports "err_data\[$bit\]" }
 for {set bit 256} {$bit < 320} {incr bit} { lappend ports "err_data\[$bit\]" }
-set from [expr {$notch_left + 1.0}]
+set from [expr {$notch_left + $corner_clearance}]
 set step [expr {($right - 1.0 - $from) / [llength $ports]}]
 set index 0
 foreach port $ports {
