@@ -28,3 +28,9 @@ set eco_repair_design_modes {func}
 
 # Nets of the cells beside each new cell are routed again too (flow/lib/eco.tcl)
 set eco_route_neighbours 1
+
+# Hold cells on paths that miss setup by less than 40 ps are trimmed where hold at FF has room
+# (flow/lib/eco.tcl). The margin is wide because sign-off read in_data[399] 29.4 ps worse at SS
+# than this stage's own extraction did.
+set eco_trim_hold_modes {func}
+set eco_trim_setup_margin 40

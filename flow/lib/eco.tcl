@@ -79,6 +79,97 @@ if {[info exists eco_repair_design_modes] && $eco_mode in $eco_repair_design_mod
   report_check_types -max_slew -max_capacitance -violators > $reports/$eco_to.electrical_after.txt
   puts "eco: electrical repair done, reports $eco_to.electrical_before.txt and $eco_to.electrical_after.txt"
 }
+# Hold cells that cost setup
+# The hold repair before routing put up to three HB4 cells (about 430 ps at SS) on input port
+# paths whose hold at FF then kept 80 ps of room, and those paths missed setup at SS. On each
+# endpoint that misses setup by the level's margin (eco_trim_hold_modes, eco_trim_setup_margin),
+# the hold cells on its path are taken out, the slowest first, while the path's hold slack at FF
+# keeps the hold margin and 10 ps more. Only cells whose output reaches that endpoint alone are
+# taken. The hold repair below then times what is left.
+set trimmed_nets [dict create]
+if {[info exists eco_trim_hold_modes] && $eco_mode in $eco_trim_hold_modes} {
+  # Delay of each hold cell on a path, from the arrivals at its input and output. A query
+  # deletes the paths of the one before, so each path is read out before the next.
+  proc hold_cell_delays {path} {
+    set delays {}
+    set last_pin ""
+    set last_arrival 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$last_pin ne "" && ![get_property $pin is_port] && ![get_property $last_pin is_port]} {
+        set inst [get_cells -of_objects $pin]
+        if {[get_full_name $inst] eq [get_full_name [get_cells -of_objects $last_pin]] \
+              && [string match HB* [get_property $inst ref_name]]} {
+          dict set delays [get_full_name $inst] [expr {$arrival - $last_arrival}]
+        }
+      }
+      set last_pin $pin
+      set last_arrival $arrival
+    }
+    return $delays
+  }
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $eco_trim_setup_margin] {
+    lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack] [hold_cell_delays $path]]
+  }
+  set plan {}
+  set endpoints 0
+  foreach miss $misses {
+    lassign $miss endpoint slack ss_delays
+    if {![dict size $ss_delays]} continue
+    set need [expr {$eco_trim_setup_margin - $slack}]
+    set hold_path [lindex [find_timing_paths -path_delay min -corner ff -to [get_pins $endpoint]] 0]
+    if {$hold_path eq ""} continue
+    set room [expr {[get_property $hold_path slack] - $hold_margin - 10}]
+    set ff_delays [hold_cell_delays $hold_path]
+    if {$room <= 0} continue
+    set candidates {}
+    dict for {name ss} $ss_delays {
+      if {[dict exists $ff_delays $name]} { lappend candidates [list $name $ss [dict get $ff_delays $name]] }
+    }
+    set chosen {}
+    set gained 0.0
+    foreach entry [lsort -real -decreasing -index 1 $candidates] {
+      if {$gained >= $need} break
+      lassign $entry name ss ff
+      if {$ff > $room} continue
+      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      if {[llength [get_fanout -from $output -endpoints_only -flat]] != 1} continue
+      lappend chosen $name
+      set room [expr {$room - $ff}]
+      set gained [expr {$gained + $ss}]
+    }
+    if {[llength $chosen]} {
+      lappend plan {*}$chosen
+      incr endpoints
+    }
+  }
+  set trimmed 0
+  foreach name [lsort -unique $plan] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no hold cell $name" }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} continue
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    puts "eco: hold cell $name taken out"
+    odb::dbInst_destroy $inst
+    if {[$output getWire] ne "NULL"} { odb::dbWire_destroy [$output getWire] }
+    odb::dbNet_destroy $output
+    dict set trimmed_nets [$input getName] 1
+    incr trimmed
+  }
+  puts "eco: $trimmed hold cells taken out on $endpoints endpoints that missed setup"
+}
+
 # The repair goes on while a pass over the failing endpoints adds a buffer. Its pass limit counts
 # endpoints, so it stops after the pass that reaches 5,000, and the loop below mends what is left.
 unset_dont_use $hold_cells
@@ -128,6 +219,12 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
+}
+
+# Nets that a removed hold cell joined
+dict for {name flag} $trimmed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
 }
 
 # Where the level asks for it (eco_route_neighbours), the nets of the cells that abut a new or
