@@ -323,3 +323,33 @@ the last column has the tool's lines and the diagnosis.
      - 
      - 
      - top_corner.rst
+   * - fdeq
+     - 19f185d
+     - global route, error pins 4 um off the notch's inner corner (kept)
+     - -13.8 (global route)
+     - -39.9
+     - -14.1
+     - 70 (62 on the first route), 4 at the inner corner
+     - 
+     - 11,923
+     - top_corner.rst
+   * - fdeq
+     - 19f185d
+     - global route, trial with the pins off the corner and the channels beside it at 30% (not kept)
+     - -2.9 (global route)
+     - -6.9
+     - -22.5
+     - 69 (69), 26 at the common region's south-west mouth
+     - 
+     - 11,930
+     - top_corner.rst
+   * - fdeq
+     - 19f185d
+     - global route, trial with the pins off the corner, port balancing and 40 ps of margin into the lanes (not kept)
+     - -18.4 (global route, with the margin)
+     - -180.2
+     - -18.2
+     - 86 (53)
+     - 
+     - 11,873
+     - top_corner.rst

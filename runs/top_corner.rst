@@ -99,3 +99,82 @@ The final views rename such nets, so sign-off reads whole parasitics. The ECO no
 before its extraction, and its hold cells' nets get their own names. The trials above carried a
 rename at the end of the clock stage instead, which the ECO's fix makes unnecessary. On the
 route database the ECO's rename finds 151 such nets and leaves none.
+
+Error pins off the corner
+-------------------------
+
+The sign-off of runs/top_rebuild2.rst put its router shorts, deck markers and LVS shorts within
+1.5 um of the die's inner corner (288.5 to 289.7, 111.1 to 111.7 um), and the first error pin of
+row 1 stood exactly there::
+
+    - err_data[64] + NET err_data[64] + DIRECTION INPUT + USE SIGNAL
+        + LAYER M4 ( -120 -12 ) ( 120 12 )
+        + PLACED ( 289536 111468 ) N ;
+
+That is 0.23 um above the corner of the die at y = 111.24 um, and row 0's first pin on the south
+edge stood 2.5 um beside it. The error pins of both notch edges now start 4 um from the corner.
+Three trials ran from the floorplan to global route with that change, side by side at the flow's
+thread counts, on the flow of the commit that records them:
+
+A. The pins alone. This is the flow's floorplan now.
+B. The pins, and a partial blockage of 30% over the channels beside the corner (x 262.6 to
+   288.6 um, y 80.2 to 110.2 um) during global placement only, outside the common region.
+C. The pins, port-register balancing in the clock stage with a shorter reach and up to 20
+   rounds, and 40 ps of setup margin at the lanes' clock pins in the clock and global-route
+   repairs, against the flat timing miss on the tap broadcast into lane 3.
+
+.. list-table:: Global route, after repair
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - At the inner corner
+     - Setup at global route (ps)
+     - Hold at global route (ps)
+     - Standard cells (um2)
+   * - Flow of 0497f43 (runs/top_rebuild2.rst)
+     - 103 (84)
+     - 91
+     - -22.8
+     - -38.6
+     - 
+   * - A, pins 4 um off the corner (kept)
+     - 70 (62)
+     - 4
+     - -13.8 (TNS -39.9)
+     - -14.1
+     - 11,923
+   * - B, A and the channels light
+     - 69 (69)
+     - 0
+     - -2.9 (TNS -6.9)
+     - -22.5
+     - 11,930
+   * - C, A and the clock-stage changes
+     - 86 (53)
+     - 5
+     - -18.4, with the 40 ps margin (TNS -180.2)
+     - -18.2
+     - 11,873
+
+The share at the inner corner sums the congestion report's entries in x 280 to 300 um, y 110 to
+120 um. With the pins off the corner, the overflow of A lies at the east end of the row channel
+above lane 4 (x 250 to 280 um, y 80 to 110 um), away from the die's edge. B spread its overflow
+between that channel (x 240 to 260 um) and the common region's south-west mouth (x 250 to 280 um,
+y 0 to 20 um), along the die's south edge. C's clock-stage balancing gave the same port registers
+as A's (193 groups at 627.5 to 654.5 ps against 642.1), since the stock rounds also settled in
+three on this placement; its setup margin cost 16 more overflow. A went on to detailed route, as
+the one whose overflow stays off the die's edge.
+
+In all three the worst setup path at global route (outside the cfg domain) is an input port
+register behind three HB4 hold cells, about 430 ps of delay at SS::
+
+    330.0 1009.5 v input external delay
+    148.0 1164.4 v hold28397/Y (HB4xp67_ASAP7_75t_R)
+    166.5 1330.9 v hold24061/Y (HB4xp67_ASAP7_75t_R)
+     43.1 1374.0 v input17785/Y (BUFx2_ASAP7_75t_L)
+    115.6 1489.6 v hold24062/Y (HB4xp67_ASAP7_75t_R)
+                             -13.7   slack (VIOLATED)
+
+On the routed top of runs/top_rebuild2.rst, the same kind of path (in_data[399]) kept 82.9 ps of
+hold slack at FF, so these cells overshoot the hold that they serve.
