@@ -1,0 +1,37 @@
+Top rebuilt with the error pins off the notch's corner
+======================================================
+
+The top was built again from the floorplan on the flow of a6124b1, whose floorplan starts the
+error pins of both notch edges 4 um from the notch's inner corner (runs/top_corner.rst), with the
+functional SDC of 212ad6f and the ECO's net rename of 2df5375, which no layout had used yet. Its
+ECO ran on the flow of b9ec91a, which also takes out hold cells on paths that miss setup where
+hold at FF has room. The lane's stages did not change. Its ECO ran again for the new ECO script
+and gave the same database, netlist, DEF, abstract and Liberty views (the SPEF differs in its
+date line only), and its whole `signoff run` again ended in SIGNOFF PASS with 26 checks (setup
++47.02 ps, hold +7.78 ps, 25.891 mW).
+
+Stages
+------
+
+The top ran at 8 threads and its detailed route at 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Global placement, placement
+     - 5 min, 3 min
+     - 1,741 buffers taken off port nets and 1,684 port cells moved beside their pins
+   * - Clock tree
+     - 16 min
+     - setup -27.6 ps (TNS -223.9 ps, the cfg domain's register port), hold +9.8 ps; 5,037 hold
+       cells; 193 port-register groups at 627.5 to 654.5 ps against 642.1 ps after 3 rounds
+   * - Global route
+     - 18 min
+     - overflow 62, then 70 after repair (103 before the pins moved); 84 slew misses mended with
+       113 buffers; setup -13.8 ps (TNS -39.9 ps), hold -14.1 ps
+   * - Detailed route
+     - 49 min
+     - 25,000, 3,486, 2,300, 82 and 4 violations in five rounds (52 before the pins moved)

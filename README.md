@@ -22,6 +22,13 @@ runs/top_rebuild.rst), setup at SS went from -730.7 ps to -30.5 ps, functional h
 where the global route's overflow lies too. Two trials that placed the corner more loosely moved
 the overflow to the common region's other mouth or made it worse (runs/top_corner.rst).
 
+A new build of the top, with the error pins of both notch edges starting 4 um from the inner
+corner (flow of a6124b1), has reached detailed route: global-route overflow 70 after repair
+(103 before), none of it at the corner, and 4 violations after the route stage (52 before)
+(runs/top_rebuild3.rst). Its ECO, which now also takes out hold cells that cost setup where hold
+at FF has room (b9ec91a), had not finished when this was written, so this layout has no views or
+sign-off yet, and the sign-off figures below still come from the flow of 0497f43.
+
 RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
 after the freeze with its reason. The history of the top's earlier builds is in runs/top_route.rst
 (first engine, SIGNOFF FAIL), runs/top_clock.rst, runs/top_room.rst and runs/top_routed.rst.
@@ -51,15 +58,15 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Lane tree, port to registers | 350 ps | 299.1 ps mean at SS, 289.5 to 306.1 (open) | `scripts/checks/clock_tree.tcl`, same run |
 | Lane skew | 80 ps | 16.6 ps at SS | same run |
 | Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +43.8 ps, hold +9.3 ps; flow of f51e229) | `make fdeq-place`, runs/top_rebuild2.rst |
-| Top global-route overflow | none | 84 before repair and 103 after it, all at the notch's inner corner (flow of f51e229); 129 and 164 on the flow of e7003e0 (open) | `make fdeq-groute`, runs/top_rebuild2.rst |
-| Top setup and hold at SS and FF, global route | met | setup -22.8 ps (TNS -189.4 ps), hold -38.6 ps, left to the routed ECO (flow of f51e229); -13.0 ps and -26.1 ps on the flow of e7003e0 (open) | `make fdeq-groute`, runs/top_rebuild2.rst |
+| Top global-route overflow | none | 62 before repair and 70 after it, at the east end of the row channel above lane 4, none at the notch's inner corner (flow of a6124b1) (open); 84 and 103 on the flow of f51e229 | `make fdeq-groute`, runs/top_rebuild3.rst, runs/top_corner.rst |
+| Top setup and hold at SS and FF, global route | met | setup -13.8 ps (TNS -39.9 ps) at input port registers behind hold cells, hold -14.1 ps, left to the routed ECO (flow of a6124b1) (open); -22.8 ps and -38.6 ps on the flow of f51e229 | `make fdeq-groute`, runs/top_rebuild3.rst |
 | Lane port arrival | 245 ps | 327.3 to 355.2 ps at SS (far port u_lane5); the lanes' registers follow at 642.9 ps mean and the top's own at 597.0 ps (flow of 0497f43) (open) | `scripts/checks/clock_tree.tcl`, runs/top_rebuild2.rst |
-| Top setup at SS, clock stage | met | -30.2 ps (TNS -197.6 ps); hold +9.7 ps after 5,169 hold delay cells (flow of f51e229) (open) | `make fdeq-cts`, runs/top_rebuild2.rst |
+| Top setup at SS, clock stage | met | -27.6 ps (TNS -223.9 ps, the cfg domain's register port); hold +9.8 ps after 5,037 hold delay cells (flow of a6124b1) (open); -30.2 ps on the flow of f51e229 | `make fdeq-cts`, runs/top_rebuild3.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
 | Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,463 flops (flow of 0497f43) | `scripts/scan_shift.py` on both final netlists, runs/top_rebuild2.rst |
 | Flat timing across both levels | met | setup -66.6 ps at SS (152 endpoints, the input port registers), -52.1 ps on the tap broadcast into lane 3; functional hold met at every corner (+1.3 ps at FF); shift hold -41.0 ps at FF (scan inputs) (flow of 0497f43) (open); flow of e7003e0: -748.1 ps, hold -27.2 ps | `scripts/checks/flat_timing.py`, runs/top_rebuild2.rst |
 | Block clock skew and insertion | 100 ps, 595 ps | at SS 217.9 ps, sinks 501.1 to 719.1 ps (SRAM clock pins earliest, engine registers latest); 143.0 ps at FF (flow of 0497f43) (open) | `scripts/checks/clock_tree.tcl`, runs/top_rebuild2.rst |
-| Top detailed route | clean | 36 router markers at sign-off, 35 of them at the notch's inner corner (flow of 0497f43); 52 after the route stage and 94 after the ECO in the router's own count (open); 189 on the flow of e7003e0 | `make fdeq-final`, runs/top_rebuild2.rst |
+| Top detailed route | clean | 4 after the route stage in the router's own count (flow of a6124b1, ECO not finished); 36 router markers at sign-off, 35 of them at the notch's inner corner, on the flow of 0497f43 (open); 189 on the flow of e7003e0 | `make fdeq-route`, runs/top_rebuild3.rst, runs/top_rebuild2.rst |
 | Top setup at SS, routed | met | -30.5 ps, 30 endpoints, TNS -339.5 ps, all at input port registers against their port's mean arrival (flow of 0497f43) (open); -730.7 ps on the flow of e7003e0 | top sign-off run, runs/top_rebuild2.rst |
 | Top hold, routed, after the ECO | met | functional met at every corner; shift -41.0 ps at FF (9 endpoints, scan inputs), output hold -4.3 ps on 16 reg_rdata ports (flow of 0497f43) (open) | same run |
 | Top static IR drop | 2% (the top's share of 3%) | VDD within 2%, VSS 2.62% at u_acc0 on the west edge (flow of 0497f43) (open; estimates); VDD 7.46%, VSS 10.14% on the flow of e7003e0 | same run, runs/top_ir.rst |
@@ -89,13 +96,18 @@ check compares against, is written by a run with `--record`, or from a run's rep
 
 Figures are from the layout on the flow of 0497f43 unless they say otherwise.
 
-- The notch's inner corner. All of the global route's overflow (103) lies there, and so do 35 of
-  the 36 router markers (all 16 shorts among them, which give the 8 LVS shorts) and the 3 deck
-  markers at sign-off, and the worst slew
-  (635 ps on an output pipeline net that goes round the corner) and clock slew (193.2 ps at TT on
-  one engine register). Placing the corner more loosely did not help (runs/top_corner.rst): the
-  wires through the common region's west mouths are the cause, and the next floorplan has to add
-  tracks there or take wires out.
+- The notch's inner corner. On the layout of 0497f43 all of the global route's overflow (103)
+  lies there, and so do 35 of the 36 router markers (all 16 shorts among them, which give the
+  8 LVS shorts), the 3 deck markers, the worst slew (635 ps on an output pipeline net that goes
+  round the corner) and the clock slew (193.2 ps at TT on one engine register). The first error
+  pin stood 0.23 um from the die's corner. With the pins 4 um off the corner (flow of a6124b1)
+  the corner is clear at global route and the route stage leaves 4 violations, but the rest of
+  the overflow (70) lies at the east end of the row channel above lane 4, and the layout is not
+  yet signed off (runs/top_rebuild3.rst, runs/top_corner.rst).
+- Input port registers sit behind up to three HB4 hold cells, about 430 ps at SS, where hold at
+  FF keeps about 80 ps of room; the functional ECO now takes out such cells on paths that miss
+  setup. Sign-off also counts the port budget from another register's clock without common-path
+  credit, so the OCV derate costs these paths about 85 ps.
 - Setup at SS misses by 30.5 ps on 30 input port registers, whose clock arrives up to 61 ps
   before their port's mean (port skew 60.9 ps against 47.05 ps). Flat timing also finds 52.1 ps
   on the tap broadcast into lane 3.
