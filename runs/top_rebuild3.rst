@@ -4,7 +4,7 @@ Top rebuilt with the error pins off the notch's corner
 The top was built again from the floorplan on the flow of a6124b1, whose floorplan starts the
 error pins of both notch edges 4 um from the notch's inner corner (runs/top_corner.rst), with the
 functional SDC of 212ad6f and the ECO's net rename of 2df5375, which no layout had used yet. Its
-ECO ran on the flow of b9ec91a, which also takes out hold cells on paths that miss setup where
+ECO runs on the flow of b9ec91a, which also takes out hold cells on paths that miss setup where
 hold at FF has room. The lane's stages did not change. Its ECO ran again for the new ECO script
 and gave the same database, netlist, DEF, abstract and Liberty views (the SPEF differs in its
 date line only), and its whole `signoff run` again ended in SIGNOFF PASS with 26 checks (setup
@@ -35,3 +35,17 @@ The top ran at 8 threads and its detailed route at 12.
    * - Detailed route
      - 49 min
      - 25,000, 3,486, 2,300, 82 and 4 violations in five rounds (52 before the pins moved)
+
+ECO
+---
+
+The functional pass renamed 88 nets that shared a name with an instance, mended 70 slew misses
+with 51 buffers, took out 9 hold cells on 9 endpoints that missed setup, and added 721 hold cells
+for 716 endpoints. Its detailed route stopped twice on SE pins of engine flops without an access
+point (DRT-1231), on nets that it had not touched::
+
+    [ERROR DRT-1231] Pin u_engine.u_butterfly_b.c_2_n\[0\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_engine.u_forward.third_count\[7\]$_SDFFE_PN0P_/SE does not have access point
+
+Each time the stage routed that net again and started the route over, at about 25 minutes a
+time. The ECO had not finished when this record was written.
