@@ -353,3 +353,23 @@ the last column has the tool's lines and the diagnosis.
      - 
      - 11,873
      - top_corner.rst
+   * - fdeq
+     - 19f185d
+     - detailed route, error pins off the notch's inner corner (flow of a6124b1)
+     - 0 (route stage, global-route parasitics)
+     - 0
+     - -95.1 (before the ECO)
+     - 70 (62 on the first route)
+     - 4 (router)
+     - 11,923
+     - top_rebuild3.rst
+   * - fdeq
+     - 19f185d
+     - ECO functional pass with hold-cell trimming (flow of b9ec91a), did not converge
+     - not timed
+     - 
+     - 
+     - 
+     - 8,570 (router, after two DRT-1231 restarts)
+     - 12,000
+     - top_rebuild3.rst

@@ -48,4 +48,25 @@ point (DRT-1231), on nets that it had not touched::
     [ERROR DRT-1231] Pin u_engine.u_forward.third_count\[7\]$_SDFFE_PN0P_/SE does not have access point
 
 Each time the stage routed that net again and started the route over, at about 25 minutes a
-time. The ECO had not finished when this record was written.
+time. Unlike the last build's functional pass (13,018, 930, 458, 62 and 49 violations in its five
+rounds), this one did not converge: 19,484 and 8,974 in the first two rounds before the first
+stop, then 19,911, 9,328, 8,913, 8,579 and 8,570. Its marker report holds 3,774 shorts, 2,780
+end-of-line keep-outs and 724 spacings, mostly on M2 and M3. They are spread over the block, with
+the most at the notch's inner corner and the row channel east of it (x 280 to 300 um, y 80 to
+120 um: 1,277), where the global route's overflow was. The nets with the most markers are new
+ones of this pass, the electrical repair's buffers on long nets, for example::
+
+    net29183  wire29200/Y (BUFx2, 215.6, 204.1 um) to u_error.lane_err_data_n[137]/D (136.5, 260.3 um)
+    net29160  wire29177/Y (BUFx2, 286.5, 177.7 um) to wire19947/A (390.2, 107.5 um)
+
+with 116 and 87 markers. The cause is not settled. Against the last build's ECO this pass differs
+in its layout, in 88 nets renamed before extraction, in 9 hold cells taken out, and in a new cell
+moved 71.2 um by legalization (12.2 um at most in the last build). The shift pass started from
+this database and its route also stopped once on the first of the two SE pins.
+
+What was not run
+----------------
+
+The ECO's output carries thousands of router markers, so no sign-off, views or own checks ran on
+this layout. The top's sign-off figures in signoff/pending and the README still come from the
+layout of runs/top_rebuild2.rst.

@@ -26,8 +26,10 @@ A new build of the top, with the error pins of both notch edges starting 4 um fr
 corner (flow of a6124b1), has reached detailed route: global-route overflow 70 after repair
 (103 before), none of it at the corner, and 4 violations after the route stage (52 before)
 (runs/top_rebuild3.rst). Its ECO, which now also takes out hold cells that cost setup where hold
-at FF has room (b9ec91a), had not finished when this was written, so this layout has no views or
-sign-off yet, and the sign-off figures below still come from the flow of 0497f43.
+at FF has room (b9ec91a), did not converge: its functional pass left 8,570 router markers after
+two restarts on SE pins without an access point (DRT-1231), against 49 in the last build's. The
+cause is not settled. This layout therefore has no views, sign-off or own checks, and the
+sign-off figures below still come from the flow of 0497f43.
 
 RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
 after the freeze with its reason. The history of the top's earlier builds is in runs/top_route.rst
@@ -66,7 +68,7 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,463 flops (flow of 0497f43) | `scripts/scan_shift.py` on both final netlists, runs/top_rebuild2.rst |
 | Flat timing across both levels | met | setup -66.6 ps at SS (152 endpoints, the input port registers), -52.1 ps on the tap broadcast into lane 3; functional hold met at every corner (+1.3 ps at FF); shift hold -41.0 ps at FF (scan inputs) (flow of 0497f43) (open); flow of e7003e0: -748.1 ps, hold -27.2 ps | `scripts/checks/flat_timing.py`, runs/top_rebuild2.rst |
 | Block clock skew and insertion | 100 ps, 595 ps | at SS 217.9 ps, sinks 501.1 to 719.1 ps (SRAM clock pins earliest, engine registers latest); 143.0 ps at FF (flow of 0497f43) (open) | `scripts/checks/clock_tree.tcl`, runs/top_rebuild2.rst |
-| Top detailed route | clean | 4 after the route stage in the router's own count (flow of a6124b1, ECO not finished); 36 router markers at sign-off, 35 of them at the notch's inner corner, on the flow of 0497f43 (open); 189 on the flow of e7003e0 | `make fdeq-route`, runs/top_rebuild3.rst, runs/top_rebuild2.rst |
+| Top detailed route | clean | 4 after the route stage in the router's own count, then 8,570 after the ECO's functional pass, which did not converge (flow of a6124b1 and b9ec91a); 36 router markers at sign-off, 35 of them at the notch's inner corner, on the flow of 0497f43 (open); 189 on the flow of e7003e0 | `make fdeq-route`, runs/top_rebuild3.rst, runs/top_rebuild2.rst |
 | Top setup at SS, routed | met | -30.5 ps, 30 endpoints, TNS -339.5 ps, all at input port registers against their port's mean arrival (flow of 0497f43) (open); -730.7 ps on the flow of e7003e0 | top sign-off run, runs/top_rebuild2.rst |
 | Top hold, routed, after the ECO | met | functional met at every corner; shift -41.0 ps at FF (9 endpoints, scan inputs), output hold -4.3 ps on 16 reg_rdata ports (flow of 0497f43) (open) | same run |
 | Top static IR drop | 2% (the top's share of 3%) | VDD within 2%, VSS 2.62% at u_acc0 on the west edge (flow of 0497f43) (open; estimates); VDD 7.46%, VSS 10.14% on the flow of e7003e0 | same run, runs/top_ir.rst |
@@ -102,8 +104,12 @@ Figures are from the layout on the flow of 0497f43 unless they say otherwise.
   round the corner) and the clock slew (193.2 ps at TT on one engine register). The first error
   pin stood 0.23 um from the die's corner. With the pins 4 um off the corner (flow of a6124b1)
   the corner is clear at global route and the route stage leaves 4 violations, but the rest of
-  the overflow (70) lies at the east end of the row channel above lane 4, and the layout is not
-  yet signed off (runs/top_rebuild3.rst, runs/top_corner.rst).
+  the overflow (70) lies at the east end of the row channel above lane 4 (runs/top_rebuild3.rst,
+  runs/top_corner.rst).
+- The ECO on that layout did not converge (8,570 router markers after its functional pass, most
+  on new nets of its electrical repair and at the corner), and its route stopped twice on SE pins
+  of engine flops without an access point, 25 minutes each. The cause is not settled, so the
+  layout of 0497f43 stays the signed-off one.
 - Input port registers sit behind up to three HB4 hold cells, about 430 ps at SS, where hold at
   FF keeps about 80 ps of room; the functional ECO now takes out such cells on paths that miss
   setup. Sign-off also counts the port budget from another register's clock without common-path
@@ -113,8 +119,8 @@ Figures are from the layout on the flow of 0497f43 unless they say otherwise.
   on the tap broadcast into lane 3.
 - Shift hold at FF misses by 41.0 ps on the scan inputs of chains 13 and 14, whose padding falls
   short, and output hold by 4.3 ps on 16 reg_rdata ports. The ECO's timer lost over 1,000 pins of
-  parasitics to nets named like their buffers; the ECO now renames them before it extracts, which
-  no run has used yet.
+  parasitics to nets named like their buffers; the ECO now renames them before it extracts (88
+  nets on the layout of a6124b1), but no layout with the rename has reached sign-off.
 - Slew over 320 ps on 75 pins at SS. The ECO buffers long nets on estimated wires, and where the
   routes detour round the corner they come out longer.
 - Static drop on VSS 2.62% against 2%, at the west lane SRAMs. The locked limits add the
@@ -133,8 +139,8 @@ Figures are from the layout on the flow of 0497f43 unless they say otherwise.
 - Each lane's `bin_out_first` and `bin_out_valid` outputs (eight flops a lane) reach no top logic;
   three lane mutants survive there. The change waits for the next rebuild of both levels
   (runs/rtl_freeze.rst).
-- `make signoff` from a clean checkout has not been run on this flow. The SDC and the ECO changed
-  after this layout was built, so the next build runs every top stage again.
+- `make signoff` from a clean checkout has not been run on this flow. The build folder now holds
+  the top of a6124b1 up to its unconverged ECO, not the signed-off layout of 0497f43.
 
 ## Layout
 
