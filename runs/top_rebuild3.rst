@@ -59,14 +59,23 @@ ones of this pass, the electrical repair's buffers on long nets, for example::
     net29183  wire29200/Y (BUFx2, 215.6, 204.1 um) to u_error.lane_err_data_n[137]/D (136.5, 260.3 um)
     net29160  wire29177/Y (BUFx2, 286.5, 177.7 um) to wire19947/A (390.2, 107.5 um)
 
-with 116 and 87 markers. The cause is not settled. Against the last build's ECO this pass differs
-in its layout, in 88 nets renamed before extraction, in 9 hold cells taken out, and in a new cell
-moved 71.2 um by legalization (12.2 um at most in the last build). The shift pass started from
-this database and its route also stopped once on the first of the two SE pins.
+with 116 and 87 markers. Against the last build's ECO this pass differs in its layout, in 88 nets
+renamed before extraction, in 9 hold cells taken out, and in a new cell moved 71.2 um by
+legalization (12.2 um at most in the last build). The shift pass started from this database and
+its route also stopped once on the first of the two SE pins; it was stopped there.
+
+To separate the causes, the functional pass ran again from the same route database on a scratch
+copy of the ECO with neither the rename nor the trimming, which is the last build's ECO on this
+layout. It needed more hold cells (1,029 for 960 endpoints, since its timer again lost the
+renamed nets' parasitics), legalization again moved a cell 71.2 um, its route stopped on the same
+two SE pins in the same order, and its rounds went 20,187 and then 9,375 after the first restart,
+against 19,911 and 9,328 in the flow's pass. It was stopped after that round. So the rename and
+the trimming are not the cause: the new layout itself does not route after an ECO of this size.
+The two SE pins and the far-moved cell are the first things to look at.
 
 What was not run
 ----------------
 
-The ECO's output carries thousands of router markers, so no sign-off, views or own checks ran on
-this layout. The top's sign-off figures in signoff/pending and the README still come from the
+The functional pass's output carries 8,570 router markers and the shift pass did not finish, so
+no sign-off, views or own checks ran on this layout. The top's sign-off figures in signoff/pending and the README still come from the
 layout of runs/top_rebuild2.rst.

@@ -27,8 +27,9 @@ corner (flow of a6124b1), has reached detailed route: global-route overflow 70 a
 (103 before), none of it at the corner, and 4 violations after the route stage (52 before)
 (runs/top_rebuild3.rst). Its ECO, which now also takes out hold cells that cost setup where hold
 at FF has room (b9ec91a), did not converge: its functional pass left 8,570 router markers after
-two restarts on SE pins without an access point (DRT-1231), against 49 in the last build's. The
-cause is not settled. This layout therefore has no views, sign-off or own checks, and the
+two restarts on SE pins without an access point (DRT-1231), against 49 in the last build's. A run of
+the same pass without the rename and the trimming went the same way, so the layout is the cause.
+This layout therefore has no views, sign-off or own checks, and the
 sign-off figures below still come from the flow of 0497f43.
 
 RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
@@ -108,8 +109,10 @@ Figures are from the layout on the flow of 0497f43 unless they say otherwise.
   runs/top_corner.rst).
 - The ECO on that layout did not converge (8,570 router markers after its functional pass, most
   on new nets of its electrical repair and at the corner), and its route stopped twice on SE pins
-  of engine flops without an access point, 25 minutes each. The cause is not settled, so the
-  layout of 0497f43 stays the signed-off one.
+  of engine flops without an access point, 25 minutes each. The same pass without the ECO's net
+  rename and hold-cell trimming did the same (9,375 markers after its second round, the same two
+  pins), so the new layout is the cause, not those changes. The layout of 0497f43 stays the
+  signed-off one.
 - Input port registers sit behind up to three HB4 hold cells, about 430 ps at SS, where hold at
   FF keeps about 80 ps of room; the functional ECO now takes out such cells on paths that miss
   setup. Sign-off also counts the port budget from another register's clock without common-path
