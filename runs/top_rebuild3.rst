@@ -60,8 +60,9 @@ ones of this pass, the electrical repair's buffers on long nets, for example::
     net29160  wire29177/Y (BUFx2, 286.5, 177.7 um) to wire19947/A (390.2, 107.5 um)
 
 with 116 and 87 markers. Against the last build's ECO this pass differs in its layout, in 88 nets
-renamed before extraction, in 9 hold cells taken out, and in a new cell moved 71.2 um by
-legalization (12.2 um at most in the last build). The shift pass started from this database and
+renamed before extraction, and in 9 hold cells taken out. Legalization moved a new cell 71.2 um,
+as the last build's functional pass had moved one 71.7 um (its log; an earlier version of this
+record gave 12.2 um from another stage). The shift pass started from this database and
 its route also stopped once on the first of the two SE pins; it was stopped there.
 
 To separate the causes, the functional pass ran again from the same route database on a scratch
@@ -70,8 +71,8 @@ layout. It needed more hold cells (1,029 for 960 endpoints, since its timer agai
 renamed nets' parasitics), legalization again moved a cell 71.2 um, its route stopped on the same
 two SE pins in the same order, and its rounds went 20,187 and then 9,375 after the first restart,
 against 19,911 and 9,328 in the flow's pass. It was stopped after that round. So the rename and
-the trimming are not the cause: the new layout itself does not route after an ECO of this size.
-The two SE pins and the far-moved cell are the first things to look at.
+the trimming are not the cause.
+The cause was found later in the restarts themselves (runs/top_eco_route.rst).
 
 What was not run
 ----------------

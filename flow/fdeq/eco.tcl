@@ -9,6 +9,9 @@ set eco_mode shift
 # than it found (4,920 after 3,874 on the first rebuilt top), and two a pass left 189 where the
 # route stage's five had left 13 (runs/top_rebuild.rst). The router stops early at none.
 set route_iterations 4
+# The shift pass is the last route of the layout, so its router goes on while violations remain,
+# up to 16 rounds
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"} { set route_iterations 15 }
 
 # Lane views by corner
 # The stages before this one read the lane's slow view at every corner. The ECO reads each corner's
@@ -26,11 +29,19 @@ proc corner_libs {corner} {
 # read 215 pins over the 320 ps slew limit at SS after its ECO, which repaired hold alone
 set eco_repair_design_modes {func}
 
-# Nets of the cells beside each new cell are routed again too (flow/lib/eco.tcl)
-set eco_route_neighbours 1
+# Each pass routes the whole layout again from the guides (flow/lib/eco.tcl): routing only the
+# changed nets and their neighbours' nets stopped on pins without an access point, and its restarts
+# did not converge (runs/top_eco_route.rst)
+set eco_route_all 1
 
 # Hold cells on paths that miss setup by less than 40 ps are trimmed where hold at FF has room
 # (flow/lib/eco.tcl). The margin is wide because sign-off read in_data[399] 29.4 ps worse at SS
 # than this stage's own extraction did.
 set eco_trim_hold_modes {func}
 set eco_trim_setup_margin 40
+
+# Scan inputs in the shift pass keep 80 ps of hold at the repair's estimate, for the slower
+# estimated wires of their delay cells (flow/lib/eco.tcl)
+set eco_port_hold_ports {scan_in[*]}
+set eco_port_hold_modes {shift}
+set eco_port_hold_margin 80

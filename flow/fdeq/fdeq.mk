@@ -6,14 +6,16 @@ LANE_VIEWS ?= build/fdeq_lane
 export LANE_VIEWS
 
 # The top runs at its own fixed thread counts, so that its results repeat: 8, and 12 for the
-# detailed route, its longest stage
+# detailed route and the ECO, which routes the whole layout again
 OPENROAD_TOP := openroad -no_init -exit -threads 8
+OPENROAD_ROUTE := openroad -no_init -exit -threads 12
 COMMAND_floorplan_fdeq = $(OPENROAD_TOP) flow/lib/floorplan.tcl
 COMMAND_pdn_fdeq = $(OPENROAD_TOP) flow/lib/pdn.tcl
-COMMAND_route_fdeq = openroad -no_init -exit -threads 12 flow/lib/route.tcl
-# The top's ECO repairs hold in functional mode, then in shift mode, one session each
-COMMAND_eco_fdeq = bash -c 'ECO_MODE=func ECO_TO=5_2_eco_func $(OPENROAD_TOP) flow/lib/eco.tcl && \
-	ECO_MODE=shift ECO_FROM=5_2_eco_func $(OPENROAD_TOP) flow/lib/eco.tcl'
+COMMAND_route_fdeq = $(OPENROAD_ROUTE) flow/lib/route.tcl
+# The top's ECO repairs hold in functional mode, then in shift mode, one session each. Each pass
+# routes the whole layout again, so it runs at the route stage's 12 threads.
+COMMAND_eco_fdeq = bash -c 'ECO_MODE=func ECO_TO=5_2_eco_func $(OPENROAD_ROUTE) flow/lib/eco.tcl && \
+	ECO_MODE=shift ECO_FROM=5_2_eco_func $(OPENROAD_ROUTE) flow/lib/eco.tcl'
 COMMAND_final_fdeq = $(OPENROAD_TOP) flow/lib/views.tcl
 
 INPUTS_floorplan_fdeq = $(call INPUTS_floorplan,fdeq) flow/fdeq/outline.tcl \

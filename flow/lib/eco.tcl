@@ -182,13 +182,26 @@ set delay_cell [lindex [get_lib_cells [lindex $hold_cells end]] 0]
 set added 0
 # The endpoints are taken before any edit, since an edit invalidates the timing paths found.
 set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 50 -slack_max [expr {$hold_margin - 0.5}]] {
-  get_property $path endpoint
+  list [get_property $path endpoint] $hold_margin
 }]
-foreach pin $endpoints {
+
+# Paths from the ports that the level names (eco_port_hold_ports) are held to a wider margin
+# (eco_port_hold_margin). The repair times its new cells on estimated wires until the route, and
+# those run slower than the extracted ones: the scan inputs need eight delay cells in a row at FF,
+# and sign-off read scan_in[14] at -41.0 ps where this pass had left every endpoint at 10 ps or more.
+if {[info exists eco_port_hold_ports] && $eco_mode in $eco_port_hold_modes} {
+  set ports [get_ports $eco_port_hold_ports]
+  foreach path [find_timing_paths -path_delay min -from $ports -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max [expr {$eco_port_hold_margin - 0.5}]] {
+    lappend endpoints [list [get_property $path endpoint] $eco_port_hold_margin]
+  }
+}
+foreach entry $endpoints {
+  lassign $entry pin margin
   set name [get_full_name $pin]
   for {set round 0} {$round < 8} {incr round} {
     set slack [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
-    if {$slack >= $hold_margin} break
+    if {$slack >= $margin} break
     insert_buffer -buffer_cell [get_name $delay_cell] -load_pins $pin -buffer_name eco_hold_$added -net_name eco_hold_net_$added
     incr added
   }
@@ -265,6 +278,25 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
+
+# Where the level asks for it (eco_route_all), every net loses its wires once the global route has
+# taken in the changes, and the detailed router routes the whole layout again from the guides, as
+# the route stage does. On the top's layout with its error pins off the notch's corner, routing
+# only the changed nets stopped twice on SE pins without an access point (DRT-1231). The router
+# keeps its own copy of the design from one call to the next (its design is read from the database
+# only at the first call of a session, by the public source of its initDesign), so each restart
+# began from the stopped round's partial wires: the first restart's first round already counted
+# 8,527 violations at 10% and ended with 19,484, where the stopped round had counted 7,197 at 90%,
+# and the pass ended with 8,570. The route stage has not met DRT-1231 on any top layout so far.
+if {[info exists eco_route_all] && $eco_route_all} {
+  set all_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr all_nets
+  }
+  puts "eco: wires of $all_nets more nets taken out, the whole layout is routed again"
+}
 set route_args [list -output_drc $reports/$eco_to.drc.rpt -verbose 1]
 if {[info exists route_iterations]} { lappend route_args -droute_end_iter $route_iterations }
 
