@@ -373,3 +373,13 @@ the last column has the tool's lines and the diagnosis.
      - 8,570 (router, after two DRT-1231 restarts)
      - 12,000
      - top_rebuild3.rst
+   * - fdeq
+     - 19f185d
+     - ECO routed whole, views and sign-off (layout of a6124b1, flow of 50a6229): SIGNOFF FAIL on three stale pending rows only; routing, lvs and drc pass
+     - -47.1 (sign-off, SS)
+     - -3,355
+     - -31.4 (shift output hold, FF)
+     - 
+     - 0 (router, LVS and deck)
+     - 11,895
+     - top_eco_route.rst
