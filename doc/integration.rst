@@ -54,6 +54,9 @@ Timing budgets at the boundary
      - 5 ns against the pin, on scan_clk
      - tester
 
+In functional mode scan_out toggles with the last flop of its chain at up to the dsp_clk rate. The
+functional SDC leaves it untimed, so nothing outside the block may use it while test_mode is 0.
+
 Power
 -----
 

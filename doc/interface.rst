@@ -51,12 +51,13 @@ Ports
      - in
      - 1
      - dsp_clk
-     - marks beat 0 of a block
+     - marks beat 0 of a block, ignored while in_valid is 0
    * - in_data
      - in
      - 512
      - dsp_clk
-     - 16 bins, bin j at ``in_data[32j +: 32] = {Yq, Yi, Xq, Xi}``, 8-bit two's complement each
+     - 16 bins, bin j at ``in_data[32j +: 32] = {Yq, Yi, Xq, Xi}``, 8-bit two's complement each,
+       ignored while in_valid is 0
    * - eq_valid
      - out
      - 1
@@ -86,17 +87,18 @@ Ports
      - in
      - 1
      - dsp_clk
-     - marks beat 0 of an error block
+     - marks beat 0 of an error block, ignored while err_valid is 0
    * - err_tag
      - in
      - 8
      - dsp_clk
-     - tag of the input block that the error belongs to, valid with beat 0
+     - tag of the input block that the error belongs to, valid with beat 0, ignored while
+       err_valid is 0
    * - err_data
      - in
      - 512
      - dsp_clk
-     - 16 error bins, same layout as in_data
+     - 16 error bins, same layout as in_data, ignored while err_valid is 0
    * - reg_req, reg_write, reg_addr[15:0], reg_wdata[31:0]
      - in
      -
@@ -132,23 +134,25 @@ never pauses (a new beat every cycle), but ``in_valid`` may be low for any numbe
 beats or blocks, and the equalizer treats the beats as they come. A block is counted from its beat
 0: the first block after a dsp reset gets tag 0, and every later ``in_first`` beat adds one
 (modulo 256). Beats that arrive after a dsp reset and before the first ``in_first`` are ignored. A
-beat with ``in_first`` = 0 after beat 3 of a block is ignored too.
+beat with ``in_first`` = 0 after beat 3 of a block is ignored too. An ignored beat gives no
+equalized beat.
 
-Every input beat leaves as an equalized beat exactly ``EQ_LATENCY`` = 9 cycles later, with the same
-``first`` and the block's tag on ``eq_tag``. Between beats ``eq_valid`` is 0 and ``eq_data`` holds
-no defined value. In the X polarization of bin k, ``eq`` = Wxx[k]·Xx + Wxy[k]·Xy, and in the Y
-polarization Wyx[k]·Xx + Wyy[k]·Xy, rounded and saturated as the specification's *Arithmetic*
-section says. The taps W that a block uses are those applied at its beat 0: a tap apply never
-takes effect inside a block.
+Every input beat that is not ignored leaves as an equalized beat exactly ``EQ_LATENCY`` = 9 cycles
+later, with the same ``first`` and the block's tag on ``eq_tag``. Between beats ``eq_valid`` is 0
+and ``eq_data`` holds no defined value. In the X polarization of bin k, ``eq`` = Wxx[k]·Xx +
+Wxy[k]·Xy, and in the Y polarization Wyx[k]·Xx + Wyy[k]·Xy, rounded and saturated as the
+specification's *Arithmetic* section says. The taps W that a block uses are those applied at its
+beat 0: a tap apply never takes effect inside a block.
 
 Error bins
 ----------
 
 The carrier-recovery neighbor returns an error block for input blocks in tag order, beat-aligned
-like the input (4 beats, ``err_first`` on beat 0, ``err_tag`` valid on beat 0). An error block may
-arrive at most 480 cycles after beat 0 of its input block entered. The neighbor may restart or skip
-tags, which is legal. Only sampled blocks (tag mod 8 = 0) are used. The error unit drops and
-counts:
+like the input (4 beats, ``err_first`` on beat 0, ``err_tag`` valid on beat 0). Beat b of an error
+block arrives at most 480 cycles after beat b of its input block, and not before the cycle after
+equalized beat b has left. A stall inside a block must not carry a beat past that bound. The
+neighbor may restart or skip tags, which is legal. Only sampled blocks (tag mod 8 = 0) are used.
+The error unit drops and counts:
 
 .. list-table::
    :header-rows: 1
@@ -172,9 +176,10 @@ The age is taken at the error block's beat 0 against the last input beat 0 recei
 cycle, so a block whose beat 0 arrives up to 484 cycles after its input's beat 0 is still used. The
 reset window counts 512 cycles from the point where the reset takes effect inside, and a block that
 starts before the first input beat 0 after a reset is also counted as ERR_RESET. Each dropped block
-is counted once, in the order reset, unsampled, late, and a short block is counted when the next
-err_first arrives. A block of a window that has already closed counts as late. TAG_SKIPS compares
-each err_first tag with the previous one, dropped blocks included, except the first after a reset.
+is counted once. A short block is counted as ERR_SHORT alone, when the next err_first arrives, and
+any other in the order reset, unsampled, late. A block of a window that has already closed counts
+as late. TAG_SKIPS compares each err_first tag with the previous one, dropped blocks included,
+except the first after a reset.
 
 Every error block that is not dropped is used for the gradient of the window of its input block. A
 window stops taking blocks once its tag 248 has been forwarded, once a block of the next window
@@ -188,16 +193,19 @@ Register port
 
 A request is held on ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable until the
 cfg_clk cycle in which ``reg_ack`` is 1. In that cycle the transfer completes, and ``reg_rdata``
-holds the read data (0 for a write). ``reg_ack`` is 1 for one cycle per request. The host may drop
-``reg_req`` or present the next request in the following cycle. A request is never acknowledged in
-the cycle in which it is first presented, so the shortest access takes two cycles. ``reg_addr`` is a
-register index, one 32-bit register per address. An address not listed reads 0, and a write to it
-is ignored and acknowledged.
+holds the read data (0 for a write). ``reg_write``, ``reg_addr`` and ``reg_wdata`` are ignored while
+``reg_req`` is 0. ``reg_ack`` is 1 for one cycle per request. The host may drop ``reg_req`` or
+present the next request in the following cycle. A request is never acknowledged in the cycle in
+which it is first presented, so the shortest access takes two cycles. ``reg_addr`` is a register
+index, one 32-bit register per address. An address not listed reads 0, and a write to it is ignored
+and acknowledged.
 
 Registers marked *dsp* need the dsp_clk domain. Such an access is handed over to dsp_clk and back,
-and takes up to about 20 cfg_clk cycles (longer for a host tap write while an update owns the tap
-RAM). While the dsp domain is in reset, such an access completes at once: a read returns 0, a
-write is dropped, and STATUS.access_dropped is set.
+and takes up to about 20 cfg_clk cycles (longer for a host tap write while an update or a command
+owns the tap RAM). While the dsp domain is in reset, such an access completes at once: a read
+returns 0, a write is dropped, and STATUS.access_dropped is set.
+
+Bits outside the listed fields read 0, and writes to them are ignored (COMMAND decodes [2:0] alone).
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +247,7 @@ write is dropped, and STATUS.access_dropped is set.
      - [5:0] next word of the start set that TAP_WRITE_DATA3 writes
    * - 0x0006 to 0x0009
      - TAP_WRITE_DATA0 to 3
-     - RW; DATA3 dsp
+     - RW; a write of DATA3 is dsp
      - 0
      - bits [32i +: 32] of the tap word; writing DATA3 writes the word
    * - 0x0010
@@ -291,7 +299,7 @@ write is dropped, and STATUS.access_dropped is set.
      - UPDATE_CYCLES
      - RO, dsp
      - 0
-     - dsp_clk cycles from the last window end to its tap apply
+     - dsp_clk cycles from the window end of the last update applied to its tap apply
    * - 0x0400 to 0x04FF
      - SNAPSHOT
      - RO
@@ -306,7 +314,7 @@ dsp reset is released that much later. A dropped write of TAP_WRITE_DATA3 change
 register nor TAP_WRITE_ADDR. A write of CONTROL or LANE_CLOCK_ENABLE that a cfg reset cuts off
 may or may not take effect, and the first dsp access after a cfg reset waits until the dsp side has
 finished the access that the reset cut off. A local register answers in 2 cycles, a snapshot read
-in 4, and a dsp register in about 4 to 20.
+in 6, and a dsp register in about 4 to 20.
 
 Counters are 32 bits, wrap, and return to 0 on a dsp reset. STATUS is on the cfg side:
 
@@ -386,33 +394,39 @@ A command is refused (STATUS.command_refused) when what it needs is not valid, w
 command is running, or when the code is not one of the four. A copy writes the spare set and then
 makes it the target by a pointer change, so the target set is always whole. Commands and updates
 never interleave: a running command finishes before an update starts, and a command that arrives
-while an update runs waits until the update has applied its taps. The snapshot RAM can be read at
-any time. A read while a snapshot runs returns old or new words, and a read while snapshot_valid
-is 0 returns 0.
+while an update runs waits until the update has applied its taps. A tap write waits while a
+command or an update owns the tap RAM, so a LOAD_START that it meets copies the old word. The
+snapshot RAM can be read at any time. A read while a snapshot runs returns old or new words, and a
+read while snapshot_valid is 0 returns 0.
 
 Adaptation
 ----------
 
 When CONTROL.adapt_enable is 1 and working_valid is 1, every window (256 blocks of one tag cycle)
-in which at least one sampled error block was used ends with a tap update. The constrained gradient
-of the window is added to the working taps (see *Arithmetic*), written as the new working set, sent
-to the lanes and applied at a block boundary. The update is applied at most 800 cycles after the
-window end, which is the end of the last use of an error block of that window (the window's last
-sampled error block, or the point where it can no longer arrive). The bound holds while input
-blocks keep arriving, because the apply waits for a block boundary; if the input stops inside a
-block, the apply waits for the block to complete. When adapt_enable is 0 or working_valid is 0 the
-gradient is discarded.
+in which at least one sampled error block was used ends with a tap update, unless it is skipped
+because of a lane clock (see *Lane clock enables*). The constrained gradient of the window is added
+to the working taps (see *Arithmetic*), written as the new working set, sent to the lanes and
+applied at a block boundary. The update is applied at most 800 cycles after the window end, which
+is the end of the last use of an error block of that window (the window's last sampled error block,
+or the point where it can no longer arrive). The bound holds while input blocks keep arriving,
+because the apply waits for a block boundary; if the input stops inside a block, the apply waits
+for the block to complete. When adapt_enable is 0 or working_valid is 0 the gradient is
+discarded. A CONTROL write after a window end may or may not reach that window's update, each field
+on its own.
 
 Lane clock enables
 ------------------
 
-LANE_CLOCK_ENABLE turns off the clock of a lane (bins 2l and 2l+1 of every beat). The bins of a gated lane in eq_data
-hold no defined value. The dsp side applies a new value only between updates, never
-while a gradient read-out, update or command runs. While any lane is off, adaptation is suspended
-(windows are skipped). When a lane is turned on again, its gradient buffers are cleared and the
-working set is sent to every lane again and applied, if working_valid is 1. Until that apply, the
-lane keeps the taps it held when its clock was turned off. Every lane clock is on
-while the dsp domain is in reset and while test_mode is 1.
+LANE_CLOCK_ENABLE turns off the clock of a lane (bins 2l and 2l+1 of every beat). The bins of a
+gated lane in eq_data hold no defined value. The dsp side applies a new value only between updates,
+never while a gradient read-out, update or command runs. While any lane is off, adaptation is
+suspended (windows are skipped). A window that took input blocks while any lane was off is
+skipped. A window that ends while a written value waits to be applied is judged with the old or
+the new value. Sampled error blocks that arrive while a lane is off may be dropped as ERR_FULL.
+When a lane is turned on again, its gradient buffers are cleared and the working set is sent to
+every lane again and applied, if working_valid is 1. Until that apply, the lane keeps the taps it
+held when its clock was turned off. Every lane clock is on while the dsp domain is in reset and
+while test_mode is 1.
 
 Resets
 ------
@@ -424,9 +438,9 @@ Resets
      - Outcome
    * - dsp_rst_n asserted
      - within 3 dsp_clk cycles, eq_valid is 0, input and error beats are ignored, the lanes run
-       identity taps (Wxx = Wyy = 1.0, Wxy = Wyx = 0), every set is marked invalid, adaptation is
-       off (CONTROL = 0), LANE_CLOCK_ENABLE = 0xFF, counters are 0, and any running command,
-       read-out or update is abandoned without a partial set in use
+       identity taps (Wxx = Wyy = 1.0, Wxy = Wyx = 0), every set and the snapshot are marked
+       invalid, adaptation is off (CONTROL = 0), LANE_CLOCK_ENABLE = 0xFF, counters are 0, and any
+       running command, read-out or update is abandoned without a partial set in use
    * - dsp_rst_n released
      - processing starts at the first in_first beat; the first block gets tag 0; error blocks are
        dropped for 512 cycles (ERR_RESET)

@@ -121,9 +121,12 @@ Which blocks enter the gradient
 
 The gradient of a window is the sum over the sampled error blocks that the error unit forwarded for
 that window and that the lane did not drop (interface page, *Error bins*). In normal operation,
-with error blocks in tag order at most 480 cycles late and no restart, every sampled block is used.
-The window of an error block is that of its input block. The error unit finds it from the distance
-between the error tag and the current input tag, since the error is at most 120 blocks old.
+with every lane clock on and a whole error block for every tag, in tag order, at most 480 cycles
+late and no restart, every sampled block is used. After skipped tags, short blocks or a restart,
+sampled blocks can come closer together than the lanes take them, and those that find the X/E
+buffer full are dropped (ERR_FULL). The window of an error block is that of its input block. The
+error unit finds it from the distance between the error tag and the current input tag, since the
+error is at most 120 blocks old.
 
 Lane ``fdeq_lane``
 ------------------
@@ -157,6 +160,10 @@ arrives on ``ctl_lane_id``, tied at the top.
      - in
      - 1
      - pulse: clear every written bit of both buffers and empty the X/E buffer
+   * - ctl_readout_active
+     - in
+     - 1
+     - level: the engine is reading out a window, so jobs of the other window keep their spacing
    * - bin_in_valid, bin_in_first, bin_in_tag[7:0], bin_in_data[63:0]
      - in
      -
@@ -257,6 +264,14 @@ A pair (or a lone block) runs as 32 read-modify-writes back to back, one per acc
 read and writes the sum alone. Blocks run in the order they arrived. The accumulator address is
 {parity, arm[1:0], m[2:0]}.
 
+While ``ctl_readout_active`` is 1, a job of the other parity than the one read out starts only
+after the read port has been free for 31 cycles since the last job ended. With the cycle in which
+it starts, the read-out then has 32 free read cycles after every job, whatever the error stream.
+Jobs of the parity being read out run at once, because the read-out waits for them. Every lane
+sees the flag and ``grad_rd_parity`` in the same cycle, so all lanes delay and drop the same
+blocks. Blocks that come closer together than one job every 64 cycles during a read-out fill the
+X/E buffer sooner, and those that find it full are dropped.
+
 The read-out request ``grad_rd_req`` names a parity. The lane first finishes every block of that
 parity in its X/E buffer, then streams the 32 words in order arm·8 + m on ``grad_rd_valid`` and
 ``grad_rd_data``, using read-port cycles that the correlator leaves free. A word whose written bit
@@ -334,10 +349,14 @@ Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
 Window close. The error unit raises ``win_close`` for one cycle with ``win_close_parity`` and
-``win_close_used`` (1 if any sampled error block of the window was forwarded) once per window, when
+``win_close_used`` (1 if any sampled error block of the window was forwarded) and
+``win_close_tainted`` (1 if any input beat of the window left the distribution register while a
+lane clock was off) once per window, when
 the window's last sampled block (tag 248) has been forwarded, or when an error block of a later
 window arrives, or when tag 248 can no longer arrive (its age would exceed 120 blocks). The window
-end for the update-loop budget is that cycle.
+end for the update-loop budget is that cycle. The engine keeps the cycle count of each close with
+the window, and the tap unit takes it with the grant, so UPDATE_CYCLES times every update from its
+own window's close.
 
 Gradient stream. The engine sends the constrained gradient to the tap unit as tap words:
 ``cgrad_valid``, ``cgrad_addr[5:0]`` (word a·16 + j) and ``cgrad_data``, four bins of 2 x 22 bits,
@@ -353,7 +372,17 @@ running, and from then on starts no command until it has applied the update. A c
 running at window close (at most one copy and broadcast, 192 port cycles) therefore ends during
 the read-out. The engine starts its transforms only after both the read-out and the grant. The tap unit reports ``upd_allowed`` (adapt_enable, working_valid, no lane
 gated, no command pending on the gates) so that the engine knows whether to transform a window at
-all; a window that is read out but not transformed counts as skipped.
+all. A tainted window is read out but not transformed, and a window that is read out but not
+transformed counts as skipped.
+
+Snapshot reads. The snapshot RAMs are written on dsp_clk and read on cfg_clk, and a read of a word
+in the same instant as its write returns undefined data, which no timing check sees. A SNAPSHOT
+clears snapshot_valid at least three dsp_clk cycles before its first write and sets it after its
+last. The register block reads the RAM one cfg_clk cycle after it takes the request and uses the
+word only if the synchronized snapshot_valid was 1 in a sample taken before the read and in one
+taken a cfg_clk cycle after it. Otherwise the read returns 0. A read that is used therefore came
+at least 5 ns before the first write of a snapshot and at least 5 ns after the last write of the
+one before. A snapshot read takes 6 cfg_clk cycles.
 
 Apply. The input unit raises ``apply_ok`` in the cycle before it presents beat 0 of a block to the
 lanes, or whenever no block is in progress; the tap unit raises ``tap_apply`` in the next cycle.
@@ -470,9 +499,9 @@ register, which is 9 cycles against the bound of 10. The output pipeline registe
 lanes a full cycle to reach the east edge.
 
 Update loop. From window close to tap apply the engine reads 256 words over two column buses. Each
-lane streams its 32 words in free read slots, and a pair's 32 read-modify-writes take at most 32 of
-every 64 cycles, so a lane takes at most about 64 cycles and a column of four lanes about 256
-cycles. The transforms take 4 arms x 32 cycles at 2 samples per cycle plus the pipeline of both
+lane streams its 32 words in free read slots. During a read-out a job of the other window waits
+until the port has had 32 free cycles since the last job, so a lane takes at most about 64 cycles
+and a column of four lanes about 256 cycles, whatever the error stream. The transforms take 4 arms x 32 cycles at 2 samples per cycle plus the pipeline of both
 transforms (about 80 cycles), and the update tail and apply about 20 cycles. A command that is
 running at window close ends during the read-out, because the engine asks for the tap RAM port as
 the read-out starts. This first-pass count gives about 530 cycles. The engine as built measures
@@ -489,8 +518,10 @@ Held-input reuse. The held-input SRAM has 1024/N slots of N/16 words, so a slot 
 128 bins alike. The oldest usable error is 480 cycles old, and the lane reads the held input in the
 cycles right after the error's beat 0 arrives, so the slot is read before it is overwritten.
 
-Accumulator read port. A pair takes 32 reads back to back, and pairs come at most every 64 cycles
-(16 blocks), so at least 32 of every 64 read cycles are free for the engine's read-out.
+Accumulator read port. A pair takes 32 reads back to back. When every tag is answered, pairs come
+at most every 64 cycles (16 blocks). Lone blocks after skipped tags or a restart can come every 32
+cycles, so during a read-out the correlator spaces its jobs itself, and at least 32 of every 64
+read cycles are free for the engine's read-out.
 
 Cell count. The plan counts 29,000 cells for a lane and 18,000 for the top's own logic, about
 250,000 as placed. The measured counts are in the README with the run that made them.

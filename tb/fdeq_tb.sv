@@ -12,7 +12,10 @@ module fdeq_tb;
   localparam logic [15:0] REG_STATUS = 16'h0004;
   localparam logic [15:0] REG_TAP_WRITE_ADDR = 16'h0005;
   localparam logic [15:0] REG_TAP_WRITE_DATA0 = 16'h0006;
+  localparam logic [15:0] REG_TAP_WRITE_DATA3 = 16'h0009;
   localparam logic [15:0] REG_ERR_UNSAMPLED = 16'h0010;
+  localparam logic [15:0] REG_UPDATES = 16'h0016;
+  localparam logic [15:0] REG_WINDOWS_SKIPPED = 16'h0017;
   localparam logic [15:0] REG_XE_HIGH_WATER = 16'h0018;
   localparam logic [15:0] REG_UPDATE_CYCLES = 16'h0019;
   localparam logic [15:0] REG_SNAPSHOT = 16'h0400;
@@ -188,6 +191,7 @@ module fdeq_tb;
 
   task automatic write_lane_enable(input logic [7:0] value);
     lane_enable = value;
+    lane_state = LANES_CHANGING;
     note_state_change();
     write_register(REG_LANE_CLOCK_ENABLE, {24'b0, value});
     note_state_change();
@@ -218,7 +222,11 @@ module fdeq_tb;
     logic [31:0] value;
     for (int i = 0; i < 400; i++) begin
       read_register(REG_STATUS, value);
-      if (value[STATUS_LANES_GATED] == gated) return;
+      if (value[STATUS_LANES_GATED] == gated) begin
+        if (gated && lane_enable != 8'hFF) lane_state = LANES_OFF;
+        if (!gated && lane_enable == 8'hFF) lane_state = LANES_ON;
+        return;
+      end
     end
     fail($sformatf("%s: STATUS.lanes_gated stays %0b", what, !gated));
   endtask
@@ -445,6 +453,10 @@ module fdeq_tb;
 
   task automatic cfg_reset_fall();
     @(negedge cfg_clk);
+    cfg_reset_assert();
+  endtask
+
+  task automatic cfg_reset_assert();
     cfg_rst_n = 0;
     u_host.reset_fall = cfg_cycle;
     u_host.reset_low = 1;
@@ -820,7 +832,54 @@ module fdeq_tb;
     check_status("after held dsp reset");
     command(LOAD_START, 0, "load after dsp reset");
     wait_dsp(1000);
+    cut_off_reads(taps);
     check_counters("end of cfg reset test");
+  endtask
+
+  // A dsp read presented back to back after a CONTROL write and cut off by a cfg reset in its first
+  // cycle. The host is reset with the block, so it drops the request at once and leaves the port
+  // with idle values, which the block must never act on.
+  task automatic cut_off_reads(input arm_bins_t taps);
+    logic [15:0] idle_addresses [8] = '{REG_CONTROL, REG_LANE_CLOCK_ENABLE, REG_COMMAND, REG_TAP_WRITE_DATA3,
+                                        REG_CONTROL, REG_COMMAND, REG_STATUS, REG_UPDATES};
+    write_control(0, 1, 3);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load before the cut-off reads");
+    wait_switches(command_switches + 1, 3000, "load before the cut-off reads");
+    check_status("before the cut-off reads");
+
+    for (int round = 0; round < 150; round++) begin
+      int step;
+      int gradient_shift;
+      logic [15:0] address;
+      realtime fall_delay;
+      string what;
+      /*verilator unroll_disable*/
+      step = random_below(16);
+      gradient_shift = random_below(32);
+      address = (round % 2 == 0) ? REG_CONTROL : REG_LANE_CLOCK_ENABLE;
+      fall_delay = 0.25 + 0.37 * (round % 13);
+      what = $sformatf("cut-off read %0d", round);
+
+      // Adaptation stays off, so new shifts change no window decision
+      step_shift = step;
+      grad_shift = gradient_shift;
+      write_register(REG_CONTROL, {11'b0, 5'(gradient_shift), 4'b0, 4'(step), 8'b0});
+      fork
+        u_host.access(0, address, '0, 100, 0);
+        begin
+          #(fall_delay);
+          cfg_reset_assert();
+          u_host.withdraw(random_below(4) != 0, idle_addresses[random_below(8)], next_random());
+        end
+      join
+      wait_cfg(20);
+      cfg_reset_rise();
+
+      expect_read(REG_CONTROL, {11'b0, 5'(gradient_shift), 4'b0, 4'(step), 8'b0}, 32'h001F_0F01, what);
+      expect_read(REG_LANE_CLOCK_ENABLE, 32'hFF, 32'hFF, what);
+      check_status(what);
+    end
   endtask
 
   // Snapshot requested as each update writes its set back, and one that is running as a window
@@ -885,8 +944,105 @@ module fdeq_tb;
     command(SNAPSHOT, 0, "snapshot after the held load");
     check_snapshot("snapshot after the held load");
 
+    snapshot_read_collisions();
     check_status("end of snapshot test");
     check_counters("end of snapshot test");
+  endtask
+
+  // Until the newest input block is the given block of the epoch or a later one
+  task automatic wait_block(input int number);
+    while (block_sequence(last_start_id) < number) wait_dsp(1);
+  endtask
+
+  task automatic wait_window_ended(input int window, input int limit);
+    int start;
+    start = cycle;
+    while (next_window_to_end <= window && cycle - start < limit) wait_dsp(16);
+    if (next_window_to_end <= window) fail($sformatf("bench: window %0d does not end", window));
+  endtask
+
+  task automatic wait_changes_done(input int limit, input string what);
+    int start;
+    start = cycle;
+    while (change_count > 0 && cycle - start < limit) wait_dsp(16);
+    if (change_count > 0) fail($sformatf("%s: a tap change is still due after %0d cycles", what, limit));
+  endtask
+
+  // Snapshot reads of words 0 and 1 as a SNAPSHOT starts. The command is accepted while a lane
+  // rebroadcast waits for the end of a block that the input holds, so it starts a few cycles after
+  // the input runs on. Each round starts its reads at the same phase of the two clocks and lets the
+  // input run on one dsp cycle later than the round before, which moves the first snapshot writes
+  // across two read periods.
+  task automatic snapshot_read_collisions();
+    arm_bins_t stored;
+    logic [127:0] old_words;
+    logic [127:0] new_words;
+    logic [31:0] value;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [15:0] address;
+    real phase;
+    int word;
+    int part;
+    int reads;
+    write_control(0, 1, 3);
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    command(SAVE, 0, "save before the colliding reads");
+    command(SNAPSHOT, 0, "snapshot before the colliding reads");
+    stored = taps_now;
+    reads = 0;
+
+    for (int round = 0; round < 44; round++) begin
+      /*verilator unroll_disable*/
+      if (round % 2 == 0) command(LOAD_START, 0, "load before a colliding read");
+      else command(RESTORE, 0, "restore before a colliding read");
+      wait_switches(command_switches + 1, 3000, "set change before a colliding read");
+
+      // Input held inside a block; lane 0 off and on again queues a rebroadcast behind it
+      source_hold_until = NEVER;
+      lane_check = 8'hFE;
+      write_lane_enable(8'hFE);
+      wait_lanes_gated(1, "lane 0 off before a colliding read");
+      write_lane_enable(8'hFF);
+      wait_lanes_gated(0, "lane 0 on before a colliding read");
+      write_register(REG_COMMAND, SNAPSHOT);
+
+      // Reads from a cfg edge within 0.1 ns of one dsp phase
+      phase = 1.0;
+      while (phase >= 0.1) begin
+        @(negedge cfg_clk);
+        phase = $realtime - period_ns * $floor($realtime / period_ns);
+      end
+      source_hold_until = cycle + 24 + round;
+      for (int i = 0; i < 12; i++) begin
+        /*verilator unroll_disable*/
+        word = i % 2;
+        part = (i / 2) % 4;
+        address = REG_SNAPSHOT + 16'(4 * word + part);
+        read_register(address, value);
+        old_words = tap_word(stored, word);
+        new_words = tap_word(taps_now, word);
+        old_word = old_words[32 * part +: 32];
+        new_word = new_words[32 * part +: 32];
+        reads++;
+        if (value !== old_word && value !== new_word && value !== 32'h0) begin
+          fail($sformatf("snapshot read of 0x%04h in round %0d as SNAPSHOT starts: 0x%08h, old word 0x%08h, new word 0x%08h",
+                         address, round, value, old_word, new_word));
+        end
+      end
+      wait_not_busy("snapshot after colliding reads");
+      snapshot_valid = 1;
+      stored = taps_now;
+      lane_check = 8'hFF;
+    end
+    $display("%0d snapshot reads as SNAPSHOT commands started", reads);
+    mute_to = cycle;
+    check_status("after the colliding reads");
+    snapshot_old = stored;
+    snapshot_new = stored;
+    check_snapshot("snapshot after the colliding reads");
   endtask
 
   // Newest input block at a position of its window within the range
@@ -1272,6 +1428,7 @@ module fdeq_tb;
     write_control(1, 1, 3);
     wait_updates(1, 5000, "first update");
 
+    lanes_off_in_window();
     lanes_off_and_on(8'hA5);
     lanes_off_and_on(8'h5A);
     mute_from = cycle;
@@ -1289,6 +1446,54 @@ module fdeq_tb;
     wait_dsp(400);
     check_status("after dsp reset with lanes off");
     check_counters("end of lane gating test");
+  endtask
+
+  // Every lane off from tag 16 to tag 110 of a window. Its sampled blocks 32 to 96 are answered only
+  // once the lanes run again, so their held-input slots still hold the blocks of 128 tags before;
+  // the window must be skipped. The window before it is not answered, so no update delays the gates.
+  task automatic lanes_off_in_window();
+    logic [31:0] updates_before;
+    logic [31:0] skipped_before;
+    logic [31:0] value;
+    int window;
+    int ended_before;
+    mute_to = cycle;
+    window = block_sequence(last_start_id) / 256 + 2;
+    answer_from = 256 * (window - 1);
+    answer_spacing = 32;
+    plan_answers(window, 32, 96, 8, 470);
+    plan_answers(window, 128, 248, 8, 10);
+    wait_block(256 * window);
+    read_register(REG_UPDATES, updates_before);
+    read_register(REG_WINDOWS_SKIPPED, skipped_before);
+    ended_before = windows_ended;
+
+    wait_block(256 * window + 16);
+    lane_check = 8'h00;
+    write_lane_enable(8'h00);
+    wait_lanes_gated(1, "every lane off");
+    wait_block(256 * window + 110);
+    write_lane_enable(8'hFF);
+    wait_lanes_gated(0, "every lane on again");
+    wait_dsp(50);
+    lane_check = 8'hFF;
+
+    // Counters once the window and the one before it have ended and their decisions are made
+    wait_window_ended(window, 3000);
+    wait_dsp(UPDATE_BOUND + 100);
+    read_register(REG_UPDATES, value);
+    $display("window %0d with every lane off from tag 16 to 110: UPDATES from %0d to %0d", window, updates_before, value);
+    if (value != updates_before) fail($sformatf("UPDATES went from %0d to %0d over a window that took input with every lane off",
+                                                updates_before, value));
+    read_register(REG_WINDOWS_SKIPPED, value);
+    $display("WINDOWS_SKIPPED from %0d to %0d with %0d windows ended", skipped_before, value, windows_ended - ended_before);
+    if (value - skipped_before != windows_ended - ended_before) begin
+      fail($sformatf("WINDOWS_SKIPPED went from %0d to %0d while %0d windows ended without an update", skipped_before,
+                     value, windows_ended - ended_before));
+    end
+    command(SNAPSHOT, 0, "snapshot after the window with every lane off");
+    check_snapshot("snapshot after the window with every lane off");
+    end_plan();
   endtask
 
   // Some lanes off in traffic while a restore changes the taps, then every lane on again
@@ -1352,6 +1557,80 @@ module fdeq_tb;
     wait_updates(update_switches + 2, 6000, {"updates after ", what});
   endtask
 
+  // Update loop against error streams that keep the accumulator port busy, and UPDATE_CYCLES after an
+  // update that waits past the end of the next window
+  task automatic test_update_loop();
+    arm_bins_t taps;
+    logic [31:0] value;
+    int window;
+    int count;
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(9, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+
+    // A window answered in full 470 cycles late, then the next one only at the first block of each
+    // pair, each as soon as the stream allows. While the neighbor catches up, a lone block comes
+    // every 32 cycles, and each takes the accumulator port for 32 cycles. The lanes may drop some
+    // of these as ERR_FULL while they space their jobs for the read-out, so all but the last,
+    // which comes after the read-out, carry zero error bins.
+    window = block_sequence(last_start_id) / 256 + 2;
+    answer_from = 256 * window;
+    answer_spacing = 32;
+    plan_answers(window, 0, 248, 8, 470);
+    plan_blank_answers(window + 1, 0, 224, 16, 10);
+    plan_answers(window + 1, 240, 240, 16, 10);
+    wait_window_ended(window + 1, 6000);
+    wait_changes_done(3000, "lone blocks after a late window");
+    $display("lone blocks after a late window: update loop %0d cycles", loop_cycles_max);
+
+    // A window answered 470 cycles late and the next from tag 128 on, 20 cycles late, so they end
+    // 574 cycles apart. Just after tag 248 of the second window the input stops after beat 1 of
+    // the next block for 450 cycles, which holds the first update past the second window's end.
+    end_plan();
+    window = block_sequence(last_start_id) / 256 + 2;
+    answer_from = 256 * window;
+    answer_spacing = 32;
+    plan_answers(window, 0, 248, 8, 470);
+    plan_answers(window + 1, 128, 248, 8, 20);
+    wait_block(256 * (window + 1) + 249);
+    while (u_source.beat != 2) @(posedge dsp_clk);
+    source_hold_until = cycle + 450;
+    hold_pending_updates(450);
+    $display("input held inside block tag 249 of window %0d from cycle %0d to %0d", window + 1, cycle, source_hold_until);
+    count = windows_ended;
+    wait_windows(count + 1, 2000);
+    hold_pending_updates(450);
+
+    count = update_switches;
+    wait_updates(count + 1, 3000, "update held by the input");
+    read_register(REG_UPDATE_CYCLES, value);
+    check_update_cycles(value, "after the update held by the input");
+    wait_updates(count + 2, 3000, "update after the held one");
+    read_register(REG_UPDATE_CYCLES, value);
+    check_update_cycles(value, "after the update that waited for the held one");
+    end_plan();
+
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("end of update loop test");
+  endtask
+
+  // UPDATE_CYCLES against the loop of the last update seen at the ports
+  task automatic check_update_cycles(input logic [31:0] value, input string what);
+    $display("%s: UPDATE_CYCLES = %0d, bench update loop %0d", what, value, loop_cycles_last);
+    if (int'(value) < loop_cycles_last - 32 || int'(value) > loop_cycles_last + 32) begin
+      fail($sformatf("%s: UPDATE_CYCLES is %0d against %0d seen at the ports", what, value, loop_cycles_last));
+    end
+  endtask
+
   // Register port edges
   task automatic test_register_port();
     logic [15:0] unmapped [8] = '{16'h000A, 16'h000F, 16'h001A, 16'h0020, 16'h03FF, 16'h0500, 16'h8000, 16'hFFFF};
@@ -1365,12 +1644,12 @@ module fdeq_tb;
     expect_read(REG_XE_HIGH_WATER, 32'h0, '1, "XE_HIGH_WATER after reset");
     expect_read(REG_UPDATE_CYCLES, 32'h0, '1, "UPDATE_CYCLES after reset");
 
-    // ID is constant; local registers answer in 2 cycles and snapshot reads in 4
+    // ID is constant; local registers answer in 2 cycles and snapshot reads in 6
     write_register(REG_ID, 32'hFFFF_FFFF);
     expect_read(REG_ID, ID_VALUE, '1, "ID after a write");
     if (u_host.access_cycles != 1) fail($sformatf("ID read answered in %0d cycles", u_host.access_cycles + 1));
     expect_read(REG_SNAPSHOT, 32'h0, '1, "snapshot read before any snapshot");
-    if (u_host.access_cycles > 3) fail($sformatf("snapshot read answered in %0d cycles", u_host.access_cycles + 1));
+    if (u_host.access_cycles > 5) fail($sformatf("snapshot read answered in %0d cycles", u_host.access_cycles + 1));
 
     // Unmapped addresses read 0 and ignore writes
     foreach (unmapped[i]) begin
@@ -1484,7 +1763,7 @@ module fdeq_tb;
     real watchdog_ns;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
-    watchdog_ns = 100000.0;
+    watchdog_ns = (test == "cfg_reset" || test == "snapshot") ? 200000.0 : 100000.0;
     fork
       begin
         #(watchdog_ns);
@@ -1504,6 +1783,7 @@ module fdeq_tb;
       "taps": test_taps();
       "lane_gating": test_lane_gating();
       "register_port": test_register_port();
+      "update_loop": test_update_loop();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -62,6 +62,7 @@ module fdeq_tb_host (
   logic [31:0] request_data = '0;
   int request_limit = 400;
   bit request_abort = 0;
+  bit withdrawn = 0;
 
   // One access; back to back when called again at the edge where the last one returned
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -76,11 +77,27 @@ module fdeq_tb_host (
     wait (!request_pending);
   endtask
 
+  // A host reset together with the block drops its request at once, and the port then carries
+  // whatever an idle port carries
+  task automatic withdraw(input bit write, input logic [15:0] address, input logic [31:0] data);
+    withdrawn = request_pending;
+    reg_req = 0;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+  endtask
+
   initial begin
     string kind;
     forever begin
       wait (request_pending);
       if ($realtime != last_return) @(negedge cfg_clk);
+      if (withdrawn) begin
+        withdrawn = 0;
+        aborted = 1;
+        request_pending = 0;
+        continue;
+      end
       reg_req = 1;
       reg_write = request_write;
       reg_addr = request_address;
@@ -91,6 +108,10 @@ module fdeq_tb_host (
       forever begin
         @(negedge cfg_clk);
         access_cycles++;
+        if (withdrawn) begin
+          aborted = 1;
+          break;
+        end
         if (reg_ack === 1'b1) break;
         if (request_abort && !cfg_rst_n) begin
           aborted = 1;
@@ -108,9 +129,12 @@ module fdeq_tb_host (
       if (!aborted && request_write && reg_rdata !== 32'h0) begin
         fail($sformatf("reg_rdata is 0x%08h on a write acknowledge", reg_rdata));
       end
-      @(negedge cfg_clk);
-      reg_req = 0;
-      reg_write = 0;
+      if (!withdrawn) begin
+        @(negedge cfg_clk);
+        reg_req = 0;
+        reg_write = 0;
+      end
+      withdrawn = 0;
       last_return = $realtime;
       request_pending = 0;
     end

@@ -83,10 +83,14 @@ module fdeq_tb_monitor (
       if (change_window_end[index] >= 0) begin
         loop = block_start[slot] - change_window_end[index];
         loop_cycles_last = loop;
-        if (loop > loop_cycles_max) loop_cycles_max = loop;
-        $display("update applied from block tag %0d: %0d cycles after its window end", block_tag[slot], loop);
+        if (change_held[index]) begin
+          $display("update applied from block tag %0d: %0d cycles after its window end, input held", block_tag[slot], loop);
+        end else begin
+          if (loop > loop_cycles_max) loop_cycles_max = loop;
+          $display("update applied from block tag %0d: %0d cycles after its window end", block_tag[slot], loop);
+        end
         if (ambiguous_since >= 0) $display("note: blocks from cycle %0d fit both sets", ambiguous_since);
-        if (loop > UPDATE_BOUND) fail($sformatf("update applied %0d cycles after its window end", loop));
+        if (!change_held[index] && loop > UPDATE_BOUND) fail($sformatf("update applied %0d cycles after its window end", loop));
       end else begin
         $display("update applied from block tag %0d", block_tag[slot]);
       end

@@ -12,6 +12,8 @@ module fdeq_tb_neighbor (
   // Regular blocks waiting for their time
   int queue_id [$];
   int queue_target [$];
+  bit queue_planned [$];
+  int last_start_cycle = -1000000;
 
   // Blocks the test places by hand: a tag of its own, a short length or a possible X/E overflow
   int inject_id [$];
@@ -183,6 +185,13 @@ module fdeq_tb_neighbor (
       use_sure = 1;
     end
 
+    // A lane that is off may drop a sampled block as ERR_FULL, and so may one that spaces its jobs
+    // during a read-out
+    if (use_sure && (lane_state != LANES_ON || blank_answer(block_sequence(pending_id)))) begin
+      log_event(COUNT_FULL, t, t + 60, 0);
+      log_event(COUNTERS, t, t + 60, 0);
+    end
+
     full_log = log_count;
     if (drops != 0) begin
       if (use_maybe) begin
@@ -237,6 +246,7 @@ module fdeq_tb_neighbor (
   endfunction
 
   function automatic void start_block(int id, int tag, int beats, bit full);
+    last_start_cycle = cycle;
     send_id = id;
     send_tag = tag;
     send_beats = beats;
@@ -250,6 +260,7 @@ module fdeq_tb_neighbor (
 
   always @(negedge dsp_clk) begin
     int id;
+    int number;
     bit started;
 
     if (pending_id >= 0) begin
@@ -261,8 +272,19 @@ module fdeq_tb_neighbor (
     while (schedule_ids.size() > 0) begin
       id = schedule_ids.pop_front();
       make_error(id);
-      queue_id.push_back(id);
-      queue_target.push_back(block_start[id % BLOCK_RING] + error_delay);
+      number = block_sequence(id);
+      if (blank_answer(number)) begin
+        for (int k = 0; k < BINS; k++) block_e[id % BLOCK_RING][k] = '0;
+      end
+      if (answer_from < 0 || number < answer_from) begin
+        queue_id.push_back(id);
+        queue_target.push_back(block_start[id % BLOCK_RING] + error_delay);
+        queue_planned.push_back(0);
+      end else if (answer_delay.exists(number)) begin
+        queue_id.push_back(id);
+        queue_target.push_back(block_start[id % BLOCK_RING] + answer_delay[number]);
+        queue_planned.push_back(1);
+      end
     end
 
     // Choose what goes on the port
@@ -276,14 +298,19 @@ module fdeq_tb_neighbor (
           started = 1;
         end
       end else if (cycle >= stall_until) begin
-        // A block that cannot go at its time is skipped, unless the test asks for late blocks
-        while (queue_id.size() > 0 && queue_target[0] <= cycle && (muted(cycle) || (!send_late && queue_target[0] < cycle))) begin
+        // A block that cannot go at its time is skipped, unless the test asks for late blocks or
+        // planned them
+        while (queue_id.size() > 0 && queue_target[0] <= cycle
+               && (muted(cycle) || (!send_late && !queue_planned[0] && queue_target[0] < cycle))) begin
           void'(queue_id.pop_front());
           void'(queue_target.pop_front());
+          void'(queue_planned.pop_front());
         end
-        if (queue_id.size() > 0 && queue_target[0] <= cycle) begin
+        if (queue_id.size() > 0 && queue_target[0] <= cycle
+            && (!queue_planned[0] || cycle >= last_start_cycle + answer_spacing)) begin
           id = queue_id.pop_front();
           void'(queue_target.pop_front());
+          void'(queue_planned.pop_front());
           start_block(id, block_tag[id % BLOCK_RING], 4, 0);
           started = 1;
         end
@@ -311,6 +338,7 @@ module fdeq_tb_neighbor (
   function automatic void restart();
     queue_id.delete();
     queue_target.delete();
+    queue_planned.delete();
   endfunction
 
   function automatic void inject(int id, int tag, int beats, bit full);

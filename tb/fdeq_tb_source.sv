@@ -74,6 +74,7 @@ module fdeq_tb_source (
     // A window ends at the latest when its tag 248 would be more than 120 blocks old
     last_start_id = block;
     block_number = block_sequence(block);
+    note_input_block(block_number);
     if (block_number >= 248 + LATE_BLOCKS + 1 && (block_number - 248 - LATE_BLOCKS - 1) % 256 == 0) begin
       end_windows_through((block_number - 248 - LATE_BLOCKS - 1) / 256, cycle, 0);
     end

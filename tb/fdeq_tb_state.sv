@@ -27,6 +27,12 @@ package fdeq_tb_state;
   localparam int COUNT_SKIPPED = 7;
   localparam int COUNTERS = 8;
 
+  // Lane clocks as far as the host knows: on, off, or changing since the last write
+  localparam int LANES_ON = 0;
+  localparam int LANES_CHANGING = 1;
+  localparam int LANES_OFF = 2;
+  int lane_state = LANES_ON;
+
   // Expected tap changes
   localparam int CHANGE_UPDATE = 0;
   localparam int CHANGE_SET = 1;
@@ -151,6 +157,7 @@ package fdeq_tb_state;
   int change_window_end [CHANGE_SLOTS];
   int change_step [CHANGE_SLOTS];
   int change_log [CHANGE_SLOTS];
+  bit change_held [CHANGE_SLOTS];
   arm_bins_t change_value [CHANGE_SLOTS];
   int switches = 0;
   int update_switches = 0;
@@ -166,6 +173,8 @@ package fdeq_tb_state;
   int window_full_blocks [4];
   int window_full_id [4];
   int window_full_log [4];
+  bit window_gated [4];
+  bit window_maybe_gated [4];
   bit window_ended [4];
   arm_bins_t window_acc [4];
   int next_window_to_end = 0;
@@ -249,6 +258,34 @@ package fdeq_tb_state;
   bit send_late = 0;
   int previous_tag = -1;
 
+  // Planned answers: from block number answer_from on, only the listed blocks are answered, each
+  // no earlier than its delay after its input and at least answer_spacing cycles after the last
+  int answer_from = -1;
+  int answer_delay [int];
+  bit answer_blank [int];
+  int answer_spacing = 0;
+
+  function automatic void plan_answers(int window, int first_tag, int last_tag, int step, int delay);
+    for (int tag = first_tag; tag <= last_tag; tag += step) answer_delay[256 * window + tag] = delay;
+  endfunction
+
+  // Blocks that the lanes may drop as ERR_FULL carry zero error bins, so the gradient is known
+  function automatic void plan_blank_answers(int window, int first_tag, int last_tag, int step, int delay);
+    plan_answers(window, first_tag, last_tag, step, delay);
+    for (int tag = first_tag; tag <= last_tag; tag += step) answer_blank[256 * window + tag] = 1;
+  endfunction
+
+  function automatic bit blank_answer(int number);
+    return answer_from >= 0 && number >= answer_from && answer_blank.exists(number);
+  endfunction
+
+  function automatic void end_plan();
+    answer_from = -1;
+    answer_delay.delete();
+    answer_blank.delete();
+    answer_spacing = 0;
+  endfunction
+
   function automatic bit muted(int c);
     return c >= mute_from && c < mute_to;
   endfunction
@@ -270,6 +307,8 @@ package fdeq_tb_state;
       window_full_blocks[slot] = 0;
       window_full_id[slot] = -1;
       window_full_log[slot] = -1;
+      window_gated[slot] = 0;
+      window_maybe_gated[slot] = 0;
       window_ended[slot] = 0;
       clear_arm_bins(window_acc[slot]);
     end
@@ -293,6 +332,7 @@ package fdeq_tb_state;
     change_step[change_count] = step;
     change_value[change_count] = value;
     change_log[change_count] = -1;
+    change_held[change_count] = 0;
     change_count++;
   endfunction
 
@@ -306,6 +346,7 @@ package fdeq_tb_state;
       change_step[i] = change_step[i + 1];
       change_value[i] = change_value[i + 1];
       change_log[i] = change_log[i + 1];
+      change_held[i] = change_held[i + 1];
     end
     change_count--;
   endfunction
@@ -346,6 +387,9 @@ package fdeq_tb_state;
     end
     mode = update_allowed() ? MODE_MUST : MODE_MUST_NOT;
     if (end_cycle - state_change_cycle < 200) mode = MODE_MAY;
+    // A window that took input blocks while a lane was off is skipped
+    if (window_maybe_gated[slot] && mode == MODE_MUST) mode = MODE_MAY;
+    if (window_gated[slot]) mode = MODE_MUST_NOT;
     if (mode == MODE_MUST) $display("window %0d ends at cycle %0d (exact %0b), update due", window, end_cycle, exact);
     if (mode == MODE_MAY) $display("window %0d ends at cycle %0d (exact %0b), update optional", window, end_cycle, exact);
     if (mode == MODE_MUST_NOT) $display("window %0d ends at cycle %0d (exact %0b), update not allowed", window, end_cycle, exact);
@@ -403,6 +447,26 @@ package fdeq_tb_state;
     window_full_blocks[slot] = 0;
   endfunction
 
+  // An input block entered; its window is marked if a lane was or may have been off
+  function automatic void note_input_block(int block_number);
+    int slot;
+    if (block_number < 0 || lane_state == LANES_ON) return;
+    slot = window_slot(block_number / 256);
+    if (lane_state == LANES_OFF) window_gated[slot] = 1;
+    else window_maybe_gated[slot] = 1;
+  endfunction
+
+  // Updates that wait for input held inside a block are not held to the bound
+  function automatic void hold_pending_updates(int extra);
+    for (int i = 0; i < change_count; i++) begin
+      /*verilator unroll_disable*/
+      if (change_kind[i] == CHANGE_UPDATE && !change_held[i]) begin
+        change_held[i] = 1;
+        change_deadline[i] += extra;
+      end
+    end
+  endfunction
+
   // Close every window of the epoch up to and including the given one
   function automatic void end_windows_through(int window, int end_cycle, bit exact);
     while (next_window_to_end <= window) begin
@@ -425,6 +489,7 @@ package fdeq_tb_state;
     step_shift = 0;
     grad_shift = 0;
     lane_enable = 8'hFF;
+    lane_state = LANES_ON;
     lane_check = 8'hFF;
     lane_back = 8'h00;
     next_window_to_end = 0;

@@ -8,6 +8,7 @@ module fdeq_lane
   // identity of this copy, tied at the top
   input  logic [2:0]   ctl_lane_id,
   input  logic         ctl_acc_clear,
+  input  logic         ctl_readout_active,
 
   // input bins
   input  logic         bin_in_valid,
@@ -176,6 +177,7 @@ module fdeq_lane
   logic                     readout_waiting;
   logic                     readout_streaming;
   logic                     readout_parity;
+  logic                     request_parity;
   logic                     readout_issue;
   logic [5:0]               readout_address;
   logic                     port_busy;
@@ -189,6 +191,7 @@ module fdeq_lane
     .dsp_clk           (dsp_clk),
     .rst_n             (rst_n),
     .ctl_acc_clear     (ctl_acc_clear),
+    .ctl_readout_active (ctl_readout_active),
     .err_in_flush      (err_in_flush),
     .clear             (clear),
     .arrival_valid     (arrival_valid),
@@ -209,6 +212,7 @@ module fdeq_lane
     .readout_waiting   (readout_waiting),
     .readout_streaming (readout_streaming),
     .readout_parity    (readout_parity),
+    .request_parity    (request_parity),
     .readout_issue     (readout_issue),
     .readout_address   (readout_address),
     .port_busy         (port_busy),
@@ -236,6 +240,7 @@ module fdeq_lane
     .waiting        (readout_waiting),
     .streaming      (readout_streaming),
     .parity         (readout_parity),
+    .request_parity (request_parity),
     .issue          (readout_issue),
     .issue_address  (readout_address),
     .grad_rd_valid  (grad_rd_valid),

@@ -11,6 +11,7 @@ module fdeq_lane_correlator
   input  logic                        dsp_clk,
   input  logic                        rst_n,
   input  logic                        ctl_acc_clear,
+  input  logic                        ctl_readout_active,
   input  logic                        err_in_flush,
   output logic                        clear,
 
@@ -35,6 +36,7 @@ module fdeq_lane_correlator
   input  logic                        readout_waiting,
   input  logic                        readout_streaming,
   input  logic                        readout_parity,
+  input  logic                        request_parity,
   input  logic                        readout_issue,
   input  logic [5:0]                  readout_address,
   output logic                        port_busy,
@@ -67,14 +69,17 @@ module fdeq_lane_correlator
 
   // Control input register
   logic flush;
+  logic sharing;
 
   always_ff @(posedge dsp_clk) begin
     if (!rst_n) begin
       clear <= 1'b0;
       flush <= 1'b0;
+      sharing <= 1'b0;
     end else begin
       clear <= ctl_acc_clear;
       flush <= err_in_flush;
+      sharing <= ctl_readout_active;
     end
   end
 
@@ -180,13 +185,35 @@ module fdeq_lane_correlator
     queue <= queue_next;
   end
 
+  // Read-out share.
+  // While the top reads out a window, a job of the other window starts only after the read port has
+  // been free for 31 cycles since the last job, so with the cycle of its start the read-out gets 32
+  // of every 64 port cycles whatever the error stream. Jobs of the window being read run at once,
+  // since the read-out waits for them. Every lane sees the same flag and parity in the same cycle,
+  // so all lanes drop the same blocks.
+  logic [WORD_BITS-1:0] free_cycles;
+  logic                 free_enough;
+
+  assign free_enough = free_cycles == WORD_BITS'(WORDS - 1);
+
+  always_ff @(posedge dsp_clk) begin
+    if (!rst_n) begin
+      free_cycles <= WORD_BITS'(WORDS - 1);
+    end else if (port_busy) begin
+      free_cycles <= '0;
+    end else if (!free_enough) begin
+      free_cycles <= free_cycles + 1'b1;
+    end
+  end
+
   // Job start: the head waits for its data and for a read-out of its parity to finish.
   job_t head;
   logic head_ready;
 
   assign head = queue[0];
   assign head_ready = entry_ready[head.entry_a] && (!head.paired || entry_ready[head.entry_b]);
-  assign job_start = queue_count != '0 && head_ready && !(readout_streaming && readout_parity == head.parity) && !port_busy;
+  assign job_start = queue_count != '0 && head_ready && !(readout_streaming && readout_parity == head.parity) && !port_busy
+                  && !(sharing && !free_enough && head.parity != request_parity);
 
   // Word issue
   logic                 running;

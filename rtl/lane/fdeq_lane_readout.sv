@@ -16,6 +16,7 @@ module fdeq_lane_readout
   output logic                     waiting,
   output logic                     streaming,
   output logic                     parity,
+  output logic                     request_parity,
   output logic                     issue,
   output logic [5:0]               issue_address,
   output logic                     grad_rd_valid,
@@ -27,7 +28,6 @@ module fdeq_lane_readout
 
   // Request register
   logic request;
-  logic request_parity;
 
   always_ff @(posedge dsp_clk) begin
     if (!rst_n) begin

@@ -72,6 +72,7 @@ module fdeq
   logic         win_close;
   logic         win_close_parity;
   logic         win_close_used;
+  logic         win_close_tainted;
   logic         count_unsampled;
   logic         count_late;
   logic         count_full;
@@ -95,6 +96,7 @@ module fdeq
   logic [63:0]  acc_rdata [8];
   logic [7:0]   grad_rd_req;
   logic         grad_rd_parity;
+  logic         readout_active;
   logic [7:0]   grad_rd_valid;
   logic [63:0]  grad_rd_data [8];
   logic [7:0]   sts_xe_drop;
@@ -104,6 +106,9 @@ module fdeq
   logic         upd_req;
   logic         upd_grant;
   logic         upd_allowed;
+  logic [31:0]  upd_close_time;
+  logic [31:0]  applied_close_time;
+  logic [31:0]  cycle_count;
   logic         cgrad_valid;
   logic [5:0]   cgrad_addr;
   logic [175:0] cgrad_data;
@@ -210,6 +215,8 @@ module fdeq
     .cur_tag          (cur_tag),
     .cur_parity       (cur_parity),
     .in_started       (in_started),
+    .in_beat          (dist_valid),
+    .lanes_off        (~&lane_enable),
     .lane_xe_drop     (sts_xe_drop),
     .lane_err_valid   (lane_err_valid),
     .lane_err_first   (lane_err_first),
@@ -220,6 +227,7 @@ module fdeq
     .win_close        (win_close),
     .win_close_parity (win_close_parity),
     .win_close_used   (win_close_used),
+    .win_close_tainted (win_close_tainted),
     .count_unsampled  (count_unsampled),
     .count_late       (count_late),
     .count_full       (count_full),
@@ -248,6 +256,8 @@ module fdeq
     .win_close        (win_close),
     .win_close_parity (win_close_parity),
     .win_close_used   (win_close_used),
+    .win_close_tainted (win_close_tainted),
+    .cycle_count      (cycle_count),
     .grad_shift       (grad_shift),
     .lane_enable      (lane_enable),
     .rd_valid         (grad_rd_valid),
@@ -256,7 +266,9 @@ module fdeq
     .upd_grant        (upd_grant),
     .rd_req           (grad_rd_req),
     .rd_parity        (grad_rd_parity),
+    .readout_active   (readout_active),
     .upd_req          (upd_req),
+    .upd_close_time   (upd_close_time),
     .cgrad_valid      (cgrad_valid),
     .cgrad_addr       (cgrad_addr),
     .cgrad_data       (cgrad_data),
@@ -274,6 +286,7 @@ module fdeq
     .cgrad_data      (cgrad_data),
     .cgrad_last      (cgrad_last),
     .upd_req         (upd_req),
+    .upd_close_time  (upd_close_time),
     .engine_busy     (engine_busy),
     .upd_grant       (upd_grant),
     .upd_allowed     (upd_allowed),
@@ -296,6 +309,7 @@ module fdeq
     .snapshot_valid  (snapshot_valid),
     .gate_change_ok  (gate_change_ok),
     .update_applied  (update_applied),
+    .applied_close_time (applied_close_time),
     .apply_ok        (apply_ok),
     .tap_valid       (tap_valid),
     .tap_addr        (tap_addr),
@@ -328,7 +342,8 @@ module fdeq
     .count_tag_skip         (count_tag_skip),
     .window_skipped         (window_skipped),
     .update_applied         (update_applied),
-    .win_close              (win_close),
+    .applied_close_time     (applied_close_time),
+    .cycle_count            (cycle_count),
     .lane_xe_level          (sts_xe_level),
     .cmd_accepted           (cmd_accepted),
     .cmd_refused            (cmd_refused),
@@ -423,6 +438,7 @@ module fdeq
     .rst_n          (dsp_reset_n),
     .ctl_lane_id    (3'd0),
     .ctl_acc_clear  (lane_acc_clear[0]),
+    .ctl_readout_active (readout_active),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -494,6 +510,7 @@ module fdeq
     .rst_n          (dsp_reset_n),
     .ctl_lane_id    (3'd1),
     .ctl_acc_clear  (lane_acc_clear[1]),
+    .ctl_readout_active (readout_active),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -565,6 +582,7 @@ module fdeq
     .rst_n          (dsp_reset_n),
     .ctl_lane_id    (3'd2),
     .ctl_acc_clear  (lane_acc_clear[2]),
+    .ctl_readout_active (readout_active),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -636,6 +654,7 @@ module fdeq
     .rst_n          (dsp_reset_n),
     .ctl_lane_id    (3'd3),
     .ctl_acc_clear  (lane_acc_clear[3]),
+    .ctl_readout_active (readout_active),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -707,6 +726,7 @@ module fdeq
     .rst_n          (dsp_reset_n),
     .ctl_lane_id    (3'd4),
     .ctl_acc_clear  (lane_acc_clear[4]),
+    .ctl_readout_active (readout_active),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -778,6 +798,7 @@ module fdeq
     .rst_n          (dsp_reset_n),
     .ctl_lane_id    (3'd5),
     .ctl_acc_clear  (lane_acc_clear[5]),
+    .ctl_readout_active (readout_active),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -849,6 +870,7 @@ module fdeq
     .rst_n          (dsp_reset_n),
     .ctl_lane_id    (3'd6),
     .ctl_acc_clear  (lane_acc_clear[6]),
+    .ctl_readout_active (readout_active),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -920,6 +942,7 @@ module fdeq
     .rst_n          (dsp_reset_n),
     .ctl_lane_id    (3'd7),
     .ctl_acc_clear  (lane_acc_clear[7]),
+    .ctl_readout_active (readout_active),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),

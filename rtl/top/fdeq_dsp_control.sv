@@ -28,7 +28,8 @@ module fdeq_dsp_control (
   input  logic         count_tag_skip,
   input  logic         window_skipped,
   input  logic         update_applied,
-  input  logic         win_close,
+  input  logic [31:0]  applied_close_time,
+  output logic [31:0]  cycle_count,
   input  logic [1:0]   lane_xe_level [8],
 
   // tap unit
@@ -352,30 +353,17 @@ module fdeq_dsp_control (
   end
 
   // Update loop time
-  logic        update_timing;
-  logic [31:0] update_elapsed;
-
+  // Each window's close time travels with it through the engine and the tap unit, so an update
+  // that applies after the next window has closed is still timed from its own close.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      update_timing <= 1'b0;
+      cycle_count <= '0;
       update_cycles <= '0;
     end else begin
-      if (update_applied && update_timing) begin
-        update_cycles <= update_elapsed;
+      cycle_count <= cycle_count + 32'd1;
+      if (update_applied) begin
+        update_cycles <= cycle_count - applied_close_time;
       end
-      if (win_close) begin
-        update_timing <= 1'b1;
-      end else if (update_applied) begin
-        update_timing <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (win_close) begin
-      update_elapsed <= 32'd1;
-    end else if (update_timing) begin
-      update_elapsed <= update_elapsed + 32'd1;
     end
   end
 

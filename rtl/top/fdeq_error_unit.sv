@@ -15,6 +15,8 @@ module fdeq_error_unit
   input  logic [7:0]   cur_tag,
   input  logic         cur_parity,
   input  logic         in_started,
+  input  logic         in_beat,
+  input  logic         lanes_off,
   input  logic [7:0]   lane_xe_drop,
   output logic         lane_err_valid,
   output logic         lane_err_first,
@@ -25,6 +27,7 @@ module fdeq_error_unit
   output logic         win_close,
   output logic         win_close_parity,
   output logic         win_close_used,
+  output logic         win_close_tainted,
   output logic         count_unsampled,
   output logic         count_late,
   output logic         count_full,
@@ -89,6 +92,8 @@ module fdeq_error_unit
   logic [1:0]                  used_now;
   logic [1:0]                  last_done_now;
   logic [1:0]                  seen_now;
+  logic [1:0]                  tainted;
+  logic [1:0]                  tainted_now;
   logic [7:0]                  last_sampled_age;
   logic                        previous_trigger;
   logic                        current_trigger;
@@ -208,6 +213,7 @@ module fdeq_error_unit
   assign used_now = used & ~fresh;
   assign last_done_now = last_done & ~fresh;
   assign seen_now = seen & ~fresh;
+  assign tainted_now = tainted & ~fresh;
 
   assign last_sampled_age = cur_tag - LAST_SAMPLED_TAG;
   assign previous_trigger = ~closed_now[~cur_parity]
@@ -241,15 +247,29 @@ module fdeq_error_unit
     end
   end
 
+  // Input taken while a lane is off.
+  // A lane that is off holds none of the beats that leave the distribution register, because its
+  // gate takes the same enable, so its held input for that window is stale and the window must not
+  // update. A beat in flight inside a lane when its clock stops is written once the clock runs again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tainted <= 2'b00;
+    end else begin
+      tainted <= tainted_now | ((in_beat & lanes_off) ? (2'b01 << cur_parity) : 2'b00);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       win_close <= 1'b0;
       win_close_parity <= 1'b0;
       win_close_used <= 1'b0;
+      win_close_tainted <= 1'b0;
     end else begin
       win_close <= close_previous | close_current;
       win_close_parity <= close_previous ? ~cur_parity : cur_parity;
       win_close_used <= close_previous ? used_now[~cur_parity] : used_now[cur_parity];
+      win_close_tainted <= close_previous ? tainted_now[~cur_parity] : tainted_now[cur_parity];
     end
   end
 

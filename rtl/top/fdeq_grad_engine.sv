@@ -14,12 +14,15 @@ module fdeq_grad_engine (
   input  logic         win_close,
   input  logic         win_close_parity,
   input  logic         win_close_used,
+  input  logic         win_close_tainted,
+  input  logic [31:0]  cycle_count,
   input  logic [4:0]   grad_shift,
   input  logic [7:0]   lane_enable,
 
   // lane read-out
   output logic [7:0]   rd_req,
   output logic         rd_parity,
+  output logic         readout_active,
   input  logic [7:0]   rd_valid,
   input  logic [63:0]  rd_data [8],
 
@@ -27,6 +30,7 @@ module fdeq_grad_engine (
   input  logic         upd_allowed,
   input  logic         upd_grant,
   output logic         upd_req,
+  output logic [31:0]  upd_close_time,
 
   // constrained gradient
   output logic         cgrad_valid,
@@ -65,6 +69,8 @@ module fdeq_grad_engine (
   logic        close_pending;
   logic        pending_parity;
   logic        pending_used;
+  logic        pending_tainted;
+  logic [31:0] pending_close_time;
   logic        take_close;
   logic        readout_start;
   logic        readout_settled;
@@ -223,6 +229,8 @@ module fdeq_grad_engine (
     if (win_close && (!close_pending || take_close)) begin
       pending_parity <= win_close_parity;
       pending_used <= win_close_used;
+      pending_tainted <= win_close_tainted;
+      pending_close_time <= cycle_count;
     end
   end
 
@@ -255,9 +263,9 @@ module fdeq_grad_engine (
         IDLE: begin
           if (readout_start) begin
             state <= READOUT;
-            update_wanted <= upd_allowed;
+            update_wanted <= upd_allowed & ~pending_tainted;
             update_granted <= 1'b0;
-            upd_req <= upd_allowed;
+            upd_req <= upd_allowed & ~pending_tainted;
           end
         end
         READOUT: begin
@@ -289,6 +297,21 @@ module fdeq_grad_engine (
       rd_parity <= 1'b0;
     end else if (readout_start) begin
       rd_parity <= pending_parity;
+    end
+  end
+
+  // The tap unit takes the close time with the grant, before the next read-out can start
+  always_ff @(posedge clk) begin
+    if (readout_start) begin
+      upd_close_time <= pending_close_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readout_active <= 1'b0;
+    end else begin
+      readout_active <= state == READOUT;
     end
   end
 

@@ -55,6 +55,8 @@ module fdeq_reg_block
     LAUNCH_WAIT,
     HANDOVER,
     SNAP_READ,
+    SNAP_SETTLE,
+    SNAP_CHECK,
     SNAP_DATA,
     ACK
   } access_state_t;
@@ -72,6 +74,11 @@ module fdeq_reg_block
 
   logic [5:0]  tap_write_addr;
   logic [31:0] tap_write_data [4];
+  logic        access_write;
+  logic [4:0]  access_index;
+  logic [1:0]  access_word;
+  logic [31:0] access_wdata;
+  logic        snapshot_valid_before;
   logic        access_dropped;
   logic        command_refused;
 
@@ -196,7 +203,7 @@ module fdeq_reg_block
   logic [31:0] snapshot_rdata;
 
   always_comb begin
-    case (reg_addr[1:0])
+    case (access_word)
       2'd0:    snapshot_rdata = snap_rdata_lo[31:0];
       2'd1:    snapshot_rdata = snap_rdata_lo[63:32];
       2'd2:    snapshot_rdata = snap_rdata_hi[31:0];
@@ -211,14 +218,19 @@ module fdeq_reg_block
   logic dsp_pending;
   logic drop;
   logic launch;
+  logic abandon;
   logic handover_done;
   logic ack_next;
   logic tap_word_done;
 
+  // A request is presented until its acknowledge, so one that is gone while it waits to launch was
+  // cut off by a cfg reset that has not yet taken effect here. It is abandoned, because the port
+  // then carries whatever an idle host drives.
   assign new_request = state == IDLE && reg_req;
   assign complete_local = new_request && !needs_dsp && !snapshot_read;
   assign start_snapshot = new_request && snapshot_read;
-  assign dsp_pending = new_request && needs_dsp || state == LAUNCH_WAIT;
+  assign abandon = state == LAUNCH_WAIT && !reg_req;
+  assign dsp_pending = new_request && needs_dsp || state == LAUNCH_WAIT && reg_req;
   assign drop = (dsp_pending || state == HANDOVER) && dsp_in_reset_cfg;
   assign launch = dsp_pending && !dsp_in_reset_cfg && !ack_sync && !busy_sync;
   assign handover_done = state == HANDOVER && !dsp_in_reset_cfg && ack_sync;
@@ -247,31 +259,53 @@ module fdeq_reg_block
       end else if (start_snapshot) begin
         state <= SNAP_READ;
       end else if (state == SNAP_READ) begin
+        state <= SNAP_SETTLE;
+      end else if (state == SNAP_SETTLE) begin
+        state <= SNAP_CHECK;
+      end else if (state == SNAP_CHECK) begin
         state <= SNAP_DATA;
       end else if (launch) begin
         state <= HANDOVER;
       end else if (dsp_pending) begin
         state <= LAUNCH_WAIT;
-      end else if (state == ACK) begin
+      end else if (state == ACK || abandon) begin
         state <= IDLE;
       end
+    end
+  end
+
+  // Request fields, held from the first cycle of a request for every later step
+  always_ff @(posedge clk) begin
+    if (new_request) begin
+      access_write <= reg_write;
+      access_index <= reg_addr[4:0];
+      access_word <= reg_addr[1:0];
+      access_wdata <= reg_wdata;
+    end
+  end
+
+  // Snapshot read check.
+  // The dsp side clears snapshot_valid at least three dsp cycles before a snapshot writes a word
+  // and sets it after the last write. A RAM read is used only if the synchronized flag was 1 in
+  // samples taken before the read and one cfg cycle after it, so that no write can have met it.
+  always_ff @(posedge clk) begin
+    if (state == SNAP_SETTLE) begin
+      snapshot_valid_before <= sync_snapshot_valid;
     end
   end
 
   // Read data, 0 for a write and between acknowledges
   always_ff @(posedge clk) begin
     reg_rdata <= '0;
-    if (!reg_write) begin
-      if (complete_local) begin
-        reg_rdata <= local_rdata;
-      end
-      if (handover_done) begin
-        reg_rdata <= handover_rdata;
-      end
-      // The snapshot RAM holds no defined data until the first snapshot ends, so it reads as 0
-      if (state == SNAP_DATA && sync_snapshot_valid) begin
-        reg_rdata <= snapshot_rdata;
-      end
+    if (complete_local && !reg_write) begin
+      reg_rdata <= local_rdata;
+    end
+    if (handover_done && !access_write) begin
+      reg_rdata <= handover_rdata;
+    end
+    // The snapshot RAM holds no defined data until the first snapshot ends, so it reads as 0
+    if (state == SNAP_DATA && snapshot_valid_before && sync_snapshot_valid) begin
+      reg_rdata <= snapshot_rdata;
     end
   end
 
@@ -281,9 +315,9 @@ module fdeq_reg_block
   // Handover fields, held from the request until the dsp side is idle again
   always_ff @(posedge clk) begin
     if (launch) begin
-      handover_write <= reg_write;
-      handover_index <= reg_addr[4:0];
-      handover_wdata <= reg_wdata;
+      handover_write <= new_request ? reg_write : access_write;
+      handover_index <= new_request ? reg_addr[4:0] : access_index;
+      handover_wdata <= new_request ? reg_wdata : access_wdata;
       handover_tap_data <= {tap_write_data[2], tap_write_data[1], tap_write_data[0]};
       handover_tap_addr <= tap_write_addr;
     end

@@ -16,6 +16,7 @@ module fdeq_tap_unit
   input  logic [175:0]             cgrad_data,
   input  logic                     cgrad_last,
   input  logic                     upd_req,
+  input  logic [31:0]              upd_close_time,
   input  logic                     engine_busy,
   output logic                     upd_grant,
   output logic                     upd_allowed,
@@ -44,6 +45,7 @@ module fdeq_tap_unit
   output logic                     snapshot_valid,
   output logic                     gate_change_ok,
   output logic                     update_applied,
+  output logic [31:0]              applied_close_time,
 
   // block boundary from the input unit
   input  logic                     apply_ok,
@@ -191,6 +193,12 @@ module fdeq_tap_unit
     end else begin
       update_waiting <= (update_waiting | upd_req & (job != JOB_UPDATE)) & ~start_update;
       rebroadcast_pending <= (rebroadcast_pending | lane_turned_on & working_valid) & ~start_rebroadcast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_update) begin
+      applied_close_time <= upd_close_time;
     end
   end
 
