@@ -75,17 +75,19 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks cfg_clk]
 
 # Scan ports
-# The scan ports are static in this mode and are counted like the other dsp ports, from the mean
-# arrival at their registers. A scan input gets 100 ps, because in shift mode its budget counts
+# scan_clk and scan_in are static in this mode and are counted like the other dsp ports, from the
+# mean arrival at their registers. A scan input gets 100 ps, because in shift mode its budget counts
 # from the pin, so the first flop of each chain takes about one insertion delay of hold padding,
 # and that padding must still fit in this mode's period. scan_clk stops at the root muxes here.
 set scan_inputs [get_ports {scan_clk scan_in[*]}]
 set_input_delay {*}$dsp_outside -max 100 $scan_inputs
 set_input_delay {*}$dsp_outside -min 0 $scan_inputs
-set_output_delay {*}$dsp_outside -max 470 [get_ports {scan_out[*]}]
+# scan_out is driven by the last flop of a lane chain, an ordinary datapath register, so in this
+# mode it toggles at up to the dsp_clk rate. It carries nothing that the chip may use outside shift
+# mode (the integration notes say so), so it is not timed here. The output delay only gives the
+# port a clock, so that the timer does not count it as unconstrained.
+set_output_delay {*}$dsp_outside -max 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$dsp_outside -min 0 [get_ports {scan_out[*]}]
-# scan_out carries the end of a lane's chain, which holds still while scan_enable is low, and the
-# lane's timing view does not carry that condition.
 set_false_path -to [get_ports {scan_out[*]}]
 # A scan input reaches only the SI pin of its chain's first flop, through the shift mode's hold
 # padding (about 1.45 ns at SS), and an SI pin loads nothing while scan_enable is low

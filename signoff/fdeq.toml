@@ -74,7 +74,7 @@ input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Scan ports in functional mode are static
+# scan_clk and scan_in are static in functional mode
 [[timing.port]]
 name = "scan_clk"
 modes = ["func"]
@@ -90,10 +90,11 @@ input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# scan_out toggles with its chain's last flop in this mode and carries nothing the chip uses, so the
+# SDC does not time it here: a driver alone
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

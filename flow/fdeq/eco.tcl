@@ -28,6 +28,8 @@ proc corner_libs {corner} {
 # Electrical repair in the first pass, on extracted parasitics: the first rebuilt top's sign-off
 # read 215 pins over the 320 ps slew limit at SS after its ECO, which repaired hold alone
 set eco_repair_design_modes {func}
+# The last top's sign-off read 59 pins over the limit after that repair (runs/top_eco_route.rst)
+set eco_slew_margin 10
 
 # Each pass routes the whole layout again from the guides (flow/lib/eco.tcl): routing only the
 # changed nets and their neighbours' nets stopped on pins without an access point, and its restarts

@@ -74,7 +74,10 @@ if {[info exists eco_repair_design_modes] && $eco_mode in $eco_repair_design_mod
   # kept 13 clock gates' test pins over the limit in the top's first such repair
   set test_ports [get_ports -quiet {scan_enable test_mode}]
   if {[llength $test_ports]} { unset_case_analysis $test_ports }
-  repair_design -verbose
+  # A level can ask for a slew margin (eco_slew_margin, percent), because pins that this stage's
+  # extraction puts just under the limit can come out just over it at sign-off
+  set margin_args [expr {[info exists eco_slew_margin] ? [list -slew_margin $eco_slew_margin] : {}}]
+  repair_design -verbose {*}$margin_args
   if {[llength $test_ports]} { set_case_analysis [expr {$eco_mode eq "shift" ? 1 : 0}] $test_ports }
   report_check_types -max_slew -max_capacitance -violators > $reports/$eco_to.electrical_after.txt
   puts "eco: electrical repair done, reports $eco_to.electrical_before.txt and $eco_to.electrical_after.txt"
