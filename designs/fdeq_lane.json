@@ -46,7 +46,8 @@
       "+test=error_gap",
       "+test=taps",
       "+test=lane_gating",
-      "+test=register_port"
+      "+test=register_port",
+      "+test=update_loop"
     ]
   },
   "spec": "doc/specification.rst",
