@@ -383,3 +383,13 @@ the last column has the tool's lines and the diagnosis.
      - 0 (router, LVS and deck)
      - 11,895
      - top_eco_route.rst
+   * - fdeq_lane
+     - c22b5c8
+     - rebuilt from synthesis on the mended RTL, ECO with a slew margin (flow of 4f4f86f), sign-off: SIGNOFF PASS, 27 checks
+     - +30.9 (sign-off, SS)
+     - 0
+     - +10.5 (sign-off, FF)
+     - 0
+     - 0 (router and deck)
+     - 6,237
+     - port_faults.rst

@@ -1,0 +1,120 @@
+Six faults at the ports, mended and laid out again
+=================================================
+
+Six faults were found at the block's ports and in its files after the layout of a6124b1. Each of
+the first five got a bench test, run once on the RTL before the mend (the tree of 3ff4746 with the
+new 64x64 model) and once after it (commit c22b5c8). The sixth is a constraint. Both levels were
+then built again from synthesis on the mended RTL, which is a new layout, not an ECO.
+
+Faults, causes and mends
+------------------------
+
+1. A cfg reset in the first cycle of a dsp read presented back to back after a CONTROL write
+   made the dsp side act on the idle port. The register block launched a request that waited for
+   the last handover's acknowledge without checking that the request was still there, and took the
+   write flag, index and data from the live port. The block now holds a request's fields from its
+   first cycle, and abandons a request that is gone while it waits to launch.
+2. A window that took input while a lane was off could update from held input of other blocks.
+   The error unit now marks a window in which an input beat left the distribution register while
+   any lane clock was off, and the engine reads such a window out without transforming it, so it
+   is skipped and its buffers are cleared.
+3. The update loop reached 1,087 cycles when lone sampled blocks came every 32 cycles, because
+   each lane's read-out used only the read-port cycles that the correlator left free. While the
+   engine reads out a window, every lane now keeps 31 free port cycles after each job before it
+   starts a job of the other window (a new lane input, ``ctl_readout_active``). Jobs of the window
+   being read out still run at once. All lanes see the same flag, so they delay and drop the same
+   blocks.
+4. UPDATE_CYCLES kept one timer that every window close restarted, so an update that waited past
+   the next close was timed from the wrong close. The cycle count of each close now travels with
+   its window through the engine and the tap unit.
+5. A snapshot read at the start of a SNAPSHOT could meet the write of the same word. The register
+   block now uses the RAM word only if snapshot_valid was seen set both before the read and one
+   cfg_clk cycle after it. A snapshot read takes 6 cfg_clk cycles instead of 4. The 64x64 model
+   now returns an inverted word for a read within 0.5 ns of a write of the same word on the other
+   clock, so that a bench sees a collision.
+6. The functional SDC gave scan_out a false path with the reason that it holds still, but it is
+   driven by a chain's last flop and toggles at the dsp_clk rate. The reason now says that, the
+   sign-off configuration no longer gives scan_out a 0.47 ns functional budget that the false path
+   cancelled, and the integration notes say that scan_out must not be used while test_mode is 0.
+   No bench test applies to a constraint.
+
+Bench runs before and after
+---------------------------
+
+First lines of each failing run on the RTL before the mend (``tb/run.sh`` with ``BENCH_RTL`` on a
+copy of 3ff4746's RTL and the new model)::
+
+    cut-off read 8: STATUS reads 0x002, expected 0x006 (test cfg_reset, dsp cycle 21499)
+    cut-off read 9: register 0x0001 reads 0x001d0101, expected 0x000f0f00 (mask 0x001f0f01)
+    equalized block tag 241 (input at cycle 9312) fits no expected tap set (test lane_gating)
+    update applied 1087 cycles after its window end (test update_loop, dsp cycle 9888)
+    after the update held by the input: UPDATE_CYCLES is 433 against 1008 seen at the ports
+    snapshot read of 0x0401 in round 21 as SNAPSHOT starts: 0x0046c0a2, old word 0xffb93f5d,
+      new word 0xff1e4910 (test snapshot)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fault
+     - Before the mend
+     - After
+   * - cfg_reset (150 cut-off reads)
+     - 1
+     - FAIL from round 8
+     - PASS
+   * - lane_gating
+     - 2
+     - FAIL (tap mismatch after the window)
+     - PASS
+   * - update_loop
+     - 3, 4
+     - FAIL (1,087 cycles; UPDATE_CYCLES 433 against 1,008 and 826)
+     - PASS (747 cycles)
+   * - snapshot (44 rounds)
+     - 5
+     - FAIL (3 inverted words)
+     - PASS
+   * - all ten runs
+     -
+     -
+     - PASS, 9.3 s in Verilator
+
+Three existing checks changed with the specification: the register_port run allows a snapshot
+read of 6 cycles, the lane_gating run expects the window in which the lanes come back on to be
+skipped, and the error_gap run's burst of six sampled blocks keeps its bound of 1 to 4 drops,
+which the mended correlator meets because jobs of the window being read out are not delayed.
+
+Update loop over other streams (bench exploration on the mended RTL, not kept as runs since none
+exceeded the bound):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Longest loop, cycles
+   * - workload (every tag answered)
+     - 745
+   * - lone blocks every 32 cycles after a window answered 470 cycles late
+     - 747
+   * - skips and stalls, sets 64 to 96 cycles apart, every phase
+     - 745
+   * - tag restarts after tags 144 to 240
+     - 774
+   * - window ending on a pending lone first block
+     - 716 to 744
+
+The exploration does not cover every legal stream, so the bound is shown for these streams only.
+
+Sign-off function checks
+------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on c22b5c8 and its lane bench list of
+fe379a6: both levels pass. The lane first caught 13 of 20 control mutants, because its bench list
+lacked the update_loop run and the read-out share's ``free_enough`` survived; with that run it
+catches 29 of 30 and 14 of 20, at the bar. The top catches 27 of 30 (one more proved equivalent)
+and 20 of 20. Lane survivors: the taps' reset of ``word_valid``, the correlator's
+``operand_address[5]`` in ``parity_busy``, ``multiply_first`` and ``sum_valid`` of the butterfly,
+``held_ren`` stuck at 1, ``bin_out_first``, and ``clear`` stuck at 0 where it stops a running job.
+The last one is new. A likely reason, not checked, is that the clear comes only when a lane is
+turned on again, and the window that such a job writes is now skipped. It stays listed.

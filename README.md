@@ -9,19 +9,16 @@ FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened lev
 
 ![Routed top, layout of a6124b1 with the ECO of 50a6229 (runs/top_eco_route.rst)](runs/fdeq_route.png)
 
-**State: the lane is signed off; the block is not.** The lane (`fdeq_lane`) is routed to GDS and
-its whole `signoff run` ends in SIGNOFF PASS, with the same figures on every rebuild, the last on
-the commit that records this state. The top's present layout has its error pins 4 um off the
-notch's inner corner (floorplan of a6124b1, runs/top_rebuild3.rst), and its ECO routes the whole
-layout again in each pass (flow of 50a6229, runs/top_eco_route.rst). It is routed to GDS with no
-router marker. Its whole `signoff run` on this commit ends in SIGNOFF FAIL, and only because the
-rows of routing, lvs and drc in signoff/pending had nothing left under them: those three checks
-now pass (0 router markers, 0 LVS shorts, 0 deck markers, against 36, 8 and 3 on the layout of
-0497f43), and the rows were taken out. Still open: slack (setup -47.1 ps at SS at the input port
-registers, shift output hold -31.4 ps at FF on reg_rdata), clocks (port skew 65.9 ps), electrical
-(59 slew pins at SS) and ir (VSS 2.61%). The scan inputs' shift hold (-41.0 ps before) and the
-clock slew at the corner are now met. A run of `--only routing,lvs,drc` after the rows came out
-passed all three (the deck on 344 of 1,716 windows, as it samples them; runs/top_eco_route.rst).
+**State: the lane is signed off; the block is not.** Six faults at the ports were mended in the
+RTL, the constraints and the sign-off configuration of c22b5c8 and c95d942 (runs/port_faults.rst),
+and both levels are being built again from synthesis on that RTL. The lane's new layout is routed
+to GDS and its whole `signoff run` ends in SIGNOFF PASS (setup +30.9 ps, hold +10.5 ps, 25.8 mW).
+The top's rebuild on the mended RTL has not finished at this commit, so every top figure below
+still comes from the previous layout (floorplan of a6124b1, ECO of 50a6229, RTL before the mends),
+which no longer matches the RTL. On that layout routing, lvs and drc passed, and slack (setup
+-47.1 ps at SS at the input port registers, shift output hold -31.4 ps at FF on reg_rdata),
+clocks (port skew 65.9 ps), electrical (59 slew pins at SS) and ir (VSS 2.61%) were open
+(runs/top_eco_route.rst).
 
 RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
 after the freeze with its reason. The history of the top's earlier builds is in runs/top_route.rst
@@ -33,30 +30,30 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 |---|---|---|---|
 | Throughput | 4,000 symbols per kcycle | 4,000 | bench workload |
 | Input to output latency | at most 10 cycles | 9 | bench workload |
-| Window end to new taps | at most 800 cycles | 745 | bench workload |
-| Bench runs | all pass | 9 of 9, both levels | `signoff run --only lock,design,bench` |
+| Window end to new taps | at most 800 cycles | 745 in the workload; 747 with lone sampled blocks every 32 cycles, 774 at most over the streams of runs/port_faults.rst | bench workload and update_loop |
+| Bench runs | all pass | 10 of 10, both levels (RTL of c22b5c8) | `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | 100% and 100%, both levels | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20 (RTL of 19f185d); lane 29 of 30 and 14 of 20 | `signoff run --only mutants` (runs/mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, lane 29 of 30 and 14 of 20 (RTL of c22b5c8) | `signoff run --only mutants` (runs/port_faults.rst, runs/mutants.rst) |
 | Four-state run | no control output unknown after reset | pass | `tests/fourstate/run.sh` |
-| Lane cells | 29,000 planned, 58,000 ceiling | 39,103 synthesized | `make fdeq_lane-synth` |
+| Lane cells | 29,000 planned, 58,000 ceiling | 39,281 synthesized (RTL of c22b5c8) | `make fdeq_lane-synth` |
 | Top cells of its own | 18,000 planned, 54,000 allowed | 53,840 by the size check (80,392 with the first engine) | `make fdeq-synth`, `signoff run --only size` (runs/top_replace.rst) |
 | Block cells | about 250,000 | 390,342 at the floorplan with the smaller engine (8 x 40,355 + 67,502, taps included; 418,634 with the first) | floorplan reports of the rebuilt top |
-| Lane utilization at start | 58% | 58.3% | `scripts/checks/utilization.tcl` |
+| Lane utilization at start | 58% | 58.3% (RTL of c22b5c8) | `scripts/checks/utilization.tcl` |
 | Block utilization at start | 52% | 50.1% of the L core with the smaller engine and the 12.96 um east channel (52.6% with the first engine), 1.9 points under the start and inside the floorplan check's 2 points (open) | `scripts/checks/utilization.tcl` on the rebuilt top's floorplan |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
-| Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +47.0 ps at SS, hold +7.8 ps at FF, both modes; again on the rebuild from an empty build folder (26 checks, flow of 5d6c937), on the flow of 0497f43 and on the ECO flow of 50a6229 (26 checks), same figures | `signoff run signoff/fdeq_lane.toml`, runs/lane_route.rst (third pass), runs/top_rebuild2.rst |
-| Lane static IR drop | 1% (the lane's share of 3%) | 0.72% at 25.9 mW | same run |
-| Lane DRC and routing | clean | 0 router violations, 0 DRC; no wire on M6 | same run |
-| Lane hold buffers | under 10% of cell area | 1.44% (90.2 um2, 884 cells) | `scripts/checks/hold_buffers.tcl build/fdeq_lane/final.odb` |
-| Lane SLVT share | at most 25% | 0.09% (35 of 40,433 cells) | `scripts/checks/slvt_share.tcl` |
-| Lane tree, port to registers | 350 ps | 299.1 ps mean at SS, 289.5 to 306.1 (open) | `scripts/checks/clock_tree.tcl`, same run |
-| Lane skew | 80 ps | 16.6 ps at SS | same run |
+| Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +30.9 ps at SS, hold +10.5 ps at FF, both modes (RTL of c22b5c8, flow of 4f4f86f); +47.0 ps and +7.8 ps on every layout before the mends | `signoff run signoff/fdeq_lane.toml`, runs/port_faults.rst, runs/lane_route.rst |
+| Lane static IR drop | 1% (the lane's share of 3%) | 0.60% (VSS) at 25.8 mW | same run |
+| Lane DRC and routing | clean | 0 router violations, 0 deck markers (36 of 117 windows, as the deck samples them); no wire on M6 | same run |
+| Lane hold buffers | under 10% of cell area | 1.43% (89.4 um2, 876 cells; RTL of c22b5c8) | `scripts/checks/hold_buffers.tcl build/fdeq_lane/final.odb` |
+| Lane SLVT share | at most 25% | 0.08% (33 of 40,598 cells; RTL of c22b5c8) | `scripts/checks/slvt_share.tcl` |
+| Lane tree, port to registers | 350 ps | 297.4 ps mean at SS, 289.7 to 305.9 (open; RTL of c22b5c8) | `scripts/checks/clock_tree.tcl`, same run |
+| Lane skew | 80 ps | 16.2 ps at SS | same run |
 | Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +43.8 ps, hold +9.3 ps; flow of f51e229) | `make fdeq-place`, runs/top_rebuild2.rst |
 | Top global-route overflow | none | 62 before repair and 70 after it, at the east end of the row channel above lane 4, none at the notch's inner corner (flow of a6124b1); the detailed route clears it (open); 84 and 103 on the flow of f51e229 | `make fdeq-groute`, runs/top_rebuild3.rst, runs/top_corner.rst |
 | Top setup and hold at SS and FF, global route | met | setup -13.8 ps (TNS -39.9 ps) at input port registers behind hold cells, hold -14.1 ps, left to the routed ECO (flow of a6124b1) (open); -22.8 ps and -38.6 ps on the flow of f51e229 | `make fdeq-groute`, runs/top_rebuild3.rst |
 | Lane port arrival | 245 ps | 317.4 to 343.2 ps at SS (far port u_lane6) (layout of a6124b1) (open); 327.3 to 355.2 ps on the flow of 0497f43 | `scripts/checks/clock_tree.tcl`, runs/top_eco_route.rst |
 | Top setup at SS, clock stage | met | -27.6 ps (TNS -223.9 ps, the cfg domain's register port); hold +9.8 ps after 5,037 hold delay cells (flow of a6124b1) (open); -30.2 ps on the flow of f51e229 | `make fdeq-cts`, runs/top_rebuild3.rst |
-| Lane scan shift simulation | every chain | pass, 2 chains, 5,494 flops | `make scan-shift-fdeq_lane` |
+| Lane scan shift simulation | every chain | pass, 2 chains, 5,500 flops (RTL of c22b5c8) | `make scan-shift-fdeq_lane` |
 | Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,463 flops (layout of a6124b1) | `scripts/scan_shift.py` on both final netlists, runs/top_eco_route.rst |
 | Flat timing across both levels | met | setup -58.6 ps at SS (259 endpoints, the input port registers), -28.9 ps top to lane; functional hold -6.7 ps at FF (88 endpoints, lane outputs into the output pipeline); shift hold -25.7 ps at FF (reg_rdata) (layout of a6124b1) (open); flow of 0497f43: -66.6 ps, lane 3 tap -52.1 ps, shift hold -41.0 ps | `scripts/checks/flat_timing.py`, runs/top_eco_route.rst |
 | Block clock skew and insertion | 100 ps, 595 ps | at SS 175.0 ps, sinks 526.0 to 701.0 ps; 106.3 ps at FF (layout of a6124b1) (open); 217.9 ps on the flow of 0497f43 | `scripts/checks/clock_tree.tcl`, runs/top_eco_route.rst |
@@ -75,8 +72,10 @@ whole sign-off runs of both levels ran on the commit that records them, and wrot
 figures in runs/signoff.csv. Figures named "flow of 0497f43" come from the layout before it
 (runs/top_rebuild2.rst). Figures named "flow of e7003e0" come from the layout before it (runs/top_rebuild.rst), and
 "first routed top" or "first engine" from the top's first sign-off on the flow of 0176e07 with
-the RTL of 542a52a. The lane's figures come from its sign-off run on commit 9437693 (RTL of
-542a52a), reproduced exactly by every rebuild and sign-off run since. Earlier records are
+the RTL of 542a52a. The lane's figures named "RTL of c22b5c8" come from its rebuild by `make
+fdeq_lane-final` on the flow of 4f4f86f, its whole sign-off run and the lane's own checks on that
+build (runs/port_faults.rst). The top's figures all come from layouts of the RTL before those
+mends. Earlier records are
 runs/top_room.rst and runs/top_routed.rst (flow of ae93f1d), runs/top_clock.rst (the 8.10 um east
 channel, flow of 60be940 to a5e0dfd) and runs/top_replace.rst (global routes of 13e8302).
 
@@ -88,6 +87,12 @@ check compares against, is written by a run with `--record`, or from a run's rep
 ## Open items
 
 Figures are from the layout of a6124b1 with the ECO of 50a6229 unless they say otherwise.
+
+- The top has not been laid out on the mended RTL of c22b5c8 yet, so no top figure here belongs to
+  the present RTL, and the top's sign-off has not been run on it.
+- The lane's survivors of the mutant run include one new one, the correlator's clear stuck at 0
+  where it stops a running job, not worked out (runs/port_faults.rst). The update loop was measured
+  on the streams of runs/port_faults.rst only, not on every legal error stream.
 
 - Setup at SS misses by 47.1 ps on 181 input port registers (-30.5 ps on 30 before). Their clock
   arrives up to 66 ps before their port's mean (port skew 65.9 ps against 47.05 ps), and sign-off
@@ -128,7 +133,7 @@ Figures are from the layout of a6124b1 with the ECO of 50a6229 unless they say o
 | doc/ | specification, interface, floorplan, integration notes, design review table |
 | model/ | bit-accurate Python model and its tests |
 | rtl/ | SystemVerilog: common wrappers and package, lane, top, SRAM behavioral models |
-| tb/ | self-checking top testbench (9 runs) |
+| tb/ | self-checking top testbench (10 runs) |
 | tests/ | generated cases with their generator, bad inputs of the own checks, four-state Icarus run |
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl flow library and per-level scripts, driven by the Makefile |
