@@ -118,3 +118,88 @@ and 20 of 20. Lane survivors: the taps' reset of ``word_valid``, the correlator'
 ``held_ren`` stuck at 1, ``bin_out_first``, and ``clear`` stuck at 0 where it stops a running job.
 The last one is new. A likely reason, not checked, is that the clear comes only when a lane is
 turned on again, and the window that such a job writes is now skipped. It stays listed.
+
+Kept RTL faults
+---------------
+
+``make bad-inputs`` on c22b5c8 (tests/bad_inputs.sh): 17 of 17 kept faults caught by their runs,
+one skipped because it names no bench run (bad_bench_step_shift, a bench fault for the mutant
+check), 2,522 s in all. The lane fault whose patch no longer applied after the new lane port was
+regenerated with the same change and is caught by error_gap as before.
+
+Rebuild of both levels
+----------------------
+
+Both levels were built from synthesis on the mended RTL, the lane at the Makefile's 6 threads and
+the top at 8 (12 for its detailed route and ECO), with the flow of 4f4f86f.
+
+.. list-table:: Lane
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis to global route
+     - 7 min
+     - 39,281 cells synthesized
+   * - Detailed route
+     - 30 min
+     - 0 violations
+   * - ECO (shift pass, slew margin 15%)
+     - 14 min
+     - 5 slew nets mended with 7 buffers, 127 hold cells
+   * - Views
+     - 2 min
+     -
+
+A first lane ECO without the slew repair left 10 pins at SS up to 3.9 ps over the 320 ps limit
+in the lane's sign-off (``_44836_/A2`` 323.9 ps), which the ECO's own report showed as well. With
+the repair the lane's whole ``signoff run`` ends in SIGNOFF PASS with 27 checks: setup +30.9 ps,
+hold +10.5 ps, 25.8 mW, IR drop 0.60%, 0 router and deck markers (figures in runs/signoff.csv).
+Own checks on it: hold buffers 1.43% (89.4 um2, 876 cells), SLVT 0.08%, utilization 58.33%, skew
+16.2 ps at SS, scan shift of both chains (5,500 flops) pass; the lane tree reads 289.7 to 305.9 ps
+after its port against 350 +- 40 ps, which stays open.
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis
+     - 1 min
+     -
+   * - Floorplan, grid, global placement, placement
+     - 10 min
+     - setup met after placement (worst slack +23.2 ps), hold +9.3 ps; block utilization 50.28%
+   * - Clock tree
+     - 18 min
+     - setup -21.3 ps (TNS -243.5 ps), hold +8.0 ps, 5,183 hold cells
+   * - Global route
+     - 21 min
+     - overflow 30 after repair; setup -47.8 ps (TNS -2,529 ps) at the input port registers, hold
+       -45.8 ps, left to the ECO
+   * - Detailed route
+     - 52 min
+     - 26,062, 3,640, 2,429, 122 and 11 violations in five rounds
+
+The worst setup path at global route is the one that the last layouts had too: an input port
+register whose clock arrives 118 ps before its port's mean arrival (614.0 against 731.9 ps), behind
+three hold cells::
+
+    in_data[445] (in)                                    1165.2
+    hold28228/Y (HB4xp67_ASAP7_75t_R)        113.3       1278.6
+    hold23592/Y (HB4xp67_ASAP7_75t_R)        120.5       1399.1
+    input18333/Y (BUFx2_ASAP7_75t_L)          36.0       1435.1
+    hold23593/Y (HB4xp67_ASAP7_75t_R)        117.0       1552.0
+    u_input.port_data[445]$_DFF_P_/D                     1552.3   slack -47.8
+
+The ECO's functional pass (slew margin 10%) found 108 slew misses and mended them with 95 buffers
+in 100 nets (20 pins still over in its own report after the repair), took out 79 hold cells on 79
+endpoints that missed setup, and added 404 hold cells for 638 endpoints. Its whole-layout route
+went 26,103, 3,365, 2,286, 76 and 4 violations in five rounds, in about 45 minutes. The shift pass
+found 447 endpoints with hold misses, left some of them under its margin (RSZ-0064, for example
+``u_engine.gen_column[0].u_column.rd_req[0]$_SDFF_PN0_/SI`` at -152.6 ps) and mended those with 224
+delay cells by hand. Its route had reached 26,355, 3,559 and 2,281 violations in three rounds when this record was written, and its
+remaining rounds, the views, the top's sign-off and the top's own checks did not run in this
+session. No top figure of this layout is therefore signed off or checked yet.

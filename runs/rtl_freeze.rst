@@ -92,3 +92,11 @@ With the smaller top the block's utilization at the floorplan is 50.1% of this c
 under the specification's 52% start and inside the floorplan check's 2 points. A core sized to
 52% would need narrower channels than the global routes allow, so the outline is kept at the
 channel widths.
+
+Changes after the freeze for six port faults
+--------------------------------------------
+
+The RTL of c22b5c8 changes the register block, the error unit, the engine, the tap unit, the dsp
+control, the lane correlator and read-out, and adds the lane input ``ctl_readout_active``. Each
+change answers a bench test that failed on the frozen RTL and passes on the new one
+(runs/port_faults.rst).

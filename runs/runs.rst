@@ -393,3 +393,13 @@ the last column has the tool's lines and the diagnosis.
      - 0 (router and deck)
      - 6,237
      - port_faults.rst
+   * - fdeq
+     - c22b5c8
+     - rebuilt from synthesis on the mended RTL (flow of 4f4f86f); ECO functional pass done, shift pass stopped in its route
+     - -47.8 (global route); not timed after the ECO
+     - -2,529 (global route)
+     - -45.8 (global route)
+     - 30
+     - 4 (router, after the functional pass)
+     - 
+     - port_faults.rst

@@ -13,9 +13,11 @@ FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened lev
 RTL, the constraints and the sign-off configuration of c22b5c8 and c95d942 (runs/port_faults.rst),
 and both levels are being built again from synthesis on that RTL. The lane's new layout is routed
 to GDS and its whole `signoff run` ends in SIGNOFF PASS (setup +30.9 ps, hold +10.5 ps, 25.8 mW).
-The top's rebuild on the mended RTL has not finished at this commit, so every top figure below
-still comes from the previous layout (floorplan of a6124b1, ECO of 50a6229, RTL before the mends),
-which no longer matches the RTL. On that layout routing, lvs and drc passed, and slack (setup
+The top's rebuild on the mended RTL reached its ECO: detailed route with 11 router violations,
+then the ECO's functional pass with 4, and its shift pass was stopped in its route when this
+session ended its runs (runs/port_faults.rst). The top's views, sign-off and own checks have not
+run on the mended RTL, so every top figure below still comes from the previous layout (floorplan
+of a6124b1, ECO of 50a6229, RTL before the mends), which no longer matches the RTL. On that layout routing, lvs and drc passed, and slack (setup
 -47.1 ps at SS at the input port registers, shift output hold -31.4 ps at FF on reg_rdata),
 clocks (port skew 65.9 ps), electrical (59 slew pins at SS) and ir (VSS 2.61%) were open
 (runs/top_eco_route.rst).
@@ -88,8 +90,10 @@ check compares against, is written by a run with `--record`, or from a run's rep
 
 Figures are from the layout of a6124b1 with the ECO of 50a6229 unless they say otherwise.
 
-- The top has not been laid out on the mended RTL of c22b5c8 yet, so no top figure here belongs to
-  the present RTL, and the top's sign-off has not been run on it.
+- The top's layout on the mended RTL of c22b5c8 is unfinished (ECO shift pass, views, sign-off
+  and own checks not run), so no top figure here belongs to the present RTL. Its global route read
+  setup -47.8 ps at the input port registers and hold -45.8 ps before the ECO, against -13.8 ps and
+  -14.1 ps on the layout of a6124b1 (runs/port_faults.rst).
 - The lane's survivors of the mutant run include one new one, the correlator's clear stuck at 0
   where it stops a running job, not worked out (runs/port_faults.rst). The update loop was measured
   on the streams of runs/port_faults.rst only, not on every legal error stream.
