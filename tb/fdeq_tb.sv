@@ -1429,8 +1429,9 @@ module fdeq_tb;
     wait_updates(1, 5000, "first update");
 
     lanes_off_in_window();
-    lanes_off_and_on(8'hA5);
-    lanes_off_and_on(8'h5A);
+    lanes_off_and_on(8'hA5, -1);
+    lanes_off_and_on(8'h5A, JOB_EARLY);
+    lanes_off_and_on(8'hC3, JOB_LATE);
     mute_from = cycle;
     mute_to = NEVER;
     wait_quiet(6000);
@@ -1496,25 +1497,60 @@ module fdeq_tb;
     end_plan();
   endtask
 
-  // Some lanes off in traffic while a restore changes the taps, then every lane on again
-  task automatic lanes_off_and_on(input logic [7:0] enable);
+  // Lane clock writes inside a correlator job, in dsp cycles after the second block of a pair starts
+  // on the error port. They stop the lanes after about 4 and 24 of the job's 32 words with the present
+  // handover and pipeline, and do not affect what the checks accept.
+  localparam int JOB_EARLY = 2;
+  localparam int JOB_LATE = 22;
+
+  // Start of a second block of a pair on the error port, late in its window and with no tap change
+  // due, so the engine is idle and a lane clock write takes effect at once
+  task automatic wait_pair_second(output int window);
+    int start;
+    int newest;
+    start = cycle;
+    window = -1;
+    do begin
+      @(negedge dsp_clk);
+      if (cycle - start > 6000) begin
+        fail("bench: no second block of a pair late in a window with no tap change due");
+        return;
+      end
+    end while (!(err_valid && err_first && err_tag % 16 == 8 && err_tag >= 184 && err_tag <= 232 && change_count == 0));
+    newest = block_sequence(last_start_id);
+    window = (newest - ((newest - int'(err_tag)) & 255)) / 256;
+  endtask
+
+  // Some lanes off in traffic while a restore changes the taps, then every lane on again. With a
+  // moment of -1 the lanes go off with their X/E buffers empty. Otherwise the write is issued that
+  // many cycles after a second block of a pair starts on the error port, so the gate stops the
+  // lanes' correlators inside that pair's job of 32 read-modify-writes.
+  task automatic lanes_off_and_on(input logic [7:0] enable, input int moment);
     logic [31:0] value;
     int window_count;
     int updates;
+    int job_window;
     string what;
     what = $sformatf("lane enable 0x%02h", enable);
 
-    // Off with their X/E buffers empty and no tap change due
-    mute_from = cycle;
-    mute_to = NEVER;
-    wait_quiet(6000);
+    // Off with no tap change due
+    job_window = -1;
+    if (moment < 0) begin
+      mute_from = cycle;
+      mute_to = NEVER;
+      wait_quiet(6000);
+    end else begin
+      wait_pair_second(job_window);
+      wait_dsp(moment);
+      what = $sformatf("%s, %0d cycles into a pair of window %0d", what, moment, job_window);
+    end
     taps_back = taps_now;
     lane_check = enable;
     write_lane_enable(enable);
     expect_read(REG_LANE_CLOCK_ENABLE, 32'(enable), 32'hFF, what);
     wait_lanes_gated(1, what);
     check_status(what);
-    mute_to = cycle + 100;
+    if (moment < 0) mute_to = cycle + 100;
 
     // Adaptation is suspended; a restore reaches the lanes that are on
     command(RESTORE, 0, {"restore with ", what});
@@ -1529,6 +1565,15 @@ module fdeq_tb;
     window_count = windows_ended;
     wait_windows(window_count + 1, 3000);
     wait_dsp(UPDATE_BOUND + 100);
+
+    // Turn the lanes on in a window of the other parity than the stopped job. The next window then
+    // adds to the buffer that the job was writing, and its update is the first read of it since the
+    // clear, so any word that the job writes after the clear shows in the taps.
+    if (job_window >= 0 && (block_sequence(last_start_id) / 256 - job_window) % 2 == 0) begin
+      window_count = windows_ended;
+      wait_windows(window_count + 1, 3000);
+      wait_dsp(UPDATE_BOUND + 100);
+    end
     if (update_switches != updates) fail($sformatf("taps updated with %s", what));
     for (int l = 0; l < 8; l++) begin
       back_old_blocks[l] = 0;
