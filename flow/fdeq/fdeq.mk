@@ -16,7 +16,20 @@ COMMAND_route_fdeq = $(OPENROAD_ROUTE) flow/lib/route.tcl
 # routes the whole layout again, so it runs at the route stage's 12 threads.
 COMMAND_eco_fdeq = bash -c 'ECO_MODE=func ECO_TO=5_2_eco_func $(OPENROAD_ROUTE) flow/lib/eco.tcl && \
 	ECO_MODE=shift ECO_FROM=5_2_eco_func $(OPENROAD_ROUTE) flow/lib/eco.tcl'
-COMMAND_final_fdeq = $(OPENROAD_TOP) flow/lib/views.tcl
+
+# One more repair round after the ECO, in each mode, on the parasitics of the ECO's route. It routes
+# only the nets that it changes, so the wires that it timed stay.
+PREVIOUS_repair := eco
+OUTPUT_repair = build/$(1)/5_3_repair.odb
+INPUTS_repair_fdeq = build/fdeq/eco.hash $(LIB) flow/lib/extract.tcl flow/fdeq/eco.tcl flow/fdeq/repair.tcl \
+	$(wildcard constraints/fdeq.*.sdc)
+COMMAND_repair_fdeq = bash -c 'REPAIR_MODE=func REPAIR_TO=5_3_repair_func $(OPENROAD_ROUTE) flow/fdeq/repair.tcl && \
+	REPAIR_MODE=shift REPAIR_FROM=5_3_repair_func $(OPENROAD_ROUTE) flow/fdeq/repair.tcl'
+$(eval $(call stage_rule,fdeq,repair))
+
+INPUTS_final_fdeq = build/fdeq/repair.hash $(LIB) flow/lib/views.tcl $(wildcard constraints/fdeq.*.sdc)
+COMMAND_final_fdeq = env VIEWS_FROM=5_3_repair $(OPENROAD_TOP) flow/lib/views.tcl
+fdeq-final: fdeq-repair
 
 INPUTS_floorplan_fdeq = $(call INPUTS_floorplan,fdeq) flow/fdeq/outline.tcl \
 	$(LANE_VIEWS)/fdeq_lane.lef $(LANE_VIEWS)/fdeq_lane_ss.lib
