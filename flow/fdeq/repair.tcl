@@ -142,10 +142,39 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+# Nets of the cells that abut a changed cell in its row, clock nets aside. The router keeps the pin
+# access of a routed cell, and a new neighbour can take it away: the first run of this stage
+# stopped on an SE pin so (DRT-1231).
+set rows {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getOrigin] [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max neighbour
+    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[dict exists $touched [$net getName]]} continue
+      dict set touched [$net getName] $net
+      incr neighbour_nets
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "repair: $changed cells new, moved or resized, [dict size $touched] nets routed again"
+puts "repair: $changed cells new, moved or resized, [dict size $touched] nets routed again ($neighbour_nets of neighbours)"
 global_route -end_incremental -allow_congestion
 
 # A pin beside a new cell can lose its access point (DRT-1231). Its net loses its wires too and
@@ -160,7 +189,9 @@ while {1} {
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} { error $message }
   if {[dict exists $unreachable $pin_name] || [dict size $unreachable] >= 20} { error "repair: no access to $pin_name after retries" }
   set slash [string last / $pin_name]
-  set inst [$block findInst [string map {\\ {}} [string range $pin_name 0 [expr {$slash - 1}]]]]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
   if {$inst eq "NULL"} { error "repair: no instance for $pin_name" }
   set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
   if {$net eq "NULL" || [$net isSpecial]} { error "repair: $pin_name has no routable net" }
