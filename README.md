@@ -189,5 +189,8 @@ by the bench.
 `make fdeq_lane-final` takes the lane from RTL to its views (synthesis, floorplan, power grid,
 placement, clock tree, global route, detailed route, ECO, then the database, netlist, abstract,
 SPEF, GDS and one Liberty view per corner). `make fdeq-final` does the same for the top with the
-lane's views. Each stage saves its database under `build/LEVEL/` and reruns when the content of
+lane's views. `make fdeq-repair` runs a repair stage after the top's ECO (one round of slew,
+setup and hold repair in each mode on the parasitics of the ECO's route, routing only the nets
+that it changes). It is not yet in the chain to the views, because its route has not finished
+(runs/port_faults.rst). Each stage saves its database under `build/LEVEL/` and reruns when the content of
 its inputs changes. `make signoff` runs both levels and then the sign-off command on each.
