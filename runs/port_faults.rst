@@ -116,8 +116,24 @@ catches 29 of 30 and 14 of 20, at the bar. The top catches 27 of 30 (one more pr
 and 20 of 20. Lane survivors: the taps' reset of ``word_valid``, the correlator's
 ``operand_address[5]`` in ``parity_busy``, ``multiply_first`` and ``sum_valid`` of the butterfly,
 ``held_ren`` stuck at 1, ``bin_out_first``, and ``clear`` stuck at 0 where it stops a running job.
-The last one is new. A likely reason, not checked, is that the clear comes only when a lane is
-turned on again, and the window that such a job writes is now skipped. It stays listed.
+The last one is new.
+
+The lane_gating run of 8cdeee2 also turns lanes off 2 and 22 cycles after the second block of a
+pair starts on the error port, which stops the lanes' correlators inside that pair's job of 32
+read-modify-writes, and turns them on again in a window of the other parity, so that the next
+update is the first read of the job's buffer since the clear. A copy of the RTL whose correlator
+never takes its clear branch (``else if (1'b0)`` at line 233) fails that run::
+
+    BENCH FAIL equalized block tag 195 (input at cycle 31656) fits no expected tap set: bin 0 got
+    {Yq -8, Yi -26, Xq 56, Xi 59} expected {-10, -26, 54, 58} ... (test lane_gating, dsp cycle 31668)
+
+and all ten runs pass on the unchanged RTL. The lane's function checks on 8cdeee2 still list
+survivor 104, because the tool mutates the clear only in the logic of ``run_address``, that is of
+``run_job`` and ``run_word``, while ``running`` is still cleared. We read the correlator for it:
+with ``running`` at 0, ``issue_valid`` and ``acc_ren`` stay 0, ``acc_raddr`` takes the read-out's
+address, and no written bit is set (lines 272 to 297), and the next job start loads both registers
+again (lines 236 to 238). By that reading the mutant changes nothing that leaves the lane. This was
+not run as a hash comparison, and the survivor stays listed.
 
 Kept RTL faults
 ---------------
@@ -198,8 +214,76 @@ The ECO's functional pass (slew margin 10%) found 108 slew misses and mended the
 in 100 nets (20 pins still over in its own report after the repair), took out 79 hold cells on 79
 endpoints that missed setup, and added 404 hold cells for 638 endpoints. Its whole-layout route
 went 26,103, 3,365, 2,286, 76 and 4 violations in five rounds, in about 45 minutes. The shift pass
-found 447 endpoints with hold misses, left some of them under its margin (RSZ-0064, for example
-``u_engine.gen_column[0].u_column.rd_req[0]$_SDFF_PN0_/SI`` at -152.6 ps) and mended those with 224
-delay cells by hand. Its route had reached 26,355, 3,559 and 2,281 violations in three rounds when this record was written, and its
-remaining rounds, the views, the top's sign-off and the top's own checks did not run in this
-session. No top figure of this layout is therefore signed off or checked yet.
+found 447 endpoints with hold misses, most of them the first flops behind the scan inputs, whose
+minimum input delay counts from the clock's root, and left them under its margin (RSZ-0064, for
+example ``u_engine.gen_column[0].u_column.rd_req[0]$_SDFF_PN0_/SI`` at -152.6 ps). It mended those
+with 224 delay cells by hand. Its route ran 13 rounds (17,108, 2,875, 1,920, 90, 9, 4, 4, then 1
+six times) and ended with one metal spacing violation on M2 beside a lane's obstruction (net
+``_05663_`` at 288.78, 120.49 um), in 68 minutes. The views took 4 minutes.
+
+Repair round after the ECO
+--------------------------
+
+The ECO times its repair on the wires of the route before it and then routes the whole layout
+again, so its own extraction of the final wires read worse than its repair had left: setup
+-46.8 ps at SS (``u_lane3/tap_data[120]``, the top into a lane, and input port registers such as
+``u_input.port_data[18]`` at -28.9 ps), and 137 slew misses up to 656.4 ps (``wire19805/A``). The
+new repair stage (flow/fdeq/repair.tcl, `make fdeq-repair`) repairs on those wires and routes only
+what it changes. On the ECO's database its functional pass took 129 buffers and 30 resized cells
+for the slews, moved the eight BUFx4 drivers of the SRAM clock pins (349.8 to 392.9 ps) to BUFx6f
+and one BUFx16f (240.3 to 273.5 ps), swapped the Vt of 102 cells for setup, and added one hold
+cell. Its own report before routing read setup +10.1 ps, hold +8.8 ps and no slew miss, on
+estimated wires for the new nets.
+
+Its route did not finish. The first run stopped 40% into its first round on a pin without an access
+point (DRT-1231, ``u_engine.u_forward.u_second.out_b[33]$_DFF_P_/SE``), and its retry could not find
+the instance by the unescaped name. The second run also routed the nets of the 890 cells beside a
+changed cell, met the same pin at the same place, and restarted in the session: the restart began
+again from its first round (8,520 violations, then 2,592), and the next round stopped on another SE
+pin (``u_output.pipe_data[146]$_DFF_P_/SE``). We stopped it there, 1 h 10 min in, to keep the
+session's time for the sign-off. The views and the sign-off below are of the ECO's database without
+this round, and the stage stays a target of its own outside the chain to the views.
+
+
+Top sign-off
+------------
+
+`signoff run signoff/fdeq.toml` on the views of the ECO's database, with the bench of 8cdeee2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, grid, structure, crossings, design, bench, coverage, parasitics, corners,
+       macros, equiv, lvs, gatesim, rtl, power, exceptions, constrained, sdc, mutants
+     - pass (mutants 27 of 30 and 20 of 20, the same three survivors as on c22b5c8)
+   * - size
+     - fail: 54,728 cells of the top's own against 54,000 (53,840 before the mends)
+   * - routing
+     - fail: the one M2 spacing violation that the ECO's route left
+   * - slack
+     - open: setup -46.8 ps at SS on 16 endpoints, ``u_tap.out_word_n[120]`` into
+       ``u_lane3/tap_data[120]``; shift output hold -44.0 ps at FF on 28 ports (``reg_rdata[30]``);
+       shift hold -29.8 ps at FF on 98 endpoints
+   * - electrical
+     - open: 79 slew pins over 320 ps at SS, worst 656.4 ps at ``wire19805/A``
+   * - clocks
+     - open: port skew 68.0 ps at SS against 47.05 ps (311 of 1,686 port registers over), clock
+       pin slew 103.3 ps at TT against 60 ps on one pin
+   * - ir
+     - open: VSS 2.62% against 2% at ``u_acc0``
+
+Against the last layout, setup at SS is about the same (-46.8 against -47.1 ps) but now lies on
+the top's tap outputs into lane 3 rather than the input port registers, slew got worse (79 against
+59 pins) and port skew got worse (68.0 against 65.9 ps). The first two are what the repair stage
+above was written for.
+
+Own checks on this build: hold buffers 2.31% of the block's cell area (top 5.95%, 726.1 um2,
+7,119 cells; lane 1.43%), SLVT 10.81% at the top and 0.08% in the lane, scan inputs reach SI pins
+only (16 of 16), and the scan shift of all 16 chains through the lanes (58,653 flops) passes. Block
+skew reads 173.8 ps at SS against 100 ps and 104.4 ps at FF, with the lane ports at 322.7 to
+345.6 ps. Flat timing fails with 7 problems: functional setup -188.8 ps at SS, the worst 21 from
+the top into the lanes (TNS -1,166.0 ps), functional hold -4.0 ps at FF on 3 lane outputs, and
+shift hold -39.6 ps at FF on 119 endpoints. The flat setup into the lanes is 142 ps worse than
+sign-off's through the lane's views at the same pins, and that gap was not worked out.

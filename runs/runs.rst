@@ -395,11 +395,21 @@ the last column has the tool's lines and the diagnosis.
      - port_faults.rst
    * - fdeq
      - c22b5c8
-     - rebuilt from synthesis on the mended RTL (flow of 4f4f86f); ECO functional pass done, shift pass stopped in its route
-     - -47.8 (global route); not timed after the ECO
-     - -2,529 (global route)
-     - -45.8 (global route)
+     - rebuilt from synthesis on the mended RTL (flow of 4f4f86f), ECO both passes, views and sign-off: SIGNOFF FAIL on size and routing (1 M2 violation); slack, electrical, clocks and ir open
+     - -46.8 (sign-off, SS)
+     - -186
+     - -44.0 (shift output hold, FF)
      - 30
-     - 4 (router, after the functional pass)
+     - 1 (router and sign-off)
+     - 12,212
+     - port_faults.rst
+   * - fdeq
+     - c22b5c8
+     - repair stage after the ECO (flow of 9f9bf48), functional pass: setup +10.1 and no slew miss at its estimate before routing; route stopped on DRT-1231 twice and was stopped by hand
+     - +10.1 (own estimate, before route)
+     - 0
+     - +8.8
+     - 
+     - not finished
      - 
      - port_faults.rst

@@ -4,20 +4,18 @@ fdeq,bench_eq_latency_cycles,9
 fdeq,bench_symbols_per_kcycle,4000
 fdeq,bench_update_loop_cycles,745
 fdeq,bench_xe_high_water,3
-fdeq,cell_area_um2,11895.2
-fdeq,core_area_um2,166736
-fdeq,die_area_um2,168507
+fdeq,cell_area_um2,11950.3
+fdeq,core_area_um2,166235
+fdeq,die_area_um2,168004
 fdeq,excepted_endpoints,468
 fdeq,exceptions,14
-fdeq,hold_slack_ns,-0.031385
-fdeq,max_delays_ns,5.941
+fdeq,hold_slack_ns,-0.043961
 fdeq,period_ns,0.941
-fdeq,power_mw,417.684
-fdeq,setup_slack_ns,-0.047071
-fdeq,synth_cells,58463
-fdeq,timed_endpoints,69451
-fdeq,update_loop_cycles_per_64_bins,745
-fdeq,wire_length_um,1.01929e+06
+fdeq,power_mw,416.112
+fdeq,setup_slack_ns,-0.046805
+fdeq,synth_cells,59454
+fdeq,timed_endpoints,70035
+fdeq,wire_length_um,1.01965e+06
 fdeq_lane,bench_block_bins,64
 fdeq_lane,bench_eq_latency_cycles,9
 fdeq_lane,bench_symbols_per_kcycle,4000

@@ -7,20 +7,19 @@ input, and adapts the taps once every 1,024 cycles through a constrained gradien
 FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened levels: the lane
 `fdeq_lane` (eight instances) and the top `fdeq`.
 
-![Routed top, layout of a6124b1 with the ECO of 50a6229 (runs/top_eco_route.rst)](runs/fdeq_route.png)
+![Routed top, layout of c22b5c8 after its ECO (runs/port_faults.rst)](runs/fdeq_route.png)
 
 **State: the lane is signed off; the block is not.** Six faults at the ports were mended in the
-RTL, the constraints and the sign-off configuration of c22b5c8 and c95d942 (runs/port_faults.rst),
-and both levels are being built again from synthesis on that RTL. The lane's new layout is routed
-to GDS and its whole `signoff run` ends in SIGNOFF PASS (setup +30.9 ps, hold +10.5 ps, 25.8 mW).
-The top's rebuild on the mended RTL reached its ECO: detailed route with 11 router violations,
-then the ECO's functional pass with 4, and its shift pass was stopped in its route when this
-session ended its runs (runs/port_faults.rst). The top's views, sign-off and own checks have not
-run on the mended RTL, so every top figure below still comes from the previous layout (floorplan
-of a6124b1, ECO of 50a6229, RTL before the mends), which no longer matches the RTL. On that layout routing, lvs and drc passed, and slack (setup
--47.1 ps at SS at the input port registers, shift output hold -31.4 ps at FF on reg_rdata),
-clocks (port skew 65.9 ps), electrical (59 slew pins at SS) and ir (VSS 2.61%) were open
-(runs/top_eco_route.rst).
+RTL, the constraints and the sign-off configuration of c22b5c8 and c95d942, and both levels were
+built again from synthesis on that RTL (runs/port_faults.rst). The lane's whole `signoff run`
+ends in SIGNOFF PASS (setup +30.9 ps, hold +10.5 ps, 25.8 mW), run again with the bench of
+8cdeee2. The top's new layout went through its ECO and views, and its whole `signoff run` ends in
+SIGNOFF FAIL: size (54,728 cells of its own against 54,000) and routing (one M2 spacing
+violation) fail, and slack (setup -46.8 ps at SS from the tap outputs into lane 3, shift output
+hold -44.0 ps at FF), electrical (79 slew pins at SS), clocks (port skew 68.0 ps) and ir (VSS
+2.62%) stay open. All of these are listed in signoff/pending. A repair stage after the ECO
+(`make fdeq-repair`) repaired setup and slew at its own estimate but its route did not finish, so
+it is not in the chain to the views yet.
 
 RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
 after the freeze with its reason. The history of the top's earlier builds is in runs/top_route.rst
@@ -38,10 +37,10 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Mutants caught | 26 of 30, 14 of 20 | top 27 of 30 and 20 of 20, lane 29 of 30 and 14 of 20 (RTL of c22b5c8) | `signoff run --only mutants` (runs/port_faults.rst, runs/mutants.rst) |
 | Four-state run | no control output unknown after reset | pass | `tests/fourstate/run.sh` |
 | Lane cells | 29,000 planned, 58,000 ceiling | 39,281 synthesized (RTL of c22b5c8) | `make fdeq_lane-synth` |
-| Top cells of its own | 18,000 planned, 54,000 allowed | 53,840 by the size check (80,392 with the first engine) | `make fdeq-synth`, `signoff run --only size` (runs/top_replace.rst) |
+| Top cells of its own | 18,000 planned, 54,000 allowed | 54,728 by the size check (layout of c22b5c8, fails); 53,840 before the mends | `signoff run --only size`, runs/port_faults.rst |
 | Block cells | about 250,000 | 390,342 at the floorplan with the smaller engine (8 x 40,355 + 67,502, taps included; 418,634 with the first) | floorplan reports of the rebuilt top |
 | Lane utilization at start | 58% | 58.3% (RTL of c22b5c8) | `scripts/checks/utilization.tcl` |
-| Block utilization at start | 52% | 50.1% of the L core with the smaller engine and the 12.96 um east channel (52.6% with the first engine), 1.9 points under the start and inside the floorplan check's 2 points (open) | `scripts/checks/utilization.tcl` on the rebuilt top's floorplan |
+| Block utilization at start | 52% | 50.3% of the L core (layout of c22b5c8); 50.1% before the mends (open) | top floorplan report, runs/port_faults.rst |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
 | Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 27 checks; setup +30.9 ps at SS, hold +10.5 ps at FF, both modes (RTL of c22b5c8, flow of 4f4f86f); +47.0 ps and +7.8 ps on every layout before the mends | `signoff run signoff/fdeq_lane.toml`, runs/port_faults.rst, runs/lane_route.rst |
 | Lane static IR drop | 1% (the lane's share of 3%) | 0.60% (VSS) at 25.8 mW | same run |
@@ -50,34 +49,33 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Lane SLVT share | at most 25% | 0.08% (33 of 40,598 cells; RTL of c22b5c8) | `scripts/checks/slvt_share.tcl` |
 | Lane tree, port to registers | 350 ps | 297.4 ps mean at SS, 289.7 to 305.9 (open; RTL of c22b5c8) | `scripts/checks/clock_tree.tcl`, same run |
 | Lane skew | 80 ps | 16.2 ps at SS | same run |
-| Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +43.8 ps, hold +9.3 ps; flow of f51e229) | `make fdeq-place`, runs/top_rebuild2.rst |
-| Top global-route overflow | none | 62 before repair and 70 after it, at the east end of the row channel above lane 4, none at the notch's inner corner (flow of a6124b1); the detailed route clears it (open); 84 and 103 on the flow of f51e229 | `make fdeq-groute`, runs/top_rebuild3.rst, runs/top_corner.rst |
-| Top setup and hold at SS and FF, global route | met | setup -13.8 ps (TNS -39.9 ps) at input port registers behind hold cells, hold -14.1 ps, left to the routed ECO (flow of a6124b1) (open); -22.8 ps and -38.6 ps on the flow of f51e229 | `make fdeq-groute`, runs/top_rebuild3.rst |
-| Lane port arrival | 245 ps | 317.4 to 343.2 ps at SS (far port u_lane6) (layout of a6124b1) (open); 327.3 to 355.2 ps on the flow of 0497f43 | `scripts/checks/clock_tree.tcl`, runs/top_eco_route.rst |
-| Top setup at SS, clock stage | met | -27.6 ps (TNS -223.9 ps, the cfg domain's register port); hold +9.8 ps after 5,037 hold delay cells (flow of a6124b1) (open); -30.2 ps on the flow of f51e229 | `make fdeq-cts`, runs/top_rebuild3.rst |
+| Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +23.2 ps, hold +9.3 ps; layout of c22b5c8) | `make fdeq-place`, runs/port_faults.rst |
+| Top global-route overflow | none | 30 after repair (layout of c22b5c8); the detailed route clears it (open) | `make fdeq-groute`, runs/port_faults.rst |
+| Top setup and hold at SS and FF, global route | met | setup -47.8 ps (TNS -2,529 ps) at input port registers behind hold cells, hold -45.8 ps, left to the ECO (layout of c22b5c8) (open) | `make fdeq-groute`, runs/port_faults.rst |
+| Lane port arrival | 245 ps | 322.7 to 345.6 ps at SS (layout of c22b5c8) (open) | `scripts/checks/clock_tree.tcl`, runs/port_faults.rst |
+| Top setup at SS, clock stage | met | -21.3 ps (TNS -243.5 ps), hold +8.0 ps after 5,183 hold cells (layout of c22b5c8) (open) | `make fdeq-cts`, runs/port_faults.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,500 flops (RTL of c22b5c8) | `make scan-shift-fdeq_lane` |
-| Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,463 flops (layout of a6124b1) | `scripts/scan_shift.py` on both final netlists, runs/top_eco_route.rst |
-| Flat timing across both levels | met | setup -58.6 ps at SS (259 endpoints, the input port registers), -28.9 ps top to lane; functional hold -6.7 ps at FF (88 endpoints, lane outputs into the output pipeline); shift hold -25.7 ps at FF (reg_rdata) (layout of a6124b1) (open); flow of 0497f43: -66.6 ps, lane 3 tap -52.1 ps, shift hold -41.0 ps | `scripts/checks/flat_timing.py`, runs/top_eco_route.rst |
-| Block clock skew and insertion | 100 ps, 595 ps | at SS 175.0 ps, sinks 526.0 to 701.0 ps; 106.3 ps at FF (layout of a6124b1) (open); 217.9 ps on the flow of 0497f43 | `scripts/checks/clock_tree.tcl`, runs/top_eco_route.rst |
-| Top detailed route | clean | 0 after the ECO's shift pass and 0 router markers, 0 LVS shorts and 0 deck markers at sign-off (layout of a6124b1, ECO of 50a6229); 36, 8 and 3 on the flow of 0497f43 | top sign-off run, runs/top_eco_route.rst |
-| Top setup at SS, routed | met | -47.1 ps, 181 endpoints, TNS -3,355 ps, at input port registers against their port's mean arrival (layout of a6124b1) (open); -30.5 ps on the flow of 0497f43 | top sign-off run, runs/top_eco_route.rst |
-| Top hold, routed, after the ECO | met | functional met at every corner; scan inputs met in shift; shift output hold -31.4 ps at FF on 33 ports, reg_rdata[10] the worst (layout of a6124b1) (open); scan inputs -41.0 ps on the flow of 0497f43 | same run |
-| Top static IR drop | 2% (the top's share of 3%) | VDD within 2%, VSS 2.61% at u_acc0 on the west edge (layout of a6124b1) (open; estimates); 2.62% on the flow of 0497f43 | same run, runs/top_ir.rst |
-| Block hold buffers | under 10% of cell area | 2.41% in all, top 6.41% (779.6 um2, 7,643 cells), lane 1.44%; SRAM pins 0.5% of the block's (layout of a6124b1) | `scripts/checks/hold_buffers.tcl`, runs/top_eco_route.rst |
-| Top SLVT share | at most 25% | 10.93% (8,169 of 74,725 cells, layout of a6124b1) | `scripts/checks/slvt_share.tcl`, runs/top_eco_route.rst |
-| Top, routed and signed off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on the three pending rows that nothing failed under any more (routing, lvs, drc, since taken out); ir, slack, clocks and electrical open (layout of a6124b1, ECO of 50a6229); flow of 0497f43: SIGNOFF OPEN | `signoff run signoff/fdeq.toml`, runs/top_eco_route.rst |
+| Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,653 flops (layout of c22b5c8) | `make scan-shift-fdeq`, runs/port_faults.rst |
+| Flat timing across both levels | met | setup -188.8 ps at SS (125 endpoints), the worst top to lane (21 endpoints, TNS -1,166.0 ps); functional hold -4.0 ps at FF (3 lane outputs); shift hold -39.6 ps at FF (119 endpoints) (layout of c22b5c8) (open) | `make check-flat-timing`, runs/port_faults.rst |
+| Block clock skew and insertion | 100 ps, 595 ps | 173.8 ps at SS, sink mean 624.0 ps; 104.4 ps at FF (layout of c22b5c8) (open) | `scripts/checks/clock_tree.tcl`, runs/port_faults.rst |
+| Top detailed route | clean | 1 M2 spacing violation after the ECO's shift pass, failed by sign-off's routing check (layout of c22b5c8) (open); 0 on the layout of a6124b1 | top sign-off run, runs/port_faults.rst |
+| Top setup at SS, routed | met | -46.8 ps, 16 endpoints, TNS -186 ps, tap outputs into lane 3 (layout of c22b5c8) (open); -47.1 ps on the layout of a6124b1 | top sign-off run, runs/port_faults.rst |
+| Top hold, routed, after the ECO | met | functional met at every corner; shift hold -29.8 ps at FF (98 endpoints) and shift output hold -44.0 ps at FF (28 ports, reg_rdata[30]) (layout of c22b5c8) (open) | same run |
+| Top static IR drop | 2% (the top's share of 3%) | VDD within 2%, VSS 2.62% at u_acc0 on the west edge (layout of c22b5c8) (open; estimates) | same run, runs/top_ir.rst |
+| Block hold buffers | under 10% of cell area | 2.31% in all, top 5.95% (726.1 um2, 7,119 cells), lane 1.43%; SRAM pins 0.7% of the block's (layout of c22b5c8) | `scripts/checks/hold_buffers.tcl`, runs/port_faults.rst |
+| Top SLVT share | at most 25% | 10.81% (8,110 of 75,036 cells, layout of c22b5c8) | `scripts/checks/slvt_share.tcl`, runs/port_faults.rst |
+| Top, routed and signed off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on size and routing; slack, electrical, clocks and ir open (layout of c22b5c8) | `signoff run signoff/fdeq.toml`, runs/port_faults.rst |
 
-The top's present figures, named "layout of a6124b1", come from the build whose stages through
-detailed route ran on the flow of a6124b1 (runs/top_rebuild3.rst) and whose ECO and views ran by
-`make fdeq-final` on the flow files of 50a6229 (runs/top_eco_route.rst). The own checks and the
-whole sign-off runs of both levels ran on the commit that records them, and wrote the sign-off
-figures in runs/signoff.csv. Figures named "flow of 0497f43" come from the layout before it
-(runs/top_rebuild2.rst). Figures named "flow of e7003e0" come from the layout before it (runs/top_rebuild.rst), and
-"first routed top" or "first engine" from the top's first sign-off on the flow of 0176e07 with
-the RTL of 542a52a. The lane's figures named "RTL of c22b5c8" come from its rebuild by `make
-fdeq_lane-final` on the flow of 4f4f86f, its whole sign-off run and the lane's own checks on that
-build (runs/port_faults.rst). The top's figures all come from layouts of the RTL before those
-mends. Earlier records are
+The top's present figures, named "layout of c22b5c8", come from its rebuild on the RTL of c22b5c8:
+stages through detailed route and the ECO on the flow of 4f4f86f, the views by `make fdeq-final`
+on the flow of 1acd3b2 (the same view script), and the whole sign-off run and own checks on the
+commit that records them (runs/port_faults.rst). The lane's figures named "RTL of c22b5c8" come
+from its rebuild by `make fdeq_lane-final` on the flow of 4f4f86f, with its whole sign-off run
+repeated on the bench of 8cdeee2. Both sign-off runs wrote the figures in runs/signoff.csv.
+Figures named "layout of a6124b1" come from the previous top (RTL before the mends,
+runs/top_rebuild3.rst and runs/top_eco_route.rst), "flow of 0497f43" from the one before it
+(runs/top_rebuild2.rst), "flow of e7003e0" from runs/top_rebuild.rst, and "first routed top" or
+"first engine" from the top's first sign-off on the flow of 0176e07 with the RTL of 542a52a. Earlier records are
 runs/top_room.rst and runs/top_routed.rst (flow of ae93f1d), runs/top_clock.rst (the 8.10 um east
 channel, flow of 60be940 to a5e0dfd) and runs/top_replace.rst (global routes of 13e8302).
 
@@ -88,47 +86,49 @@ check compares against, is written by a run with `--record`, or from a run's rep
 
 ## Open items
 
-Figures are from the layout of a6124b1 with the ECO of 50a6229 unless they say otherwise.
+Figures are from the layout of c22b5c8 unless they say otherwise.
 
-- The top's layout on the mended RTL of c22b5c8 is unfinished (ECO shift pass, views, sign-off
-  and own checks not run), so no top figure here belongs to the present RTL. Its global route read
-  setup -47.8 ps at the input port registers and hold -45.8 ps before the ECO, against -13.8 ps and
-  -14.1 ps on the layout of a6124b1 (runs/port_faults.rst).
-- The lane's survivors of the mutant run include one new one, the correlator's clear stuck at 0
-  where it stops a running job, not worked out (runs/port_faults.rst). The update loop was measured
-  on the streams of runs/port_faults.rst only, not on every legal error stream.
-
-- Setup at SS misses by 47.1 ps on 181 input port registers (-30.5 ps on 30 before). Their clock
-  arrives up to 66 ps before their port's mean (port skew 65.9 ps against 47.05 ps), and sign-off
-  counts the port budget from another register's clock without common-path credit, so the OCV
-  derate costs these paths about 85 ps. The ECO takes out hold cells on such paths where hold at
-  FF has room, but it then routes the whole layout again, so the final wires differ from the
-  ones that its repair timed.
-- Shift output hold at FF misses by 31.4 ps on 33 ports, reg_rdata the worst. Flat timing also
-  finds functional hold -6.7 ps at FF from the lane outputs into the output pipeline, and setup
-  -28.9 ps from the top into the lanes.
-- Slew over 320 ps on 59 pins at SS. The functional pass repairs slew before its route, on the
-  old wires.
-- A repair round on the parasitics of the final route, routing only what it changes in a session
-  of its own, is the planned fix for the three items above. Not run yet.
-- Static drop on VSS 2.61% against 2%, at the west lane SRAMs. The locked limits add the
+- The top fails sign-off's size check: 54,728 cells of its own against 54,000 (53,840 before the
+  mends of c22b5c8).
+- One M2 spacing violation beside a lane's obstruction, left by the ECO's last route, fails the
+  routing check.
+- Setup at SS misses by 46.8 ps on 16 endpoints, the top's tap outputs into lane 3. Shift output
+  hold misses by 44.0 ps at FF on 28 ports (reg_rdata[30]), and shift hold by 29.8 ps on 98
+  endpoints.
+- Slew over 320 ps on 79 pins at SS, up to 656.4 ps. The ECO repairs slew on the wires of the
+  route before it and then routes the whole layout again.
+- The repair stage (`make fdeq-repair`, flow/fdeq/repair.tcl) repairs on the final wires and
+  routes only what it changes. At its own estimate it took setup to +10.1 ps and cleared every
+  slew miss, but its route stopped on SE pins without an access point (DRT-1231) and did not
+  finish (runs/port_faults.rst). It is not in the chain to the views.
+- Flat timing: setup -188.8 ps at SS from the top into the lanes, 142 ps worse than sign-off
+  reads at the same pins through the lane's views; not worked out.
+- Port skew of the dsp_clk port registers 68.0 ps at SS against 47.05 ps, and one clock pin at
+  103.3 ps of slew at TT against 60 ps.
+- Static drop on VSS 2.62% against 2%, at the west lane SRAMs. The locked limits add the
   specification's 3 or 5 mW on top of each SRAM's Liberty power, about 8.84 mW an SRAM where the
   specification assumes 3 mW.
-- Block skew 175.0 ps against 100 ps and the clock plan (design review R15): the lane ports
-  arrive at 317 to 343 ps, not 245 ps, because one lane layout serves both columns and a west
-  lane's clock pin lies 125 um from the trunk; the lane's own tree measures 286 to 312 ps, not
-  350 ps, and its SRAMs run 23 to 102 ps ahead of its registers against 40 +- 28 ps.
+- The lane's mutant survivors are unchanged in number (29 of 30, 14 of 20). The correlator's
+  clear now has a bench case that catches the whole clear branch removed; the tool's survivor 104,
+  which mutates the clear only in the logic of `run_job` and `run_word`, was read as changing no
+  output and stays listed (runs/port_faults.rst). The update loop was measured on the streams of
+  runs/port_faults.rst only, not on every legal error stream.
+- Block skew 173.8 ps against 100 ps and the clock plan (design review R15): the lane ports
+  arrive at 323 to 346 ps, not 245 ps, because one lane layout serves both columns and a west
+  lane's clock pin lies 125 um from the trunk; the lane's own tree measures 286 to 310 ps, not
+  350 ps, and its SRAMs run 19 to 106 ps ahead of its registers against 40 +- 28 ps.
 - The lane clock gates' enables come from flops that stand beside the gates. They missed setup by
   98.1 ps before the clock stage's repair, which closed them, and a register clocked at the trunk,
   or an exception with its proof, is still open.
-- Block utilization 50.1% at the floorplan against the specification's 52% start.
+- Block utilization 50.3% at the floorplan against the specification's 52% start.
 - BLOCK_BINS other than 64 is not supported by the engine (design review E7). The top's 13
   assertions each have a kept bad input, which `make bad-inputs` runs outside CI (E5).
 - Each lane's `bin_out_first` and `bin_out_valid` outputs (eight flops a lane) reach no top logic;
   three lane mutants survive there. The change waits for the next rebuild of both levels
   (runs/rtl_freeze.rst).
 - `make signoff` from a clean checkout has not been run on this flow. The build folder's stages
-  were run one by one, with the lane's ECO and views run again for this flow (same outputs).
+  were run one by one; the ECO's shift pass ran by itself from the functional pass's database of
+  the same inputs, because the session that ran the first pass ended before the second.
 
 ## Layout
 
