@@ -258,15 +258,23 @@ second whose first is pending in the buffer (same pair number and parity) starts
 waits for its second. The error unit also pulses ``err_in_flush`` when a forwarded block is cut short by an error block
 that is not forwarded, because the lane would otherwise keep the short block's entry. A pending
 first runs alone when ``err_in_flush`` pulses, when another first
-arrives, when a second of another pair arrives, or when the engine asks for its window's buffer.
+arrives, when a second of another pair arrives, or while ``ctl_readout_active`` is 1 and
+``grad_rd_parity`` names its parity. The lane takes that flag and parity from its input registers,
+not from its own read-out request, because the top asks the lanes of a column one after the other
+and every lane must release the block in the same cycle.
 A pair (or a lone block) runs as 32 read-modify-writes back to back, one per accumulator word
-(arm, m), adding both blocks' products. A write to a word whose written bit is clear skips the
+(arm, m), adding both blocks' products. A lone block at the head of the queue takes the next queued
+job along when that is a lone block of the same parity whose beats are all in, and the two run as
+one job. The gradient is a sum, so which blocks share a job changes no result. A write to a word whose written bit is clear skips the
 read and writes the sum alone. Blocks run in the order they arrived. The accumulator address is
 {parity, arm[1:0], m[2:0]}.
 
 While ``ctl_readout_active`` is 1, a job of the other parity than the one read out starts only
-after the read port has been free for 31 cycles since the last job ended. With the cycle in which
-it starts, the read-out then has 32 free read cycles after every job, whatever the error stream.
+after the read port has been free for 31 cycles since the last job ended, and since a job of the
+parity being read out left the pipeline (one cycle after its product stage). With the cycle in
+which it starts, the read-out then has 32 free read cycles after every job, whatever the error
+stream, and the first lane of a column, which waits for that pipeline, streams its 32 words
+without a break.
 Jobs of the parity being read out run at once, because the read-out waits for them. Every lane
 sees the flag and ``grad_rd_parity`` in the same cycle, so all lanes delay and drop the same
 blocks. Blocks that come closer together than one job every 64 cycles during a read-out fill the
@@ -281,8 +289,8 @@ lane waits until no block of the requested parity is in its buffer, including bl
 after the request. A second request while one is streaming is ignored.
 
 Some further rules settle cases that the description above leaves open. A block takes its X/E
-entry at beat 0 but is paired only once its last beat is in. In one cycle, a flush or a waiting
-read-out releases a pending first block before an arriving block is paired. A block cut short by a
+entry at beat 0 but is paired only once its last beat is in. In one cycle, a flush or a read-out of
+its parity releases a pending first block before an arriving block is paired. A block cut short by a
 new ``err_in_first`` before its fourth beat is discarded and its entry reused. ``ctl_acc_clear``
 keeps a block whose beat 0 arrives in the clear cycle, and a read-out already streaming continues
 and sends zeros for the cleared words. ``sts_xe_drop`` pulses one cycle after the beat 0 that was
@@ -498,16 +506,43 @@ distribution register, the lane's five stages, the output pipeline register and 
 register, which is 9 cycles against the bound of 10. The output pipeline register gives the far
 lanes a full cycle to reach the east edge.
 
-Update loop. From window close to tap apply the engine reads 256 words over two column buses. Each
-lane streams its 32 words in free read slots. During a read-out a job of the other window waits
-until the port has had 32 free cycles since the last job, so a lane takes at most about 64 cycles
-and a column of four lanes about 256 cycles, whatever the error stream. The transforms take 4 arms x 32 cycles at 2 samples per cycle plus the pipeline of both
-transforms (about 80 cycles), and the update tail and apply about 20 cycles. A command that is
-running at window close ends during the read-out, because the engine asks for the tap RAM port as
-the read-out starts. This first-pass count gives about 530 cycles. The engine as built measures
-665 cycles on average (681 at most) from window close to its last tap word in its own testbench with
-the lanes' read slots half free (runs/engine_area.rst), and the workload run measures 745 cycles to
-tap apply, against the bound of 800.
+Update loop. From window close to tap apply the engine reads 256 words over two column buses,
+then runs both transforms and the update. The read-out has four parts, all counted in cycles after
+the window close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles at most
+     - Why
+   * - Read-out start
+     - 4
+     - close register, engine state, column request and the lane's request register
+   * - Work of the window still in the lane
+     - 68
+     - at most three blocks in the X/E buffer, which run as two jobs, because two lone blocks of one
+       window share a job, and the 4-cycle pipeline after the last one
+   * - First lane of each column
+     - 42
+     - its 32 words at once, since the share rule counts its 31 free cycles from the end of that
+       pipeline, and 10 cycles until the next lane's first word can issue
+   * - Three further lanes
+     - 3 x 74
+     - one job that starts just before the lane's request, or one job that splits its words, then
+       its 32 words and the 10 cycles to the next lane
+   * - Last words into the reorder RAM
+     - 31
+     - stages 0 and 1 and the write queue
+
+That is at most 367 cycles for the read-out. From the end of the read-out to tap apply the engine
+takes 389 to 393 cycles in every run of the testbench (both transforms at 2 samples a cycle on
+shared units, the update and the apply at the next block boundary), because nothing else waits on
+the engine then. A command that is running at window close ends during the read-out, because the
+engine asks for the tap RAM port as the read-out starts. The loop is therefore at most about 760
+cycles against the bound of 800. The workload run measures 689 cycles, and the testbench's runs
+with windows that end on bursts of their own blocks stay at or below the figures in the README.
+The bound holds while input blocks keep arriving, since windows close on the input's tags.
 
 The engine is built for 64 bins only. With BLOCK_BINS at 32 or 128 the RTL still compiles, but the
 gradient word addresses are cut or widened without an error, so no other block size is supported

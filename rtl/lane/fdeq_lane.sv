@@ -174,7 +174,6 @@ module fdeq_lane
   );
 
   // Correlator
-  logic                     readout_waiting;
   logic                     readout_streaming;
   logic                     readout_parity;
   logic                     request_parity;
@@ -209,7 +208,6 @@ module fdeq_lane
     .error_a           (error_a),
     .sample_b          (sample_b),
     .error_b           (error_b),
-    .readout_waiting   (readout_waiting),
     .readout_streaming (readout_streaming),
     .readout_parity    (readout_parity),
     .request_parity    (request_parity),
@@ -237,7 +235,6 @@ module fdeq_lane
     .parity_busy    (parity_busy),
     .word_written   (readout_written),
     .acc_data       (acc_data),
-    .waiting        (readout_waiting),
     .streaming      (readout_streaming),
     .parity         (readout_parity),
     .request_parity (request_parity),

@@ -33,7 +33,6 @@ module fdeq_lane_correlator
   input  logic [1:0][SAMPLE_BITS-1:0] error_b,
 
   // read-out
-  input  logic                        readout_waiting,
   input  logic                        readout_streaming,
   input  logic                        readout_parity,
   input  logic                        request_parity,
@@ -84,8 +83,10 @@ module fdeq_lane_correlator
   end
 
   // Pairing.
-  // A flush or a read-out waiting on the pending first's parity releases it before the block that
-  // arrives in the same cycle is looked at, so that block then runs alone too.
+  // A flush, or a read-out of the pending first's window, releases it before the block that arrives
+  // in the same cycle is looked at, so that block then runs alone too. The read-out is taken from the
+  // registered broadcast flag and parity, not from this lane's own request, because the top asks the
+  // lanes of a column one after the other and every lane must release in the same cycle.
   logic                 pending_valid;
   logic [1:0]           pending_entry;
   logic [PAIR_BITS-1:0] pending_pair;
@@ -102,7 +103,7 @@ module fdeq_lane_correlator
   job_t                 arrival_job;
 
   assign arrival_second = arrival_tag[SECOND_BIT];
-  assign pending_forced = flush || (readout_waiting && readout_parity == pending_parity);
+  assign pending_forced = flush || (sharing && request_parity == pending_parity);
   assign arrival_matches = arrival_second && arrival_tag[PAIR_SHIFT+:PAIR_BITS] == pending_pair && arrival_parity == pending_parity;
   assign pair_formed = arrival_valid && pending_valid && !pending_forced && arrival_matches;
   assign pending_alone = pending_valid && (pending_forced || (arrival_valid && !arrival_matches));
@@ -148,6 +149,11 @@ module fdeq_lane_correlator
   logic               push_pending;
   logic               push_arrival;
   logic               job_start;
+  job_t               head;
+  job_t               next;
+  job_t               start_job;
+  logic               head_ready;
+  logic               merge;
 
   assign push_pending = pending_alone;
   assign push_arrival = pair_formed || arrival_alone;
@@ -155,7 +161,12 @@ module fdeq_lane_correlator
   always_comb begin
     queue_next = queue;
     queue_count_next = queue_count;
-    if (job_start) begin
+    if (job_start && merge) begin
+      for (int i = 0; i < ENTRIES - 2; i++) begin
+        queue_next[i] = queue[i+2];
+      end
+      queue_count_next = queue_count_next - 2'd2;
+    end else if (job_start) begin
       for (int i = 0; i < ENTRIES - 1; i++) begin
         queue_next[i] = queue[i+1];
       end
@@ -185,33 +196,23 @@ module fdeq_lane_correlator
     queue <= queue_next;
   end
 
-  // Read-out share.
-  // While the top reads out a window, a job of the other window starts only after the read port has
-  // been free for 31 cycles since the last job, so with the cycle of its start the read-out gets 32
-  // of every 64 port cycles whatever the error stream. Jobs of the window being read run at once,
-  // since the read-out waits for them. Every lane sees the same flag and parity in the same cycle,
-  // so all lanes drop the same blocks.
   logic [WORD_BITS-1:0] free_cycles;
   logic                 free_enough;
 
-  assign free_enough = free_cycles == WORD_BITS'(WORDS - 1);
-
-  always_ff @(posedge dsp_clk) begin
-    if (!rst_n) begin
-      free_cycles <= WORD_BITS'(WORDS - 1);
-    end else if (port_busy) begin
-      free_cycles <= '0;
-    end else if (!free_enough) begin
-      free_cycles <= free_cycles + 1'b1;
-    end
-  end
-
   // Job start: the head waits for its data and for a read-out of its parity to finish.
-  job_t head;
-  logic head_ready;
-
+  // A lone head takes a lone block of its parity queued behind it along as its partner, so two lone
+  // blocks cost one pass over the accumulator. This keeps the work that a read-out waits for to two
+  // jobs, whatever the X/E buffer holds.
   assign head = queue[0];
+  assign next = queue[1];
   assign head_ready = entry_ready[head.entry_a] && (!head.paired || entry_ready[head.entry_b]);
+  assign merge = queue_count >= 2'd2 && !head.paired && !next.paired && next.parity == head.parity
+              && entry_ready[next.entry_a];
+
+  assign start_job.entry_a = head.entry_a;
+  assign start_job.entry_b = merge ? next.entry_a : head.entry_b;
+  assign start_job.paired = head.paired || merge;
+  assign start_job.parity = head.parity;
   assign job_start = queue_count != '0 && head_ready && !(readout_streaming && readout_parity == head.parity) && !port_busy
                   && !(sharing && !free_enough && head.parity != request_parity);
 
@@ -234,7 +235,7 @@ module fdeq_lane_correlator
       running <= 1'b0;
     end else if (job_start) begin
       running <= 1'b1;
-      run_job <= head;
+      run_job <= start_job;
       run_word <= '0;
     end else if (running) begin
       running <= run_word != WORD_BITS'(WORDS - 1);
@@ -473,13 +474,47 @@ module fdeq_lane_correlator
   end
 
   // Work of each parity still ahead of the SRAM write stage
+  logic [1:0] pipeline_busy;
+
   for (genvar p = 0; p < 2; p++) begin : g_parity
     logic [ENTRIES-1:0] entry_match;
     assign entry_match = entry_busy & (p == 1 ? entry_parity : ~entry_parity);
-    assign parity_busy[p] = entry_match != '0
-                            || (issue_valid && issue_job.parity == 1'(p))
-                            || (operand_valid && operand_address[5] == 1'(p))
-                            || (product_valid && product_address[5] == 1'(p));
+    assign pipeline_busy[p] = (issue_valid && issue_job.parity == 1'(p))
+                              || (operand_valid && operand_address[5] == 1'(p))
+                              || (product_valid && product_address[5] == 1'(p));
+    assign parity_busy[p] = entry_match != '0 || pipeline_busy[p];
+  end
+
+  // Read-out share.
+  // While the top reads out a window, a job of the other window starts only after the read port has
+  // been free for 31 cycles since the last job, so with the cycle of its start the read-out gets 32
+  // of every 64 port cycles whatever the error stream. Jobs of the window being read run at once,
+  // since the read-out waits for them. The count also starts again while the last of those jobs is
+  // in the pipeline and for one cycle after, because a lane's stream waits for that pipeline and
+  // must still find 32 free cycles. Every lane sees the same flag and parity in the same cycle, so
+  // all lanes delay and drop the same blocks.
+  logic drain;
+  logic drain_late;
+
+  assign drain = sharing && pipeline_busy[request_parity];
+  assign free_enough = free_cycles == WORD_BITS'(WORDS - 1);
+
+  always_ff @(posedge dsp_clk) begin
+    if (!rst_n) begin
+      drain_late <= 1'b0;
+    end else begin
+      drain_late <= drain;
+    end
+  end
+
+  always_ff @(posedge dsp_clk) begin
+    if (!rst_n) begin
+      free_cycles <= WORD_BITS'(WORDS - 1);
+    end else if (port_busy || drain || drain_late) begin
+      free_cycles <= '0;
+    end else if (!free_enough) begin
+      free_cycles <= free_cycles + 1'b1;
+    end
   end
 
 endmodule

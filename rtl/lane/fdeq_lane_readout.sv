@@ -13,7 +13,6 @@ module fdeq_lane_readout
   input  logic [1:0]               parity_busy,
   input  logic                     word_written,
   input  logic [1:0][ACC_BITS-1:0] acc_data,
-  output logic                     waiting,
   output logic                     streaming,
   output logic                     parity,
   output logic                     request_parity,
@@ -42,6 +41,7 @@ module fdeq_lane_readout
   end
 
   // Word issue. A request that arrives while one is in progress is ignored.
+  logic                 waiting;
   logic [WORD_BITS-1:0] word;
 
   assign issue = streaming && !port_busy;
