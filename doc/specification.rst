@@ -270,7 +270,8 @@ read and writes the sum alone. Blocks run in the order they arrived. The accumul
 {parity, arm[1:0], m[2:0]}.
 
 While ``ctl_readout_active`` is 1, a job of the other parity than the one read out starts only
-after the read port has been free for 31 cycles since the last job ended, and since a job of the
+after the read port has been free of correlator jobs for 31 cycles since the last job ended (the
+read-out's own reads do not count), and since a job of the
 parity being read out left the pipeline (one cycle after its product stage). With the cycle in
 which it starts, the read-out then has 32 free read cycles after every job, whatever the error
 stream, and the first lane of a column, which waits for that pipeline, streams its 32 words
@@ -520,9 +521,11 @@ the window close.
      - 4
      - close register, engine state, column request and the lane's request register
    * - Work of the window still in the lane
-     - 68
-     - at most three blocks in the X/E buffer, which run as two jobs, because two lone blocks of one
-       window share a job, and the 4-cycle pipeline after the last one
+     - 72
+     - at most three blocks in the X/E buffer. Two lone blocks of one window share a job once both
+       are queued, so this is the rest of the running job and one more job, or, where the running
+       job ends before the pending first is released (4 cycles after the close), two jobs after
+       it, and the 4-cycle pipeline after the last one
    * - First lane of each column
      - 42
      - its 32 words at once, since the share rule counts its 31 free cycles from the end of that
@@ -535,14 +538,21 @@ the window close.
      - 31
      - stages 0 and 1 and the write queue
 
-That is at most 367 cycles for the read-out. From the end of the read-out to tap apply the engine
+That is at most 371 cycles for the read-out. From the end of the read-out to tap apply the engine
 takes 389 to 393 cycles in every run of the testbench (both transforms at 2 samples a cycle on
 shared units, the update and the apply at the next block boundary), because nothing else waits on
 the engine then. A command that is running at window close ends during the read-out, because the
-engine asks for the tap RAM port as the read-out starts. The loop is therefore at most about 760
+engine asks for the tap RAM port as the read-out starts. The loop is therefore at most about 765
 cycles against the bound of 800. The workload run measures 689 cycles, and the testbench's runs
 with windows that end on bursts of their own blocks stay at or below the figures in the README.
 The bound holds while input blocks keep arriving, since windows close on the input's tags.
+
+The table assumes that the engine is idle at the close. That is not always so. When the neighbor
+answers one window at the latest (480 cycles) and, after a restart, the next one at the earliest,
+the two closes come about 553 cycles apart, and the second window's read-out waits until the first
+one's transforms are done, which puts its loop over 800 cycles. A neighbor that stalls inside an
+error block also holds its window open until the next ``err_first``. Neither case is mended in this
+implementation. Both were found by reading the plan and have not been run in the testbench.
 
 The engine is built for 64 bins only. With BLOCK_BINS at 32 or 128 the RTL still compiles, but the
 gradient word addresses are cut or widened without an error, so no other block size is supported

@@ -22,6 +22,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 # therefore mapped on their own.
 set keep_modules {fdeq_fft_product* fdeq_fft_result*}
 set synth_rtl_names 1
+# One balanced mapping round in place of two. On the RTL of c22b5c8 the second round added 1,578
+# cells of the top's own (54,728 against 53,150, over the 54,000 that the size check allows), and
+# the placed layout of the netlist with one round had more setup slack (+36.3 ps against +23.2 ps
+# at SS, both on the same lane views), with fewer SLVT cells.
+set synth_balanced_rounds 1
 # Registers without reset whose first value Yosys would take as free: twins with the same input and
 # enable (access_wdata and host_wr_data, the columns' shift_amount, the queue entries' address
 # fields, butterfly tags), constant inputs (bank_lane bit 2, width bit 1) and sign copies.

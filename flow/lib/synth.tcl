@@ -118,7 +118,18 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary"
 puts $handle "set_load 3.9"
 close $handle
-set abc_script "+&get -n;&st;&dch;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&st;&syn2;&if -g -K 6;&synch2;&nf;&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
+# Two delay-mapping rounds, each with SOP balancing (&if -g) unless the level asks for fewer
+# balanced rounds, since balancing adds cells
+if {![info exists synth_balanced_rounds]} { set synth_balanced_rounds 2 }
+set rounds {}
+for {set round 0} {$round < 2} {incr round} {
+  if {$round < $synth_balanced_rounds} {
+    lappend rounds "&st;&syn2;&if -g -K 6;&synch2;&nf"
+  } else {
+    lappend rounds "&st;&syn2;&synch2;&nf"
+  }
+}
+set abc_script "+&get -n;&st;&dch;&nf;[join $rounds {;}];&put;buffer -c;topo;stime -c;upsize -c;dnsize -c"
 abc -script $abc_script {*}$lib_args {*}$dont_use_args -D $clock_period -constr $constraints
 
 # Kept modules were mapped on their own, and the netlist is flat again from here. Their attribute
