@@ -63,7 +63,8 @@
       "+test=taps",
       "+test=lane_gating",
       "+test=register_port",
-      "+test=update_loop"
+      "+test=update_loop",
+      "+test=update_loop_burst"
     ]
   },
   "spec": "doc/specification.rst",

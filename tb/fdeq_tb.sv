@@ -1676,6 +1676,93 @@ module fdeq_tb;
     end
   endtask
 
+  // Error blocks sent from the given cycle on, by edge from a window end
+  task automatic print_sends(input int from_cycle, input int window_end);
+    for (int i = 0; i < u_neighbor.sent_cycle.size(); i++) begin
+      int id;
+      string note;
+      /*verilator unroll_disable*/
+      if (u_neighbor.sent_cycle[i] < from_cycle) continue;
+      id = u_neighbor.sent_id[i];
+      note = "";
+      if (u_neighbor.sent_beats[i] < 4) note = $sformatf("%s, %0d beats", note, u_neighbor.sent_beats[i]);
+      if (u_neighbor.sent_blank[i]) note = {note, ", zero bins"};
+      $display("  edge %5d: tag %3d, %3d cycles after its input block%s", u_neighbor.sent_cycle[i] - window_end,
+               u_neighbor.sent_tag[i], u_neighbor.sent_cycle[i] - block_start[id % BLOCK_RING], note);
+    end
+  endtask
+
+  // Window W ends on two bursts of its own blocks, and the blocks of the next window come in bursts
+  // with restarts while W is read out. Edges count from the last beat of tag 248 of W, and each send
+  // is placed by its age (cycles after its input block). The lanes may drop the blocks near the
+  // window end, so these carry zero bins and W's update is that of its earlier blocks.
+  task automatic test_update_loop_burst();
+    arm_bins_t taps;
+    logic [31:0] value;
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    int window;
+    int base;
+    int count;
+    int window_end;
+    int tail_tags [6] = '{224, 224, 232, 240, 240, 248};
+    int tail_ages [6] = '{193, 197, 169, 186, 190, 162};
+    int next_tags [17] = '{8, 16, 24, 8, 16, 24, 16, 24, 32, 40, 56, 48, 56, 72, 88, 96, 96};
+    int next_ages [17] = '{158, 130, 167, 235, 207, 179, 235, 207, 179, 151, 91, 127, 161, 101, 41, 131, 165};
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(10, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+
+    // The window before W is silent, so W's own blocks meet no read-out
+    window = block_sequence(last_start_id) / 256 + 2;
+    answer_from = 256 * (window - 1);
+    base = 256 * window;
+
+    // W 170 cycles late, tags 112 and 120 sent again and 128 and 136 skipped. Tag 216 at 200 cycles
+    // keeps the pair of 208 and 216 running as the first burst starts, so the lanes still hold three
+    // jobs of W at its end.
+    for (int tag = 0; tag <= 120; tag += 8) u_neighbor.plan_send(base + tag, 170, 4, 0, 0);
+    u_neighbor.plan_send(base + 112, 234, 4, 0, 0);
+    u_neighbor.plan_send(base + 120, 234, 4, 0, 0);
+    for (int tag = 144; tag <= 208; tag += 8) u_neighbor.plan_send(base + tag, 170, 4, 0, 0);
+    u_neighbor.plan_send(base + 216, 200, 4, 0, 0);
+    for (int i = 0; i < 6; i++) u_neighbor.plan_send(base + tail_tags[i], tail_ages[i], 4, 1, 0);
+    for (int i = 0; i < 17; i++) u_neighbor.plan_send(base + 256 + next_tags[i], next_ages[i], 4, 1, 0);
+    u_neighbor.record_sends = 1;
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
+
+    wait_window_ended(window, 4000);
+    window_end = last_window_end;
+    if (!last_window_end_exact) fail("bench: window end not seen at its last error block");
+    count = update_switches;
+    wait_updates(count + 1, 2000, "update of the window that ends on bursts");
+    read_register(REG_UPDATE_CYCLES, value);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_after);
+    $display("window %0d ends at cycle %0d; error blocks from its last bursts on:", window, window_end);
+    print_sends(window_end - 100, window_end);
+    $display("ERR_FULL from %0d to %0d", full_before, full_after);
+    $display("update loop of window %0d: %0d cycles at the ports, UPDATE_CYCLES = %0d, bound %0d", window,
+             loop_cycles_last, value, UPDATE_BOUND);
+    check_update_cycles(value, "update of the window that ends on bursts");
+    if (int'(value) > UPDATE_BOUND) fail($sformatf("UPDATE_CYCLES is %0d after a window that ends on bursts", value));
+    $display("FIGURE update_loop_burst_cycles %0d", loop_cycles_last);
+    $display("FIGURE update_loop_burst_register %0d", value);
+
+    mute_from = cycle;
+    mute_to = NEVER;
+    end_plan();
+    u_neighbor.record_sends = 0;
+    wait_quiet(6000);
+    check_counters("end of the burst update loop test");
+  endtask
+
   // Register port edges
   task automatic test_register_port();
     logic [15:0] unmapped [8] = '{16'h000A, 16'h000F, 16'h001A, 16'h0020, 16'h03FF, 16'h0500, 16'h8000, 16'hFFFF};
@@ -1808,7 +1895,10 @@ module fdeq_tb;
     real watchdog_ns;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
-    watchdog_ns = (test == "cfg_reset" || test == "snapshot") ? 200000.0 : 100000.0;
+    case (test)
+      "cfg_reset", "snapshot": watchdog_ns = 200000.0;
+      default: watchdog_ns = 100000.0;
+    endcase
     fork
       begin
         #(watchdog_ns);
@@ -1829,6 +1919,7 @@ module fdeq_tb;
       "lane_gating": test_lane_gating();
       "register_port": test_register_port();
       "update_loop": test_update_loop();
+      "update_loop_burst": test_update_loop_burst();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -77,7 +77,7 @@ module fdeq_tb_monitor (
     slot = id % BLOCK_RING;
     taps_now = candidate;
     switches++;
-    if (change_kind[index] == CHANGE_UPDATE) begin
+    if (change_kind[index] != CHANGE_SET) begin
       update_switches++;
       log_event(COUNT_UPDATES, cycle - 60, cycle, 1);
       if (change_window_end[index] >= 0) begin
@@ -122,9 +122,10 @@ module fdeq_tb_monitor (
     bit now_fits;
     bit switched;
     slot = id % BLOCK_RING;
+    if (taps_unknown) return;
 
     // A change that leaves every tap as it is cannot be seen
-    while (change_count > 0 && change_mode[0] != MODE_MUST_NOT) begin
+    while (change_count > 0 && change_mode[0] != MODE_MUST_NOT && change_kind[0] != CHANGE_LATER) begin
       candidate_of(0, candidate);
       if (!same_taps(candidate, taps_now)) break;
       switch_to(0, candidate, id);
@@ -136,6 +137,17 @@ module fdeq_tb_monitor (
     for (int i = 0; i < change_count && i < 3; i++) begin
       /*verilator unroll_disable*/
       if (change_mode[i] == MODE_MUST_NOT) continue;
+      // An update still to be settled is taken at the first block that leaves the taps in force
+      if (change_kind[i] == CHANGE_LATER) begin
+        if (!now_fits) begin
+          later_old = taps_now;
+          later_switch_id = id;
+          switch_to(i, taps_now, id);
+          taps_unknown = 1;
+          return;
+        end
+        break;
+      end
       candidate_of(i, candidate);
       equalize_block(candidate, block_x[slot], expected_new);
       if (block_matches(expected_new, slot)) begin

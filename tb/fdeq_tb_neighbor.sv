@@ -21,13 +21,32 @@ module fdeq_tb_neighbor (
   int inject_beats [$];
   bit inject_full [$];
   int inject_cycle [$];
+  bit inject_blank [$];
+  bit inject_risk [$];
   int reset_planned = -100;
+
+  // Sends planned by block number, turned into injections once their input block has begun
+  int plan_number [$];
+  int plan_delay [$];
+  int plan_beats [$];
+  bit plan_blank [$];
+  bit plan_risk [$];
+  bit early_error [int];
+
+  // Sends as they went out, for timelines
+  bit record_sends = 0;
+  int sent_cycle [$];
+  int sent_id [$];
+  int sent_tag [$];
+  int sent_beats [$];
+  bit sent_blank [$];
 
   // Block on the port
   int send_id = -1;
   int send_tag = 0;
   int send_beats = 0;
   int send_beat = 0;
+  bit send_blank = 0;
 
   // Classified one cycle after it starts, when the input of that cycle is known
   int pending_id = -1;
@@ -35,6 +54,8 @@ module fdeq_tb_neighbor (
   int pending_cycle = 0;
   bit pending_short = 0;
   bit pending_full = 0;
+  bit pending_blank = 0;
+  bit pending_risk = 0;
 
   bit trace = 0;
 
@@ -51,6 +72,11 @@ module fdeq_tb_neighbor (
   end
 
   function automatic void make_error(int id);
+    make_error_from(id, block_y[id % BLOCK_RING]);
+  endfunction
+
+  // Error of a block against the given equalized bins
+  function automatic void make_error_from(int id, input logic [39:0] y [BINS]);
     int slot;
     slot = id % BLOCK_RING;
     if (error_pattern) begin
@@ -64,10 +90,18 @@ module fdeq_tb_neighbor (
         int got;
         /*verilator unroll_disable*/
         target = sample(block_s[slot][k], f);
-        got = eq_sample(block_y[slot][k], f);
+        got = eq_sample(y[k], f);
         block_e[slot][k][8 * f +: 8] = 8'(saturate(longint'(target - got + random_below(8) - 4), 8));
       end
     end
+  endfunction
+
+  // A send due before its equalized block is complete takes its error against the taps in force
+  function automatic void make_early_error(int id);
+    logic [39:0] y [BINS];
+    equalize_block(taps_now, block_x[id % BLOCK_RING], y);
+    make_error_from(id, y);
+    early_error[id] = 1;
   endfunction
 
   // Errors of full size in X only, at 45 degrees to Xx, so that every bin of the Wxx gradient
@@ -135,7 +169,9 @@ module fdeq_tb_neighbor (
     bit late_sure;
     bit use_sure;
     bit use_maybe;
+    bit at_risk;
     int full_log;
+    int risk_log;
     t = pending_cycle;
     slot = pending_id % BLOCK_RING;
     tag = pending_tag;
@@ -185,9 +221,14 @@ module fdeq_tb_neighbor (
       use_sure = 1;
     end
 
+    // Blocks whose use the lanes decide during a read-out; they are settled from the taps later
+    at_risk = use_sure && !pending_blank && block_number >= 0 && (block_number & 255) == tag
+              && (pending_risk || (block_number / 256 == risk_window && t < risk_until));
+
     // A lane that is off may drop a sampled block as ERR_FULL, and so may one that spaces its jobs
     // during a read-out
-    if (use_sure && (lane_state != LANES_ON || blank_answer(block_sequence(pending_id)))) begin
+    risk_log = log_count;
+    if (use_sure && (lane_state != LANES_ON || blank_answer(block_sequence(pending_id)) || pending_blank || at_risk)) begin
       log_event(COUNT_FULL, t, t + 60, 0);
       log_event(COUNTERS, t, t + 60, 0);
     end
@@ -224,9 +265,13 @@ module fdeq_tb_neighbor (
       if (use_sure) begin
         blocks_used++;
         window_sure_blocks[window_slot_index]++;
-        for (int k = 0; k < BINS; k++) begin
-          /*verilator unroll_disable*/
-          if (lane_enable[(k % 16) / 2]) correlate_bin(window_acc[window_slot_index], k, block_x[slot][k], block_e[slot][k]);
+        if (at_risk) begin
+          add_risk_block(window, pending_id, risk_log);
+        end else if (!pending_blank) begin
+          for (int k = 0; k < BINS; k++) begin
+            /*verilator unroll_disable*/
+            if (lane_enable[(k % 16) / 2]) correlate_bin(window_acc[window_slot_index], k, block_x[slot][k], block_e[slot][k]);
+          end
         end
       end
       if (tag == 248 && use_sure) end_windows_through(window, t + 3, 1);
@@ -245,17 +290,27 @@ module fdeq_tb_neighbor (
     return 0;
   endfunction
 
-  function automatic void start_block(int id, int tag, int beats, bit full);
+  function automatic void start_block(int id, int tag, int beats, bit full, bit blank, bit risk);
     last_start_cycle = cycle;
     send_id = id;
     send_tag = tag;
     send_beats = beats;
     send_beat = 0;
+    send_blank = blank;
     pending_id = id;
     pending_tag = tag;
     pending_cycle = cycle;
     pending_short = beats < 4;
     pending_full = full;
+    pending_blank = blank;
+    pending_risk = risk;
+    if (record_sends) begin
+      sent_cycle.push_back(cycle);
+      sent_id.push_back(id);
+      sent_tag.push_back(tag);
+      sent_beats.push_back(beats);
+      sent_blank.push_back(blank);
+    end
   endfunction
 
   always @(negedge dsp_clk) begin
@@ -271,7 +326,8 @@ module fdeq_tb_neighbor (
     // Errors for blocks whose equalized output is complete
     while (schedule_ids.size() > 0) begin
       id = schedule_ids.pop_front();
-      make_error(id);
+      if (early_error.exists(id)) early_error.delete(id);
+      else make_error(id);
       number = block_sequence(id);
       if (blank_answer(number)) begin
         for (int k = 0; k < BINS; k++) block_e[id % BLOCK_RING][k] = '0;
@@ -287,6 +343,18 @@ module fdeq_tb_neighbor (
       end
     end
 
+    // Planned sends whose input block has begun
+    while (plan_number.size() > 0 && epoch_base_id >= 0 && epoch_base_id + plan_number[0] <= last_start_id) begin
+      int delay;
+      int slot;
+      id = epoch_base_id + plan_number.pop_front();
+      delay = plan_delay.pop_front();
+      slot = id % BLOCK_RING;
+      if (block_output[slot] != 1 && delay <= EQ_LATENCY + 4 && !early_error.exists(id)) make_early_error(id);
+      inject_at(id, block_sequence(id) & 255, plan_beats.pop_front(), 0, block_start[slot] + delay,
+                plan_blank.pop_front(), plan_risk.pop_front());
+    end
+
     // Choose what goes on the port
     started = 0;
     if (send_id >= 0 && send_beat >= send_beats) send_id = -1;
@@ -294,7 +362,8 @@ module fdeq_tb_neighbor (
       if (inject_id.size() > 0) begin
         if (cycle >= inject_cycle[0]) begin
           void'(inject_cycle.pop_front());
-          start_block(inject_id.pop_front(), inject_tag.pop_front(), inject_beats.pop_front(), inject_full.pop_front());
+          start_block(inject_id.pop_front(), inject_tag.pop_front(), inject_beats.pop_front(), inject_full.pop_front(),
+                      inject_blank.pop_front(), inject_risk.pop_front());
           started = 1;
         end
       end else if (cycle >= stall_until) begin
@@ -311,7 +380,7 @@ module fdeq_tb_neighbor (
           id = queue_id.pop_front();
           void'(queue_target.pop_front());
           void'(queue_planned.pop_front());
-          start_block(id, block_tag[id % BLOCK_RING], 4, 0);
+          start_block(id, block_tag[id % BLOCK_RING], 4, 0, 0, 0);
           started = 1;
         end
       end
@@ -323,7 +392,7 @@ module fdeq_tb_neighbor (
       err_tag <= 8'(send_tag);
       for (int j = 0; j < 16; j++) begin
         /*verilator unroll_disable*/
-        err_data[32 * j +: 32] <= block_e[send_id % BLOCK_RING][16 * send_beat + j];
+        err_data[32 * j +: 32] <= send_blank ? 32'h0 : block_e[send_id % BLOCK_RING][16 * send_beat + j];
       end
       send_beat++;
     end else begin
@@ -345,13 +414,29 @@ module fdeq_tb_neighbor (
     inject_at(id, tag, beats, full, 0);
   endfunction
 
-  // Injected blocks keep their order, and each starts no earlier than its cycle
-  function automatic void inject_at(int id, int tag, int beats, bit full, int start);
+  // Injected blocks keep their order, and each starts no earlier than its cycle. A blank block carries
+  // zero error bins, and a block at risk is settled from the taps after its window's update.
+  function automatic void inject_at(int id, int tag, int beats, bit full, int start, bit blank = 0, bit risk = 0);
     inject_id.push_back(id);
     inject_tag.push_back(tag);
     inject_beats.push_back(beats);
     inject_full.push_back(full);
     inject_cycle.push_back(start);
+    inject_blank.push_back(blank);
+    inject_risk.push_back(risk);
+  endfunction
+
+  // A send of block number (of the epoch) the given cycles after its input block, in the order planned
+  function automatic void plan_send(int number, int delay, int beats, bit blank, bit risk);
+    plan_number.push_back(number);
+    plan_delay.push_back(delay);
+    plan_beats.push_back(beats);
+    plan_blank.push_back(blank);
+    plan_risk.push_back(risk);
+  endfunction
+
+  function automatic int sends_planned();
+    return plan_number.size() + inject_id.size();
   endfunction
 
   // The newest sampled blocks still waiting, back to back; which of them the X/E buffers take is not known

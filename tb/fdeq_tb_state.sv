@@ -36,6 +36,7 @@ package fdeq_tb_state;
   // Expected tap changes
   localparam int CHANGE_UPDATE = 0;
   localparam int CHANGE_SET = 1;
+  localparam int CHANGE_LATER = 2;
   localparam int MODE_MUST = 0;
   localparam int MODE_MAY = 1;
   localparam int MODE_MUST_NOT = 2;
@@ -164,6 +165,23 @@ package fdeq_tb_state;
   int loop_cycles_last = -1;
   int loop_cycles_max = -1;
   int ambiguous_since = -1;
+
+  // Blocks of one window that the lanes may drop while they space their jobs for a read-out. Each
+  // keeps its own gradient, and the window's update is taken at the ports before it is known, then
+  // found from the snapshot (the taps are unknown until then).
+  localparam int RISK_BLOCKS = 48;
+  int risk_window = -1;
+  int risk_until = -1;
+  int risk_count = 0;
+  int risk_id [RISK_BLOCKS];
+  int risk_log [RISK_BLOCKS];
+  arm_bins_t risk_gradient [RISK_BLOCKS];
+  arm_bins_t risk_base;
+  int risk_grad_shift = 0;
+  int risk_step_shift = 0;
+  bit taps_unknown = 0;
+  int later_switch_id = -1;
+  arm_bins_t later_old;
 
   // Windows of the current epoch, four slots by window number
   int window_key [4];
@@ -399,6 +417,15 @@ package fdeq_tb_state;
       return;
     end
     constrain_gradient(window_acc[slot], grad_shift, constrained);
+    if (window == risk_window && risk_count > 0) begin
+      if (mode != MODE_MUST) fail($sformatf("bench: window %0d has blocks to settle and its update is not due", window));
+      risk_base = window_acc[slot];
+      risk_grad_shift = grad_shift;
+      risk_step_shift = step_shift;
+      push_change(CHANGE_LATER, MODE_MUST, end_cycle + UPDATE_BOUND + (exact ? 40 : 600), exact ? end_cycle : -1,
+                  step_shift, constrained);
+      return;
+    end
     if (mode == MODE_MUST) begin
       for (int a = 0; a < ARMS; a++) begin
         /*verilator unroll_disable*/
@@ -415,6 +442,23 @@ package fdeq_tb_state;
       change_log[change_count - 1] = log_count;
       log_event(COUNT_SKIPPED, end_cycle, end_cycle + UPDATE_BOUND + 100, mode == MODE_MUST_NOT);
     end
+  endfunction
+
+  // A sampled block of the window at risk, with the gradient it adds in every lane that keeps it
+  function automatic void add_risk_block(int window, int id, int log_index);
+    if (window != risk_window || risk_count >= RISK_BLOCKS) begin
+      fail($sformatf("bench: block %0d of window %0d cannot be settled later (window %0d, %0d blocks)", id, window,
+                     risk_window, risk_count));
+      return;
+    end
+    risk_id[risk_count] = id;
+    risk_log[risk_count] = log_index;
+    clear_arm_bins(risk_gradient[risk_count]);
+    for (int k = 0; k < BINS; k++) begin
+      /*verilator unroll_disable*/
+      if (lane_enable[(k % 16) / 2]) correlate_bin(risk_gradient[risk_count], k, block_x[id % BLOCK_RING][k], block_e[id % BLOCK_RING][k]);
+    end
+    risk_count++;
   endfunction
 
   // A block that may have met full X/E buffers, once ERR_FULL has told whether it was dropped. A dropped
@@ -495,6 +539,9 @@ package fdeq_tb_state;
     next_window_to_end = 0;
     previous_tag = -1;
     ambiguous_since = -1;
+    risk_window = -1;
+    risk_count = 0;
+    taps_unknown = 0;
     for (int i = 0; i < 4; i++) begin
       /*verilator unroll_disable*/
       window_key[i] = -1;
