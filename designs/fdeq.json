@@ -64,7 +64,10 @@
       "+test=lane_gating",
       "+test=register_port",
       "+test=update_loop",
-      "+test=update_loop_burst"
+      "+test=update_loop_burst",
+      "+test=update_loop_search",
+      "+test=pending_first",
+      "+test=pending_first_random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1726,8 +1726,8 @@ module fdeq_tb;
     base = 256 * window;
 
     // W 170 cycles late, tags 112 and 120 sent again and 128 and 136 skipped. Tag 216 at 200 cycles
-    // keeps the pair of 208 and 216 running as the first burst starts, so the lanes still hold three
-    // jobs of W at its end.
+    // keeps the pair of 208 and 216 running as the first burst starts, so the lanes still hold jobs
+    // of W at its end.
     for (int tag = 0; tag <= 120; tag += 8) u_neighbor.plan_send(base + tag, 170, 4, 0, 0);
     u_neighbor.plan_send(base + 112, 234, 4, 0, 0);
     u_neighbor.plan_send(base + 120, 234, 4, 0, 0);
@@ -1761,6 +1761,795 @@ module fdeq_tb;
     u_neighbor.record_sends = 0;
     wait_quiet(6000);
     check_counters("end of the burst update loop test");
+  endtask
+
+  // Planned sends on the cycle timeline of a continuous input, in the order they go out
+  localparam int AGE_LOW = EQ_LATENCY + 1;
+  localparam int AGE_HIGH = 480;
+  int plan_origin = 0;
+  int plan_free = 0;
+
+  task automatic start_plan_timeline();
+    plan_origin = block_start[last_start_id % BLOCK_RING] - 4 * block_sequence(last_start_id);
+    plan_free = cycle;
+  endtask
+
+  function automatic int input_cycle(int number);
+    return plan_origin + 4 * number;
+  endfunction
+
+  // A send of a block at a cycle, if the port is free then and its age is legal
+  function automatic bit plan_at(int number, int at, int beats, bit blank, bit risk);
+    int age;
+    age = at - input_cycle(number);
+    if (at < plan_free || age < AGE_LOW || age > AGE_HIGH) return 0;
+    u_neighbor.plan_send(number, age, beats, blank, risk);
+    plan_free = at + beats;
+    return 1;
+  endfunction
+
+  // A sampled block of the window that may go out at a cycle, near the cursor: mostly the cursor,
+  // sometimes one sent before (a restart) or a few further on (a skip); -1 if none is legal
+  function automatic int pick_block(int window, int at, int cursor);
+    int low;
+    int high;
+    int number;
+    low = (at - AGE_HIGH - plan_origin + 3) / 4;
+    high = (at - AGE_LOW - plan_origin) / 4;
+    if (low < 256 * window) low = 256 * window;
+    if (high > 256 * window + 248) high = 256 * window + 248;
+    low = (low + 7) / 8 * 8;
+    high = high / 8 * 8;
+    if (low > high) return -1;
+    number = 256 * window + cursor;
+    case (random_below(10))
+      0, 1: number -= 8 * (1 + random_below(3));
+      2: number += 8 * (1 + random_below(3));
+      default: ;
+    endcase
+    if (number < low) number = low;
+    if (number > high) number = high;
+    return number;
+  endfunction
+
+  // One burst of back-to-back sends at its last tag or just below, ending at the given cycle. Tag 248
+  // comes only last, because the window closes on it.
+  function automatic void plan_burst(int window, int count, int last_tag, int last_at, bit blank);
+    int tags [8];
+    tags[count - 1] = last_tag;
+    for (int i = count - 2; i >= 0; i--) begin
+      tags[i] = tags[i + 1] - 8 * random_below(2);
+      if (tags[i] == 248) tags[i] = 240;
+    end
+    for (int i = 0; i < count; i++) void'(plan_at(256 * window + tags[i], last_at - 4 * (count - 1 - i), 4, blank, 0));
+  endfunction
+
+  // One search window: bursts of its blocks while the window before is read out, one block with
+  // error after a quiet stretch, a few lone blocks, and the end on one or two bursts of its own
+  // blocks, the last one on tag 248 unless that is skipped. Every block but one carries zero bins,
+  // because the lanes may drop it. Returns the cycle of the last beat.
+  function automatic int plan_search_window(int window, int previous_end);
+    int base;
+    int last_tag;
+    int last_send;
+    int count;
+    int early_count;
+    int early_end;
+    int tail_start;
+    int head_end;
+    int at;
+    int cursor;
+    int number;
+    base = 256 * window;
+    last_tag = random_below(100) < 15 ? 240 : 248;
+    last_send = input_cycle(base + last_tag) + 40 + random_below(AGE_HIGH - 40 + 1);
+    count = 2 + random_below(4);
+    early_count = random_below(2) == 0 ? 0 : 2 + random_below(2);
+    tail_start = last_send - 4 * (count - 1);
+    early_end = tail_start - 20 - random_below(60);
+    if (early_count > 0) tail_start = early_end - 4 * (early_count - 1);
+
+    // Head in bursts
+    head_end = previous_end + 200 + random_below(260);
+    if (head_end > tail_start - 260) head_end = tail_start - 260;
+    at = previous_end + 1 + random_below(30);
+    cursor = 0;
+    while (at < head_end) begin
+      int burst;
+      /*verilator unroll_disable*/
+      burst = 1 + random_below(5);
+      for (int i = 0; i < burst && at < head_end; i++) begin
+        /*verilator unroll_disable*/
+        number = pick_block(window, at, cursor);
+        if (number >= 0 && plan_at(number, at, 4, 1, 0)) cursor = number - base + 8;
+        at += 4;
+      end
+      at += random_below(61);
+    end
+
+    // The block that carries the update, once the lanes have emptied their X/E buffers
+    at = plan_free + 200 + random_below(40);
+    number = -1;
+    while (number < 0 && at < tail_start - 8) begin
+      /*verilator unroll_disable*/
+      number = pick_block(window, at, 8 * random_below(32));
+      if (number >= 0 && !plan_at(number, at, 4, 0, 0)) number = -1;
+      if (number < 0) at += 4;
+    end
+    if (number < 0) fail($sformatf("bench: no place for the block with error in search window %0d", window));
+    cursor = number - base + 8;
+
+    // Lone blocks
+    at = plan_free + 8 + random_below(100);
+    while (at < tail_start - 40) begin
+      /*verilator unroll_disable*/
+      number = pick_block(window, at, cursor);
+      if (number >= 0 && plan_at(number, at, 4, 1, 0)) cursor = number - base + 8;
+      at += 8 + random_below(120);
+    end
+
+    // End bursts
+    if (early_count > 0) plan_burst(window, early_count, last_tag - 8 - 8 * random_below(3), early_end, 1);
+    plan_burst(window, count, last_tag, last_send, 1);
+    return last_send + 3;
+  endfunction
+
+  // Seeded search for the longest update loop with the input running. The loop of every update is
+  // measured at the ports where its window ends on tag 248 and read from UPDATE_CYCLES after each.
+  task automatic test_update_loop_search();
+    arm_bins_t taps;
+    logic [31:0] value;
+    int windows;
+    int first_window;
+    int window_end;
+    int worst_ports;
+    int worst_ports_window;
+    int worst_register;
+    int worst_register_window;
+    int over;
+    int seed;
+    windows = 60;
+    seed = 1;
+    void'($value$plusargs("windows=%d", windows));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ 32'(seed);
+    $display("update loop search: seed %0d, %0d windows", seed, windows);
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(11, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+
+    // The window before the search is silent. A single block makes each update, so the full step
+    // keeps it visible in the equalized bins.
+    first_window = block_sequence(last_start_id) / 256 + 2;
+    answer_from = 256 * (first_window - 1);
+    start_plan_timeline();
+    window_end = input_cycle(256 * first_window);
+    for (int w = 0; w < windows; w++) window_end = plan_search_window(first_window + w, window_end);
+    wait_window_ended(first_window - 2, 3000);
+    wait_updates(update_switches + 1, 2000, "update before the search");
+    write_control(1, 0, 0);
+
+    worst_ports = -1;
+    worst_ports_window = -1;
+    worst_register = -1;
+    worst_register_window = -1;
+    over = 0;
+    for (int w = 0; w < windows; w++) begin
+      int count;
+      /*verilator unroll_disable*/
+      count = update_switches;
+      wait_updates(count + 1, 3000, $sformatf("update of search window %0d", first_window + w));
+      read_register(REG_UPDATE_CYCLES, value);
+      if (update_end_last >= 0) begin
+        check_update_cycles(value, $sformatf("search window %0d", first_window + w));
+        if (loop_cycles_last > worst_ports) begin
+          worst_ports = loop_cycles_last;
+          worst_ports_window = first_window + w;
+        end
+      end else begin
+        $display("search window %0d: ends without tag 248, UPDATE_CYCLES = %0d", first_window + w, value);
+      end
+      if (int'(value) > worst_register) begin
+        worst_register = int'(value);
+        worst_register_window = first_window + w;
+      end
+      if (int'(value) > UPDATE_BOUND) over++;
+    end
+    $display("worst update loop: %0d cycles at the ports (window %0d), UPDATE_CYCLES %0d (window %0d), bound %0d",
+             worst_ports, worst_ports_window, worst_register, worst_register_window, UPDATE_BOUND);
+    $display("FIGURE update_loop_search_ports %0d", worst_ports);
+    $display("FIGURE update_loop_search_register %0d", worst_register);
+    if (over > 0) fail($sformatf("UPDATE_CYCLES above %0d in %0d of %0d windows, worst %0d", UPDATE_BOUND, over, windows,
+                                 worst_register));
+
+    mute_from = cycle;
+    mute_to = NEVER;
+    end_plan();
+    wait_quiet(6000);
+    check_counters("end of the update loop search");
+  endtask
+
+  // Whole working set through the snapshot registers
+  task automatic read_snapshot_set(output arm_bins_t taps);
+    logic [127:0] word;
+    logic [31:0] value;
+    for (int w = 0; w < SET_WORDS; w++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        /*verilator unroll_disable*/
+        read_register(REG_SNAPSHOT + 16'(4 * w + i), value);
+        word[32 * i +: 32] = value;
+      end
+      set_tap_word(taps, w, word);
+    end
+  endtask
+
+  // Taps after the update being settled when lane l keeps block b of the window where kept[l][b] is 1
+  bit kept [8][RISK_BLOCKS];
+  bit trial_kept [8][RISK_BLOCKS];
+  arm_bins_t lane_step [8][RISK_BLOCKS];
+
+  function automatic void taps_kept(output arm_bins_t taps);
+    arm_bins_t gradient;
+    arm_bins_t constrained;
+    gradient = risk_base;
+    for (int b = 0; b < risk_count; b++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < BINS; k++) begin
+        /*verilator unroll_disable*/
+        if (!kept[(k % 16) / 2][b]) continue;
+        for (int a = 0; a < ARMS; a++) begin
+          /*verilator unroll_disable*/
+          gradient.re[a][k] += risk_gradient[b].re[a][k];
+          gradient.im[a][k] += risk_gradient[b].im[a][k];
+        end
+      end
+    end
+    constrain_gradient(gradient, risk_grad_shift, constrained);
+    update_taps(later_old, constrained, risk_step_shift, taps);
+  endfunction
+
+  function automatic longint taps_distance(input arm_bins_t a, input arm_bins_t b);
+    longint sum;
+    sum = 0;
+    for (int arm = 0; arm < ARMS; arm++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < BINS; k++) begin
+        /*verilator unroll_disable*/
+        sum += longint'(a.re[arm][k] - b.re[arm][k]) * longint'(a.re[arm][k] - b.re[arm][k]);
+        sum += longint'(a.im[arm][k] - b.im[arm][k]) * longint'(a.im[arm][k] - b.im[arm][k]);
+      end
+    end
+    return sum;
+  endfunction
+
+  // One set of blocks for every lane that gives the observed taps, found by dropping and taking back
+  // one block at a time. Returns the distance left, 0 for an exact match.
+  function automatic longint find_common_set(input arm_bins_t observed);
+    arm_bins_t taps;
+    longint best;
+    longint distance;
+    bit improved;
+    for (int l = 0; l < 8; l++) for (int b = 0; b < RISK_BLOCKS; b++) kept[l][b] = 1;
+    taps_kept(taps);
+    best = taps_distance(taps, observed);
+    improved = 1;
+    for (int pass = 0; pass < 6 && best != 0 && improved; pass++) begin
+      /*verilator unroll_disable*/
+      improved = 0;
+      for (int b = 0; b < risk_count && best != 0; b++) begin
+        /*verilator unroll_disable*/
+        for (int l = 0; l < 8; l++) kept[l][b] = !kept[l][b];
+        taps_kept(taps);
+        distance = taps_distance(taps, observed);
+        if (distance < best) begin
+          best = distance;
+          improved = 1;
+        end else begin
+          for (int l = 0; l < 8; l++) kept[l][b] = !kept[l][b];
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // Lanes that kept different blocks. The taps are nearly linear in what each lane keeps, so the
+  // choice is made on the change that each lane and block makes alone, one block or a pair of blocks
+  // of one lane at a time, and then refined exactly.
+  longint residual_re [ARMS][BINS];
+  longint residual_im [ARMS][BINS];
+
+  // Change of the squared distance when lane l turns blocks first and second (-1 for none) around
+  function automatic longint linear_change(input int l, input int first, input int second, input bit apply);
+    longint change;
+    int first_sign;
+    int second_sign;
+    first_sign = trial_kept[l][first] == kept[l][first] ? 1 : -1;
+    second_sign = second < 0 ? 0 : (trial_kept[l][second] == kept[l][second] ? 1 : -1);
+    change = 0;
+    for (int a = 0; a < ARMS; a++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < BINS; k++) begin
+        longint d_re;
+        longint d_im;
+        /*verilator unroll_disable*/
+        d_re = first_sign * lane_step[l][first].re[a][k];
+        d_im = first_sign * lane_step[l][first].im[a][k];
+        if (second >= 0) begin
+          d_re += second_sign * lane_step[l][second].re[a][k];
+          d_im += second_sign * lane_step[l][second].im[a][k];
+        end
+        change += d_re * d_re - 2 * residual_re[a][k] * d_re + d_im * d_im - 2 * residual_im[a][k] * d_im;
+        if (apply) begin
+          residual_re[a][k] -= d_re;
+          residual_im[a][k] -= d_im;
+        end
+      end
+    end
+    if (apply) begin
+      trial_kept[l][first] = !trial_kept[l][first];
+      if (second >= 0) trial_kept[l][second] = !trial_kept[l][second];
+    end
+    return change;
+  endfunction
+
+  function automatic longint find_lane_sets(input arm_bins_t observed);
+    arm_bins_t start;
+    arm_bins_t taps;
+    longint best;
+    bit improved;
+    taps_kept(start);
+    for (int l = 0; l < 8; l++) begin
+      /*verilator unroll_disable*/
+      for (int b = 0; b < risk_count; b++) begin
+        /*verilator unroll_disable*/
+        kept[l][b] = !kept[l][b];
+        taps_kept(lane_step[l][b]);
+        kept[l][b] = !kept[l][b];
+        for (int a = 0; a < ARMS; a++) begin
+          /*verilator unroll_disable*/
+          for (int k = 0; k < BINS; k++) begin
+            /*verilator unroll_disable*/
+            lane_step[l][b].re[a][k] -= start.re[a][k];
+            lane_step[l][b].im[a][k] -= start.im[a][k];
+          end
+        end
+      end
+    end
+    for (int a = 0; a < ARMS; a++) begin
+      for (int k = 0; k < BINS; k++) begin
+        /*verilator unroll_disable*/
+        residual_re[a][k] = observed.re[a][k] - start.re[a][k];
+        residual_im[a][k] = observed.im[a][k] - start.im[a][k];
+      end
+    end
+    trial_kept = kept;
+
+    for (int round = 0; round < 8; round++) begin
+      /*verilator unroll_disable*/
+      improved = 1;
+      for (int pass = 0; pass < 10 && improved; pass++) begin
+        /*verilator unroll_disable*/
+        improved = 0;
+        for (int l = 0; l < 8; l++) begin
+          /*verilator unroll_disable*/
+          for (int b = 0; b < risk_count; b++) begin
+            /*verilator unroll_disable*/
+            if (linear_change(l, b, -1, 0) < 0) begin
+              void'(linear_change(l, b, -1, 1));
+              improved = 1;
+            end
+          end
+        end
+      end
+      improved = 0;
+      for (int l = 0; l < 8; l++) begin
+        /*verilator unroll_disable*/
+        for (int first = 0; first < risk_count; first++) begin
+          /*verilator unroll_disable*/
+          for (int second = first + 1; second < risk_count; second++) begin
+            /*verilator unroll_disable*/
+            if (trial_kept[l][first] == trial_kept[l][second]) continue;
+            if (linear_change(l, first, second, 0) < 0) begin
+              void'(linear_change(l, first, second, 1));
+              improved = 1;
+            end
+          end
+        end
+      end
+      if (!improved) break;
+    end
+    kept = trial_kept;
+    taps_kept(taps);
+    best = taps_distance(taps, observed);
+
+    // Exact passes for what the linear choice leaves
+    improved = 1;
+    for (int pass = 0; pass < 4 && best != 0 && improved; pass++) begin
+      /*verilator unroll_disable*/
+      improved = 0;
+      for (int l = 0; l < 8 && best != 0; l++) begin
+        /*verilator unroll_disable*/
+        for (int b = 0; b < risk_count && best != 0; b++) begin
+          longint distance;
+          /*verilator unroll_disable*/
+          kept[l][b] = !kept[l][b];
+          taps_kept(taps);
+          distance = taps_distance(taps, observed);
+          if (distance < best) begin
+            best = distance;
+            improved = 1;
+          end else begin
+            kept[l][b] = !kept[l][b];
+          end
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic string lane_list(input int b, input bit keeps);
+    string text;
+    text = "";
+    for (int l = 0; l < 8; l++) if (kept[l][b] == keeps) text = $sformatf("%s %0d", text, l);
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic string block_name(input int b);
+    int id;
+    id = risk_id[b];
+    return $sformatf("tag %0d (sent %0d cycles after its input)", block_tag[id % BLOCK_RING],
+                     risk_sent[b] - block_start[id % BLOCK_RING]);
+  endfunction
+
+  // The update of the window at risk has been taken at the ports with its value unknown. With the
+  // input stopped, the snapshot gives the taps, which must be the update of one set of blocks kept
+  // by every lane. The blocks equalized since the update are then checked against them.
+  task automatic settle_later_update(input string what);
+    arm_bins_t observed;
+    logic [31:0] value;
+    longint distance;
+    string dropped;
+    int start;
+    int mismatches;
+    wait_window_ended(risk_window, 4000);
+    if (risk_count == 0) begin
+      wait_updates(update_switches + 1, 2000, what);
+      $display("%s: no block of window %0d came while the lanes could drop it", what, risk_window);
+      risk_window = -1;
+      return;
+    end
+    start = cycle;
+    while (!taps_unknown && cycle - start < 3000) wait_dsp(1);
+    if (!taps_unknown) begin
+      fail($sformatf("%s: the update of window %0d is not seen", what, risk_window));
+      return;
+    end
+    source_on = 0;
+    read_register(REG_UPDATE_CYCLES, value);
+    report_update_cycles(value, what);
+    wait_dsp(40);
+    command(SNAPSHOT, 0, what);
+    read_snapshot_set(observed);
+
+    trials_run++;
+    distance = find_common_set(observed);
+    if (distance != 0) trials_apart++;
+    if (distance == 0) begin
+      dropped = "";
+      for (int b = 0; b < risk_count; b++) begin
+        /*verilator unroll_disable*/
+        if (!kept[0][b]) dropped = {dropped, "\n    ", block_name(b)};
+        for (int i = risk_log[b]; i < risk_log[b] + 2; i++) begin
+          if (kept[0][b]) log_counter[i] = -1;
+          else log_sure[i] = 1;
+        end
+      end
+      $display("%s: the update of window %0d is that of one set of blocks in every lane; of %0d blocks at risk %s",
+               what, risk_window, risk_count, dropped == "" ? "none was dropped" : {"the lanes dropped:", dropped});
+    end else begin
+      distance = find_lane_sets(observed);
+      if (distance == 0) begin
+        fail($sformatf("%s: the update of window %0d is the gradient of no single set of blocks; the lanes kept different blocks",
+                       what, risk_window));
+        dropped = "";
+        for (int b = 0; b < risk_count; b++) begin
+          int keeps;
+          /*verilator unroll_disable*/
+          keeps = 0;
+          for (int l = 0; l < 8; l++) keeps += kept[l][b];
+          if (keeps == 0) dropped = {dropped, "\n    ", block_name(b)};
+          if (keeps == 0 || keeps == 8) continue;
+          $display("    %s: kept by lanes%s, dropped by lanes%s", block_name(b), lane_list(b, 1), lane_list(b, 0));
+        end
+        if (dropped != "") $display("  dropped by every lane:%s", dropped);
+      end else begin
+        fail($sformatf("%s: the update of window %0d fits no choice of the %0d blocks at risk, by lane or in common (distance %0d)",
+                       what, risk_window, risk_count, distance));
+      end
+    end
+
+    // The blocks since the update against the snapshot
+    taps_now = observed;
+    mismatches = 0;
+    for (int id = later_switch_id; id <= last_start_id; id++) begin
+      logic [39:0] expected [BINS];
+      int slot;
+      /*verilator unroll_disable*/
+      slot = id % BLOCK_RING;
+      if (block_epoch[slot] != epoch || block_output[slot] != 1) continue;
+      equalize_block(taps_now, block_x[slot], expected);
+      for (int k = 0; k < BINS; k++) begin
+        /*verilator unroll_disable*/
+        if (lane_check[(k % 16) / 2] && expected[k] != block_y[slot][k]) begin
+          if (mismatches < 3) fail($sformatf("%s: equalized block tag %0d after the update does not use the snapshot taps (bin %0d)",
+                                             what, block_tag[slot], k));
+          mismatches++;
+          break;
+        end
+      end
+    end
+    taps_unknown = 0;
+    risk_window = -1;
+    risk_count = 0;
+
+    // Input again, from a new block so that plans see its timing
+    start = last_start_id;
+    source_on = 1;
+    while (last_start_id == start) wait_dsp(1);
+  endtask
+
+  // Each trial takes a window A that ends with a first block waiting and the next window B, whose
+  // blocks meet the read-out of A. The window after B stays silent, so the next trial's A meets no
+  // read-out.
+  int trial_window = -1;
+  int trials_run = 0;
+  int trials_apart = 0;
+  int trial_loop_worst = -1;
+
+  task automatic start_trials();
+    trial_window = block_sequence(last_start_id) / 256 + 2;
+    answer_from = 256 * (trial_window - 1);
+  endtask
+
+  // The next trial window, after any window that has begun meanwhile
+  function automatic int next_trial_window();
+    if (trial_window <= block_sequence(last_start_id) / 256) trial_window = block_sequence(last_start_id) / 256 + 1;
+    return trial_window;
+  endfunction
+
+  // A's update opens the blocks of B up to 128 cycles after it to the lanes' choice, and B's update is
+  // then found from the snapshot
+  task automatic run_trial(input int window, input string what);
+    logic [31:0] value;
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    int count;
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
+    risk_window = window + 1;
+    wait_window_ended(window, 4000);
+    count = update_switches;
+    wait_updates(count + 1, 2000, {what, ": update of the window with a first block waiting"});
+    risk_until = cycle + 128;
+    read_register(REG_UPDATE_CYCLES, value);
+    report_update_cycles(value, {what, ": window with a first block waiting"});
+    settle_later_update(what);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_after);
+    $display("%s: ERR_FULL from %0d to %0d", what, full_before, full_after);
+    trial_window = window + 3;
+  endtask
+
+  // UPDATE_CYCLES, checked against the ports where the window end was seen there
+  task automatic report_update_cycles(input logic [31:0] value, input string what);
+    if (update_end_last >= 0) check_update_cycles(value, what);
+    else $display("%s: UPDATE_CYCLES = %0d", what, value);
+    if (int'(value) > trial_loop_worst) trial_loop_worst = int'(value);
+  endtask
+
+  task automatic report_trials(input string name);
+    $display("lanes kept different blocks in %0d of %0d trials; longest update loop %0d cycles (UPDATE_CYCLES)",
+             trials_apart, trials_run, trial_loop_worst);
+    $display("FIGURE %s_trials_apart %0d", name, trials_apart);
+    $display("FIGURE %s_update_cycles_max %0d", name, trial_loop_worst);
+  endtask
+
+  // A answered only at tags 224, 232, 240 and 248, on four blocks in a row, so 248 finds the X/E
+  // buffers taken and 240 waits for its second; B answered from a tag on with one latency
+  task automatic pending_trial(input int first_tag, input int latency);
+    int window;
+    string what;
+    window = next_trial_window();
+    what = $sformatf("window %0d ends with tag 240 waiting; window %0d answered from tag %0d, %0d cycles late", window,
+                     window + 1, first_tag, latency);
+    risk_until = NEVER;
+    risk_count = 0;
+    u_neighbor.plan_send(256 * window + 224, 116, 4, 0, 0);
+    u_neighbor.plan_send(256 * window + 232, 88, 4, 0, 0);
+    u_neighbor.plan_send(256 * window + 240, 60, 4, 0, 0);
+    u_neighbor.plan_send(256 * window + 248, 32, 4, 1, 0);
+    for (int tag = first_tag; tag <= 248; tag += 8) u_neighbor.plan_send(256 * (window + 1) + tag, latency, 4, 0, 0);
+    run_trial(window, what);
+  endtask
+
+  // A random trial. A's blocks come at least 32 cycles apart, end on a second block, and after 200
+  // quiet cycles the window ends with a first block F waiting: its second is skipped, cut short by
+  // B's first block, or meets full X/E buffers behind a pair. B's blocks come in bursts while A is
+  // read out, then at least 32 cycles apart.
+  task automatic random_pending_trial();
+    int window;
+    int kind;
+    int first;
+    int late;
+    int low;
+    int tail_at;
+    int head_at;
+    int head_end;
+    int risk_end;
+    int at;
+    int cursor;
+    int number;
+    int body_number [$];
+    int body_at [$];
+    string what;
+    string ending;
+    window = next_trial_window();
+    start_plan_timeline();
+    risk_until = NEVER;
+    risk_count = 0;
+    kind = random_below(3);
+    first = 208 + 16 * random_below(3);
+    case (kind)
+      0: late = 40 + random_below(361);
+      1: begin
+        low = 1028 - 4 * first;
+        late = low + random_below(AGE_HIGH - 10 - low + 1);
+      end
+      default: late = 40 + random_below(385);
+    endcase
+    tail_at = input_cycle(256 * window + first) + late;
+
+    // A's body
+    at = input_cycle(256 * window) + AGE_LOW + random_below(200);
+    cursor = 0;
+    while (at <= tail_at - 8 - 204) begin
+      /*verilator unroll_disable*/
+      number = pick_block(window, at, cursor);
+      if (number >= 0 && number < 256 * window + first - 16) begin
+        body_number.push_back(number);
+        body_at.push_back(at);
+        cursor = number - 256 * window + 8;
+      end
+      at += 32 + random_below(64);
+    end
+    while (body_number.size() > 0 && body_number[body_number.size() - 1] % 16 == 0) begin
+      void'(body_number.pop_back());
+      void'(body_at.pop_back());
+    end
+    foreach (body_number[i]) void'(plan_at(body_number[i], body_at[i], 4, 0, 0));
+
+    // A's end
+    case (kind)
+      0: begin
+        void'(plan_at(256 * window + first, tail_at, 4, 0, 0));
+        head_at = tail_at + 4 + random_below(100);
+        ending = "second skipped";
+      end
+      1: begin
+        void'(plan_at(256 * window + first, tail_at, 4, 0, 0));
+        void'(plan_at(256 * window + first + 8, tail_at + 4, 2, 1, 0));
+        head_at = tail_at + 6;
+        ending = "second cut short by the next window";
+      end
+      default: begin
+        void'(plan_at(256 * window + first - 16, tail_at - 8, 4, 0, 0));
+        void'(plan_at(256 * window + first - 8, tail_at - 4, 4, 0, 0));
+        void'(plan_at(256 * window + first, tail_at, 4, 0, 0));
+        void'(plan_at(256 * window + first + 8, tail_at + 4, 4, 1, 0));
+        head_at = tail_at + 8 + random_below(60);
+        ending = "second behind a pair with the X/E buffers full";
+      end
+    endcase
+
+    // B in bursts; in a cut-short ending its first block must come straight after the short one
+    head_end = head_at + 200 + random_below(200);
+    at = head_at;
+    cursor = 0;
+    while (at < head_end) begin
+      int burst;
+      /*verilator unroll_disable*/
+      burst = 1 + random_below(4);
+      for (int i = 0; i < burst && at < head_end; i++) begin
+        /*verilator unroll_disable*/
+        number = pick_block(window + 1, at, cursor);
+        if (number >= 0 && plan_at(number, at, 4, 0, 1)) cursor = number - 256 * (window + 1) + 8;
+        else if (kind == 1 && at == head_at) fail("bench: no block of the next window to cut the short block");
+        at += 4;
+      end
+      at += random_below(81);
+    end
+
+    // B's body; the first blocks after the bursts may still meet full buffers
+    risk_end = plan_free + 200;
+    at = plan_free + 32 + random_below(32);
+    number = -1;
+    while (at < input_cycle(256 * (window + 1) + 248) + 400 && number != 256 * (window + 1) + 248) begin
+      /*verilator unroll_disable*/
+      number = pick_block(window + 1, at, cursor);
+      if (number >= 0 && plan_at(number, at, 4, 0, at < risk_end)) cursor = number - 256 * (window + 1) + 8;
+      at += 32 + random_below(64);
+    end
+
+    what = $sformatf("window %0d ends with tag %0d waiting, %s, %0d cycles late; window %0d in bursts", window, first,
+                     ending, late, window + 1);
+    $display("%s", what);
+    run_trial(window, what);
+  endtask
+
+  // Lanes must keep or drop the same blocks of the window after one that ends with a first block
+  // waiting: the case of tags 224 to 248, then the next window from tag 8, 16, 24 or 32 at latencies
+  // of 10 to 30 cycles
+  task automatic test_pending_first();
+    arm_bins_t taps;
+    int first_tags [13] = '{16, 8, 8, 8, 16, 16, 16, 24, 24, 24, 32, 32, 32};
+    int latencies [13] = '{29, 10, 20, 30, 10, 20, 30, 10, 20, 30, 10, 20, 30};
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(12, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+    start_trials();
+    foreach (first_tags[i]) pending_trial(first_tags[i], latencies[i]);
+    report_trials("pending_first");
+
+    mute_from = cycle;
+    mute_to = NEVER;
+    end_plan();
+    wait_quiet(6000);
+    check_counters("end of the pending first test");
+  endtask
+
+  // Seeded random trials of windows that end with a first block waiting
+  task automatic test_pending_first_random();
+    arm_bins_t taps;
+    int trials;
+    int seed;
+    trials = 10;
+    seed = 1;
+    void'($value$plusargs("trials=%d", trials));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h85EB_CA6B ^ 32'(seed);
+    $display("pending first trials: seed %0d, %0d trials", seed, trials);
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(13, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+    start_trials();
+    for (int i = 0; i < trials; i++) random_pending_trial();
+    report_trials("pending_first_random");
+
+    mute_from = cycle;
+    mute_to = NEVER;
+    end_plan();
+    wait_quiet(6000);
+    check_counters("end of the random pending first test");
   endtask
 
   // Register port edges
@@ -1897,6 +2686,7 @@ module fdeq_tb;
     test_name = test;
     case (test)
       "cfg_reset", "snapshot": watchdog_ns = 200000.0;
+      "update_loop_search", "pending_first", "pending_first_random": watchdog_ns = 400000.0;
       default: watchdog_ns = 100000.0;
     endcase
     fork
@@ -1920,6 +2710,9 @@ module fdeq_tb;
       "register_port": test_register_port();
       "update_loop": test_update_loop();
       "update_loop_burst": test_update_loop_burst();
+      "update_loop_search": test_update_loop_search();
+      "pending_first": test_pending_first();
+      "pending_first_random": test_pending_first_random();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

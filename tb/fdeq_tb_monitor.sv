@@ -79,6 +79,7 @@ module fdeq_tb_monitor (
     switches++;
     if (change_kind[index] != CHANGE_SET) begin
       update_switches++;
+      update_end_last = change_window_end[index];
       log_event(COUNT_UPDATES, cycle - 60, cycle, 1);
       if (change_window_end[index] >= 0) begin
         loop = block_start[slot] - change_window_end[index];

@@ -266,7 +266,7 @@ module fdeq_tb_neighbor (
         blocks_used++;
         window_sure_blocks[window_slot_index]++;
         if (at_risk) begin
-          add_risk_block(window, pending_id, risk_log);
+          add_risk_block(window, pending_id, risk_log, t);
         end else if (!pending_blank) begin
           for (int k = 0; k < BINS; k++) begin
             /*verilator unroll_disable*/

@@ -164,6 +164,7 @@ package fdeq_tb_state;
   int update_switches = 0;
   int loop_cycles_last = -1;
   int loop_cycles_max = -1;
+  int update_end_last = -1;
   int ambiguous_since = -1;
 
   // Blocks of one window that the lanes may drop while they space their jobs for a read-out. Each
@@ -175,6 +176,7 @@ package fdeq_tb_state;
   int risk_count = 0;
   int risk_id [RISK_BLOCKS];
   int risk_log [RISK_BLOCKS];
+  int risk_sent [RISK_BLOCKS];
   arm_bins_t risk_gradient [RISK_BLOCKS];
   arm_bins_t risk_base;
   int risk_grad_shift = 0;
@@ -445,7 +447,7 @@ package fdeq_tb_state;
   endfunction
 
   // A sampled block of the window at risk, with the gradient it adds in every lane that keeps it
-  function automatic void add_risk_block(int window, int id, int log_index);
+  function automatic void add_risk_block(int window, int id, int log_index, int sent);
     if (window != risk_window || risk_count >= RISK_BLOCKS) begin
       fail($sformatf("bench: block %0d of window %0d cannot be settled later (window %0d, %0d blocks)", id, window,
                      risk_window, risk_count));
@@ -453,6 +455,7 @@ package fdeq_tb_state;
     end
     risk_id[risk_count] = id;
     risk_log[risk_count] = log_index;
+    risk_sent[risk_count] = sent;
     clear_arm_bins(risk_gradient[risk_count]);
     for (int k = 0; k < BINS; k++) begin
       /*verilator unroll_disable*/
