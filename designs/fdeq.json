@@ -65,9 +65,7 @@
       "+test=register_port",
       "+test=update_loop",
       "+test=update_loop_burst",
-      "+test=update_loop_search",
-      "+test=pending_first",
-      "+test=pending_first_random"
+      "+test=pending_first"
     ]
   },
   "spec": "doc/specification.rst",

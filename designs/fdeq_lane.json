@@ -47,7 +47,9 @@
       "+test=taps",
       "+test=lane_gating",
       "+test=register_port",
-      "+test=update_loop"
+      "+test=update_loop",
+      "+test=update_loop_burst",
+      "+test=pending_first"
     ]
   },
   "spec": "doc/specification.rst",

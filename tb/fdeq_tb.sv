@@ -569,6 +569,26 @@ module fdeq_tb;
     check_status(what);
   endtask
 
+  task automatic restart_run();
+    source_on = 0;
+    wait_dsp(100);
+    u_neighbor.reset_planned = cycle + 6;
+    wait_dsp(6);
+    dsp_rst_n = 0;
+    reset_fall = cycle;
+    reset_low = 1;
+    dsp_reset_taken();
+    cfg_reset_fall();
+    wait_dsp(20);
+    switches = 0;
+    update_switches = 0;
+    command_switches = 0;
+    mute_from = -1;
+    mute_to = -1;
+    stall_until = -1;
+    end_plan();
+  endtask
+
   task automatic finish_run();
     int start;
     start = cycle;
@@ -2686,7 +2706,8 @@ module fdeq_tb;
     test_name = test;
     case (test)
       "cfg_reset", "snapshot": watchdog_ns = 200000.0;
-      "update_loop_search", "pending_first", "pending_first_random": watchdog_ns = 400000.0;
+      "update_loop_search", "pending_first_random": watchdog_ns = 400000.0;
+      "update_loop_burst", "pending_first": watchdog_ns = 600000.0;
       default: watchdog_ns = 100000.0;
     endcase
     fork
@@ -2709,10 +2730,21 @@ module fdeq_tb;
       "lane_gating": test_lane_gating();
       "register_port": test_register_port();
       "update_loop": test_update_loop();
-      "update_loop_burst": test_update_loop_burst();
       "update_loop_search": test_update_loop_search();
-      "pending_first": test_pending_first();
       "pending_first_random": test_pending_first_random();
+
+      // The sign-off tool takes twelve runs at most, so these two runs each go on with a second
+      // test after a reset of both domains
+      "update_loop_burst": begin
+        test_update_loop_burst();
+        restart_run();
+        test_update_loop_search();
+      end
+      "pending_first": begin
+        test_pending_first();
+        restart_run();
+        test_pending_first_random();
+      end
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

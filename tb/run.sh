@@ -22,7 +22,7 @@ bench_files=(tb/fdeq_tb_reference.sv tb/fdeq_tb_state.sv tb/fdeq_tb_source.sv tb
              tb/fdeq_tb_monitor.sv tb/fdeq_tb_host.sv tb/fdeq_tb.sv)
 runs=("+test=workload" "+test=dsp_reset" "+test=cfg_reset" "+test=snapshot" "+test=error_late"
       "+test=error_gap" "+test=taps" "+test=lane_gating" "+test=register_port" "+test=update_loop"
-      "+test=update_loop_burst" "+test=update_loop_search" "+test=pending_first" "+test=pending_first_random")
+      "+test=update_loop_burst" "+test=pending_first")
 
 # RTL list and runs from the design description once it exists; packages must come before their users
 if [ -f designs/fdeq.json ]; then
