@@ -253,7 +253,8 @@ part in it and got the requirements, the plan, the specification and the change.
        against 800.
      - The specification gives the measured figures beside the first-pass count.
      - The workload run's loop figure.
-     - fixed in the specification (budgets); 745 cycles in the workload run
+     - fixed in the specification (budgets); 689 cycles in the workload run on the RTL of 2162b1e
+       (745 before), with the budget derived part by part (L2, L3)
    * - E7
      - The engine is built for 64 bins only (this predates the change), and at 32 or 128 bins the RTL
        still builds with the gradient word address cut or widened without an error.
@@ -267,3 +268,77 @@ update cut by a reset; 543,368 extreme and random operand sets through the three
 which match the specification's formulas (a product two bits narrower fails 52,383 of them); enable
 timing of the gates (579 ps of slack at SS on ideal clocks); each gate enable against the register
 enable it replaced; latency of 9 cycles and the loop of 745 cycles.
+
+Read-out share and pairing
+--------------------------
+
+Two faults were found in the lane's correlator after the layouts of c22b5c8: the lanes kept
+different blocks of a window after the one before it ended with a first block pending, and the
+update loop passed 800 cycles where a window ended on a burst of its own blocks. The mended rules
+(a pending first released by the broadcast read-out flag, two lone blocks of one window in one job,
+and the share count started again after the read-out parity's pipeline) were then read in the same
+way, by a read that had only the requirements and the plan and worked error streams through them
+cycle by cycle. L3 to L7 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - L1
+     - Window W is answered only at tags 224, 232, 240 and 248, so it ends with 240 pending and 248
+       dropped, and W + 1 is answered at every sampled tag from 16 on. The first lane of each column
+       releases 240 when the read-out asks it, the others later, and lanes 1 to 3 and 5 to 7 then
+       drop tags 40 and 72 of W + 1 while lanes 0 and 4 keep them.
+     - A pending first is released while ``ctl_readout_active`` is 1 and ``grad_rd_parity`` names
+       its parity, from the lane's input registers, in every lane in the same cycle.
+     - Bench runs pending_first and pending_first_random.
+     - fixed (runs/readout_share.rst)
+   * - L2
+     - A window ends on two bursts of its own blocks (224, 224, 232, then 240, 240, 248) and the next
+       window's blocks come in bursts. The first lane of each column first runs three jobs, its
+       stream is then split by a job of the next window, and the update lands 802 cycles after the
+       window end.
+     - Two lone blocks of one window run as one job, and the share count starts again once the
+       read-out parity's last job has left the pipeline, so the first lane streams without a break.
+       The specification's budget counts every part of the read-out.
+     - Bench runs update_loop_burst and update_loop_search.
+     - fixed (runs/readout_share.rst)
+   * - L3
+     - The running job ends before the read-out releases the pending first, so the lone block queued
+       behind it starts alone and the pending first runs as a third job: the work of the window
+       reaches 70 cycles after the close against the 68 of the first budget.
+     - The budget row counts 72 cycles.
+     - Specification, budgets.
+     - fixed in the specification
+   * - L4
+     - The neighbor answers one window at 480 cycles and, after a restart, the next one at the least
+       latency, so the two closes are about 553 cycles apart. The second window's read-out waits
+       for the first one's transforms, and its update lands after more than 800 cycles.
+     - None yet. It needs the read-out of a window to overlap the transforms of the one before,
+       with the one reorder RAM.
+     - No bench run yet.
+     - open, stated in the specification
+   * - L5
+     - A neighbor stalls inside an error block of tag 240, which keeps the window open until the
+       next ``err_first``, past the point where its blocks can no longer arrive.
+     - None yet: close the window once the block's next beat is overdue.
+     - No bench run yet.
+     - open, stated in the specification
+   * - L6
+     - A window closes while a lane's clock is off, or a lane is turned off and on inside a window
+       that is not marked tainted. The read's cases need the RTL's handling of gated lanes in the
+       read-out and the error unit's tainted windows to be checked against them.
+     - Not yet decided.
+     - Bench run lane_gating covers lanes turned off inside a job.
+     - open, not checked against the RTL
+   * - L7
+     - "Free for 31 cycles" could be read with the read-out's own reads counted as busy, which would
+       differ from lane to lane.
+     - The specification says that only correlator jobs count.
+     - Specification.
+     - fixed in the specification

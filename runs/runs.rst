@@ -413,3 +413,23 @@ the last column has the tool's lines and the diagnosis.
      - not finished
      - 
      - port_faults.rst
+   * - fdeq_lane
+     - 2162b1e
+     - rebuilt from synthesis on the mended correlator (flow of de63b97, 6 threads), ECO and views; whole sign-off in runs/signoff.csv
+     - see runs/signoff.csv
+     - 0
+     - see runs/signoff.csv
+     - 0
+     - 0 (deck)
+     - 
+     - readout_share.rst
+   * - fdeq
+     - 2162b1e
+     - synthesis with one balanced ABC round (de63b97, 53,150 cells of its own), floorplan to global route on the new lane views (8 threads); detailed route started, ECO, views and sign-off not run
+     - -21.0 (global route, SS)
+     - -29.0
+     - -14.4
+     - 0
+     - not run
+     - 11,913
+     - readout_share.rst

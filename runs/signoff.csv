@@ -19,17 +19,17 @@ fdeq,wire_length_um,1.01965e+06
 fdeq_lane,bench_block_bins,64
 fdeq_lane,bench_eq_latency_cycles,9
 fdeq_lane,bench_symbols_per_kcycle,4000
-fdeq_lane,bench_update_loop_cycles,745
+fdeq_lane,bench_update_loop_cycles,689
 fdeq_lane,bench_xe_high_water,3
-fdeq_lane,cell_area_um2,6236.84
-fdeq_lane,core_area_um2,10189.7
-fdeq_lane,die_area_um2,10637.6
+fdeq_lane,cell_area_um2,6233.96
+fdeq_lane,core_area_um2,10262.5
+fdeq_lane,die_area_um2,10712.2
 fdeq_lane,excepted_endpoints,0
 fdeq_lane,exceptions,4
-fdeq_lane,hold_slack_ns,0.010462
+fdeq_lane,hold_slack_ns,0.008933
 fdeq_lane,period_ns,0.941
-fdeq_lane,power_mw,25.8089
-fdeq_lane,setup_slack_ns,0.030868
-fdeq_lane,synth_cells,39281
-fdeq_lane,timed_endpoints,22616
-fdeq_lane,wire_length_um,216804
+fdeq_lane,power_mw,25.9888
+fdeq_lane,setup_slack_ns,0.084538
+fdeq_lane,synth_cells,39165
+fdeq_lane,timed_endpoints,22620
+fdeq_lane,wire_length_um,218568
