@@ -65,7 +65,10 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Top SLVT share | at most 25% | 10.81% (8,110 of 75,036 cells, layout of c22b5c8) | `scripts/checks/slvt_share.tcl`, runs/port_faults.rst |
 | Top, routed and signed off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on size and routing; slack, electrical, clocks and ir open (layout of c22b5c8) | `signoff run signoff/fdeq.toml`, runs/port_faults.rst |
 
-The top's present figures, named "layout of c22b5c8", come from its rebuild on the RTL of c22b5c8:
+The lane's figures named "layout of 2162b1e" or "RTL of 2162b1e" come from its rebuild by `make
+fdeq_lane-final` on the RTL of 2162b1e and the flow of de63b97, with its whole sign-off run and own
+checks recorded in runs/readout_share.rst, as are the bench figures of that RTL and the top's
+synthesis of de63b97. The top's present layout figures, named "layout of c22b5c8", come from its rebuild on the RTL of c22b5c8:
 stages through detailed route and the ECO on the flow of 4f4f86f, the views by `make fdeq-final`
 on the flow of 1acd3b2 (the same view script), and the whole sign-off run and own checks on the
 commit that records them (runs/port_faults.rst). The lane's figures named "RTL of c22b5c8" come
