@@ -160,5 +160,10 @@ detailed route). Its stage reports against the layout of c22b5c8:
      - -47.8 ps, -2,529 ps, 30
      - -21.0 ps, -29.0 ps, 0 (501 more hold cells)
 
-The detailed route, the ECO, the views and the top's sign-off have not been run on it, so the
-top's layout figures in the README are still those of the layout of c22b5c8.
+   * - detailed route, router violations
+     - 26,062 to 11 in five rounds, 52 min
+     - 24,003, 3,235, 2,071, 113, then 8 in four rounds, 55 min
+
+The detailed route's own report reads no setup miss and hold -62.1 ps, which the ECO repairs. The
+ECO, the views and the top's sign-off have not been run on this layout, so the top's layout
+figures in the README are still those of the layout of c22b5c8.

@@ -425,11 +425,11 @@ the last column has the tool's lines and the diagnosis.
      - readout_share.rst
    * - fdeq
      - 2162b1e
-     - synthesis with one balanced ABC round (de63b97, 53,150 cells of its own), floorplan to global route on the new lane views (8 threads); detailed route started, ECO, views and sign-off not run
-     - -21.0 (global route, SS)
+     - synthesis with one balanced ABC round (de63b97, 53,150 cells of its own), floorplan to global route on the new lane views (8 threads), detailed route (12 threads, 55 min); ECO, views and sign-off not run
+     - -21.0 (global route, SS); the route stage's report reads no setup miss
      - -29.0
-     - -14.4
+     - -62.1 (route stage's report, left to the ECO)
      - 0
-     - not run
+     - 8 (router, after 4 rounds)
      - 11,913
      - readout_share.rst

@@ -15,8 +15,8 @@ the update loop stays under 800 cycles after a window that ends on bursts of its
 (runs/readout_share.rst). The top's synthesis now maps with one SOP-balanced round, and its
 netlist passes the size check (53,150 cells of its own against 54,000). The lane was built again
 from synthesis on the mended RTL, and its whole `signoff run` is recorded in runs/signoff.csv.
-The top's layout on this RTL has been started from its floorplan and has not reached its ECO,
-views or sign-off, so the top's layout figures below are still those of the layout of c22b5c8,
+The top's layout on this RTL has been routed (global route -21.0 ps with no overflow, 8 router
+violations left for the ECO) and has not reached its ECO, views or sign-off, so the top's layout figures below are still those of the layout of c22b5c8,
 which fails sign-off on size and routing, with slack, electrical, clocks and ir open. Those items
 stay in signoff/pending with that layout's figures, except size, which the new netlist passes.
 
@@ -90,8 +90,9 @@ check compares against, is written by a run with `--record`, or from a run's rep
 
 Figures are from the layout of c22b5c8 unless they say otherwise.
 
-- The top's layout on the RTL of 2162b1e and the synthesis of de63b97 has been started from its
-  floorplan but has not reached its ECO, views or sign-off. Until it has, the top's layout
+- The top's layout on the RTL of 2162b1e and the synthesis of de63b97 is routed (8 router
+  violations, hold -62.1 ps in the route stage's report) but has not reached its ECO, views or
+  sign-off (runs/readout_share.rst). Until it has, the top's layout
   figures and the size of the last layout (54,728 cells) are those of c22b5c8. The new netlist
   passes the size check.
 - Two window closes can come about 553 cycles apart (one window answered at 480 cycles, the next
