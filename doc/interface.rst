@@ -164,7 +164,7 @@ The error unit drops and counts:
    * - the block is older than 120 blocks, that is (current input tag - err_tag) mod 256 > 120,
        where the current input tag is that of the last input beat 0 received
      - ERR_LATE
-   * - the lanes' X/E buffers are full
+   * - the lanes' X/E buffers are full; counted once the block's last beat has arrived
      - ERR_FULL
    * - the block starts within 512 cycles after dsp reset was released
      - ERR_RESET
@@ -176,8 +176,8 @@ The age is taken at the error block's beat 0 against the last input beat 0 recei
 cycle, so a block whose beat 0 arrives up to 484 cycles after its input's beat 0 is still used. The
 reset window counts 512 cycles from the point where the reset takes effect inside, and a block that
 starts before the first input beat 0 after a reset is also counted as ERR_RESET. Each dropped block
-is counted once. A short block is counted as ERR_SHORT alone, when the next err_first arrives, and
-any other in the order reset, unsampled, late. A block of a window that has already closed counts
+is counted once. A short block is counted as ERR_SHORT alone, when the next err_first arrives, even
+if it also found the X/E buffers full, and any other in the order reset, unsampled, late. A block of a window that has already closed counts
 as late. TAG_SKIPS compares each err_first tag with the previous one, dropped blocks included,
 except the first after a reset.
 
@@ -185,8 +185,9 @@ Every error block that is not dropped is used for the gradient of the window of 
 window stops taking blocks once its tag 248 has been forwarded, once a block of the next window
 has started, or once its tag 248 would be older than 120 blocks, whichever comes first. It counts
 as used if at least one forwarded block of it completed. A window does not close while a block
-forwarded into it is still arriving, so a neighbor that stalls in the middle of a block delays the
-close until its next err_first.
+forwarded into it is still arriving, unless its tag 248 grows older than 120 blocks. The window then
+closes, the rest of that block is not used, and the block counts as ERR_SHORT when the next
+err_first arrives (or as ERR_LATE if its last beat still arrives).
 
 Register port
 -------------
@@ -410,7 +411,11 @@ applied at a block boundary. The update is applied at most 800 cycles after the 
 is the end of the last use of an error block of that window (the window's last sampled error block,
 or the point where it can no longer arrive). The bound holds while input blocks keep arriving,
 because the apply waits for a block boundary; if the input stops inside a block, the apply waits
-for the block to complete. When adapt_enable is 0 or working_valid is 0 the gradient is
+for the block to complete. To hold the bound when two windows end close together (a late window
+followed by an early one after a restart), the gradient of a window whose tag 248 is more than 100
+blocks old at its end, and of a window that ends while the update of the one before is still being
+computed, is read from the lanes with priority. Sampled error blocks of the next window that arrive
+during that read-out (about 240 to 280 cycles) can then be dropped as ERR_FULL. When adapt_enable is 0 or working_valid is 0 the gradient is
 discarded. A CONTROL write after a window end may or may not reach that window's update, each field
 on its own.
 
@@ -423,8 +428,9 @@ never while a gradient read-out, update or command runs. While any lane is off, 
 suspended (windows are skipped). A window that took input blocks while any lane was off is
 skipped. A window that ends while a written value waits to be applied is judged with the old or
 the new value. Sampled error blocks that arrive while a lane is off may be dropped as ERR_FULL.
-When a lane is turned on again, its gradient buffers are cleared and the working set is sent to
-every lane again and applied, if working_valid is 1. Until that apply, the lane keeps the taps it
+When a lane is turned on again, the gradient buffers and X/E buffers of every lane are cleared, so
+no error block received before that point is used, and the working set is sent to every lane again
+and applied, if working_valid is 1. Until that apply, the lane keeps the taps it
 held when its clock was turned off. Every lane clock is on while the dsp domain is in reset and
 while test_mode is 1.
 

@@ -159,11 +159,16 @@ arrives on ``ctl_lane_id``, tied at the top.
    * - ctl_acc_clear
      - in
      - 1
-     - pulse: clear every written bit of both buffers and empty the X/E buffer
+     - pulse: clear every written bit of both buffers, empty the X/E buffer and the job queue, and
+       set the share count as after a long idle time
    * - ctl_readout_active
      - in
      - 1
      - level: the engine is reading out a window, so jobs of the other window keep their spacing
+   * - ctl_readout_priority
+     - in
+     - 1
+     - level, only with ctl_readout_active: jobs of the other window wait until the read-out ends
    * - bin_in_valid, bin_in_first, bin_in_tag[7:0], bin_in_data[63:0]
      - in
      -
@@ -212,7 +217,7 @@ arrives on ``ctl_lane_id``, tied at the top.
    * - sts_xe_drop
      - out
      - 1
-     - pulse: a sampled error block was dropped because the X/E buffer was full
+     - pulse: a sampled error block that found the X/E buffer full has received its last beat
    * - sts_xe_level
      - out
      - 2
@@ -249,9 +254,11 @@ beat, slot = tag[6:3]. A slot is reused after 128 blocks (512 cycles), which is 
 oldest error (120 blocks) plus the lane's read.
 
 An error block arrives as 4 beats on ``err_in``. At beat 0 the lane takes a free entry of its X/E
-buffer (3 entries), or drops the block and pulses ``sts_xe_drop`` if none is free. For an accepted
-block it stores the 4 error beats and reads the block's 4 held-input words at once into the same
-entry, so the read never waits behind the multiplier.
+buffer (3 entries), or drops the block if none is free, and pulses ``sts_xe_drop`` once the
+dropped block's last beat is in. A dropped block that is cut short or flushed gives no pulse,
+because the error unit counts it as short. For an accepted block the lane stores the 4 error beats
+and reads the block's 4 held-input words at once into the same entry, so the read never waits
+behind the multiplier.
 
 Blocks are paired by tag: tag[3] = 0 is the first of pair tag[7:4], tag[3] = 1 the second. A
 second whose first is pending in the buffer (same pair number and parity) starts the pair. A first
@@ -276,10 +283,13 @@ parity being read out left the pipeline (one cycle after its product stage). Wit
 which it starts, the read-out then has 32 free read cycles after every job, whatever the error
 stream, and the first lane of a column, which waits for that pipeline, streams its 32 words
 without a break.
-Jobs of the parity being read out run at once, because the read-out waits for them. Every lane
-sees the flag and ``grad_rd_parity`` in the same cycle, so all lanes delay and drop the same
-blocks. Blocks that come closer together than one job every 64 cycles during a read-out fill the
-X/E buffer sooner, and those that find it full are dropped.
+Jobs of the parity being read out run at once, because the read-out waits for them. While
+``ctl_readout_priority`` is also 1, no job of the other parity starts until the read-out ends, so
+the lanes stream their words without a break and blocks of the other window wait in the X/E buffer.
+Every lane sees the flags and ``grad_rd_parity`` in the same cycle, so all lanes delay and drop the
+same blocks. Blocks that come closer together than one job every 64 cycles during a read-out, or
+more than two blocks during a priority read-out, fill the X/E buffer, and those that find it full
+are dropped.
 
 The read-out request ``grad_rd_req`` names a parity. The lane first finishes every block of that
 parity in its X/E buffer, then streams the 32 words in order arm·8 + m on ``grad_rd_valid`` and
@@ -294,8 +304,8 @@ entry at beat 0 but is paired only once its last beat is in. In one cycle, a flu
 its parity releases a pending first block before an arriving block is paired. A block cut short by a
 new ``err_in_first`` before its fourth beat is discarded and its entry reused. ``ctl_acc_clear``
 keeps a block whose beat 0 arrives in the clear cycle, and a read-out already streaming continues
-and sends zeros for the cleared words. ``sts_xe_drop`` pulses one cycle after the beat 0 that was
-dropped, and ``sts_xe_level`` lags the buffer by one cycle.
+and sends zeros for the cleared words. ``sts_xe_drop`` pulses one cycle after the last beat of a
+dropped block, and ``sts_xe_level`` lags the buffer by one cycle.
 
 The tap broadcast (``tap_valid``, ``tap_addr``, ``tap_data``, ``tap_apply``) is registered at the lane
 input like every other port. A beat that arrives with an apply reads the staging taps directly, so
@@ -362,7 +372,12 @@ Window close. The error unit raises ``win_close`` for one cycle with ``win_close
 ``win_close_tainted`` (1 if any input beat of the window left the distribution register while a
 lane clock was off) once per window, when
 the window's last sampled block (tag 248) has been forwarded, or when an error block of a later
-window arrives, or when tag 248 can no longer arrive (its age would exceed 120 blocks). The window
+window arrives, or when tag 248 can no longer arrive (its age would exceed 120 blocks). In the last
+case the window closes even while a block forwarded into it is incomplete, since its missing beats
+can no longer arrive either. The error unit then forwards no further beat of that block and pulses
+``err_in_flush``, so the lanes discard it, and counts it as short at the next ``err_first``. No
+window is therefore still open when the next window of its parity starts. ``win_close_late`` is 1
+when tag 248 of the closing window is more than 100 blocks old at the close. The window
 end for the update-loop budget is that cycle. The engine keeps the cycle count of each close with
 the window, and the tap unit takes it with the grant, so UPDATE_CYCLES times every update from its
 own window's close.
@@ -374,6 +389,10 @@ j + 8 in the next cycle) and at most two in any eight consecutive cycles, becaus
 completes one bin pair at most every other cycle. The tap unit must accept every word (no
 back-pressure), so it keeps a queue of two words, which that rule keeps from overflowing (the port
 needs a read and a write per word, and a word leaves the queue two cycles after its read).
+
+Read-out priority. The engine raises ``ctl_readout_priority`` with ``ctl_readout_active`` when the
+window closed late (``win_close_late``) or when its close waited for the engine to finish the
+window before. The *Budgets* section derives the 100 blocks.
 
 Update ownership. The engine decides at window close whether the window will update, and then
 raises ``upd_req`` as its read-out starts. The tap unit answers ``upd_grant`` once no command is
@@ -547,12 +566,30 @@ cycles against the bound of 800. The workload run measures 689 cycles, and the t
 with windows that end on bursts of their own blocks stay at or below the figures in the README.
 The bound holds while input blocks keep arriving, since windows close on the input's tags.
 
-The table assumes that the engine is idle at the close. That is not always so. When the neighbor
-answers one window at the latest (480 cycles) and, after a restart, the next one at the earliest,
-the two closes come about 553 cycles apart, and the second window's read-out waits until the first
-one's transforms are done, which puts its loop over 800 cycles. A neighbor that stalls inside an
-error block also holds its window open until the next ``err_first``. Neither case is mended in this
-implementation. Both were found by reading the plan and have not been run in the testbench.
+The table assumes that the engine is idle at the close. When the neighbor answers one window W
+late and, after a restart, the next window W+1 early, the two closes can come as little as about
+533 cycles apart (1,024 cycles between the two tag-248 input blocks, less W's close at most about
+490 cycles after its tag 248, the age limit of 120 blocks and the close pipeline). W+1's read-out
+then waits for W's transforms. Two rules keep both loops within the bound:
+
+* A read-out whose close waited for the engine runs with priority, so the lanes start no job of the
+  other window until it ends. Its own window's work is done while it waits, so it takes at most 4
+  cycles to start, 36 for one job of the other window that had already started, 4 x 42 for the
+  four lanes and 31 for the last words, which is 239 cycles (275 when it waited less than 72
+  cycles, as in the table without the waits of the share rule).
+* A window whose tag 248 is more than 100 blocks old at its close is read out with priority too.
+
+If W's tag 248 is at most 100 blocks old at its close, W closes at most about 405 cycles after that
+input block, so W+1 closes at least about 619 cycles after W. W's read-out and transforms take at
+most 371 + 393 = 764 cycles, W+1 waits at most 145 cycles, and its loop is at most 145 + 239 + 393 =
+777 cycles. If W's tag 248 is older, W's read-out takes at most 275 cycles and its engine run 668,
+so W+1 waits at most 135 cycles and its loop is at most 767. A priority read-out costs blocks of
+the other window. Blocks that arrive while it runs wait in the X/E buffer, and once that is full
+the rest are dropped as ERR_FULL, the same ones in every lane. This happens only when the
+neighbor answers more than 400 cycles late or after such a restart.
+
+A neighbor that stops inside an error block does not hold its window open. The window closes when
+its tag 248 can no longer arrive, and the block is discarded (see *Internal interfaces*).
 
 The engine is built for 64 bins only. With BLOCK_BINS at 32 or 128 the RTL still compiles, but the
 gradient word addresses are cut or widened without an error, so no other block size is supported

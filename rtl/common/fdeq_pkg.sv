@@ -20,6 +20,7 @@ package fdeq_pkg;
   localparam int TAG_BITS = 8;
   localparam int SAMPLE_STRIDE = 8;
   localparam int LATE_BLOCKS = 120;
+  localparam int PRIORITY_BLOCKS = 100;
   localparam int RESET_DROP_CYCLES = 512;
 
   // Tap RAM: four sets of one word per four bins and arm

@@ -9,6 +9,7 @@ module fdeq_lane
   input  logic [2:0]   ctl_lane_id,
   input  logic         ctl_acc_clear,
   input  logic         ctl_readout_active,
+  input  logic         ctl_readout_priority,
 
   // input bins
   input  logic         bin_in_valid,
@@ -191,6 +192,7 @@ module fdeq_lane
     .rst_n             (rst_n),
     .ctl_acc_clear     (ctl_acc_clear),
     .ctl_readout_active (ctl_readout_active),
+    .ctl_readout_priority (ctl_readout_priority),
     .err_in_flush      (err_in_flush),
     .clear             (clear),
     .arrival_valid     (arrival_valid),

@@ -12,6 +12,7 @@ module fdeq_lane_correlator
   input  logic                        rst_n,
   input  logic                        ctl_acc_clear,
   input  logic                        ctl_readout_active,
+  input  logic                        ctl_readout_priority,
   input  logic                        err_in_flush,
   output logic                        clear,
 
@@ -69,16 +70,19 @@ module fdeq_lane_correlator
   // Control input register
   logic flush;
   logic sharing;
+  logic exclusive;
 
   always_ff @(posedge dsp_clk) begin
     if (!rst_n) begin
       clear <= 1'b0;
       flush <= 1'b0;
       sharing <= 1'b0;
+      exclusive <= 1'b0;
     end else begin
       clear <= ctl_acc_clear;
       flush <= err_in_flush;
       sharing <= ctl_readout_active;
+      exclusive <= ctl_readout_priority;
     end
   end
 
@@ -214,7 +218,7 @@ module fdeq_lane_correlator
   assign start_job.paired = head.paired || merge;
   assign start_job.parity = head.parity;
   assign job_start = queue_count != '0 && head_ready && !(readout_streaming && readout_parity == head.parity) && !port_busy
-                  && !(sharing && !free_enough && head.parity != request_parity);
+                  && !(sharing && (exclusive || !free_enough) && head.parity != request_parity);
 
   // Word issue
   logic                 running;
@@ -491,8 +495,10 @@ module fdeq_lane_correlator
   // of every 64 port cycles whatever the error stream. Jobs of the window being read run at once,
   // since the read-out waits for them. The count also starts again while the last of those jobs is
   // in the pipeline and for one cycle after, because a lane's stream waits for that pipeline and
-  // must still find 32 free cycles. Every lane sees the same flag and parity in the same cycle, so
-  // all lanes delay and drop the same blocks.
+  // must still find 32 free cycles. A priority read-out holds back every job of the other window.
+  // Every lane sees the same flags and parity in the same cycle, so all lanes delay and drop the
+  // same blocks. A clear sets the count as after a long idle time, so that lanes whose clocks were
+  // stopped count alike with the others.
   logic drain;
   logic drain_late;
 
@@ -500,7 +506,7 @@ module fdeq_lane_correlator
   assign free_enough = free_cycles == WORD_BITS'(WORDS - 1);
 
   always_ff @(posedge dsp_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       drain_late <= 1'b0;
     end else begin
       drain_late <= drain;
@@ -508,7 +514,7 @@ module fdeq_lane_correlator
   end
 
   always_ff @(posedge dsp_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       free_cycles <= WORD_BITS'(WORDS - 1);
     end else if (port_busy || drain || drain_late) begin
       free_cycles <= '0;

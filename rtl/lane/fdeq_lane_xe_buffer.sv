@@ -316,6 +316,29 @@ module fdeq_lane_xe_buffer
     arrival_parity <= fill_parity;
   end
 
+  // Dropped blocks.
+  // A block that finds no free entry is reported when its last beat is in, so that a block that is
+  // then cut short is counted as short only.
+  logic       dropping;
+  logic [1:0] drop_beat;
+  logic       drop_done;
+
+  assign drop_done = dropping && error_valid && !error_first && drop_beat == 2'(BEATS - 1);
+
+  always_ff @(posedge dsp_clk) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+      drop_beat <= '0;
+    end else if (block_start) begin
+      dropping <= !accept;
+      drop_beat <= 2'd1;
+    end else if (clear || error_flush || drop_done) begin
+      dropping <= 1'b0;
+    end else if (dropping && error_valid) begin
+      drop_beat <= drop_beat + 2'd1;
+    end
+  end
+
   // Status
   logic [1:0] busy_count;
 
@@ -331,7 +354,7 @@ module fdeq_lane_xe_buffer
       sts_xe_drop <= 1'b0;
       sts_xe_level <= '0;
     end else begin
-      sts_xe_drop <= block_start && free_entries == '0;
+      sts_xe_drop <= drop_done;
       sts_xe_level <= busy_count;
     end
   end

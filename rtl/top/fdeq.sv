@@ -73,6 +73,7 @@ module fdeq
   logic         win_close_parity;
   logic         win_close_used;
   logic         win_close_tainted;
+  logic         win_close_late;
   logic         count_unsampled;
   logic         count_late;
   logic         count_full;
@@ -97,6 +98,7 @@ module fdeq
   logic [7:0]   grad_rd_req;
   logic         grad_rd_parity;
   logic         readout_active;
+  logic         readout_priority;
   logic [7:0]   grad_rd_valid;
   logic [63:0]  grad_rd_data [8];
   logic [7:0]   sts_xe_drop;
@@ -228,6 +230,7 @@ module fdeq
     .win_close_parity (win_close_parity),
     .win_close_used   (win_close_used),
     .win_close_tainted (win_close_tainted),
+    .win_close_late   (win_close_late),
     .count_unsampled  (count_unsampled),
     .count_late       (count_late),
     .count_full       (count_full),
@@ -257,6 +260,7 @@ module fdeq
     .win_close_parity (win_close_parity),
     .win_close_used   (win_close_used),
     .win_close_tainted (win_close_tainted),
+    .win_close_late   (win_close_late),
     .cycle_count      (cycle_count),
     .grad_shift       (grad_shift),
     .lane_enable      (lane_enable),
@@ -267,6 +271,7 @@ module fdeq
     .rd_req           (grad_rd_req),
     .rd_parity        (grad_rd_parity),
     .readout_active   (readout_active),
+    .readout_priority (readout_priority),
     .upd_req          (upd_req),
     .upd_close_time   (upd_close_time),
     .cgrad_valid      (cgrad_valid),
@@ -439,6 +444,7 @@ module fdeq
     .ctl_lane_id    (3'd0),
     .ctl_acc_clear  (lane_acc_clear[0]),
     .ctl_readout_active (readout_active),
+    .ctl_readout_priority (readout_priority),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -511,6 +517,7 @@ module fdeq
     .ctl_lane_id    (3'd1),
     .ctl_acc_clear  (lane_acc_clear[1]),
     .ctl_readout_active (readout_active),
+    .ctl_readout_priority (readout_priority),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -583,6 +590,7 @@ module fdeq
     .ctl_lane_id    (3'd2),
     .ctl_acc_clear  (lane_acc_clear[2]),
     .ctl_readout_active (readout_active),
+    .ctl_readout_priority (readout_priority),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -655,6 +663,7 @@ module fdeq
     .ctl_lane_id    (3'd3),
     .ctl_acc_clear  (lane_acc_clear[3]),
     .ctl_readout_active (readout_active),
+    .ctl_readout_priority (readout_priority),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -727,6 +736,7 @@ module fdeq
     .ctl_lane_id    (3'd4),
     .ctl_acc_clear  (lane_acc_clear[4]),
     .ctl_readout_active (readout_active),
+    .ctl_readout_priority (readout_priority),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -799,6 +809,7 @@ module fdeq
     .ctl_lane_id    (3'd5),
     .ctl_acc_clear  (lane_acc_clear[5]),
     .ctl_readout_active (readout_active),
+    .ctl_readout_priority (readout_priority),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -871,6 +882,7 @@ module fdeq
     .ctl_lane_id    (3'd6),
     .ctl_acc_clear  (lane_acc_clear[6]),
     .ctl_readout_active (readout_active),
+    .ctl_readout_priority (readout_priority),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),
@@ -943,6 +955,7 @@ module fdeq
     .ctl_lane_id    (3'd7),
     .ctl_acc_clear  (lane_acc_clear[7]),
     .ctl_readout_active (readout_active),
+    .ctl_readout_priority (readout_priority),
     .bin_in_valid   (dist_valid),
     .bin_in_first   (dist_first),
     .bin_in_tag     (dist_tag),

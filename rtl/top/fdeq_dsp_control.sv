@@ -271,8 +271,10 @@ module fdeq_dsp_control (
   end
 
   // Lane clock enables
-  // We clear a lane and rebroadcast one cycle after its clock enable rises, so that the pulse
-  // meets a running lane clock behind the gate's latch.
+  // We clear the lanes and rebroadcast one cycle after a clock enable rises, so that the pulse
+  // meets a running lane clock behind the gate's latch. Every lane is cleared, not only the ones
+  // turned on, because the others may still hold blocks of the skipped windows and must pair and
+  // drop the next window's blocks exactly as the cleared ones do.
   logic [7:0] lane_applied;
   logic [7:0] lane_rising;
   logic       gate_apply;
@@ -290,7 +292,7 @@ module fdeq_dsp_control (
         lane_applied <= lane_request;
       end
       lane_rising <= gate_apply ? lane_request & ~lane_applied : 8'h00;
-      lane_acc_clear <= lane_rising;
+      lane_acc_clear <= {8{lane_rising != '0}};
       lane_turned_on <= lane_rising != '0;
     end
   end

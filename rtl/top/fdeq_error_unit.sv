@@ -2,7 +2,7 @@
 // the beats of a used block on to every lane as they arrive, with its tag and window parity. A
 // block that stops short is discarded by the lanes when the next block starts. The unit counts
 // every dropped block, flushes a lone first block whose partner can no longer arrive, and closes
-// every window once, oldest first.
+// every window once, oldest first, at the latest when its tag 248 has grown too old.
 module fdeq_error_unit
   import fdeq_pkg::*;
 (
@@ -28,6 +28,7 @@ module fdeq_error_unit
   output logic         win_close_parity,
   output logic         win_close_used,
   output logic         win_close_tainted,
+  output logic         win_close_late,
   output logic         count_unsampled,
   output logic         count_late,
   output logic         count_full,
@@ -40,6 +41,7 @@ module fdeq_error_unit
   localparam logic [7:0] LAST_SAMPLED_TAG = 8'(256 - SAMPLE_STRIDE);
   localparam logic [7:0] LATE_AGE = 8'(LATE_BLOCKS);
   localparam logic [7:0] PARTNER_LATE_AGE = 8'(LATE_BLOCKS + SAMPLE_STRIDE);
+  localparam logic [7:0] PRIORITY_AGE = 8'(PRIORITY_BLOCKS);
 
   typedef enum logic [1:0] {
     KIND_FORWARD,
@@ -76,6 +78,8 @@ module fdeq_error_unit
   logic                        block_parity;
   kind_t                       block_kind;
   logic                        block_forward;
+  logic                        block_live;
+  logic                        block_expire;
   logic                        block_done;
   logic                        block_short;
   logic                        forward_beat;
@@ -95,6 +99,7 @@ module fdeq_error_unit
   logic [1:0]                  tainted;
   logic [1:0]                  tainted_now;
   logic [7:0]                  last_sampled_age;
+  logic                        previous_timeout;
   logic                        previous_trigger;
   logic                        current_trigger;
   logic                        previous_open;
@@ -171,8 +176,9 @@ module fdeq_error_unit
   assign block_done = beat_more & (block_beat == 2'd3);
   assign block_short = beat_zero & block_open;
   assign block_forward = block_kind == KIND_FORWARD;
-  assign forward_beat = start_accept | (beat_more & block_forward);
-  assign forward_done = block_done & block_forward;
+  assign block_live = block_forward & ~block_expire;
+  assign forward_beat = start_accept | (beat_more & block_live);
+  assign forward_done = block_done & block_live;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,9 +193,14 @@ module fdeq_error_unit
       block_tag <= port_tag;
       block_parity <= start_parity;
       block_kind <= start_kind;
-    end else if (beat_more) begin
-      block_open <= ~block_done;
-      block_beat <= block_beat + 2'd1;
+    end else begin
+      if (beat_more) begin
+        block_open <= ~block_done;
+        block_beat <= block_beat + 2'd1;
+      end
+      if (block_expire) begin
+        block_kind <= KIND_LATE;
+      end
     end
   end
 
@@ -216,18 +227,22 @@ module fdeq_error_unit
   assign tainted_now = tainted & ~fresh;
 
   assign last_sampled_age = cur_tag - LAST_SAMPLED_TAG;
+  assign previous_timeout = last_sampled_age > LATE_AGE;
   assign previous_trigger = ~closed_now[~cur_parity]
-                          & (last_done_now[~cur_parity] | seen_now[cur_parity] | (last_sampled_age > LATE_AGE));
+                          & (last_done_now[~cur_parity] | seen_now[cur_parity] | previous_timeout);
   assign current_trigger = ~closed_now[cur_parity] & last_done_now[cur_parity];
   assign previous_open = ~closed_now[~cur_parity] & ~previous_trigger;
   assign current_open = ~closed_now[cur_parity] & ~current_trigger;
 
-  // A window closes only after the block forwarded into it has ended. The current window can only
-  // close through its own tag 248, which has ended by then, and whose beat 0 has already closed the
-  // previous window.
+  // A window closes only after the block forwarded into it has ended, or once that block's last
+  // beats can no longer arrive. Such a block is then cut off from the lanes with a flush and is
+  // counted as short when the next block starts, so that no window is still open when the next
+  // window of its parity starts. The current window can only close through its own tag 248, which
+  // has ended by then, and whose beat 0 has already closed the previous window.
   assign previous_busy = block_open & block_forward & (block_parity != cur_parity);
-  assign close_previous = previous_trigger & ~previous_busy;
+  assign close_previous = previous_trigger & (~previous_busy | previous_timeout);
   assign close_current = current_trigger;
+  assign block_expire = close_previous & previous_busy & ~beat_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,11 +280,13 @@ module fdeq_error_unit
       win_close_parity <= 1'b0;
       win_close_used <= 1'b0;
       win_close_tainted <= 1'b0;
+      win_close_late <= 1'b0;
     end else begin
       win_close <= close_previous | close_current;
       win_close_parity <= close_previous ? ~cur_parity : cur_parity;
       win_close_used <= close_previous ? used_now[~cur_parity] : used_now[cur_parity];
       win_close_tainted <= close_previous ? tainted_now[~cur_parity] : tainted_now[cur_parity];
+      win_close_late <= last_sampled_age > PRIORITY_AGE;
     end
   end
 
@@ -279,7 +296,7 @@ module fdeq_error_unit
   // makes it unnecessary because the lanes then settle the lone block themselves.
   assign track_distance = block_tag - track_tag;
   assign track_age = cur_tag - track_tag;
-  assign block_dropped = (block_done & ~block_forward) | block_short;
+  assign block_dropped = (block_done & ~block_live) | block_short;
   assign partner_gone = track_valid
                       & ((block_dropped & ~((track_distance != 8'd0) & (track_distance < 8'(SAMPLE_STRIDE))))
                        | (track_age > PARTNER_LATE_AGE));
@@ -315,7 +332,7 @@ module fdeq_error_unit
     end else begin
       lane_err_valid <= forward_beat;
       lane_err_first <= start_accept;
-      lane_err_flush <= flush_issue | short_abandon;
+      lane_err_flush <= flush_issue | short_abandon | block_expire;
     end
   end
 
@@ -351,7 +368,7 @@ module fdeq_error_unit
     end else begin
       count_reset <= block_done & (block_kind == KIND_RESET);
       count_unsampled <= block_done & (block_kind == KIND_UNSAMPLED);
-      count_late <= block_done & (block_kind == KIND_LATE);
+      count_late <= block_done & ((block_kind == KIND_LATE) | (block_forward & block_expire));
       count_short <= block_short;
       count_tag_skip <= beat_zero & last_tag_valid & (port_tag != last_tag + 8'd1);
       // A lane whose clock stops during its drop pulse holds it, so we count rising edges

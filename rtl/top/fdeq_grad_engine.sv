@@ -15,6 +15,7 @@ module fdeq_grad_engine (
   input  logic         win_close_parity,
   input  logic         win_close_used,
   input  logic         win_close_tainted,
+  input  logic         win_close_late,
   input  logic [31:0]  cycle_count,
   input  logic [4:0]   grad_shift,
   input  logic [7:0]   lane_enable,
@@ -23,6 +24,7 @@ module fdeq_grad_engine (
   output logic [7:0]   rd_req,
   output logic         rd_parity,
   output logic         readout_active,
+  output logic         readout_priority,
   input  logic [7:0]   rd_valid,
   input  logic [63:0]  rd_data [8],
 
@@ -70,6 +72,9 @@ module fdeq_grad_engine (
   logic        pending_parity;
   logic        pending_used;
   logic        pending_tainted;
+  logic        pending_late;
+  logic        pending_waited;
+  logic        exclusive;
   logic [31:0] pending_close_time;
   logic        take_close;
   logic        readout_start;
@@ -230,6 +235,8 @@ module fdeq_grad_engine (
       pending_parity <= win_close_parity;
       pending_used <= win_close_used;
       pending_tainted <= win_close_tainted;
+      pending_late <= win_close_late;
+      pending_waited <= (state != IDLE) | take_close;
       pending_close_time <= cycle_count;
     end
   end
@@ -292,11 +299,17 @@ module fdeq_grad_engine (
     end
   end
 
+  // A read-out takes every accumulator port cycle, and the lanes hold back the other window's
+  // jobs, when its window closed late or when it waited for the last window's transforms. Closes
+  // can then come about 550 cycles apart, and two read-outs that share the port would not both
+  // meet the update-loop bound.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_parity <= 1'b0;
+      exclusive <= 1'b0;
     end else if (readout_start) begin
       rd_parity <= pending_parity;
+      exclusive <= pending_late | pending_waited;
     end
   end
 
@@ -310,8 +323,10 @@ module fdeq_grad_engine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readout_active <= 1'b0;
+      readout_priority <= 1'b0;
     end else begin
       readout_active <= state == READOUT;
+      readout_priority <= state == READOUT && exclusive;
     end
   end
 
