@@ -164,7 +164,8 @@ The error unit drops and counts:
    * - the block is older than 120 blocks, that is (current input tag - err_tag) mod 256 > 120,
        where the current input tag is that of the last input beat 0 received
      - ERR_LATE
-   * - the lanes' X/E buffers are full; counted once the block's last beat has arrived
+   * - the lanes' X/E buffers are full; counted once the block's last beat has arrived. Which
+       blocks meet full buffers is left open here (the specification gives the lanes' rules)
      - ERR_FULL
    * - the block starts within 512 cycles after dsp reset was released
      - ERR_RESET
@@ -183,9 +184,10 @@ except the first after a reset.
 
 Every error block that is not dropped is used for the gradient of the window of its input block. A
 window stops taking blocks once its tag 248 has been forwarded, once a block of the next window
-has started, or once its tag 248 would be older than 120 blocks, whichever comes first. It counts
-as used if at least one forwarded block of it completed. A window does not close while a block
-forwarded into it is still arriving, unless its tag 248 grows older than 120 blocks. The window then
+has started, or once its tag 248 would be older than 121 blocks, whichever comes first. It counts
+as used if at least one block of it was accepted at beat 0 and received whole, even if the lanes
+then dropped it as ERR_FULL. A window does not close while a block forwarded into it is still
+arriving, unless its tag 248 grows older than 121 blocks. The window then
 closes, the rest of that block is not used, and the block counts as ERR_SHORT when the next
 err_first arrives (or as ERR_LATE if its last beat still arrives).
 
@@ -404,7 +406,7 @@ Adaptation
 ----------
 
 When CONTROL.adapt_enable is 1 and working_valid is 1, every window (256 blocks of one tag cycle)
-in which at least one sampled error block was used ends with a tap update, unless it is skipped
+that counts as used (see *Error bins*) ends with a tap update, unless it is skipped
 because of a lane clock (see *Lane clock enables*). The constrained gradient of the window is added
 to the working taps (see *Arithmetic*), written as the new working set, sent to the lanes and
 applied at a block boundary. The update is applied at most 800 cycles after the window end, which
@@ -427,7 +429,9 @@ gated lane in eq_data hold no defined value. The dsp side applies a new value on
 never while a gradient read-out, update or command runs. While any lane is off, adaptation is
 suspended (windows are skipped). A window that took input blocks while any lane was off is
 skipped. A window that ends while a written value waits to be applied is judged with the old or
-the new value. Sampled error blocks that arrive while a lane is off may be dropped as ERR_FULL.
+the new value. A window that was still taking error blocks while any lane was off is skipped too,
+because a lane that is off misses them. Sampled error blocks that arrive while a lane is off may be
+dropped as ERR_FULL.
 When a lane is turned on again, the gradient buffers and X/E buffers of every lane are cleared, so
 no error block received before that point is used, and the working set is sent to every lane again
 and applied, if working_valid is 1. Until that apply, the lane keeps the taps it

@@ -121,10 +121,13 @@ Which blocks enter the gradient
 
 The gradient of a window is the sum over the sampled error blocks that the error unit forwarded for
 that window and that the lane did not drop (interface page, *Error bins*). In normal operation,
-with every lane clock on and a whole error block for every tag, in tag order, at most 480 cycles
+with every lane clock on and a whole error block for every tag, in tag order, at most 400 cycles
 late and no restart, every sampled block is used. After skipped tags, short blocks or a restart,
 sampled blocks can come closer together than the lanes take them, and those that find the X/E
-buffer full are dropped (ERR_FULL). The window of an error block is that of its input block. The
+buffer full are dropped (ERR_FULL). A neighbor that answers more than 400 cycles late also loses
+about four blocks of every window, which arrive while the window before is read out with priority
+(see *Budgets*). Which blocks are dropped follows from the lane's rules below, but the interface
+leaves it open, and the testbench treats every block that may meet a full buffer as at risk. The window of an error block is that of its input block. The
 error unit finds it from the distance between the error tag and the current input tag, since the
 error is at most 120 blocks old.
 
@@ -198,10 +201,15 @@ arrives on ``ctl_lane_id``, tied at the top.
      -
      -
      - accumulator SRAM, as held_*
-   * - grad_rd_req, grad_rd_parity
+   * - grad_rd_req
      - in
-     -
-     - pulse: stream out the buffer of this window parity
+     - 1
+     - pulse: stream out the buffer of the parity on grad_rd_parity
+   * - grad_rd_parity
+     - in
+     - 1
+     - level, the same in every lane: the window parity being read out, valid while
+       ctl_readout_active is 1
    * - grad_rd_valid, grad_rd_data[63:0]
      - out
      -
@@ -303,8 +311,9 @@ Some further rules settle cases that the description above leaves open. A block 
 entry at beat 0 but is paired only once its last beat is in. In one cycle, a flush or a read-out of
 its parity releases a pending first block before an arriving block is paired. A block cut short by a
 new ``err_in_first`` before its fourth beat is discarded and its entry reused. ``ctl_acc_clear``
-keeps a block whose beat 0 arrives in the clear cycle, and a read-out already streaming continues
-and sends zeros for the cleared words. ``sts_xe_drop`` pulses one cycle after the last beat of a
+stops the running job, and the words that it has already read are written but stay unwritten, so
+they read as 0. A block still being received is discarded without a ``sts_xe_drop`` pulse, and a
+block whose beat 0 arrives in the clear cycle is kept. ``sts_xe_drop`` pulses one cycle after the last beat of a
 dropped block, and ``sts_xe_level`` lags the buffer by one cycle.
 
 The tap broadcast (``tap_valid``, ``tap_addr``, ``tap_data``, ``tap_apply``) is registered at the lane
@@ -368,12 +377,14 @@ Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
 Window close. The error unit raises ``win_close`` for one cycle with ``win_close_parity`` and
-``win_close_used`` (1 if any sampled error block of the window was forwarded) and
+``win_close_used`` (1 if a forwarded block of the window completed, even if the lanes then
+dropped it as full) and
 ``win_close_tainted`` (1 if any input beat of the window left the distribution register while a
-lane clock was off) once per window, when
+lane clock was off, or if a lane clock was off while the window still took error blocks) once per window, when
 the window's last sampled block (tag 248) has been forwarded, or when an error block of a later
-window arrives, or when tag 248 can no longer arrive (its age would exceed 120 blocks). In the last
-case the window closes even while a block forwarded into it is incomplete, since its missing beats
+window arrives, or when tag 248 can no longer arrive (its age exceeds 121 blocks, one block after
+the age limit for a block's beat 0, so that a tag 248 taken at that limit still completes). In the
+last case the window closes even while a block forwarded into it is incomplete, since its missing beats
 can no longer arrive either. The error unit then forwards no further beat of that block and pulses
 ``err_in_flush``, so the lanes discard it, and counts it as short at the next ``err_first``. No
 window is therefore still open when the next window of its parity starts. ``win_close_late`` is 1
@@ -568,8 +579,8 @@ The bound holds while input blocks keep arriving, since windows close on the inp
 
 The table assumes that the engine is idle at the close. When the neighbor answers one window W
 late and, after a restart, the next window W+1 early, the two closes can come as little as about
-533 cycles apart (1,024 cycles between the two tag-248 input blocks, less W's close at most about
-490 cycles after its tag 248, the age limit of 120 blocks and the close pipeline). W+1's read-out
+530 cycles apart (1,024 cycles between the two tag-248 input blocks, less W's close at most about
+494 cycles after its tag 248, the window's age limit of 121 blocks and the close pipeline). W+1's read-out
 then waits for W's transforms. Two rules keep both loops within the bound:
 
 * A read-out whose close waited for the engine runs with priority, so the lanes start no job of the
@@ -583,7 +594,7 @@ If W's tag 248 is at most 100 blocks old at its close, W closes at most about 40
 input block, so W+1 closes at least about 619 cycles after W. W's read-out and transforms take at
 most 371 + 393 = 764 cycles, W+1 waits at most 145 cycles, and its loop is at most 145 + 239 + 393 =
 777 cycles. If W's tag 248 is older, W's read-out takes at most 275 cycles and its engine run 668,
-so W+1 waits at most 135 cycles and its loop is at most 767. A priority read-out costs blocks of
+so W+1 waits at most 138 cycles and its loop is at most 770. A priority read-out costs blocks of
 the other window. Blocks that arrive while it runs wait in the X/E buffer, and once that is full
 the rest are dropped as ERR_FULL, the same ones in every lane. This happens only when the
 neighbor answers more than 400 cycles late or after such a restart.
@@ -601,7 +612,7 @@ Held-input reuse. The held-input SRAM has 1024/N slots of N/16 words, so a slot 
 cycles right after the error's beat 0 arrives, so the slot is read before it is overwritten.
 
 Accumulator read port. A pair takes 32 reads back to back. When every tag is answered, pairs come
-at most every 64 cycles (16 blocks). Lone blocks after skipped tags or a restart can come every 32
+at most every 64 cycles (16 blocks). Sampled blocks after skipped tags or a restart can come every 4
 cycles, so during a read-out the correlator spaces its jobs itself, and at least 32 of every 64
 read cycles are free for the engine's read-out.
 

@@ -40,6 +40,7 @@ module fdeq_error_unit
   localparam int RESET_COUNT_BITS = $clog2(RESET_DROP_CYCLES) + 1;
   localparam logic [7:0] LAST_SAMPLED_TAG = 8'(256 - SAMPLE_STRIDE);
   localparam logic [7:0] LATE_AGE = 8'(LATE_BLOCKS);
+  localparam logic [7:0] CLOSE_AGE = 8'(LATE_BLOCKS + 1);
   localparam logic [7:0] PARTNER_LATE_AGE = 8'(LATE_BLOCKS + SAMPLE_STRIDE);
   localparam logic [7:0] PRIORITY_AGE = 8'(PRIORITY_BLOCKS);
 
@@ -227,7 +228,9 @@ module fdeq_error_unit
   assign tainted_now = tainted & ~fresh;
 
   assign last_sampled_age = cur_tag - LAST_SAMPLED_TAG;
-  assign previous_timeout = last_sampled_age > LATE_AGE;
+  // A tag 248 taken at the age limit still has its last beats to come, so the window waits one
+  // block more.
+  assign previous_timeout = last_sampled_age > CLOSE_AGE;
   assign previous_trigger = ~closed_now[~cur_parity]
                           & (last_done_now[~cur_parity] | seen_now[cur_parity] | previous_timeout);
   assign current_trigger = ~closed_now[cur_parity] & last_done_now[cur_parity];
@@ -262,15 +265,19 @@ module fdeq_error_unit
     end
   end
 
-  // Input taken while a lane is off.
+  // Windows touched while a lane is off.
   // A lane that is off holds none of the beats that leave the distribution register, because its
   // gate takes the same enable, so its held input for that window is stale and the window must not
   // update. A beat in flight inside a lane when its clock stops is written once the clock runs again.
+  // A lane that is off also misses error blocks, and a turn-on clears every lane, so the window
+  // before, while it still takes blocks, must not update either.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tainted <= 2'b00;
     end else begin
-      tainted <= tainted_now | ((in_beat & lanes_off) ? (2'b01 << cur_parity) : 2'b00);
+      tainted <= tainted_now
+               | ((in_beat & lanes_off) ? (2'b01 << cur_parity) : 2'b00)
+               | ((lanes_off & ~closed_now[~cur_parity]) ? (2'b01 << ~cur_parity) : 2'b00);
     end
   end
 
