@@ -318,17 +318,20 @@ cycle by cycle. L3 to L7 are its findings.
    * - L4
      - The neighbor answers one window at 480 cycles and, after a restart, the next one at the least
        latency, so the two closes are about 553 cycles apart. The second window's read-out waits
-       for the first one's transforms, and its update lands after more than 800 cycles.
-     - None yet. It needs the read-out of a window to overlap the transforms of the one before,
-       with the one reorder RAM.
-     - No bench run yet.
-     - open, stated in the specification
+       for the first one's transforms, and its update lands after more than 800 cycles (810 seen).
+     - A read-out runs with priority (no job of the other window starts) when its window closed
+       with tag 248 more than 100 blocks old or when its close waited for the engine. The
+       specification's budgets derive at most 777 and 770 cycles.
+     - Bench run update_loop (two closes about 564 cycles apart, and variants).
+     - fixed in the RTL of this layout
    * - L5
-     - A neighbor stalls inside an error block of tag 240, which keeps the window open until the
-       next ``err_first``, past the point where its blocks can no longer arrive.
-     - None yet: close the window once the block's next beat is overdue.
-     - No bench run yet.
-     - open, stated in the specification
+     - A neighbor stops inside an error block, which keeps the window open until the next
+       ``err_first``. When that is a block of the window two later, both windows are summed into one
+       buffer and the first is never updated on its own.
+     - The window closes when its tag 248 is older than 121 blocks even with a block open. That
+       block is flushed from the lanes, gets no further beats and counts as short.
+     - Bench run error_late (a block of tag 248 that stops after beat 1).
+     - fixed in the RTL of this layout
    * - L6
      - A window closes while a lane's clock is off, or a lane is turned off and on inside a window
        that is not marked tainted. The read's cases need the RTL's handling of gated lanes in the
@@ -342,3 +345,96 @@ cycle by cycle. L3 to L7 are its findings.
      - The specification says that only correlator jobs count.
      - Specification.
      - fixed in the specification
+   * - L8
+     - Lanes 4 to 7 are off while window W ends with a first block pending. When they are turned on,
+       only they are cleared, and lanes 0 to 3 then run the pending first alone and drop tag 16 of
+       W + 1 as full while lanes 4 to 7 keep it.
+     - Every lane is cleared when any lane clock enable rises, and a clear also resets the share
+       count.
+     - Bench run lane_gating (the case above).
+     - fixed in the RTL of this layout
+   * - L9
+     - A block finds the X/E buffers full and is then cut short by the next ``err_first``. It was
+       counted as ERR_FULL at beat 0 and as ERR_SHORT later.
+     - The lanes report a dropped block at its last beat, so a block cut short counts as short only.
+     - Bench run error_gap (the case above).
+     - fixed in the RTL of this layout
+
+Error path and read-out priority
+--------------------------------
+
+The mends of L4, L5, L8 and L9 change the plan, so the changed rules were read again in the same
+way, with only the requirements and the plan. R1 to R9 are that read's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - A window closes while lane 3 is off. A tainted window is still read out, and lane 3 could
+       never answer its request, so the read-out would never end.
+     - The columns ask only the lanes that are on (this was already so in the RTL); the
+       specification now says it.
+     - Bench run lane_gating (windows that end with a lane off).
+     - fixed in the specification
+   * - R2
+     - The neighbor answers every tag at a steady 440 cycles. Every window closes late, so every
+       read-out has priority, and about four blocks of each next window find the X/E buffers full.
+     - Accepted and stated in both documents: latencies of 401 to 480 cycles lose about four of 32
+       blocks a window. A deeper X/E buffer (about nine entries, some 3,000 flops a lane) would
+       avoid it.
+     - Bench runs error_late and update_loop treat those blocks as at risk.
+     - open, accepted
+   * - R3
+     - "Used window" had three definitions (any block forwarded, one completed, one used), which
+       disagree for a window whose only block is cut short or dropped as full.
+     - One definition in both documents: a block accepted at beat 0 and received whole, even if the
+       lanes then drop it as full.
+     - Specification and interface.
+     - fixed in the specification
+   * - R4
+     - Which blocks meet full X/E buffers depends on internal timing that the interface does not
+       give, so the new taps after ERR_FULL cannot be predicted at the ports.
+     - The interface leaves the choice open. The testbench treats every block that may meet a full
+       buffer as at risk (zero error bins, or settled from ERR_FULL).
+     - Testbench risk model.
+     - open, left to the bench
+   * - R5
+     - Lane 3 goes off during W + 1's input and on again before W closes. W is not tainted, and the
+       turn-on clears W's blocks in every lane at a cycle that the ports do not show. Also, the clear
+       did not say what happens to a running job and a block being received.
+     - A window that still takes error blocks while any lane is off is tainted and skipped. The
+       specification states the clear at cycle level (the running job stops, its words stay
+       unwritten, a block being received is discarded).
+     - Bench run lane_gating.
+     - fixed in the RTL of this layout
+   * - R6
+     - A lane that is gated during its ``sts_xe_drop`` pulse holds it, which could count a drop many
+       times or never.
+     - The error unit counts a rising edge of any lane's pulse (already so in the RTL).
+     - Bench run lane_gating.
+     - no change
+   * - R7
+     - A tag 248 whose beat 0 comes at the age limit of 120 blocks is accepted, and the window
+       timeout at the same age cut its last beats.
+     - The timeout waits one block more (121 blocks). The budget becomes at most 770 cycles.
+     - Specification, budgets.
+     - fixed in the RTL of this layout
+   * - R8
+     - ``grad_rd_parity`` was listed as a pulse with the lane's own request, but the release and
+       share rules need it as a level in every lane at once.
+     - It is a broadcast level in the RTL; the port table now says so.
+     - Specification.
+     - fixed in the specification
+   * - R9
+     - The accumulator read-port text said lone blocks come at most every 32 cycles. After skipped
+       tags a sampled block can come every 4 cycles.
+     - Text corrected.
+     - Specification.
+     - fixed in the specification
+

@@ -412,7 +412,8 @@ running at window close (at most one copy and broadcast, 192 port cycles) theref
 the read-out. The engine starts its transforms only after both the read-out and the grant. The tap unit reports ``upd_allowed`` (adapt_enable, working_valid, no lane
 gated, no command pending on the gates) so that the engine knows whether to transform a window at
 all. A tainted window is read out but not transformed, and a window that is read out but not
-transformed counts as skipped.
+transformed counts as skipped. The columns ask only the lanes whose clock is on, since a
+lane that is off cannot answer, and a turn-on clears every lane anyway.
 
 Snapshot reads. The snapshot RAMs are written on dsp_clk and read on cfg_clk, and a read of a word
 in the same instant as its write returns undefined data, which no timing check sees. A SNAPSHOT
