@@ -2572,6 +2572,108 @@ module fdeq_tb;
     check_counters("end of the random pending first test");
   endtask
 
+  // Reset, a start set loaded and adaptation on up to the first update
+  task automatic start_adaptation(input int variant);
+    arm_bins_t taps;
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(variant, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+  endtask
+
+  // Window W answered at tags 0 to 240, 100 cycles late, and its tag 248 sends beats 0 and 1 only.
+  // W + 1 gets no error block and W + 2 is answered from tag 112 on. W must end once beat 3 of tag
+  // 248 can no longer arrive and update with tags 0 to 240 alone, and the short block is counted
+  // when the next err_first comes.
+  task automatic test_stopped_error_block();
+    logic [31:0] short_before;
+    logic [31:0] short_held;
+    logic [31:0] short_after;
+    logic [31:0] stopped_register;
+    logic [31:0] value;
+    int window;
+    int base;
+    int latest_end;
+    int count;
+    int stopped_loop;
+    start_adaptation(14);
+    window = block_sequence(last_start_id) / 256 + 2;
+    base = 256 * window;
+    answer_from = base - 256;
+    start_plan_timeline();
+    for (int tag = 0; tag <= 240; tag += 8) void'(plan_at(base + tag, input_cycle(base + tag) + 100, 4, 0, 0));
+    void'(plan_at(base + 248, input_cycle(base + 248) + 100, 2, 0, 0));
+    for (int tag = 112; tag <= 248; tag += 8) void'(plan_at(base + 512 + tag, input_cycle(base + 512 + tag) + 100, 4, 0, 0));
+
+    // Beat 3 of an error block comes at most 480 cycles after beat 3 of its input block
+    latest_end = input_cycle(base + 248) + 3 + AGE_HIGH + 1;
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_before);
+    wait_window_ended(window, 4000);
+    count = update_switches;
+    if (last_window_end != latest_end) fail($sformatf("bench: window %0d ends at cycle %0d, not at %0d", window, last_window_end, latest_end));
+
+    // The update of W is held to the bound from that end
+    if (change_count != 1 || change_kind[0] != CHANGE_UPDATE || change_mode[0] != MODE_MUST) begin
+      fail($sformatf("bench: no update of window %0d is due", window));
+    end
+    for (int i = 0; i < change_count; i++) begin
+      if (change_kind[i] == CHANGE_UPDATE && change_window_end[i] < 0) begin
+        change_window_end[i] = latest_end;
+        change_deadline[i] = latest_end + UPDATE_BOUND + 40;
+      end
+    end
+    while (update_switches == count && cycle <= latest_end + UPDATE_BOUND + 40) wait_dsp(4);
+    stopped_loop = -1;
+    stopped_register = '1;
+    if (update_switches == count) begin
+      fail($sformatf("window %0d: no update within %0d cycles of cycle %0d, after which its short tag 248 can no longer complete",
+                     window, UPDATE_BOUND, latest_end));
+    end else begin
+      stopped_loop = loop_cycles_last;
+      read_register(REG_UPDATE_CYCLES, stopped_register);
+      $display("window %0d: update applied %0d cycles after cycle %0d, UPDATE_CYCLES = %0d", window, stopped_loop,
+               latest_end, stopped_register);
+      if (int'(stopped_register) > UPDATE_BOUND) fail($sformatf("window %0d: UPDATE_CYCLES is %0d", window, stopped_register));
+
+      // The close may come before that cycle, never much after it
+      if (int'(stopped_register) < stopped_loop - 32) begin
+        fail($sformatf("window %0d: UPDATE_CYCLES is %0d, so the window closed %0d cycles after its tag 248 could no longer complete",
+                       window, stopped_register, stopped_loop - int'(stopped_register)));
+      end
+    end
+
+    // ERR_SHORT counts the block at the next err_first, tag 112 of W + 2
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_held);
+    if (cycle >= input_cycle(base + 512 + 112) + 100) fail("bench: ERR_SHORT read after the next err_first");
+    if (short_held != short_before) fail($sformatf("ERR_SHORT went from %0d to %0d before the next err_first", short_before, short_held));
+    while (cycle < input_cycle(base + 512 + 112) + 160) wait_dsp(4);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_after);
+    if (short_after != short_before + 1) begin
+      fail($sformatf("ERR_SHORT went from %0d to %0d with one short block and the next err_first in", short_before, short_after));
+    end
+
+    // W + 2 updates with its own blocks
+    wait_window_ended(window + 2, 4000);
+    wait_updates(count + 2, 2000, $sformatf("update of window %0d", window + 2));
+    read_register(REG_UPDATE_CYCLES, value);
+    check_update_cycles(value, $sformatf("update of window %0d", window + 2));
+    $display("stopped error block: window %0d ends by cycle %0d, update %0d cycles later (UPDATE_CYCLES %0d); ERR_SHORT %0d, %0d, %0d",
+             window, latest_end, stopped_loop, stopped_register, short_before, short_held, short_after);
+    $display("FIGURE stopped_block_update_cycles %0d", int'(stopped_register));
+
+    end_plan();
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("end of the stopped error block test");
+  endtask
+
   // Register port edges
   task automatic test_register_port();
     logic [15:0] unmapped [8] = '{16'h000A, 16'h000F, 16'h001A, 16'h0020, 16'h03FF, 16'h0500, 16'h8000, 16'hFFFF};
@@ -2705,7 +2807,7 @@ module fdeq_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
     case (test)
-      "cfg_reset", "snapshot": watchdog_ns = 200000.0;
+      "cfg_reset", "snapshot", "error_late": watchdog_ns = 200000.0;
       "update_loop_search", "pending_first_random": watchdog_ns = 400000.0;
       "update_loop_burst", "pending_first": watchdog_ns = 600000.0;
       default: watchdog_ns = 100000.0;
@@ -2724,7 +2826,6 @@ module fdeq_tb;
       "dsp_reset": test_dsp_reset();
       "cfg_reset": test_cfg_reset();
       "snapshot": test_snapshot();
-      "error_late": test_error_late();
       "error_gap": test_error_gap();
       "taps": test_taps();
       "lane_gating": test_lane_gating();
@@ -2733,8 +2834,13 @@ module fdeq_tb;
       "update_loop_search": test_update_loop_search();
       "pending_first_random": test_pending_first_random();
 
-      // The sign-off tool takes twelve runs at most, so these two runs each go on with a second
-      // test after a reset of both domains
+      // The sign-off tool takes twelve runs at most, so these runs each go on with a second test
+      // after a reset of both domains
+      "error_late": begin
+        test_error_late();
+        restart_run();
+        test_stopped_error_block();
+      end
       "update_loop_burst": begin
         test_update_loop_burst();
         restart_run();
