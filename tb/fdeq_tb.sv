@@ -1799,11 +1799,11 @@ module fdeq_tb;
   endfunction
 
   // A send of a block at a cycle, if the port is free then and its age is legal
-  function automatic bit plan_at(int number, int at, int beats, bit blank, bit risk);
+  function automatic bit plan_at(int number, int at, int beats, bit blank, bit risk, bit full = 0);
     int age;
     age = at - input_cycle(number);
     if (at < plan_free || age < AGE_LOW || age > AGE_HIGH) return 0;
-    u_neighbor.plan_send(number, age, beats, blank, risk);
+    u_neighbor.plan_send(number, age, beats, blank, risk, full);
     plan_free = at + beats;
     return 1;
   endfunction
@@ -2674,6 +2674,54 @@ module fdeq_tb;
     check_counters("end of the stopped error block test");
   endtask
 
+  // Tags 224, 232 and 240 of window W on three blocks in a row hold the X/E buffers when tag 248
+  // comes on the next block with beats 0 and 1 only. Tag 0 of W + 1 follows 10 cycles after its
+  // input and finds the buffers full. Tag 248 is counted as ERR_SHORT alone, and tag 0 as ERR_FULL.
+  task automatic test_short_after_full();
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    logic [31:0] short_before;
+    logic [31:0] short_after;
+    int window;
+    int base;
+    int count;
+    start_adaptation(17);
+    window = block_sequence(last_start_id) / 256 + 2;
+    base = 256 * window;
+    answer_from = base - 256;
+    start_plan_timeline();
+    void'(plan_at(base + 224, input_cycle(base + 224) + 116, 4, 0, 0));
+    void'(plan_at(base + 232, input_cycle(base + 232) + 88, 4, 0, 0));
+    void'(plan_at(base + 240, input_cycle(base + 240) + 60, 4, 0, 0));
+    void'(plan_at(base + 248, input_cycle(base + 248) + 32, 2, 0, 0));
+    void'(plan_at(base + 256, input_cycle(base + 256) + 10, 4, 0, 0, 1));
+    for (int tag = 128; tag <= 248; tag += 8) void'(plan_at(base + 256 + tag, input_cycle(base + 256 + tag) + 40, 4, 0, 0));
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_before);
+    count = update_switches;
+
+    while (cycle < input_cycle(base + 256) + 80) wait_dsp(4);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_after);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_after);
+    $display("short block after full buffers: ERR_FULL from %0d to %0d, ERR_SHORT from %0d to %0d", full_before, full_after,
+             short_before, short_after);
+    if (full_after - full_before != 1) begin
+      fail($sformatf("ERR_FULL rose by %0d, expected 1 for tag 0 of window %0d alone (tag 248 of window %0d is short)",
+                     full_after - full_before, window + 1, window));
+    end
+    if (short_after - short_before != 1) fail($sformatf("ERR_SHORT rose by %0d, expected 1 for tag 248", short_after - short_before));
+    settle_full_block(window + 1, full_after == full_before);
+    $display("FIGURE short_after_full_err_full_rise %0d", full_after - full_before);
+
+    wait_window_ended(window + 1, 4000);
+    wait_updates(count + 2, 2000, $sformatf("updates of windows %0d and %0d", window, window + 1));
+    end_plan();
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("end of the short block after full buffers test");
+  endtask
+
   // Register port edges
   task automatic test_register_port();
     logic [15:0] unmapped [8] = '{16'h000A, 16'h000F, 16'h001A, 16'h0020, 16'h03FF, 16'h0500, 16'h8000, 16'hFFFF};
@@ -2807,7 +2855,7 @@ module fdeq_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
     case (test)
-      "cfg_reset", "snapshot", "error_late": watchdog_ns = 200000.0;
+      "cfg_reset", "snapshot", "error_late", "error_gap": watchdog_ns = 200000.0;
       "update_loop_search", "pending_first_random": watchdog_ns = 400000.0;
       "update_loop_burst", "pending_first": watchdog_ns = 600000.0;
       default: watchdog_ns = 100000.0;
@@ -2826,7 +2874,6 @@ module fdeq_tb;
       "dsp_reset": test_dsp_reset();
       "cfg_reset": test_cfg_reset();
       "snapshot": test_snapshot();
-      "error_gap": test_error_gap();
       "taps": test_taps();
       "lane_gating": test_lane_gating();
       "register_port": test_register_port();
@@ -2840,6 +2887,11 @@ module fdeq_tb;
         test_error_late();
         restart_run();
         test_stopped_error_block();
+      end
+      "error_gap": begin
+        test_error_gap();
+        restart_run();
+        test_short_after_full();
       end
       "update_loop_burst": begin
         test_update_loop_burst();

@@ -31,6 +31,7 @@ module fdeq_tb_neighbor (
   int plan_beats [$];
   bit plan_blank [$];
   bit plan_risk [$];
+  bit plan_full [$];
   bit early_error [int];
 
   // Sends as they went out, for timelines
@@ -351,7 +352,7 @@ module fdeq_tb_neighbor (
       delay = plan_delay.pop_front();
       slot = id % BLOCK_RING;
       if (block_output[slot] != 1 && delay <= EQ_LATENCY + 4 && !early_error.exists(id)) make_early_error(id);
-      inject_at(id, block_sequence(id) & 255, plan_beats.pop_front(), 0, block_start[slot] + delay,
+      inject_at(id, block_sequence(id) & 255, plan_beats.pop_front(), plan_full.pop_front(), block_start[slot] + delay,
                 plan_blank.pop_front(), plan_risk.pop_front());
     end
 
@@ -426,13 +427,15 @@ module fdeq_tb_neighbor (
     inject_risk.push_back(risk);
   endfunction
 
-  // A send of block number (of the epoch) the given cycles after its input block, in the order planned
-  function automatic void plan_send(int number, int delay, int beats, bit blank, bit risk);
+  // A send of block number (of the epoch) the given cycles after its input block, in the order planned.
+  // A send marked full may find the X/E buffers full, and its use is settled from ERR_FULL later.
+  function automatic void plan_send(int number, int delay, int beats, bit blank, bit risk, bit full = 0);
     plan_number.push_back(number);
     plan_delay.push_back(delay);
     plan_beats.push_back(beats);
     plan_blank.push_back(blank);
     plan_risk.push_back(risk);
+    plan_full.push_back(full);
   endfunction
 
   function automatic int sends_planned();
