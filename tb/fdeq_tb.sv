@@ -2674,6 +2674,66 @@ module fdeq_tb;
     check_counters("end of the stopped error block test");
   endtask
 
+  // Lanes 4 to 7 are off from window W - 1 on, and W is answered up to tag 208, so tag 208 waits for
+  // a second that never comes. Every lane is turned on again once tag 208's error block is in, and
+  // the value is applied before W + 1 begins. Tags 0, 8 and 16 of W + 1 come on three blocks in a
+  // row, then every tag from 104 on. W is skipped, and the update of W + 1 must be that of one set of
+  // blocks in every lane.
+  task automatic test_lanes_on_after_pending_first();
+    int window;
+    int base;
+    int next_start;
+    int apart_before;
+    string what;
+    start_adaptation(16);
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    window = block_sequence(last_start_id) / 256 + 3;
+    base = 256 * window;
+    what = $sformatf("lanes on after a pending first of window %0d", window);
+
+    lane_check = 8'h0F;
+    write_lane_enable(8'h0F);
+    wait_lanes_gated(1, "lanes 4 to 7 off");
+    if (block_sequence(last_start_id) >= base - 256) fail($sformatf("bench: lanes 4 to 7 went off after window %0d began", window - 1));
+
+    answer_from = base - 256;
+    start_plan_timeline();
+    risk_window = window + 1;
+    risk_until = -1;
+    risk_count = 0;
+    for (int tag = 0; tag <= 208; tag += 8) void'(plan_at(base + tag, input_cycle(base + tag) + 40, 4, 0, 0));
+    void'(plan_at(base + 256, input_cycle(base + 256) + 84, 4, 0, 1));
+    void'(plan_at(base + 264, input_cycle(base + 264) + 56, 4, 0, 1));
+    void'(plan_at(base + 272, input_cycle(base + 272) + 28, 4, 0, 1));
+    for (int tag = 104; tag <= 248; tag += 8) void'(plan_at(base + 256 + tag, input_cycle(base + 256 + tag) + 40, 4, 0, 0));
+
+    // Every lane on once tag 208's error block is in
+    wait_block(base + 222);
+    write_lane_enable(8'hFF);
+    next_start = input_cycle(base + 256);
+    $display("%s: LANE_CLOCK_ENABLE = 0xFF acknowledged at cycle %0d, window %0d begins at cycle %0d", what, u_host.ack_cycle,
+             window + 1, next_start);
+    if (u_host.ack_cycle >= next_start) begin
+      fail($sformatf("bench: LANE_CLOCK_ENABLE acknowledged at cycle %0d, after window %0d began", u_host.ack_cycle, window + 1));
+    end else begin
+      lane_state = LANES_ON;
+      window_maybe_gated[window_slot(window + 1)] = 0;
+    end
+    wait_lanes_gated(0, "every lane on again");
+    wait_block(base + 264);
+    lane_check = 8'hFF;
+
+    apart_before = trials_apart;
+    settle_later_update(what);
+    $display("FIGURE lanes_on_lanes_apart %0d", trials_apart - apart_before);
+
+    end_plan();
+    wait_quiet(6000);
+    check_counters("end of the lanes on after a pending first test");
+  endtask
+
   // Tags 224, 232 and 240 of window W on three blocks in a row hold the X/E buffers when tag 248
   // comes on the next block with beats 0 and 1 only. Tag 0 of W + 1 follows 10 cycles after its
   // input and finds the buffers full. Tag 248 is counted as ERR_SHORT alone, and tag 0 as ERR_FULL.
@@ -2855,7 +2915,7 @@ module fdeq_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
     case (test)
-      "cfg_reset", "snapshot", "error_late", "error_gap": watchdog_ns = 200000.0;
+      "cfg_reset", "snapshot", "error_late", "error_gap", "lane_gating": watchdog_ns = 200000.0;
       "update_loop_search", "pending_first_random": watchdog_ns = 400000.0;
       "update_loop_burst", "pending_first": watchdog_ns = 600000.0;
       default: watchdog_ns = 100000.0;
@@ -2875,7 +2935,6 @@ module fdeq_tb;
       "cfg_reset": test_cfg_reset();
       "snapshot": test_snapshot();
       "taps": test_taps();
-      "lane_gating": test_lane_gating();
       "register_port": test_register_port();
       "update_loop": test_update_loop();
       "update_loop_search": test_update_loop_search();
@@ -2892,6 +2951,11 @@ module fdeq_tb;
         test_error_gap();
         restart_run();
         test_short_after_full();
+      end
+      "lane_gating": begin
+        test_lane_gating();
+        restart_run();
+        test_lanes_on_after_pending_first();
       end
       "update_loop_burst": begin
         test_update_loop_burst();
