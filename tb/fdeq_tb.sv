@@ -2674,6 +2674,100 @@ module fdeq_tb;
     check_counters("end of the stopped error block test");
   endtask
 
+  // Blocks that can meet a read-out: it ends at most 371 cycles after the engine takes it (the
+  // specification's budget), and two jobs queued behind it may still fill the X/E buffers
+  localparam int READOUT_RISK = 371 + 64;
+
+  // Sampled blocks of a window from a tag on, each late cycles after its input. With burst, a block
+  // whose time has passed goes as soon as the port is free. Blocks sent before blank_before carry
+  // zero bins.
+  function automatic void plan_stream(int window, int first_tag, int late, bit burst, int blank_before);
+    for (int tag = first_tag; tag <= 248; tag += 8) begin
+      int number;
+      int at;
+      /*verilator unroll_disable*/
+      number = 256 * window + tag;
+      at = input_cycle(number) + late;
+      if (burst && at < plan_free) at = plan_free;
+      void'(plan_at(number, at, 4, at < blank_before, 0));
+    end
+  endfunction
+
+  // Window W answered in full at its latest, then W + 1 from a tag on and W + 2 at the earliest, so
+  // that W + 1 closes about 560 cycles after W and its read-out waits for the engine. Each of the
+  // three updates must be applied within the bound. The blocks of W + 1 and W + 2 that can meet the
+  // read-out of the window before carry zero bins; every other block must be used in every lane,
+  // which the equalized bins show.
+  task automatic test_close_windows();
+    int lates [8] = '{470, 440, 480, 470, 470, 460, 480, 450};
+    int next_lates [8] = '{10, 10, 10, 25, 10, 20, 40, 10};
+    int next_firsts [8] = '{120, 120, 120, 120, 64, 0, 200, 160};
+    bit bursts [8] = '{0, 0, 0, 0, 1, 1, 0, 0};
+    int window_ends [8];
+    int next_ends [8];
+    logic [31:0] value;
+    int first_window;
+    int window;
+    int count;
+    int worst;
+    int worst_trial;
+    int cycles [3];
+    start_adaptation(15);
+    first_window = block_sequence(last_start_id) / 256 + 2;
+    answer_from = 256 * (first_window - 1);
+    start_plan_timeline();
+
+    // Four windows a trial, the last one silent
+    for (int i = 0; i < 8; i++) begin
+      int base;
+      /*verilator unroll_disable*/
+      base = 256 * (first_window + 4 * i);
+      for (int tag = 0; tag <= 248; tag += 8) void'(plan_at(base + tag, input_cycle(base + tag) + lates[i], 4, 0, 0));
+      window_ends[i] = input_cycle(base + 248) + lates[i] + 3;
+      next_ends[i] = input_cycle(base + 504) + next_lates[i] + 3;
+      plan_stream(first_window + 4 * i + 1, next_firsts[i], next_lates[i], bursts[i], window_ends[i] + READOUT_RISK);
+      plan_stream(first_window + 4 * i + 2, 0, next_lates[i], 0,
+                  (next_ends[i] > window_ends[i] + UPDATE_BOUND ? next_ends[i] : window_ends[i] + UPDATE_BOUND) + READOUT_RISK);
+    end
+
+    worst = -1;
+    worst_trial = -1;
+    for (int i = 0; i < 8; i++) begin
+      string what;
+      /*verilator unroll_disable*/
+      window = first_window + 4 * i;
+      what = $sformatf("window %0d %0d cycles late, window %0d from tag %0d %0d cycles late", window, lates[i], window + 1,
+                       next_firsts[i], next_lates[i]);
+      if (bursts[i]) what = {what, " in a burst"};
+      wait_window_ended(window, 6000);
+      count = update_switches;
+      if (last_window_end != window_ends[i]) fail($sformatf("bench: window %0d ends at cycle %0d, not at %0d", window, last_window_end, window_ends[i]));
+      for (int k = 0; k < 3; k++) begin
+        /*verilator unroll_disable*/
+        wait_window_ended(window + k, 3000);
+        wait_updates(count + k + 1, 2000, $sformatf("%s: update of window %0d", what, window + k));
+        read_register(REG_UPDATE_CYCLES, value);
+        cycles[k] = int'(value);
+        check_update_cycles(value, $sformatf("%s: update of window %0d", what, window + k));
+        if (int'(value) > UPDATE_BOUND) fail($sformatf("%s: UPDATE_CYCLES is %0d for window %0d", what, value, window + k));
+        if (int'(value) > worst) begin
+          worst = int'(value);
+          worst_trial = i;
+        end
+      end
+      $display("%s: closes %0d cycles apart, UPDATE_CYCLES %0d, %0d and %0d", what, next_ends[i] - window_ends[i], cycles[0],
+               cycles[1], cycles[2]);
+    end
+    $display("windows closing close together: longest UPDATE_CYCLES %0d in trial %0d, bound %0d", worst, worst_trial, UPDATE_BOUND);
+    $display("FIGURE close_windows_update_cycles_max %0d", worst);
+
+    end_plan();
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("end of the close windows test");
+  endtask
+
   // Lanes 4 to 7 are off from window W - 1 on, and W is answered up to tag 208, so tag 208 waits for
   // a second that never comes. Every lane is turned on again once tag 208's error block is in, and
   // the value is applied before W + 1 begins. Tags 0, 8 and 16 of W + 1 come on three blocks in a
@@ -2916,6 +3010,7 @@ module fdeq_tb;
     test_name = test;
     case (test)
       "cfg_reset", "snapshot", "error_late", "error_gap", "lane_gating": watchdog_ns = 200000.0;
+      "update_loop": watchdog_ns = 300000.0;
       "update_loop_search", "pending_first_random": watchdog_ns = 400000.0;
       "update_loop_burst", "pending_first": watchdog_ns = 600000.0;
       default: watchdog_ns = 100000.0;
@@ -2936,7 +3031,6 @@ module fdeq_tb;
       "snapshot": test_snapshot();
       "taps": test_taps();
       "register_port": test_register_port();
-      "update_loop": test_update_loop();
       "update_loop_search": test_update_loop_search();
       "pending_first_random": test_pending_first_random();
 
@@ -2956,6 +3050,11 @@ module fdeq_tb;
         test_lane_gating();
         restart_run();
         test_lanes_on_after_pending_first();
+      end
+      "update_loop": begin
+        test_update_loop();
+        restart_run();
+        test_close_windows();
       end
       "update_loop_burst": begin
         test_update_loop_burst();
