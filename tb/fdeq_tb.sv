@@ -1799,11 +1799,11 @@ module fdeq_tb;
   endfunction
 
   // A send of a block at a cycle, if the port is free then and its age is legal
-  function automatic bit plan_at(int number, int at, int beats, bit blank, bit risk);
+  function automatic bit plan_at(int number, int at, int beats, bit blank, bit risk, bit full = 0);
     int age;
     age = at - input_cycle(number);
     if (at < plan_free || age < AGE_LOW || age > AGE_HIGH) return 0;
-    u_neighbor.plan_send(number, age, beats, blank, risk);
+    u_neighbor.plan_send(number, age, beats, blank, risk, full);
     plan_free = at + beats;
     return 1;
   endfunction
@@ -2572,6 +2572,310 @@ module fdeq_tb;
     check_counters("end of the random pending first test");
   endtask
 
+  // Reset, a start set loaded and adaptation on up to the first update
+  task automatic start_adaptation(input int variant);
+    arm_bins_t taps;
+    start_run();
+    error_delay = 64;
+    source_on = 1;
+    write_control(0, 1, 3);
+    start_taps(variant, taps);
+    load_start_set(taps);
+    command(LOAD_START, 0, "load");
+    wait_switches(command_switches + 1, 3000, "load");
+    write_control(1, 1, 3);
+    wait_updates(1, 5000, "first update");
+  endtask
+
+  // Window W answered at tags 0 to 240, 100 cycles late, and its tag 248 sends beats 0 and 1 only.
+  // W + 1 gets no error block and W + 2 is answered from tag 112 on. W must end once beat 3 of tag
+  // 248 can no longer arrive and update with tags 0 to 240 alone, and the short block is counted
+  // when the next err_first comes.
+  task automatic test_stopped_error_block();
+    logic [31:0] short_before;
+    logic [31:0] short_held;
+    logic [31:0] short_after;
+    logic [31:0] stopped_register;
+    logic [31:0] value;
+    int window;
+    int base;
+    int latest_end;
+    int count;
+    int stopped_loop;
+    start_adaptation(14);
+    window = block_sequence(last_start_id) / 256 + 2;
+    base = 256 * window;
+    answer_from = base - 256;
+    start_plan_timeline();
+    for (int tag = 0; tag <= 240; tag += 8) void'(plan_at(base + tag, input_cycle(base + tag) + 100, 4, 0, 0));
+    void'(plan_at(base + 248, input_cycle(base + 248) + 100, 2, 0, 0));
+    for (int tag = 112; tag <= 248; tag += 8) void'(plan_at(base + 512 + tag, input_cycle(base + 512 + tag) + 100, 4, 0, 0));
+
+    // Beat 3 of an error block comes at most 480 cycles after beat 3 of its input block
+    latest_end = input_cycle(base + 248) + 3 + AGE_HIGH + 1;
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_before);
+    wait_window_ended(window, 4000);
+    count = update_switches;
+    if (last_window_end != latest_end) fail($sformatf("bench: window %0d ends at cycle %0d, not at %0d", window, last_window_end, latest_end));
+
+    // The update of W is held to the bound from that end
+    if (change_count != 1 || change_kind[0] != CHANGE_UPDATE || change_mode[0] != MODE_MUST) begin
+      fail($sformatf("bench: no update of window %0d is due", window));
+    end
+    for (int i = 0; i < change_count; i++) begin
+      if (change_kind[i] == CHANGE_UPDATE && change_window_end[i] < 0) begin
+        change_window_end[i] = latest_end;
+        change_deadline[i] = latest_end + UPDATE_BOUND + 40;
+      end
+    end
+    while (update_switches == count && cycle <= latest_end + UPDATE_BOUND + 40) wait_dsp(4);
+    stopped_loop = -1;
+    stopped_register = '1;
+    if (update_switches == count) begin
+      fail($sformatf("window %0d: no update within %0d cycles of cycle %0d, after which its short tag 248 can no longer complete",
+                     window, UPDATE_BOUND, latest_end));
+    end else begin
+      stopped_loop = loop_cycles_last;
+      read_register(REG_UPDATE_CYCLES, stopped_register);
+      $display("window %0d: update applied %0d cycles after cycle %0d, UPDATE_CYCLES = %0d", window, stopped_loop,
+               latest_end, stopped_register);
+      if (int'(stopped_register) > UPDATE_BOUND) fail($sformatf("window %0d: UPDATE_CYCLES is %0d", window, stopped_register));
+
+      // The close may come before that cycle, never much after it
+      if (int'(stopped_register) < stopped_loop - 32) begin
+        fail($sformatf("window %0d: UPDATE_CYCLES is %0d, so the window closed %0d cycles after its tag 248 could no longer complete",
+                       window, stopped_register, stopped_loop - int'(stopped_register)));
+      end
+    end
+
+    // ERR_SHORT counts the block at the next err_first, tag 112 of W + 2
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_held);
+    if (cycle >= input_cycle(base + 512 + 112) + 100) fail("bench: ERR_SHORT read after the next err_first");
+    if (short_held != short_before) fail($sformatf("ERR_SHORT went from %0d to %0d before the next err_first", short_before, short_held));
+    while (cycle < input_cycle(base + 512 + 112) + 160) wait_dsp(4);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_after);
+    if (short_after != short_before + 1) begin
+      fail($sformatf("ERR_SHORT went from %0d to %0d with one short block and the next err_first in", short_before, short_after));
+    end
+
+    // W + 2 updates with its own blocks
+    wait_window_ended(window + 2, 4000);
+    wait_updates(count + 2, 2000, $sformatf("update of window %0d", window + 2));
+    read_register(REG_UPDATE_CYCLES, value);
+    check_update_cycles(value, $sformatf("update of window %0d", window + 2));
+    $display("stopped error block: window %0d ends by cycle %0d, update %0d cycles later (UPDATE_CYCLES %0d); ERR_SHORT %0d, %0d, %0d",
+             window, latest_end, stopped_loop, stopped_register, short_before, short_held, short_after);
+    $display("FIGURE stopped_block_update_cycles %0d", int'(stopped_register));
+
+    end_plan();
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("end of the stopped error block test");
+  endtask
+
+  // Blocks that can meet a read-out: it ends at most 371 cycles after the engine takes it (the
+  // specification's budget), and two jobs queued behind it may still fill the X/E buffers
+  localparam int READOUT_RISK = 371 + 64;
+
+  // Sampled blocks of a window from a tag on, each late cycles after its input. With burst, a block
+  // whose time has passed goes as soon as the port is free. Blocks sent before blank_before carry
+  // zero bins.
+  function automatic void plan_stream(int window, int first_tag, int late, bit burst, int blank_before);
+    for (int tag = first_tag; tag <= 248; tag += 8) begin
+      int number;
+      int at;
+      /*verilator unroll_disable*/
+      number = 256 * window + tag;
+      at = input_cycle(number) + late;
+      if (burst && at < plan_free) at = plan_free;
+      void'(plan_at(number, at, 4, at < blank_before, 0));
+    end
+  endfunction
+
+  // Window W answered in full at its latest, then W + 1 from a tag on and W + 2 at the earliest, so
+  // that W + 1 closes about 560 cycles after W and its read-out waits for the engine. Each of the
+  // three updates must be applied within the bound. The blocks of W + 1 and W + 2 that can meet the
+  // read-out of the window before carry zero bins; every other block must be used in every lane,
+  // which the equalized bins show.
+  task automatic test_close_windows();
+    int lates [8] = '{470, 440, 480, 470, 470, 460, 480, 450};
+    int next_lates [8] = '{10, 10, 10, 25, 10, 20, 40, 10};
+    int next_firsts [8] = '{120, 120, 120, 120, 64, 0, 200, 160};
+    bit bursts [8] = '{0, 0, 0, 0, 1, 1, 0, 0};
+    int window_ends [8];
+    int next_ends [8];
+    logic [31:0] value;
+    int first_window;
+    int window;
+    int count;
+    int worst;
+    int worst_trial;
+    int cycles [3];
+    start_adaptation(15);
+    first_window = block_sequence(last_start_id) / 256 + 2;
+    answer_from = 256 * (first_window - 1);
+    start_plan_timeline();
+
+    // Four windows a trial, the last one silent
+    for (int i = 0; i < 8; i++) begin
+      int base;
+      /*verilator unroll_disable*/
+      base = 256 * (first_window + 4 * i);
+      for (int tag = 0; tag <= 248; tag += 8) void'(plan_at(base + tag, input_cycle(base + tag) + lates[i], 4, 0, 0));
+      window_ends[i] = input_cycle(base + 248) + lates[i] + 3;
+      next_ends[i] = input_cycle(base + 504) + next_lates[i] + 3;
+      plan_stream(first_window + 4 * i + 1, next_firsts[i], next_lates[i], bursts[i], window_ends[i] + READOUT_RISK);
+      plan_stream(first_window + 4 * i + 2, 0, next_lates[i], 0,
+                  (next_ends[i] > window_ends[i] + UPDATE_BOUND ? next_ends[i] : window_ends[i] + UPDATE_BOUND) + READOUT_RISK);
+    end
+
+    worst = -1;
+    worst_trial = -1;
+    for (int i = 0; i < 8; i++) begin
+      string what;
+      /*verilator unroll_disable*/
+      window = first_window + 4 * i;
+      what = $sformatf("window %0d %0d cycles late, window %0d from tag %0d %0d cycles late", window, lates[i], window + 1,
+                       next_firsts[i], next_lates[i]);
+      if (bursts[i]) what = {what, " in a burst"};
+      wait_window_ended(window, 6000);
+      count = update_switches;
+      if (last_window_end != window_ends[i]) fail($sformatf("bench: window %0d ends at cycle %0d, not at %0d", window, last_window_end, window_ends[i]));
+      for (int k = 0; k < 3; k++) begin
+        /*verilator unroll_disable*/
+        wait_window_ended(window + k, 3000);
+        wait_updates(count + k + 1, 2000, $sformatf("%s: update of window %0d", what, window + k));
+        read_register(REG_UPDATE_CYCLES, value);
+        cycles[k] = int'(value);
+        check_update_cycles(value, $sformatf("%s: update of window %0d", what, window + k));
+        if (int'(value) > UPDATE_BOUND) fail($sformatf("%s: UPDATE_CYCLES is %0d for window %0d", what, value, window + k));
+        if (int'(value) > worst) begin
+          worst = int'(value);
+          worst_trial = i;
+        end
+      end
+      $display("%s: closes %0d cycles apart, UPDATE_CYCLES %0d, %0d and %0d", what, next_ends[i] - window_ends[i], cycles[0],
+               cycles[1], cycles[2]);
+    end
+    $display("windows closing close together: longest UPDATE_CYCLES %0d in trial %0d, bound %0d", worst, worst_trial, UPDATE_BOUND);
+    $display("FIGURE close_windows_update_cycles_max %0d", worst);
+
+    end_plan();
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("end of the close windows test");
+  endtask
+
+  // Lanes 4 to 7 are off from window W - 1 on, and W is answered up to tag 208, so tag 208 waits for
+  // a second that never comes. Every lane is turned on again once tag 208's error block is in, and
+  // the value is applied before W + 1 begins. Tags 0, 8 and 16 of W + 1 come on three blocks in a
+  // row, then every tag from 104 on. W is skipped, and the update of W + 1 must be that of one set of
+  // blocks in every lane.
+  task automatic test_lanes_on_after_pending_first();
+    int window;
+    int base;
+    int next_start;
+    int apart_before;
+    string what;
+    start_adaptation(16);
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    window = block_sequence(last_start_id) / 256 + 3;
+    base = 256 * window;
+    what = $sformatf("lanes on after a pending first of window %0d", window);
+
+    lane_check = 8'h0F;
+    write_lane_enable(8'h0F);
+    wait_lanes_gated(1, "lanes 4 to 7 off");
+    if (block_sequence(last_start_id) >= base - 256) fail($sformatf("bench: lanes 4 to 7 went off after window %0d began", window - 1));
+
+    answer_from = base - 256;
+    start_plan_timeline();
+    risk_window = window + 1;
+    risk_until = -1;
+    risk_count = 0;
+    for (int tag = 0; tag <= 208; tag += 8) void'(plan_at(base + tag, input_cycle(base + tag) + 40, 4, 0, 0));
+    void'(plan_at(base + 256, input_cycle(base + 256) + 84, 4, 0, 1));
+    void'(plan_at(base + 264, input_cycle(base + 264) + 56, 4, 0, 1));
+    void'(plan_at(base + 272, input_cycle(base + 272) + 28, 4, 0, 1));
+    for (int tag = 104; tag <= 248; tag += 8) void'(plan_at(base + 256 + tag, input_cycle(base + 256 + tag) + 40, 4, 0, 0));
+
+    // Every lane on once tag 208's error block is in
+    wait_block(base + 222);
+    write_lane_enable(8'hFF);
+    next_start = input_cycle(base + 256);
+    $display("%s: LANE_CLOCK_ENABLE = 0xFF acknowledged at cycle %0d, window %0d begins at cycle %0d", what, u_host.ack_cycle,
+             window + 1, next_start);
+    if (u_host.ack_cycle >= next_start) begin
+      fail($sformatf("bench: LANE_CLOCK_ENABLE acknowledged at cycle %0d, after window %0d began", u_host.ack_cycle, window + 1));
+    end else begin
+      lane_state = LANES_ON;
+      window_maybe_gated[window_slot(window + 1)] = 0;
+    end
+    wait_lanes_gated(0, "every lane on again");
+    wait_block(base + 264);
+    lane_check = 8'hFF;
+
+    apart_before = trials_apart;
+    settle_later_update(what);
+    $display("FIGURE lanes_on_lanes_apart %0d", trials_apart - apart_before);
+
+    end_plan();
+    wait_quiet(6000);
+    check_counters("end of the lanes on after a pending first test");
+  endtask
+
+  // Tags 224, 232 and 240 of window W on three blocks in a row hold the X/E buffers when tag 248
+  // comes on the next block with beats 0 and 1 only. Tag 0 of W + 1 follows 10 cycles after its
+  // input and finds the buffers full. Tag 248 is counted as ERR_SHORT alone, and tag 0 as ERR_FULL.
+  task automatic test_short_after_full();
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    logic [31:0] short_before;
+    logic [31:0] short_after;
+    int window;
+    int base;
+    int count;
+    start_adaptation(17);
+    window = block_sequence(last_start_id) / 256 + 2;
+    base = 256 * window;
+    answer_from = base - 256;
+    start_plan_timeline();
+    void'(plan_at(base + 224, input_cycle(base + 224) + 116, 4, 0, 0));
+    void'(plan_at(base + 232, input_cycle(base + 232) + 88, 4, 0, 0));
+    void'(plan_at(base + 240, input_cycle(base + 240) + 60, 4, 0, 0));
+    void'(plan_at(base + 248, input_cycle(base + 248) + 32, 2, 0, 0));
+    void'(plan_at(base + 256, input_cycle(base + 256) + 10, 4, 0, 0, 1));
+    for (int tag = 128; tag <= 248; tag += 8) void'(plan_at(base + 256 + tag, input_cycle(base + 256 + tag) + 40, 4, 0, 0));
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_before);
+    count = update_switches;
+
+    while (cycle < input_cycle(base + 256) + 80) wait_dsp(4);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_after);
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_SHORT), short_after);
+    $display("short block after full buffers: ERR_FULL from %0d to %0d, ERR_SHORT from %0d to %0d", full_before, full_after,
+             short_before, short_after);
+    if (full_after - full_before != 1) begin
+      fail($sformatf("ERR_FULL rose by %0d, expected 1 for tag 0 of window %0d alone (tag 248 of window %0d is short)",
+                     full_after - full_before, window + 1, window));
+    end
+    if (short_after - short_before != 1) fail($sformatf("ERR_SHORT rose by %0d, expected 1 for tag 248", short_after - short_before));
+    settle_full_block(window + 1, full_after == full_before);
+    $display("FIGURE short_after_full_err_full_rise %0d", full_after - full_before);
+
+    wait_window_ended(window + 1, 4000);
+    wait_updates(count + 2, 2000, $sformatf("updates of windows %0d and %0d", window, window + 1));
+    end_plan();
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    check_counters("end of the short block after full buffers test");
+  endtask
+
   // Register port edges
   task automatic test_register_port();
     logic [15:0] unmapped [8] = '{16'h000A, 16'h000F, 16'h001A, 16'h0020, 16'h03FF, 16'h0500, 16'h8000, 16'hFFFF};
@@ -2705,7 +3009,8 @@ module fdeq_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
     case (test)
-      "cfg_reset", "snapshot": watchdog_ns = 200000.0;
+      "cfg_reset", "snapshot", "error_late", "error_gap", "lane_gating": watchdog_ns = 200000.0;
+      "update_loop": watchdog_ns = 300000.0;
       "update_loop_search", "pending_first_random": watchdog_ns = 400000.0;
       "update_loop_burst", "pending_first": watchdog_ns = 600000.0;
       default: watchdog_ns = 100000.0;
@@ -2724,17 +3029,33 @@ module fdeq_tb;
       "dsp_reset": test_dsp_reset();
       "cfg_reset": test_cfg_reset();
       "snapshot": test_snapshot();
-      "error_late": test_error_late();
-      "error_gap": test_error_gap();
       "taps": test_taps();
-      "lane_gating": test_lane_gating();
       "register_port": test_register_port();
-      "update_loop": test_update_loop();
       "update_loop_search": test_update_loop_search();
       "pending_first_random": test_pending_first_random();
 
-      // The sign-off tool takes twelve runs at most, so these two runs each go on with a second
-      // test after a reset of both domains
+      // The sign-off tool takes twelve runs at most, so these runs each go on with a second test
+      // after a reset of both domains
+      "error_late": begin
+        test_error_late();
+        restart_run();
+        test_stopped_error_block();
+      end
+      "error_gap": begin
+        test_error_gap();
+        restart_run();
+        test_short_after_full();
+      end
+      "lane_gating": begin
+        test_lane_gating();
+        restart_run();
+        test_lanes_on_after_pending_first();
+      end
+      "update_loop": begin
+        test_update_loop();
+        restart_run();
+        test_close_windows();
+      end
       "update_loop_burst": begin
         test_update_loop_burst();
         restart_run();
