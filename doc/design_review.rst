@@ -385,7 +385,7 @@ way, with only the requirements and the plan. R1 to R9 are that read's findings.
    * - R2
      - The neighbor answers every tag at a steady 440 cycles. Every window closes late, so every
        read-out has priority, and about four blocks of each next window find the X/E buffers full.
-     - Accepted and stated in both documents: latencies of 401 to 480 cycles lose about four of 32
+     - Accepted and stated in both documents: latencies of 401 to 480 cycles lose four or five of 32
        blocks a window. A deeper X/E buffer (about nine entries, some 3,000 flops a lane) would
        avoid it.
      - Bench runs error_late and update_loop treat those blocks as at risk.

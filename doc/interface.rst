@@ -417,7 +417,8 @@ for the block to complete. To hold the bound when two windows end close together
 followed by an early one after a restart), the gradient of a window whose tag 248 is more than 100
 blocks old at its end, and of a window that ends while the update of the one before is still being
 computed, is read from the lanes with priority. Sampled error blocks of the next window that arrive
-during that read-out (about 240 to 280 cycles) can then be dropped as ERR_FULL. When adapt_enable is 0 or working_valid is 0 the gradient is
+during that read-out (about 240 to 280 cycles) can then be dropped as ERR_FULL. A neighbor that
+answers more than 400 cycles late therefore loses four or five sampled blocks of every window. When adapt_enable is 0 or working_valid is 0 the gradient is
 discarded. A CONTROL write after a window end may or may not reach that window's update, each field
 on its own.
 

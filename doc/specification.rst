@@ -125,7 +125,7 @@ with every lane clock on and a whole error block for every tag, in tag order, at
 late and no restart, every sampled block is used. After skipped tags, short blocks or a restart,
 sampled blocks can come closer together than the lanes take them, and those that find the X/E
 buffer full are dropped (ERR_FULL). A neighbor that answers more than 400 cycles late also loses
-about four blocks of every window, which arrive while the window before is read out with priority
+four or five blocks of every window, which arrive while the window before is read out with priority
 (see *Budgets*). Which blocks are dropped follows from the lane's rules below, but the interface
 leaves it open, and the testbench treats every block that may meet a full buffer as at risk. The window of an error block is that of its input block. The
 error unit finds it from the distance between the error tag and the current input tag, since the
