@@ -58,6 +58,24 @@ detailed_placement -max_displacement $legalize_displacement
 global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $reports/5_1_groute.congestion.rpt -verbose
 estimate_parasitics -global_routing
+report_stage 5_1_groute_second_route
+
+# Second repair on the route just made, inside the incremental router
+# The second route took some repaired nets on other tracks. On the layout of the error-path mends
+# it read -197 ps where the first repair had ended at +0.4 ps: a 137 um net from the input unit's
+# port_valid to the tap unit's set pointers, left without a buffer, reached 556 ps of slew. The
+# repair here changes few nets, so the incremental router keeps up, and it removes no buffer,
+# because the last repair's removals were judged on the old routes.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -skip_buffer_removal -verbose
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_passes 300 -verbose
+set_dont_use $hold_cells
+leave_notch
+detailed_placement -max_displacement $legalize_displacement
+global_route -end_incremental
+estimate_parasitics -global_routing
 elapsed "global route"
 
 check_supplies
