@@ -1290,10 +1290,14 @@ module fdeq_tb;
     logic [31:0] full_before;
     int id;
     int start;
+
+    // The errors run on until the window before has ended on its tag 248, 16 blocks late, and its
+    // read-out (at most 371 cycles, 93 blocks) is over, so that no read-out holds these blocks back
+    wait_window_position(112, 140);
+    if (!last_window_end_exact) fail("bench: the window before the lone second did not end on its tag 248");
     mute_from = cycle;
     mute_to = NEVER;
     read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
-    wait_window_position(100, 160);
     id = recent_block(0, 48);
 
     // One lone second ahead of them leaves no first block waiting
