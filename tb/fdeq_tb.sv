@@ -595,8 +595,8 @@ module fdeq_tb;
     wait_dsp(200);
     while (change_count > 0 && cycle - start < 2000) wait_dsp(16);
     if (change_count > 0 && change_mode[0] == MODE_MUST) fail("a tap change was still due at the end of the run");
-    $display("%0d error blocks sent, %0d used, %0d tap changes seen, %0d of them updates", u_neighbor.blocks_sent,
-             u_neighbor.blocks_used, switches, update_switches);
+    $display("%0d error blocks sent, %0d used, %0d of them with zero bins at a read-out with priority; %0d tap changes seen, %0d of them updates",
+             u_neighbor.blocks_sent, u_neighbor.blocks_used, u_neighbor.blocks_priority, switches, update_switches);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1098,6 +1098,9 @@ module fdeq_tb;
     load_start_set(taps);
     command(LOAD_START, 0, "load");
     wait_switches(command_switches + 1, 3000, "load");
+
+    // Every window ends with its tag 248 120 blocks old and is read out with priority, so the neighbor
+    // sends the blocks of the next window that may meet that read-out with zero error bins
     write_control(1, 1, 3);
     wait_updates(2, 7000, "updates with errors 480 cycles late");
 
@@ -1646,9 +1649,9 @@ module fdeq_tb;
 
     // A window answered in full 470 cycles late, then the next one only at the first block of each
     // pair, each as soon as the stream allows. While the neighbor catches up, a lone block comes
-    // every 32 cycles, and each takes the accumulator port for 32 cycles. The lanes may drop some
-    // of these as ERR_FULL while they space their jobs for the read-out, so all but the last,
-    // which comes after the read-out, carry zero error bins.
+    // every 32 cycles, and each takes the accumulator port for 32 cycles. The first window is read
+    // out with priority, and the lanes may drop some of these as ERR_FULL while it runs and while
+    // they catch up after it, so all but the last, which comes long after, carry zero error bins.
     window = block_sequence(last_start_id) / 256 + 2;
     answer_from = 256 * window;
     answer_spacing = 32;
@@ -1662,6 +1665,8 @@ module fdeq_tb;
     // A window answered 470 cycles late and the next from tag 128 on, 20 cycles late, so they end
     // 574 cycles apart. Just after tag 248 of the second window the input stops after beat 1 of
     // the next block for 450 cycles, which holds the first update past the second window's end.
+    // The first window is read out with priority, so the neighbor sends the blocks of the second
+    // that may meet that read-out with zero error bins.
     end_plan();
     window = block_sequence(last_start_id) / 256 + 2;
     answer_from = 256 * window;

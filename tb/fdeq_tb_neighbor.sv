@@ -63,6 +63,7 @@ module fdeq_tb_neighbor (
   // Counts for the report
   int blocks_sent = 0;
   int blocks_used = 0;
+  int blocks_priority = 0;
 
   initial begin
     trace = $test$plusargs("trace_errors");
@@ -227,7 +228,7 @@ module fdeq_tb_neighbor (
               && (pending_risk || (block_number / 256 == risk_window && t < risk_until));
 
     // A lane that is off may drop a sampled block as ERR_FULL, and so may one that spaces its jobs
-    // during a read-out
+    // during a read-out or holds them back during one with priority
     risk_log = log_count;
     if (use_sure && (lane_state != LANES_ON || blank_answer(block_sequence(pending_id)) || pending_blank || at_risk)) begin
       log_event(COUNT_FULL, t, t + 60, 0);
@@ -253,6 +254,12 @@ module fdeq_tb_neighbor (
     end
     window = block_number / 256;
     if (window > 0) end_windows_through(window - 1, t, 0);
+
+    // A block placed by a test with its error bins where the lanes may drop it leaves the update unknown
+    if (use_sure && !pending_blank && !blank_answer(block_number) && !at_risk && meets_priority_readout(window, t)) begin
+      fail($sformatf("bench: error block tag %0d at cycle %0d carries error bins and may meet the read-out of window %0d with priority",
+                     tag, t, window - 1));
+    end
     if (use_sure || use_maybe) begin
       int window_slot_index;
       window_slot_index = window_slot(window);
@@ -318,6 +325,7 @@ module fdeq_tb_neighbor (
     int id;
     int number;
     bit started;
+    bit blank;
 
     if (pending_id >= 0) begin
       classify();
@@ -381,7 +389,9 @@ module fdeq_tb_neighbor (
           id = queue_id.pop_front();
           void'(queue_target.pop_front());
           void'(queue_planned.pop_front());
-          start_block(id, block_tag[id % BLOCK_RING], 4, 0, 0, 0);
+          blank = priority_risk(id);
+          if (blank) blocks_priority++;
+          start_block(id, block_tag[id % BLOCK_RING], 4, 0, blank, 0);
           started = 1;
         end
       end
@@ -403,6 +413,14 @@ module fdeq_tb_neighbor (
       err_data <= {16{32'h3C5A_A5C3}};
     end
   end
+
+  // A sampled block of the stream that may meet a read-out with priority goes with zero error bins, so the
+  // update is known whichever blocks the lanes drop
+  function automatic bit priority_risk(int id);
+    int number;
+    number = block_sequence(id);
+    return number >= 0 && number % 8 == 0 && meets_priority_readout(number / 256, cycle);
+  endfunction
 
   // Drop every block still waiting; the next one sent is the newest, which skips tags
   function automatic void restart();

@@ -202,6 +202,25 @@ package fdeq_tb_state;
   int last_window_end = -1;
   bit last_window_end_exact = 0;
 
+  // Closes as the engine sees them: whether it reads the window out and transforms it
+  int window_close [4];
+  bit window_read [4];
+  bit window_transform [4];
+  bit window_priority_shown [4];
+
+  // Read-out with priority, from the specification's budgets. A window whose tag 248 is more than
+  // 100 blocks old at its end, or whose close waits for the engine, is read out with priority: the
+  // lanes start no job of the next window until the read-out ends. The read-out takes at most 275
+  // cycles from the engine taking it (371 without priority), the transforms and apply at most 393
+  // more, and the three blocks that the X/E buffers hold at its end leave within 72 cycles.
+  localparam int PRIORITY_AGE = 100;
+  localparam int READOUT_CYCLES = 371;
+  localparam int PRIORITY_READOUT_CYCLES = 275;
+  localparam int TRANSFORM_CYCLES = 393;
+  localparam int BACKLOG_CYCLES = 72;
+  // The close and the lanes' flag registers come a few cycles after the window end at the ports
+  localparam int CLOSE_DELAY = 8;
+
   // Counter events
   localparam int LOG_SIZE = 65536;
   int log_count = 0;
@@ -330,6 +349,10 @@ package fdeq_tb_state;
       window_gated[slot] = 0;
       window_maybe_gated[slot] = 0;
       window_ended[slot] = 0;
+      window_close[slot] = -1;
+      window_read[slot] = 0;
+      window_transform[slot] = 0;
+      window_priority_shown[slot] = 0;
       clear_arm_bins(window_acc[slot]);
     end
     return slot;
@@ -400,6 +423,8 @@ package fdeq_tb_state;
     windows_ended++;
     last_window_end = end_cycle;
     last_window_end_exact = exact;
+    window_close[slot] = end_cycle;
+    window_read[slot] = window_used[slot];
     if (!window_used[slot]) begin
       $display("window %0d ends at cycle %0d with no error block used", window, end_cycle);
       log_event(COUNT_SKIPPED, end_cycle, end_cycle + UPDATE_BOUND + 100, 1);
@@ -413,6 +438,7 @@ package fdeq_tb_state;
     if (mode == MODE_MUST) $display("window %0d ends at cycle %0d (exact %0b), update due", window, end_cycle, exact);
     if (mode == MODE_MAY) $display("window %0d ends at cycle %0d (exact %0b), update optional", window, end_cycle, exact);
     if (mode == MODE_MUST_NOT) $display("window %0d ends at cycle %0d (exact %0b), update not allowed", window, end_cycle, exact);
+    window_transform[slot] = mode != MODE_MUST_NOT;
     if (window_unsure[slot]) begin
       if (mode != MODE_MUST_NOT) fail($sformatf("bench: window %0d has an unknown gradient and may update", window));
       log_event(COUNT_SKIPPED, end_cycle, end_cycle + UPDATE_BOUND + 100, 1);
@@ -520,6 +546,73 @@ package fdeq_tb_state;
       end_window(next_window_to_end, end_cycle, exact && next_window_to_end == window);
       next_window_to_end++;
     end
+  endfunction
+
+  // Block number of the newest input beat 0 before cycle c
+  function automatic int input_number_before(int c);
+    int id;
+    id = last_start_id;
+    while (id >= 0 && block_start[id % BLOCK_RING] >= c) id--;
+    if (id < 0) return -1;
+    return block_sequence(id);
+  endfunction
+
+  // Latest cycles at which the engine takes a window that ends at the given cycle and is done with it,
+  // when it is done with the window before by free_before
+  function automatic void engine_run(input int close, input int free_before, input bit priority_sure, input bit transform,
+                                     output int take, output int free);
+    take = (close < free_before ? free_before : close) + CLOSE_DELAY;
+    free = take + (priority_sure ? PRIORITY_READOUT_CYCLES : READOUT_CYCLES) + (transform ? TRANSFORM_CYCLES : 0);
+  endfunction
+
+  // Last cycle at which a sampled block of the window can meet full X/E buffers because the window
+  // before is read out with priority; such a block is at risk if its beat 0 comes after that window's
+  // end and by this cycle. -1 when the read-out has no priority. The engine's runs of the three
+  // windows before are followed to find whether the close waited for the engine.
+  function automatic int priority_risk_end(int window);
+    int free;
+    int risk_end;
+    free = -1;
+    risk_end = -1;
+    for (int w = window - 3; w < window; w++) begin
+      int slot;
+      int tag_248;
+      int take;
+      bit late;
+      bit late_sure;
+      bit waited;
+      /*verilator unroll_disable*/
+      slot = w & 3;
+      if (w < 0 || window_key[slot] != epoch * 65536 + w || !window_ended[slot] || !window_read[slot]) continue;
+
+      // Age at the end against the input beats 0 of earlier cycles; one in the end cycle itself may count
+      tag_248 = 256 * w + 248;
+      late_sure = input_number_before(window_close[slot]) - tag_248 > PRIORITY_AGE;
+      late = input_number_before(window_close[slot] + 1) - tag_248 > PRIORITY_AGE;
+      waited = window_close[slot] < free;
+      engine_run(window_close[slot], free, late_sure, window_transform[slot], take, free);
+      if (w != window - 1 || !(late || waited)) continue;
+
+      risk_end = take + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES;
+      if (!window_priority_shown[slot]) begin
+        string cause;
+        window_priority_shown[slot] = 1;
+        cause = $sformatf("tag 248 %0d blocks old", input_number_before(window_close[slot] + 1) - tag_248);
+        if (waited) cause = {cause, ", engine may be busy"};
+        $display("window %0d ends at cycle %0d (%s): read-out with priority, blocks of window %0d at risk to cycle %0d", w,
+                 window_close[slot], cause, window, risk_end);
+      end
+    end
+    return risk_end;
+  endfunction
+
+  // A sampled block of the window whose beat 0 comes at cycle c may meet a read-out with priority
+  function automatic bit meets_priority_readout(int window, int c);
+    int slot;
+    if (window < 1) return 0;
+    slot = (window - 1) & 3;
+    if (window_key[slot] != epoch * 65536 + window - 1 || !window_ended[slot]) return 0;
+    return c > window_close[slot] && c <= priority_risk_end(window);
   endfunction
 
   // dsp reset takes hold: everything of the old epoch is abandoned
