@@ -2683,10 +2683,6 @@ module fdeq_tb;
     check_counters("end of the stopped error block test");
   endtask
 
-  // Blocks that can meet a read-out: it ends at most 371 cycles after the engine takes it (the
-  // specification's budget), and two jobs queued behind it may still fill the X/E buffers
-  localparam int READOUT_RISK = 371 + 64;
-
   // Sampled blocks of a window from a tag on, each late cycles after its input. With burst, a block
   // whose time has passed goes as soon as the port is free. Blocks sent before blank_before carry
   // zero bins.
@@ -2704,9 +2700,10 @@ module fdeq_tb;
 
   // Window W answered in full at its latest, then W + 1 from a tag on and W + 2 at the earliest, so
   // that W + 1 closes about 560 cycles after W and its read-out waits for the engine. Each of the
-  // three updates must be applied within the bound. The blocks of W + 1 and W + 2 that can meet the
-  // read-out of the window before carry zero bins; every other block must be used in every lane,
-  // which the equalized bins show.
+  // three updates must be applied within the bound. W is read out with priority because its tag 248
+  // is more than 100 blocks old, and W + 1 because it waits for the engine. The blocks of W + 1 and
+  // W + 2 that can meet the read-out of the window before carry zero bins; every other block must
+  // be used in every lane, which the equalized bins show.
   task automatic test_close_windows();
     int lates [8] = '{470, 440, 480, 470, 470, 460, 480, 450};
     int next_lates [8] = '{10, 10, 10, 25, 10, 20, 40, 10};
@@ -2721,6 +2718,8 @@ module fdeq_tb;
     int worst;
     int worst_trial;
     int cycles [3];
+    int take;
+    int free;
     start_adaptation(15);
     first_window = block_sequence(last_start_id) / 256 + 2;
     answer_from = 256 * (first_window - 1);
@@ -2734,9 +2733,12 @@ module fdeq_tb;
       for (int tag = 0; tag <= 248; tag += 8) void'(plan_at(base + tag, input_cycle(base + tag) + lates[i], 4, 0, 0));
       window_ends[i] = input_cycle(base + 248) + lates[i] + 3;
       next_ends[i] = input_cycle(base + 504) + next_lates[i] + 3;
-      plan_stream(first_window + 4 * i + 1, next_firsts[i], next_lates[i], bursts[i], window_ends[i] + READOUT_RISK);
-      plan_stream(first_window + 4 * i + 2, 0, next_lates[i], 0,
-                  (next_ends[i] > window_ends[i] + UPDATE_BOUND ? next_ends[i] : window_ends[i] + UPDATE_BOUND) + READOUT_RISK);
+      engine_run(window_ends[i], -1, 1, 1, take, free);
+      plan_stream(first_window + 4 * i + 1, next_firsts[i], next_lates[i], bursts[i],
+                  take + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES + 1);
+      if (next_ends[i] >= free) fail($sformatf("bench: window %0d ends after the engine is done with the window before", base / 256 + 1));
+      engine_run(next_ends[i], free, 0, 1, take, free);
+      plan_stream(first_window + 4 * i + 2, 0, next_lates[i], 0, take + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES + 1);
     end
 
     worst = -1;
