@@ -595,8 +595,8 @@ module fdeq_tb;
     wait_dsp(200);
     while (change_count > 0 && cycle - start < 2000) wait_dsp(16);
     if (change_count > 0 && change_mode[0] == MODE_MUST) fail("a tap change was still due at the end of the run");
-    $display("%0d error blocks sent, %0d used, %0d tap changes seen, %0d of them updates", u_neighbor.blocks_sent,
-             u_neighbor.blocks_used, switches, update_switches);
+    $display("%0d error blocks sent, %0d used, %0d of them with zero bins at a read-out with priority; %0d tap changes seen, %0d of them updates",
+             u_neighbor.blocks_sent, u_neighbor.blocks_used, u_neighbor.blocks_priority, switches, update_switches);
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1098,6 +1098,9 @@ module fdeq_tb;
     load_start_set(taps);
     command(LOAD_START, 0, "load");
     wait_switches(command_switches + 1, 3000, "load");
+
+    // Every window ends with its tag 248 120 blocks old and is read out with priority, so the neighbor
+    // sends the blocks of the next window that may meet that read-out with zero error bins
     write_control(1, 1, 3);
     wait_updates(2, 7000, "updates with errors 480 cycles late");
 
@@ -1290,10 +1293,14 @@ module fdeq_tb;
     logic [31:0] full_before;
     int id;
     int start;
+
+    // The errors run on until the window before has ended on its tag 248, 16 blocks late, and its
+    // read-out (at most 371 cycles, 93 blocks) is over, so that no read-out holds these blocks back
+    wait_window_position(112, 140);
+    if (!last_window_end_exact) fail("bench: the window before the lone second did not end on its tag 248");
     mute_from = cycle;
     mute_to = NEVER;
     read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
-    wait_window_position(100, 160);
     id = recent_block(0, 48);
 
     // One lone second ahead of them leaves no first block waiting
@@ -1642,9 +1649,9 @@ module fdeq_tb;
 
     // A window answered in full 470 cycles late, then the next one only at the first block of each
     // pair, each as soon as the stream allows. While the neighbor catches up, a lone block comes
-    // every 32 cycles, and each takes the accumulator port for 32 cycles. The lanes may drop some
-    // of these as ERR_FULL while they space their jobs for the read-out, so all but the last,
-    // which comes after the read-out, carry zero error bins.
+    // every 32 cycles, and each takes the accumulator port for 32 cycles. The first window is read
+    // out with priority, and the lanes may drop some of these as ERR_FULL while it runs and while
+    // they catch up after it, so all but the last, which comes long after, carry zero error bins.
     window = block_sequence(last_start_id) / 256 + 2;
     answer_from = 256 * window;
     answer_spacing = 32;
@@ -1658,6 +1665,8 @@ module fdeq_tb;
     // A window answered 470 cycles late and the next from tag 128 on, 20 cycles late, so they end
     // 574 cycles apart. Just after tag 248 of the second window the input stops after beat 1 of
     // the next block for 450 cycles, which holds the first update past the second window's end.
+    // The first window is read out with priority, so the neighbor sends the blocks of the second
+    // that may meet that read-out with zero error bins.
     end_plan();
     window = block_sequence(last_start_id) / 256 + 2;
     answer_from = 256 * window;
@@ -2674,10 +2683,6 @@ module fdeq_tb;
     check_counters("end of the stopped error block test");
   endtask
 
-  // Blocks that can meet a read-out: it ends at most 371 cycles after the engine takes it (the
-  // specification's budget), and two jobs queued behind it may still fill the X/E buffers
-  localparam int READOUT_RISK = 371 + 64;
-
   // Sampled blocks of a window from a tag on, each late cycles after its input. With burst, a block
   // whose time has passed goes as soon as the port is free. Blocks sent before blank_before carry
   // zero bins.
@@ -2695,9 +2700,10 @@ module fdeq_tb;
 
   // Window W answered in full at its latest, then W + 1 from a tag on and W + 2 at the earliest, so
   // that W + 1 closes about 560 cycles after W and its read-out waits for the engine. Each of the
-  // three updates must be applied within the bound. The blocks of W + 1 and W + 2 that can meet the
-  // read-out of the window before carry zero bins; every other block must be used in every lane,
-  // which the equalized bins show.
+  // three updates must be applied within the bound. W is read out with priority because its tag 248
+  // is more than 100 blocks old, and W + 1 because it waits for the engine. The blocks of W + 1 and
+  // W + 2 that can meet the read-out of the window before carry zero bins; every other block must
+  // be used in every lane, which the equalized bins show.
   task automatic test_close_windows();
     int lates [8] = '{470, 440, 480, 470, 470, 460, 480, 450};
     int next_lates [8] = '{10, 10, 10, 25, 10, 20, 40, 10};
@@ -2712,6 +2718,8 @@ module fdeq_tb;
     int worst;
     int worst_trial;
     int cycles [3];
+    int take;
+    int free;
     start_adaptation(15);
     first_window = block_sequence(last_start_id) / 256 + 2;
     answer_from = 256 * (first_window - 1);
@@ -2725,9 +2733,12 @@ module fdeq_tb;
       for (int tag = 0; tag <= 248; tag += 8) void'(plan_at(base + tag, input_cycle(base + tag) + lates[i], 4, 0, 0));
       window_ends[i] = input_cycle(base + 248) + lates[i] + 3;
       next_ends[i] = input_cycle(base + 504) + next_lates[i] + 3;
-      plan_stream(first_window + 4 * i + 1, next_firsts[i], next_lates[i], bursts[i], window_ends[i] + READOUT_RISK);
-      plan_stream(first_window + 4 * i + 2, 0, next_lates[i], 0,
-                  (next_ends[i] > window_ends[i] + UPDATE_BOUND ? next_ends[i] : window_ends[i] + UPDATE_BOUND) + READOUT_RISK);
+      engine_run(window_ends[i], -1, 1, 1, take, free);
+      plan_stream(first_window + 4 * i + 1, next_firsts[i], next_lates[i], bursts[i],
+                  take + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES + 1);
+      if (next_ends[i] >= free) fail($sformatf("bench: window %0d ends after the engine is done with the window before", base / 256 + 1));
+      engine_run(next_ends[i], free, 0, 1, take, free);
+      plan_stream(first_window + 4 * i + 2, 0, next_lates[i], 0, take + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES + 1);
     end
 
     worst = -1;
