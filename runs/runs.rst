@@ -433,3 +433,23 @@ the last column has the tool's lines and the diagnosis.
      - 8 (router, after 4 rounds)
      - 11,913
      - readout_share.rst
+   * - fdeq_lane
+     - 68ab621
+     - rebuilt from synthesis on the error-path mends (6 threads); ECO and views; sign-off run on the bench before 4521482 (physical checks pass)
+     - +16.0 (sign-off, SS)
+     - 0
+     - +9.1 (sign-off, FF)
+     - 0
+     - 0 (deck)
+     - 6,235
+     - error_path.rst
+   * - fdeq
+     - 68ab621
+     - floorplan to global route on the new lane views (8 threads); global route first read -172.4 ps after its repair, then, with a second repair on its second route (flow of 3eba9e0)
+     - -9.8 (global route, SS)
+     - -9.8
+     - +5.3
+     - 0
+     - 
+     - 
+     - error_path.rst

@@ -9,16 +9,19 @@ FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened lev
 
 ![Routed top, layout of c22b5c8 after its ECO (runs/port_faults.rst)](runs/fdeq_route.png)
 
-**State: the lane is signed off; the block is not.** The lane's correlator was mended so that
-every lane keeps the same blocks after a window that ends with a first block pending, and so that
-the update loop stays under 800 cycles after a window that ends on bursts of its own blocks
-(runs/readout_share.rst). The top's synthesis now maps with one SOP-balanced round, and its
-netlist passes the size check (53,150 cells of its own against 54,000). The lane was built again
-from synthesis on the mended RTL, and its whole `signoff run` is recorded in runs/signoff.csv.
-The top's layout on this RTL has been routed (global route -21.0 ps with no overflow, 8 router
-violations left for the ECO) and has not reached its ECO, views or sign-off, so the top's layout figures below are still those of the layout of c22b5c8,
-which fails sign-off on size and routing, with slack, electrical, clocks and ir open. Those items
-stay in signoff/pending with that layout's figures, except size, which the new netlist passes.
+**State: neither level is signed off on the present RTL.** The error path was mended so that a
+window held open by a block that stopped is closed at its age limit, two window ends about 560
+cycles apart both meet the 800-cycle loop (read-outs with priority), every lane is cleared when a
+lane clock is turned on, and a block that found the X/E buffers full and was then cut short counts
+only as short (runs/error_path.rst). The bench has a case for each, which fails on the RTL of
+1e44b8b, and all 12 runs pass. The lane was built again from synthesis on this RTL, and every
+physical check of its `signoff run` passes (setup +16.0 ps, hold +9.1 ps), but that run used the
+bench before its risk model followed the new rules, so its function checks and record failed and a
+whole run on the present bench has not been made. The top's netlist passes the size check (53,056
+cells of its own) and its new layout has reached global route (-9.8 ps, no overflow); its detailed
+route, ECO, views and sign-off have not been run to the end. The top's layout figures below are
+still those of the layout of c22b5c8, which fails sign-off on size and routing, with slack,
+electrical, clocks and ir open, and signoff/pending keeps that layout's figures.
 
 RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
 after the freeze with its reason. The history of the top's earlier builds is in runs/top_route.rst
@@ -30,30 +33,30 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 |---|---|---|---|
 | Throughput | 4,000 symbols per kcycle | 4,000 | bench workload |
 | Input to output latency | at most 10 cycles | 9 | bench workload |
-| Window end to new taps | at most 800 cycles | 689 in the workload; 711 after a window that ends on bursts of its own blocks, 741 at most over 60 seeded windows of that kind, 740 at most in the pending-first trials (RTL of 2162b1e); two closes about 553 cycles apart are not covered (open) | bench workload, update_loop_burst, pending_first |
-| Bench runs | all pass | 12 of 12 at the top, 12 of 12 at the lane (RTL of 2162b1e) | `signoff run --only lock,design,bench` |
+| Window end to new taps | at most 800 cycles | 689 in the workload; 711 after a window that ends on bursts of its own blocks, 731 at most over 60 seeded windows of that kind, 740 at most in the pending-first trials, 638 at most over eight pairs of windows that end 554 to 594 cycles apart, 615 after a block that stopped (RTL of 68ab621, bench of 4521482) | bench workload, update_loop_burst, pending_first, update_loop, error_late |
+| Bench runs | all pass | 12 of 12 at the top, 12 of 12 at the lane (RTL of 68ab621, bench of 4521482) | `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | 100% and 100%, both levels | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20, lane 29 of 30 and 15 of 20 with the lane's twelve runs (RTL of 2162b1e) | `signoff run --only mutants` (runs/port_faults.rst, runs/mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20, lane 28 of 30 and 15 of 20 (RTL of 68ab621, bench of 4521482) | `signoff run --only mutants` (runs/port_faults.rst, runs/mutants.rst) |
 | Four-state run | no control output unknown after reset | pass | `tests/fourstate/run.sh` |
-| Lane cells | 29,000 planned, 58,000 ceiling | 39,165 synthesized (RTL of 2162b1e) | `make fdeq_lane-synth` |
-| Top cells of its own | 18,000 planned, 54,000 allowed | 53,150, size check passes (synthesis of de63b97); 54,728 on the layout of c22b5c8 | `signoff run --only size`, runs/readout_share.rst |
+| Lane cells | 29,000 planned, 58,000 ceiling | 39,177 synthesized (RTL of 68ab621) | `make fdeq_lane-synth` |
+| Top cells of its own | 18,000 planned, 54,000 allowed | 53,056, size check passes (RTL of 68ab621); 54,728 on the layout of c22b5c8 | `signoff run --only size`, runs/error_path.rst |
 | Block cells | about 250,000 | 390,342 at the floorplan with the smaller engine (8 x 40,355 + 67,502, taps included; 418,634 with the first) | floorplan reports of the rebuilt top |
 | Lane utilization at start | 58% | 58.3% (RTL of c22b5c8) | `scripts/checks/utilization.tcl` |
 | Block utilization at start | 52% | 50.3% of the L core (layout of c22b5c8); 50.1% before the mends (open) | top floorplan report, runs/port_faults.rst |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
-| Lane, routed and signed off | SIGNOFF PASS | 26 checks pass on the layout of 2162b1e (setup +84.5 ps at SS, hold +8.9 ps at FF, both modes); its record check failed because runs/signoff.csv still held the last layout's figures, which are now rewritten from this run, and the whole run was not repeated after that. SIGNOFF PASS, 27 checks, on the layout of c22b5c8 (+30.9 ps, +10.5 ps) | `signoff run signoff/fdeq_lane.toml`, runs/readout_share.rst |
-| Lane static IR drop | 1% (the lane's share of 3%) | 0.59% (VDD), 0.55% (VSS) at 26.0 mW (layout of 2162b1e) | same run |
-| Lane DRC and routing | clean | routing and drc pass (36 of 117 windows, as the deck samples them) (layout of 2162b1e) | same run |
-| Lane hold buffers | under 10% of cell area | 1.41% (88.2 um2, 864 cells; layout of 2162b1e) | `scripts/checks/hold_buffers.tcl build/fdeq_lane/final.odb` |
-| Lane SLVT share | at most 25% | 0.05% (20 of 40,428 cells; layout of 2162b1e) | `scripts/checks/slvt_share.tcl` |
+| Lane, routed and signed off | SIGNOFF PASS | every physical check passes on the layout of 68ab621 (setup +16.0 ps at SS, hold +9.1 ps at FF, both modes, lvs, equiv); bench, coverage, mutants and gatesim failed there on the bench before 4521482, and record on the new figures; no whole run on the present bench (open). SIGNOFF PASS, 27 checks, on the layout of c22b5c8 (+30.9 ps, +10.5 ps) | `signoff run signoff/fdeq_lane.toml`, runs/error_path.rst |
+| Lane static IR drop | 1% (the lane's share of 3%) | 0.71% at 25.8 mW (layout of 68ab621) | same run |
+| Lane DRC and routing | clean | routing and drc pass (layout of 68ab621) | same run |
+| Lane hold buffers | under 10% of cell area | 1.52% (95.1 um2, 932 cells; layout of 68ab621) | `scripts/checks/hold_buffers.tcl build/fdeq_lane/final.odb` |
+| Lane SLVT share | at most 25% | 0.05% (22 of 40,702 cells; layout of 68ab621) | `scripts/checks/slvt_share.tcl` |
 | Lane tree, port to registers | 350 ps | 297.4 ps mean at SS, 289.7 to 305.9 (open; RTL of c22b5c8, not measured on the new lane) | `scripts/checks/clock_tree.tcl` |
 | Lane skew | 80 ps | 16.2 ps at SS (RTL of c22b5c8; the lane's clocks check passes on the new layout) | same run |
-| Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +23.2 ps, hold +9.3 ps; layout of c22b5c8) | `make fdeq-place`, runs/port_faults.rst |
-| Top global-route overflow | none | 30 after repair (layout of c22b5c8); the detailed route clears it (open) | `make fdeq-groute`, runs/port_faults.rst |
-| Top setup and hold at SS and FF, global route | met | setup -47.8 ps (TNS -2,529 ps) at input port registers behind hold cells, hold -45.8 ps, left to the ECO (layout of c22b5c8) (open) | `make fdeq-groute`, runs/port_faults.rst |
+| Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +10.3 ps; layout of 68ab621) | `make fdeq-place`, runs/error_path.rst |
+| Top global-route overflow | none | 0 (layout of 68ab621) | `make fdeq-groute`, runs/error_path.rst |
+| Top setup and hold at SS and FF, global route | met | setup -9.8 ps (TNS -9.8 ps), hold +5.3 ps (layout of 68ab621) (open) | `make fdeq-groute`, runs/error_path.rst |
 | Lane port arrival | 245 ps | 322.7 to 345.6 ps at SS (layout of c22b5c8) (open) | `scripts/checks/clock_tree.tcl`, runs/port_faults.rst |
-| Top setup at SS, clock stage | met | -21.3 ps (TNS -243.5 ps), hold +8.0 ps after 5,183 hold cells (layout of c22b5c8) (open) | `make fdeq-cts`, runs/port_faults.rst |
-| Lane scan shift simulation | every chain | pass, 2 chains, 5,501 flops (layout of 2162b1e) | `make scan-shift-fdeq_lane` |
+| Top setup at SS, clock stage | met | -25.4 ps (TNS -298.9 ps), hold -1.5 ps (layout of 68ab621) (open) | `make fdeq-cts`, runs/error_path.rst |
+| Lane scan shift simulation | every chain | pass, 2 chains, 5,505 flops (layout of 68ab621) | `make scan-shift-fdeq_lane` |
 | Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,653 flops (layout of c22b5c8) | `make scan-shift-fdeq`, runs/port_faults.rst |
 | Flat timing across both levels | met | setup -188.8 ps at SS (125 endpoints), the worst top to lane (21 endpoints, TNS -1,166.0 ps); functional hold -4.0 ps at FF (3 lane outputs); shift hold -39.6 ps at FF (119 endpoints) (layout of c22b5c8) (open) | `make check-flat-timing`, runs/port_faults.rst |
 | Block clock skew and insertion | 100 ps, 595 ps | 173.8 ps at SS, sink mean 624.0 ps; 104.4 ps at FF (layout of c22b5c8) (open) | `scripts/checks/clock_tree.tcl`, runs/port_faults.rst |
@@ -65,10 +68,11 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Top SLVT share | at most 25% | 10.81% (8,110 of 75,036 cells, layout of c22b5c8) | `scripts/checks/slvt_share.tcl`, runs/port_faults.rst |
 | Top, routed and signed off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on size and routing; slack, electrical, clocks and ir open (layout of c22b5c8) | `signoff run signoff/fdeq.toml`, runs/port_faults.rst |
 
-The lane's figures named "layout of 2162b1e" or "RTL of 2162b1e" come from its rebuild by `make
-fdeq_lane-final` on the RTL of 2162b1e and the flow of de63b97, with its whole sign-off run and own
-checks recorded in runs/readout_share.rst, as are the bench figures of that RTL and the top's
-synthesis of de63b97. The top's present layout figures, named "layout of c22b5c8", come from its rebuild on the RTL of c22b5c8:
+Figures named "layout of 68ab621" or "RTL of 68ab621" come from the rebuild of both levels on the
+RTL of 68ab621: the lane by `make fdeq_lane-final` (6 threads) on the flow of 68ab621, with its
+sign-off run and own checks, and the top by `make fdeq-groute` (8 threads) on the flow of 3eba9e0,
+recorded in runs/error_path.rst. Bench and mutant figures come from the bench of 4521482, in the
+run of `.ci/run` on that commit. Figures named "layout of 2162b1e" come from runs/readout_share.rst. The top's present layout figures, named "layout of c22b5c8", come from its rebuild on the RTL of c22b5c8:
 stages through detailed route and the ECO on the flow of 4f4f86f, the views by `make fdeq-final`
 on the flow of 1acd3b2 (the same view script), and the whole sign-off run and own checks on the
 commit that records them (runs/port_faults.rst). The lane's figures named "RTL of c22b5c8" come
@@ -90,22 +94,26 @@ check compares against, is written by a run with `--record`, or from a run's rep
 
 Figures are from the layout of c22b5c8 unless they say otherwise.
 
-- The top's layout on the RTL of 2162b1e and the synthesis of de63b97 is routed (8 router
-  violations, hold -62.1 ps in the route stage's report) but has not reached its ECO, views or
-  sign-off (runs/readout_share.rst). Until it has, the top's layout
-  figures and the size of the last layout (54,728 cells) are those of c22b5c8. The new netlist
-  passes the size check.
-- Two window closes can come about 553 cycles apart (one window answered at 480 cycles, the next
-  at the least latency after a restart), and the second window's update then waits for the first
-  one's transforms and lands after more than 800 cycles. A neighbor that stalls inside an error
-  block holds its window open until the next err_first. Both were found by reading the plan
-  (design review L4, L5) and have no bench run yet. The lane-gating cases of the same read (L6)
-  were not checked against the RTL.
+- The top's layout on the RTL of 68ab621 has reached global route (-9.8 ps, no overflow) and its
+  detailed route was started; its ECO, views and sign-off have not been run (runs/error_path.rst).
+  Until they have, the top's layout figures and the size of the last layout (54,728 cells) are
+  those of c22b5c8. The new netlist passes the size check.
+- The lane's whole `signoff run` on the present bench has not been made. The run on this layout
+  passed every physical check, and its function checks failed on the bench before 4521482.
+- A neighbor that answers more than 400 cycles late loses four or five sampled blocks of every
+  window (5 of 32 at 480 cycles), because those read-outs run with priority to keep the loop
+  within 800 cycles after a restart (design review R2, accepted). Which blocks meet full X/E
+  buffers is left open by the interface (R4). The lane-gating cases of L6 were not checked
+  against the RTL.
+- New mutant survivor in the lane: the operand stage's parity term of the share count's pipeline
+  test stuck at 1 (survivor 14), which only moves which blocks of the other window meet full X/E
+  buffers during a read-out, in every lane alike; the bench treats those blocks as at risk, so no
+  run at the ports tells. Lane 28 of 30 and 15 of 20.
 - The interface does not yet state when an X/E entry is freed, which arrivals release a pending
   first, that a repeated sampled tag is used again, or on which edges the 800-cycle figure starts
   and ends (the bench's figure at the ports is UPDATE_CYCLES + 1). The bench treats blocks whose
   drop depends on these as blocks that may be dropped.
-- New mutant survivor at the top: the lane read-out's `waiting` stuck at 0 in the logic of its
+- Mutant survivor at the top: the lane read-out's `waiting` stuck at 0 in the logic of its
   word counter. It was read as changing no output, since the counter is 0 whenever a stream
   starts, but no proof was run. The top catches 26 of 30, the least that the limit allows.
 - One M2 spacing violation beside a lane's obstruction, left by the ECO's last route, fails the
@@ -126,11 +134,14 @@ Figures are from the layout of c22b5c8 unless they say otherwise.
 - Static drop on VSS 2.62% against 2%, at the west lane SRAMs. The locked limits add the
   specification's 3 or 5 mW on top of each SRAM's Liberty power, about 8.84 mW an SRAM where the
   specification assumes 3 mW.
-- The lane's mutant survivors are unchanged in number (29 of 30, 14 of 20). The correlator's
+- The lane's control survivors are unchanged (15 of 20). The correlator's
   clear now has a bench case that catches the whole clear branch removed; the tool's survivor 104,
   which mutates the clear only in the logic of `run_job` and `run_word`, was read as changing no
   output and stays listed (runs/port_faults.rst). The update loop is bounded in the
-  specification's budget and measured on the bench's streams, not on every legal error stream.
+  specification's budget, which takes the transforms' 389 to 393 cycles as measured, and is
+  measured on the bench's streams, not on every legal error stream.
+- The kept RTL faults of tests/cases/*.patch (`make bad-inputs`, outside CI) were not run on the
+  present RTL, so whether each still applies is not known.
 - Block skew 173.8 ps against 100 ps and the clock plan (design review R15): the lane ports
   arrive at 323 to 346 ps, not 245 ps, because one lane layout serves both columns and a west
   lane's clock pin lies 125 um from the trunk; the lane's own tree measures 286 to 310 ps, not
