@@ -78,6 +78,13 @@ copy of the RTL whose lanes hold the other window's jobs 160 cycles past the rea
 and 96 outside those intervals, and error_late fails on it. All 12 runs pass in 25.8 s; the
 workload's loop stays at 689 cycles.
 
+Mutants on that bench (`.ci/run` of 4521482): top 26 of 30 and 20 of 20, lane 28 of 30 and 15 of
+20. The top's survivor 23, the read-out's ``waiting`` stuck at 0 in the logic of its word counter,
+is now proved to change nothing: ``tests/formal/run.sh`` shows by induction that the counter is 0
+whenever no stream runs. The lane's new survivor 14, the operand stage's parity term of the share
+count's pipeline test stuck at 1, only moves which blocks of the other window meet full buffers,
+in every lane alike, and the bench treats those blocks as at risk, so it stays listed.
+
 Lane
 ----
 

@@ -114,8 +114,9 @@ Figures are from the layout of c22b5c8 unless they say otherwise.
   and ends (the bench's figure at the ports is UPDATE_CYCLES + 1). The bench treats blocks whose
   drop depends on these as blocks that may be dropped.
 - Mutant survivor at the top: the lane read-out's `waiting` stuck at 0 in the logic of its
-  word counter. It was read as changing no output, since the counter is 0 whenever a stream
-  starts, but no proof was run. The top catches 26 of 30, the least that the limit allows.
+  word counter. It changes no output, because the counter is 0 whenever no stream runs, which
+  `tests/formal/run.sh` proves by induction on the read-out (and sees fail on a copy whose stream
+  ends a word early). The top catches 26 of 30, the least that the limit allows.
 - One M2 spacing violation beside a lane's obstruction, left by the ECO's last route, fails the
   routing check.
 - Setup at SS misses by 46.8 ps on 16 endpoints, the top's tap outputs into lane 3. Shift output
@@ -207,6 +208,7 @@ levels and the floorplan check, and ends with a line `N passed, N failed`.
 | Clock skew and insertion, flat | `make check-clock-tree` | tests/cases/checks_lane_slow_leaf.sdc (skew 180.3 ps) |
 | Flat timing | `make check-flat-timing` | tests/cases/checks_lane_hold_margin.sdc (hold -158.2 ps at SS), flat_dropped_exception.sdc (an exception that sta drops), flat_shift_enable_low.sdc (scan_enable held at 0 in shift mode) |
 | Kept RTL faults | `make bad-inputs` (tests/bad_inputs.sh, about 40 min) | a patch that plants nothing, a patch that does not apply, a missing patch file |
+| Read-out word counter 0 outside a stream (proof behind the top's mutant survivor 23) | `bash tests/formal/run.sh` | a copy of the read-out whose stream ends after 31 words |
 | Scan inputs of the lane and the top reach SI pins only (proof behind the functional false paths) | `make check-scan-in` | tests/cases/scan_in_isolation_bad.v (a scan input into a D pin) |
 
 Each returns non-zero on a miss and when it can't run (a missing file, tool or report section).
