@@ -138,3 +138,9 @@ net from the input unit's ``port_valid`` to the tap unit's set pointers on track
 of slew. A second repair on that route, inside the incremental router and without buffer removal
 (tried first on a copy of the database: +0.05 ps, hold +5.6 ps), is now part of the stage: -9.8 ps
 (TNS -9.8 ps), hold +5.3 ps, no overflow on the second route.
+
+The detailed route (12 threads) went from 23,174 to 3,445, 111 and 15 violations in four rounds
+and 55 min. Its own report reads setup +74.1 ps and hold -57.3 ps, which the ECO repairs, and the
+ECO has to clear the 15 router violations too. The ECO was started on this database; it, the
+views and the top's sign-off have not been run to the end, so the top's layout figures in the
+README are still those of the layout of c22b5c8.

@@ -453,3 +453,13 @@ the last column has the tool's lines and the diagnosis.
      - 
      - 
      - error_path.rst
+   * - fdeq
+     - 68ab621
+     - detailed route (12 threads, 55 min, flow of 3eba9e0); ECO started, not finished
+     - +74.1 (route stage's report)
+     - 0
+     - -57.3 (route stage's report, left to the ECO)
+     - 
+     - 15 (router, after 4 rounds)
+     - 
+     - error_path.rst

@@ -18,8 +18,9 @@ only as short (runs/error_path.rst). The bench has a case for each, which fails 
 physical check of its `signoff run` passes (setup +16.0 ps, hold +9.1 ps), but that run used the
 bench before its risk model followed the new rules, so its function checks and record failed and a
 whole run on the present bench has not been made. The top's netlist passes the size check (53,056
-cells of its own) and its new layout has reached global route (-9.8 ps, no overflow); its detailed
-route, ECO, views and sign-off have not been run to the end. The top's layout figures below are
+cells of its own) and its new layout is routed (global route -9.8 ps with no overflow; detailed
+route with 15 router violations, setup +74.1 ps and hold -57.3 ps in its report); its ECO, views
+and sign-off have not been run to the end. The top's layout figures below are
 still those of the layout of c22b5c8, which fails sign-off on size and routing, with slack,
 electrical, clocks and ir open, and signoff/pending keeps that layout's figures.
 
@@ -94,8 +95,8 @@ check compares against, is written by a run with `--record`, or from a run's rep
 
 Figures are from the layout of c22b5c8 unless they say otherwise.
 
-- The top's layout on the RTL of 68ab621 has reached global route (-9.8 ps, no overflow) and its
-  detailed route was started; its ECO, views and sign-off have not been run (runs/error_path.rst).
+- The top's layout on the RTL of 68ab621 is routed (15 router violations, hold -57.3 ps in the
+  route stage's report); its ECO, views and sign-off have not been run (runs/error_path.rst).
   Until they have, the top's layout figures and the size of the last layout (54,728 cells) are
   those of c22b5c8. The new netlist passes the size check.
 - The lane's whole `signoff run` on the present bench has not been made. The run on this layout
