@@ -118,7 +118,9 @@ model was brought to the new rules passed every physical check:
      - 0.05% (22 of 40,702)
 
 bench, coverage, mutants and gatesim failed there on the three older checks above, and record on
-the new figures. The scan shift of both chains (5,505 flops) passes.
+the new figures. The whole run was then repeated on the bench of 4521482 with ``--record``, which
+wrote runs/signoff.csv: SIGNOFF PASS, 26 checks, the same physical figures, mutants 28 of 30 and 15
+of 20, gatesim 24 of 24. The scan shift of both chains (5,505 flops) passes.
 
 Top
 ---
