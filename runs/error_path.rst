@@ -143,6 +143,8 @@ of slew. A second repair on that route, inside the incremental router and withou
 
 The detailed route (12 threads) went from 23,174 to 3,445, 111 and 15 violations in four rounds
 and 55 min. Its own report reads setup +74.1 ps and hold -57.3 ps, which the ECO repairs, and the
-ECO has to clear the 15 router violations too. The ECO was started on this database; it, the
-views and the top's sign-off have not been run to the end, so the top's layout figures in the
-README are still those of the layout of c22b5c8.
+ECO has to clear the 15 router violations too. The ECO's functional pass (569 hold buffers, 19
+hold cells taken out on paths that missed setup, the whole layout routed again from 24,190 to 9
+violations in 56 min) saved 5_2_eco_func with setup +51.3 ps in its report. Its shift pass was
+still routing at this record, and the views and the top's sign-off have not been run, so the top's
+layout figures in the README are still those of the layout of c22b5c8.
