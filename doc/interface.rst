@@ -183,8 +183,8 @@ as late. TAG_SKIPS compares each err_first tag with the previous one, dropped bl
 except the first after a reset.
 
 Every error block that is not dropped is used for the gradient of the window of its input block. A
-window stops taking blocks once its tag 248 has been forwarded, once a block of the next window
-has started, or once its tag 248 would be older than 121 blocks, whichever comes first. It counts
+window stops taking blocks once a whole block of its tag 248 has been forwarded (a tag 248 cut
+short does not end it), once a block of the next window has started, or once its tag 248 would be older than 121 blocks, whichever comes first. It counts
 as used if at least one block of it was accepted at beat 0 and received whole, even if the lanes
 then dropped it as ERR_FULL. A window does not close while a block forwarded into it is still
 arriving, unless its tag 248 grows older than 121 blocks. The window then
@@ -414,11 +414,13 @@ is the end of the last use of an error block of that window (the window's last s
 or the point where it can no longer arrive). The bound holds while input blocks keep arriving,
 because the apply waits for a block boundary; if the input stops inside a block, the apply waits
 for the block to complete. To hold the bound when two windows end close together (a late window
-followed by an early one after a restart), the gradient of a window whose tag 248 is more than 100
-blocks old at its end, and of a window that ends while the update of the one before is still being
-computed, is read from the lanes with priority. Sampled error blocks of the next window that arrive
-during that read-out (about 240 to 280 cycles) can then be dropped as ERR_FULL. A neighbor that
-answers more than 400 cycles late therefore loses four or five sampled blocks of every window. When adapt_enable is 0 or working_valid is 0 the gradient is
+followed by an early one after a restart), the gradient of a window that ends while the update of
+the one before is still being computed is read from the lanes with priority. So is the gradient of
+a window whose tag 248 is more than 100 blocks old at its end, from the point where an error block
+of the next window starts at most 92 blocks old, which only skipped tags can give. Sampled error
+blocks of the next window that arrive during such a read-out (about 240 to 280 cycles) can then be
+dropped as ERR_FULL. A neighbor that answers every tag in order at any latency up to 480 cycles
+loses no block this way. When adapt_enable is 0 or working_valid is 0 the gradient is
 discarded. A CONTROL write after a window end may or may not reach that window's update, each field
 on its own.
 

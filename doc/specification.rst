@@ -121,12 +121,11 @@ Which blocks enter the gradient
 
 The gradient of a window is the sum over the sampled error blocks that the error unit forwarded for
 that window and that the lane did not drop (interface page, *Error bins*). In normal operation,
-with every lane clock on and a whole error block for every tag, in tag order, at most 400 cycles
+with every lane clock on and a whole error block for every tag, in tag order, at most 480 cycles
 late and no restart, every sampled block is used. After skipped tags, short blocks or a restart,
-sampled blocks can come closer together than the lanes take them, and those that find the X/E
-buffer full are dropped (ERR_FULL). A neighbor that answers more than 400 cycles late also loses
-four or five blocks of every window, which arrive while the window before is read out with priority
-(see *Budgets*). Which blocks are dropped follows from the lane's rules below, but the interface
+sampled blocks can come closer together than the lanes take them, or arrive while the window before
+is read out with priority (see *Budgets*), and those that find the X/E buffer full are dropped
+(ERR_FULL). Which blocks are dropped follows from the lane's rules below, but the interface
 leaves it open, and the testbench treats every block that may meet a full buffer as at risk. The window of an error block is that of its input block. The
 error unit finds it from the distance between the error tag and the current input tag, since the
 error is at most 120 blocks old.
@@ -270,8 +269,12 @@ behind the multiplier.
 
 Blocks are paired by tag: tag[3] = 0 is the first of pair tag[7:4], tag[3] = 1 the second. A
 second whose first is pending in the buffer (same pair number and parity) starts the pair. A first
-waits for its second. The error unit also pulses ``err_in_flush`` when a forwarded block is cut short by an error block
-that is not forwarded, because the lane would otherwise keep the short block's entry. A pending
+waits for its second. The error unit also pulses ``err_in_flush`` when a forwarded block is cut
+short by an error block that is not forwarded, because the lane would otherwise keep the short
+block's entry, and when the second of the last forwarded first can no longer arrive: the first has
+become more than 128 blocks old, or a block that is not forwarded, or is cut short, carries a tag
+other than the seven that follow the first. The pulse waits while a forwarded block is arriving,
+and a forwarded block that completes first makes it unnecessary, so it is not sent. A pending
 first runs alone when ``err_in_flush`` pulses, when another first
 arrives, when a second of another pair arrives, or while ``ctl_readout_active`` is 1 and
 ``grad_rd_parity`` names its parity. The lane takes that flag and parity from its input registers,
@@ -388,7 +391,10 @@ last case the window closes even while a block forwarded into it is incomplete, 
 can no longer arrive either. The error unit then forwards no further beat of that block and pulses
 ``err_in_flush``, so the lanes discard it, and counts it as short at the next ``err_first``. No
 window is therefore still open when the next window of its parity starts. ``win_close_late`` is 1
-when tag 248 of the closing window is more than 100 blocks old at the close. The window
+when tag 248 of the closing window is more than 100 blocks old at the close. ``win_recent[p]`` is 1
+once an error block of the window of parity p has started at most 92 blocks old (any tag, dropped
+or not, outside the reset window), and is cleared when the input enters the next window of that
+parity. The window
 end for the update-loop budget is that cycle. The engine keeps the cycle count of each close with
 the window, and the tap unit takes it with the grant, so UPDATE_CYCLES times every update from its
 own window's close.
@@ -402,8 +408,9 @@ back-pressure), so it keeps a queue of two words, which that rule keeps from ove
 needs a read and a write per word, and a word leaves the queue two cycles after its read).
 
 Read-out priority. The engine raises ``ctl_readout_priority`` with ``ctl_readout_active`` when the
-window closed late (``win_close_late``) or when its close waited for the engine to finish the
-window before. The *Budgets* section derives the 100 blocks.
+close waited for the engine to finish the window before, and when the window closed late
+(``win_close_late``) and ``win_recent`` of the other parity is 1, from the cycle after it rises
+until the read-out ends. The *Budgets* section derives both ages.
 
 Update ownership. The engine decides at window close whether the window will update, and then
 raises ``upd_req`` as its read-out starts. The tap unit answers ``upd_grant`` once no command is
@@ -413,7 +420,10 @@ the read-out. The engine starts its transforms only after both the read-out and 
 gated, no command pending on the gates) so that the engine knows whether to transform a window at
 all. A tainted window is read out but not transformed, and a window that is read out but not
 transformed counts as skipped. The columns ask only the lanes whose clock is on, since a
-lane that is off cannot answer, and a turn-on clears every lane anyway.
+lane that is off cannot answer, and a turn-on clears every lane anyway. The engine takes both the
+lane set and its decision from the lane clock enables of the read-out's first cycle, because
+``upd_allowed`` follows a change one cycle later, and ``gate_change_ok`` is 0 in the close cycle as
+well as while the engine is busy.
 
 Snapshot reads. The snapshot RAMs are written on dsp_clk and read on cfg_clk, and a read of a word
 in the same instant as its write returns undefined data, which no timing check sees. A SNAPSHOT
@@ -589,16 +599,29 @@ then waits for W's transforms. Two rules keep both loops within the bound:
   cycles to start, 36 for one job of the other window that had already started, 4 x 42 for the
   four lanes and 31 for the last words, which is 239 cycles (275 when it waited less than 72
   cycles, as in the table without the waits of the share rule).
-* A window whose tag 248 is more than 100 blocks old at its close is read out with priority too.
+* A window whose tag 248 is more than 100 blocks old at its close is read out with priority from
+  the point where an error block of W+1 starts at most 92 blocks old. Without skipped tags the
+  neighbor's latency cannot fall, and a late window closes at most two blocks after its tag 248
+  started, so in normal operation every later block is at least 99 blocks old and no read-out of a
+  late window gets priority. Only a neighbor that sheds latency by skipping tags can end W+1 early.
 
 If W's tag 248 is at most 100 blocks old at its close, W closes at most about 405 cycles after that
 input block, so W+1 closes at least about 619 cycles after W. W's read-out and transforms take at
 most 371 + 393 = 764 cycles, W+1 waits at most 145 cycles, and its loop is at most 145 + 239 + 393 =
-777 cycles. If W's tag 248 is older, W's read-out takes at most 275 cycles and its engine run 668,
-so W+1 waits at most 138 cycles and its loop is at most 770. A priority read-out costs blocks of
-the other window. Blocks that arrive while it runs wait in the X/E buffer, and once that is full
-the rest are dropped as ERR_FULL, the same ones in every lane. This happens only when the
-neighbor answers more than 400 cycles late or after such a restart.
+777 cycles. If W's tag 248 is older and the first block of W+1 that reaches the lanes during W's
+read-out is a young one, W's read-out runs as a priority read-out and takes at most 275 cycles, its
+engine run 668, so W+1 waits at most 138 cycles and its loop is at most 770. That is the case of a
+restart from a late W to an early W+1. A priority read-out costs blocks of the other window. Blocks
+that arrive while it runs wait in the X/E buffer, and once that is full the rest are dropped as
+ERR_FULL, the same ones in every lane.
+
+One case is not bounded by these figures. If blocks of W+1 that are older than 92 blocks share the
+port with W's read-out first, or the young blocks come only after it, W's read-out can take up to
+371 cycles, and W+1's loop is bounded only by 371 + 393 - 530 + 239 + 393 = 866 cycles. Reaching
+more than 800 takes a neighbor that answers W more than 400 cycles late, keeps W+1's blocks old
+through W's read-out, and then skips tags so that W+1's tag 248 comes less than about 66 cycles
+after its input block, with the share rule's worst wait on every lane. No testbench stream does
+this.
 
 A neighbor that stops inside an error block does not hold its window open. The window closes when
 its tag 248 can no longer arrive, and the block is discarded (see *Internal interfaces*).

@@ -74,6 +74,7 @@ module fdeq
   logic         win_close_used;
   logic         win_close_tainted;
   logic         win_close_late;
+  logic [1:0]   win_recent;
   logic         count_unsampled;
   logic         count_late;
   logic         count_full;
@@ -231,6 +232,7 @@ module fdeq
     .win_close_used   (win_close_used),
     .win_close_tainted (win_close_tainted),
     .win_close_late   (win_close_late),
+    .win_recent       (win_recent),
     .count_unsampled  (count_unsampled),
     .count_late       (count_late),
     .count_full       (count_full),
@@ -261,6 +263,7 @@ module fdeq
     .win_close_used   (win_close_used),
     .win_close_tainted (win_close_tainted),
     .win_close_late   (win_close_late),
+    .win_recent       (win_recent),
     .cycle_count      (cycle_count),
     .grad_shift       (grad_shift),
     .lane_enable      (lane_enable),

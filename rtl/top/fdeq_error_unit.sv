@@ -29,6 +29,7 @@ module fdeq_error_unit
   output logic         win_close_used,
   output logic         win_close_tainted,
   output logic         win_close_late,
+  output logic [1:0]   win_recent,
   output logic         count_unsampled,
   output logic         count_late,
   output logic         count_full,
@@ -43,6 +44,9 @@ module fdeq_error_unit
   localparam logic [7:0] CLOSE_AGE = 8'(LATE_BLOCKS + 1);
   localparam logic [7:0] PARTNER_LATE_AGE = 8'(LATE_BLOCKS + SAMPLE_STRIDE);
   localparam logic [7:0] PRIORITY_AGE = 8'(PRIORITY_BLOCKS);
+  // The close of a late window comes up to two blocks after its tag 248 started, so an error block
+  // of the next window at this age means that the neighbor has shed latency by skipping tags
+  localparam logic [7:0] RECENT_AGE = 8'(PRIORITY_BLOCKS - SAMPLE_STRIDE);
 
   typedef enum logic [1:0] {
     KIND_FORWARD,
@@ -99,6 +103,9 @@ module fdeq_error_unit
   logic [1:0]                  seen_now;
   logic [1:0]                  tainted;
   logic [1:0]                  tainted_now;
+  logic [1:0]                  recent;
+  logic [1:0]                  recent_now;
+  logic                        start_recent;
   logic [7:0]                  last_sampled_age;
   logic                        previous_timeout;
   logic                        previous_trigger;
@@ -171,6 +178,7 @@ module fdeq_error_unit
   end
 
   assign start_accept = beat_zero & (start_kind == KIND_FORWARD);
+  assign start_recent = beat_zero & ~start_reset & (start_age <= RECENT_AGE);
 
   // Block in progress
   assign beat_more = port_valid & ~port_first & block_open;
@@ -226,6 +234,7 @@ module fdeq_error_unit
   assign last_done_now = last_done & ~fresh;
   assign seen_now = seen & ~fresh;
   assign tainted_now = tainted & ~fresh;
+  assign recent_now = recent & ~fresh;
 
   assign last_sampled_age = cur_tag - LAST_SAMPLED_TAG;
   // A tag 248 taken at the age limit still has its last beats to come, so the window waits one
@@ -254,6 +263,7 @@ module fdeq_error_unit
       used <= 2'b00;
       last_done <= 2'b00;
       seen <= 2'b00;
+      recent <= 2'b00;
     end else begin
       known_parity <= cur_parity;
       closed <= closed_now
@@ -262,6 +272,7 @@ module fdeq_error_unit
       used <= used_now | (forward_done ? (2'b01 << block_parity) : 2'b00);
       last_done <= last_done_now | ((forward_done & (block_tag == LAST_SAMPLED_TAG)) ? (2'b01 << block_parity) : 2'b00);
       seen <= seen_now | ((beat_zero & ~start_reset & ~start_late) ? (2'b01 << start_parity) : 2'b00);
+      recent <= recent_now | (start_recent ? (2'b01 << start_parity) : 2'b00);
     end
   end
 
@@ -296,6 +307,8 @@ module fdeq_error_unit
       win_close_late <= last_sampled_age > PRIORITY_AGE;
     end
   end
+
+  assign win_recent = recent;
 
   // Lone first block
   // The lanes pair blocks as they complete, so the partner is tracked from completed forwards. A

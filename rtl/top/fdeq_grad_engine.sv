@@ -16,6 +16,7 @@ module fdeq_grad_engine (
   input  logic         win_close_used,
   input  logic         win_close_tainted,
   input  logic         win_close_late,
+  input  logic [1:0]   win_recent,
   input  logic [31:0]  cycle_count,
   input  logic [4:0]   grad_shift,
   input  logic [7:0]   lane_enable,
@@ -75,6 +76,9 @@ module fdeq_grad_engine (
   logic        pending_late;
   logic        pending_waited;
   logic        exclusive;
+  logic        readout_late;
+  logic        busy_held;
+  logic        update_lanes;
   logic [31:0] pending_close_time;
   logic        take_close;
   logic        readout_start;
@@ -245,6 +249,10 @@ module fdeq_grad_engine (
   assign readout_start = take_close & pending_used;
   assign readout_done = (state == READOUT) & readout_settled & (&column_idle);
 
+  // The columns take the lane set at the read-out start, and the decision must come from the same
+  // value, since upd_allowed follows a lane clock change one cycle later
+  assign update_lanes = upd_allowed & (&lane_enable) & ~pending_tainted;
+
   // The port is asked for as the read-out starts, so that a command running at window close ends
   // during the read-out and does not delay the transforms. The decision to update is taken then.
   always_ff @(posedge clk) begin
@@ -270,9 +278,9 @@ module fdeq_grad_engine (
         IDLE: begin
           if (readout_start) begin
             state <= READOUT;
-            update_wanted <= upd_allowed & ~pending_tainted;
+            update_wanted <= update_lanes;
             update_granted <= 1'b0;
-            upd_req <= upd_allowed & ~pending_tainted;
+            upd_req <= update_lanes;
           end
         end
         READOUT: begin
@@ -300,16 +308,21 @@ module fdeq_grad_engine (
   end
 
   // A read-out takes every accumulator port cycle, and the lanes hold back the other window's
-  // jobs, when its window closed late or when it waited for the last window's transforms. Closes
-  // can then come about 550 cycles apart, and two read-outs that share the port would not both
-  // meet the update-loop bound.
+  // jobs, when its close waited for the last window's transforms, or when its window closed late
+  // and the next window has since had a young error block, which only skipped tags can give. Closes
+  // can then come about 550 cycles apart, and two read-outs that share the port would not both meet
+  // the update-loop bound. A neighbor that stays late loses no blocks this way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_parity <= 1'b0;
+      readout_late <= 1'b0;
       exclusive <= 1'b0;
     end else if (readout_start) begin
       rd_parity <= pending_parity;
-      exclusive <= pending_late | pending_waited;
+      readout_late <= pending_late;
+      exclusive <= pending_waited | (pending_late & win_recent[~pending_parity]);
+    end else if (state == READOUT && readout_late && win_recent[~rd_parity]) begin
+      exclusive <= 1'b1;
     end
   end
 
@@ -347,13 +360,17 @@ module fdeq_grad_engine (
 
   assign forward_start = forward_waiting & (forward_wait == 6'd0);
 
+  // A lane clock change must not land in the close cycle either, or the update decision and the
+  // lanes that the columns read would see different values
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine_busy <= 1'b0;
+      busy_held <= 1'b0;
     end else begin
-      engine_busy <= (state != IDLE) | close_pending | win_close;
+      busy_held <= (state != IDLE) | close_pending | win_close;
     end
   end
+
+  assign engine_busy = busy_held | win_close;
 
   // Lane columns
   // Icarus merges both sides of a genvar comparison on a port, so each column copies its index
