@@ -319,9 +319,11 @@ cycle by cycle. L3 to L7 are its findings.
      - The neighbor answers one window at 480 cycles and, after a restart, the next one at the least
        latency, so the two closes are about 553 cycles apart. The second window's read-out waits
        for the first one's transforms, and its update lands after more than 800 cycles (810 seen).
-     - A read-out runs with priority (no job of the other window starts) when its window closed
-       with tag 248 more than 100 blocks old or when its close waited for the engine. The
-       specification's budgets derive at most 777 and 770 cycles.
+     - A read-out runs with priority (no job of the other window starts) when its close waited for
+       the engine, and a window that closed with tag 248 more than 100 blocks old is read out with
+       priority from the point where an error block of the next window starts at most 92 blocks
+       old (L10). The specification's budgets derive at most 777 and 770 cycles and name the one
+       stream that they leave unbounded.
      - Bench run update_loop (two closes about 564 cycles apart, and variants).
      - fixed in the RTL of this layout
    * - L5
@@ -359,6 +361,22 @@ cycle by cycle. L3 to L7 are its findings.
      - The lanes report a dropped block at its last beat, so a block cut short counts as short only.
      - Bench run error_gap (the case above).
      - fixed in the RTL of this layout
+   * - L10
+     - The neighbor answers every tag in order at a steady 414 or 477 cycles. Every window then
+       closes late, so under the first rule of L4 every read-out had priority, and five sampled
+       blocks of each next window found the X/E buffers full (ERR_FULL 5 a window).
+     - Without skipped tags the latency cannot fall, so a late window's read-out takes priority only
+       once a block of the next window arrives at most 92 blocks old.
+     - Bench run error_late (steady 414 and 477 cycles).
+     - fixed in the RTL
+   * - L11
+     - LANE_CLOCK_ENABLE = 0x40 is applied in the cycle of ``win_close``. The engine decided to
+       update from ``upd_allowed``, which still followed the old enables, while the columns read
+       lane 6 alone, so the new taps took a gradient in which seven lanes' bins were 0.
+     - The engine takes the decision from the lane set of the read-out's first cycle, which the
+       columns read too, and no lane clock change is applied in the close cycle.
+     - Bench run lane_gating (the write swept over the window end one cycle apart).
+     - fixed in the RTL
 
 Error path and read-out priority
 --------------------------------
@@ -385,11 +403,10 @@ way, with only the requirements and the plan. R1 to R9 are that read's findings.
    * - R2
      - The neighbor answers every tag at a steady 440 cycles. Every window closes late, so every
        read-out has priority, and about four blocks of each next window find the X/E buffers full.
-     - Accepted and stated in both documents: latencies of 401 to 480 cycles lose four or five of 32
-       blocks a window. A deeper X/E buffer (about nine entries, some 3,000 flops a lane) would
-       avoid it.
-     - Bench runs error_late and update_loop treat those blocks as at risk.
-     - open, accepted
+     - A late window's read-out takes priority only once the next window has a block at most 92
+       blocks old, which only skipped tags give (L10).
+     - Bench run error_late (steady 414 and 477 cycles, ERR_FULL 0).
+     - fixed in the RTL
    * - R3
      - "Used window" had three definitions (any block forwarded, one completed, one used), which
        disagree for a window whose only block is cut short or dropped as full.

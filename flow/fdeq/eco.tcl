@@ -36,6 +36,11 @@ set eco_slew_margin 10
 # did not converge (runs/top_eco_route.rst)
 set eco_route_all 1
 
+# The functional pass ends at the global route, and the shift pass routes the whole layout once
+# for both. Its extraction has no wires on the nets that the first pass changed, so shift timing
+# sees those nets without wire load, which only makes its hold repair more cautious.
+set eco_route_modes {shift}
+
 # Hold cells on paths that miss setup by less than 40 ps are trimmed where hold at FF has room
 # (flow/lib/eco.tcl). The margin is wide because sign-off read in_data[399] 29.4 ps worse at SS
 # than this stage's own extraction did.

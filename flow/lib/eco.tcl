@@ -291,7 +291,8 @@ global_route -end_incremental -allow_congestion
 # began from the stopped round's partial wires: the first restart's first round already counted
 # 8,527 violations at 10% and ended with 19,484, where the stopped round had counted 7,197 at 90%,
 # and the pass ended with 8,570. The route stage has not met DRT-1231 on any top layout so far.
-if {[info exists eco_route_all] && $eco_route_all} {
+set eco_routes [expr {![info exists eco_route_modes] || $eco_mode in $eco_route_modes}]
+if {$eco_routes && [info exists eco_route_all] && $eco_route_all} {
   set all_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -300,35 +301,40 @@ if {[info exists eco_route_all] && $eco_route_all} {
   }
   puts "eco: wires of $all_nets more nets taken out, the whole layout is routed again"
 }
-set route_args [list -output_drc $reports/$eco_to.drc.rpt -verbose 1]
-if {[info exists route_iterations]} { lappend route_args -droute_end_iter $route_iterations }
+# A level can leave a pass's detailed route to the next pass (eco_route_modes), whose route
+# takes in this pass's changed nets along with its own
+if {$eco_routes} {
+  set route_args [list -output_drc $reports/$eco_to.drc.rpt -verbose 1]
+  if {[info exists route_iterations]} { lappend route_args -droute_end_iter $route_iterations }
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not
-# touch, beside a new cell (the top's first functional pass, at an SE pin in the engine). That net
-# loses its wires too, and the route starts again. The same pin twice, or another error, stops
-# the stage.
-set unreachable {}
-while {1} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} { error $message }
-  if {[dict exists $unreachable $pin_name] || [dict size $unreachable] >= 40} { error "eco: no access to $pin_name after retries" }
-  set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  if {$net eq "NULL" || [$net isSpecial]} { error "eco: $pin_name has no routable net" }
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  dict set unreachable $pin_name [$net getName]
-  puts "eco: no access point at $pin_name, net [$net getName] routed again"
+  # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not
+  # touch, beside a new cell (the top's first functional pass, at an SE pin in the engine). That net
+  # loses its wires too, and the route starts again. The same pin twice, or another error, stops
+  # the stage.
+  set unreachable {}
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} { error $message }
+    if {[dict exists $unreachable $pin_name] || [dict size $unreachable] >= 40} { error "eco: no access to $pin_name after retries" }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net isSpecial]} { error "eco: $pin_name has no routable net" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set unreachable $pin_name [$net getName]
+    puts "eco: no access point at $pin_name, net [$net getName] routed again"
+  }
+  elapsed "detailed route"
+  filler_placement $fill_cells
+} else {
+  puts "eco: detailed route left to the next pass"
 }
-elapsed "detailed route"
-
-filler_placement $fill_cells
 check_supplies
 estimate_parasitics -global_routing
 report_stage $eco_to
