@@ -455,3 +455,52 @@ way, with only the requirements and the plan. R1 to R9 are that read's findings.
      - Specification.
      - fixed in the specification
 
+Read-out priority of late windows
+---------------------------------
+
+The mends of L10 and L11 change the plan, so the changed rules were read again in the same way, with
+only the requirements and the plan. C1 to C5 are that read's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 24 24 16
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - C1
+     - The neighbor answers every tag in order at 412 cycles, and the input pauses for 40 cycles
+       between two blocks. The next window's blocks then start 92 blocks old by tag, so the late
+       window's read-out took priority, and two sampled blocks met full X/E buffers.
+     - A block makes ``win_recent`` only after its window had a skipped tag or a short block, the
+       only ways to shed latency. A pause delays the window ends as much as it ages the blocks.
+     - Bench run error_late (steady late neighbor with an input pause).
+     - fixed in the RTL
+   * - C2
+     - Could a close count as waiting while the last update waits for a block boundary, with the
+       input stopped inside a block? The documents did not say.
+     - The engine is idle once its transforms end; the apply is the tap unit's. The specification
+       says so.
+     - Specification.
+     - fixed in the specification
+   * - C3
+     - The specification gave two instants for the update decision (window close and the
+       read-out's first cycle).
+     - One instant, the read-out's first cycle, for every input of the decision.
+     - Specification.
+     - fixed in the specification
+   * - C4
+     - The specification's close list still ended a window at a forwarded tag 248, where the
+       interface asks for a whole one, and "forwarded" was not defined at the ports.
+     - Both documents say a whole tag 248, and the interface defines a forwarded block.
+     - Specification and interface.
+     - fixed in the specification
+   * - C5
+     - The flush rules did not say when each kind of flush reaches the lanes, so a flush could be
+       read as falling on a later block's beats.
+     - The specification gives the cycle of each kind; none falls on a forwarded beat 0.
+     - Specification.
+     - fixed in the specification
+

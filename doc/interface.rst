@@ -183,6 +183,8 @@ as late. TAG_SKIPS compares each err_first tag with the previous one, dropped bl
 except the first after a reset.
 
 Every error block that is not dropped is used for the gradient of the window of its input block. A
+block is forwarded when it is accepted at beat 0 (not unsampled, late or in the reset window),
+whether or not the lanes then drop it as ERR_FULL. A
 window stops taking blocks once a whole block of its tag 248 has been forwarded (a tag 248 cut
 short does not end it), once a block of the next window has started, or once its tag 248 would be older than 121 blocks, whichever comes first. It counts
 as used if at least one block of it was accepted at beat 0 and received whole, even if the lanes
@@ -417,7 +419,8 @@ for the block to complete. To hold the bound when two windows end close together
 followed by an early one after a restart), the gradient of a window that ends while the update of
 the one before is still being computed is read from the lanes with priority. So is the gradient of
 a window whose tag 248 is more than 100 blocks old at its end, from the point where an error block
-of the next window starts at most 92 blocks old, which only skipped tags can give. Sampled error
+of the next window starts at most 92 blocks old after that window had a skipped tag or a short
+block, which is how a neighbor sheds latency. Sampled error
 blocks of the next window that arrive during such a read-out (about 240 to 280 cycles) can then be
 dropped as ERR_FULL. A neighbor that answers every tag in order at any latency up to 480 cycles
 loses no block this way. When adapt_enable is 0 or working_valid is 0 the gradient is

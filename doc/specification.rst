@@ -273,8 +273,11 @@ waits for its second. The error unit also pulses ``err_in_flush`` when a forward
 short by an error block that is not forwarded, because the lane would otherwise keep the short
 block's entry, and when the second of the last forwarded first can no longer arrive: the first has
 become more than 128 blocks old, or a block that is not forwarded, or is cut short, carries a tag
-other than the seven that follow the first. The pulse waits while a forwarded block is arriving,
-and a forwarded block that completes first makes it unnecessary, so it is not sent. A pending
+other than the seven that follow the first. That pulse waits while a forwarded block is arriving,
+and a forwarded block that completes first makes it unnecessary, so it is not sent. The pulse for a
+block cut short comes with the beat 0 that cuts it, and the one for a window timeout (see *Internal
+interfaces*) in a cycle without a beat 0, so no flush reaches the lanes in the cycle of a forwarded
+block's beat 0. A pending
 first runs alone when ``err_in_flush`` pulses, when another first
 arrives, when a second of another pair arrives, or while ``ctl_readout_active`` is 1 and
 ``grad_rd_parity`` names its parity. The lane takes that flag and parity from its input registers,
@@ -384,7 +387,8 @@ Window close. The error unit raises ``win_close`` for one cycle with ``win_close
 dropped it as full) and
 ``win_close_tainted`` (1 if any input beat of the window left the distribution register while a
 lane clock was off, or if a lane clock was off while the window still took error blocks) once per window, when
-the window's last sampled block (tag 248) has been forwarded, or when an error block of a later
+a whole block of the window's tag 248 has been forwarded (a tag 248 cut short does not close it),
+or when an error block of a later
 window arrives, or when tag 248 can no longer arrive (its age exceeds 121 blocks, one block after
 the age limit for a block's beat 0, so that a tag 248 taken at that limit still completes). In the
 last case the window closes even while a block forwarded into it is incomplete, since its missing beats
@@ -393,8 +397,10 @@ can no longer arrive either. The error unit then forwards no further beat of tha
 window is therefore still open when the next window of its parity starts. ``win_close_late`` is 1
 when tag 248 of the closing window is more than 100 blocks old at the close. ``win_recent[p]`` is 1
 once an error block of the window of parity p has started at most 92 blocks old (any tag, dropped
-or not, outside the reset window), and is cleared when the input enters the next window of that
-parity. The window
+or not, outside the reset window) and that window has had a block that starts with a tag other
+than the last one plus 1, or that cuts a block short. Both flags of a parity are cleared when the
+input enters the next window of that parity. A pause of the input also makes later blocks younger,
+but it delays the window ends as much, so it alone gives no priority. The window
 end for the update-loop budget is that cycle. The engine keeps the cycle count of each close with
 the window, and the tap unit takes it with the grant, so UPDATE_CYCLES times every update from its
 own window's close.
@@ -408,12 +414,13 @@ back-pressure), so it keeps a queue of two words, which that rule keeps from ove
 needs a read and a write per word, and a word leaves the queue two cycles after its read).
 
 Read-out priority. The engine raises ``ctl_readout_priority`` with ``ctl_readout_active`` when the
-close waited for the engine to finish the window before, and when the window closed late
+close waited for the engine to finish the window before (its read-out or transforms; the apply at
+the next block boundary is the tap unit's and does not hold the engine), and when the window closed late
 (``win_close_late``) and ``win_recent`` of the other parity is 1, from the cycle after it rises
 until the read-out ends. The *Budgets* section derives both ages.
 
-Update ownership. The engine decides at window close whether the window will update, and then
-raises ``upd_req`` as its read-out starts. The tap unit answers ``upd_grant`` once no command is
+Update ownership. The engine decides in the first cycle of a window's read-out whether the window
+will update (adapt_enable, working_valid, tainted and the lane set), and raises ``upd_req`` then. The tap unit answers ``upd_grant`` once no command is
 running, and from then on starts no command until it has applied the update. A command that is
 running at window close (at most one copy and broadcast, 192 port cycles) therefore ends during
 the read-out. The engine starts its transforms only after both the read-out and the grant. The tap unit reports ``upd_allowed`` (adapt_enable, working_valid, no lane
@@ -600,10 +607,11 @@ then waits for W's transforms. Two rules keep both loops within the bound:
   four lanes and 31 for the last words, which is 239 cycles (275 when it waited less than 72
   cycles, as in the table without the waits of the share rule).
 * A window whose tag 248 is more than 100 blocks old at its close is read out with priority from
-  the point where an error block of W+1 starts at most 92 blocks old. Without skipped tags the
-  neighbor's latency cannot fall, and a late window closes at most two blocks after its tag 248
-  started, so in normal operation every later block is at least 99 blocks old and no read-out of a
-  late window gets priority. Only a neighbor that sheds latency by skipping tags can end W+1 early.
+  the point where an error block of W+1 starts at most 92 blocks old, once W+1 has had a skipped
+  tag or a short block (``win_recent``). Only those shed latency. A late window closes at most two
+  blocks after its tag 248 started, so without them every later block is at least 99 blocks old
+  while the input runs, and a pause of the input, which makes blocks younger, delays W+1's end as
+  much. In normal operation no read-out of a late window gets priority.
 
 If W's tag 248 is at most 100 blocks old at its close, W closes at most about 405 cycles after that
 input block, so W+1 closes at least about 619 cycles after W. W's read-out and transforms take at
@@ -619,7 +627,7 @@ One case is not bounded by these figures. If blocks of W+1 that are older than 9
 port with W's read-out first, or the young blocks come only after it, W's read-out can take up to
 371 cycles, and W+1's loop is bounded only by 371 + 393 - 530 + 239 + 393 = 866 cycles. Reaching
 more than 800 takes a neighbor that answers W more than 400 cycles late, keeps W+1's blocks old
-through W's read-out, and then skips tags so that W+1's tag 248 comes less than about 66 cycles
+through W's read-out, and then skips tags or sends short blocks so that W+1's tag 248 comes less than about 66 cycles
 after its input block, with the share rule's worst wait on every lane. No testbench stream does
 this.
 

@@ -45,7 +45,8 @@ module fdeq_error_unit
   localparam logic [7:0] PARTNER_LATE_AGE = 8'(LATE_BLOCKS + SAMPLE_STRIDE);
   localparam logic [7:0] PRIORITY_AGE = 8'(PRIORITY_BLOCKS);
   // The close of a late window comes up to two blocks after its tag 248 started, so an error block
-  // of the next window at this age means that the neighbor has shed latency by skipping tags
+  // of the next window this young, after a skip or a short block, means that the neighbor has shed
+  // latency. A pause of the input makes blocks younger too, but moves the window ends with it.
   localparam logic [7:0] RECENT_AGE = 8'(PRIORITY_BLOCKS - SAMPLE_STRIDE);
 
   typedef enum logic [1:0] {
@@ -105,6 +106,9 @@ module fdeq_error_unit
   logic [1:0]                  tainted_now;
   logic [1:0]                  recent;
   logic [1:0]                  recent_now;
+  logic [1:0]                  shed;
+  logic [1:0]                  shed_now;
+  logic                        start_shed;
   logic                        start_recent;
   logic [7:0]                  last_sampled_age;
   logic                        previous_timeout;
@@ -178,7 +182,8 @@ module fdeq_error_unit
   end
 
   assign start_accept = beat_zero & (start_kind == KIND_FORWARD);
-  assign start_recent = beat_zero & ~start_reset & (start_age <= RECENT_AGE);
+  assign start_shed = beat_zero & ~start_reset & (block_open | (last_tag_valid & (port_tag != last_tag + 8'd1)));
+  assign start_recent = beat_zero & ~start_reset & (start_age <= RECENT_AGE) & (start_shed | shed_now[start_parity]);
 
   // Block in progress
   assign beat_more = port_valid & ~port_first & block_open;
@@ -235,6 +240,7 @@ module fdeq_error_unit
   assign seen_now = seen & ~fresh;
   assign tainted_now = tainted & ~fresh;
   assign recent_now = recent & ~fresh;
+  assign shed_now = shed & ~fresh;
 
   assign last_sampled_age = cur_tag - LAST_SAMPLED_TAG;
   // A tag 248 taken at the age limit still has its last beats to come, so the window waits one
@@ -264,6 +270,7 @@ module fdeq_error_unit
       last_done <= 2'b00;
       seen <= 2'b00;
       recent <= 2'b00;
+      shed <= 2'b00;
     end else begin
       known_parity <= cur_parity;
       closed <= closed_now
@@ -273,6 +280,7 @@ module fdeq_error_unit
       last_done <= last_done_now | ((forward_done & (block_tag == LAST_SAMPLED_TAG)) ? (2'b01 << block_parity) : 2'b00);
       seen <= seen_now | ((beat_zero & ~start_reset & ~start_late) ? (2'b01 << start_parity) : 2'b00);
       recent <= recent_now | (start_recent ? (2'b01 << start_parity) : 2'b00);
+      shed <= shed_now | (start_shed ? (2'b01 << start_parity) : 2'b00);
     end
   end
 
