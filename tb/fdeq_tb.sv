@@ -1099,8 +1099,8 @@ module fdeq_tb;
     command(LOAD_START, 0, "load");
     wait_switches(command_switches + 1, 3000, "load");
 
-    // Every window ends with its tag 248 120 blocks old and is read out with priority, so the neighbor
-    // sends the blocks of the next window that may meet that read-out with zero error bins
+    // Every window ends with its tag 248 120 blocks old, but no block of the next window is young
+    // enough to give its read-out priority, so every block goes with its error bins
     write_control(1, 1, 3);
     wait_updates(2, 7000, "updates with errors 480 cycles late");
 
@@ -1853,6 +1853,12 @@ module fdeq_tb;
     for (int i = 0; i < count; i++) void'(plan_at(256 * window + tags[i], last_at - 4 * (count - 1 - i), 4, blank, 0));
   endfunction
 
+  // Engine of the search as the plan sees it. Every read-out is taken to last as one that gains
+  // priority after it starts, so the block with error comes after any read-out that may hold it back.
+  int search_free = -1;
+  bit search_previous_read = 0;
+  bit search_previous_248 = 1;
+
   // One search window: bursts of its blocks while the window before is read out, one block with
   // error after a quiet stretch, a few lone blocks, and the end on one or two bursts of its own
   // blocks, the last one on tag 248 unless that is skipped. Every block but one carries zero bins,
@@ -1861,17 +1867,30 @@ module fdeq_tb;
     int base;
     int last_tag;
     int last_send;
+    int lowest_send;
     int count;
     int early_count;
     int early_end;
     int tail_start;
     int head_end;
+    int first_send;
+    int close;
+    int take;
+    int risk_end;
     int at;
     int cursor;
     int number;
     base = 256 * window;
     last_tag = random_below(100) < 15 ? 240 : 248;
-    last_send = input_cycle(base + last_tag) + 40 + random_below(AGE_HIGH - 40 + 1);
+
+    // The window ends late enough to leave room for the block with error after the read-out before
+    close = search_previous_248 ? previous_end : previous_end + 31;
+    risk_end = -1;
+    if (search_previous_read) risk_end = (close > search_free ? close : search_free) + CLOSE_DELAY + READOUT_CYCLES + BACKLOG_CYCLES;
+    lowest_send = input_cycle(base + last_tag) + 40;
+    if (lowest_send < risk_end + 160) lowest_send = risk_end + 160;
+    if (lowest_send > input_cycle(base + last_tag) + AGE_HIGH) lowest_send = input_cycle(base + last_tag) + AGE_HIGH;
+    last_send = lowest_send + random_below(input_cycle(base + last_tag) + AGE_HIGH - lowest_send + 1);
     count = 2 + random_below(4);
     early_count = random_below(2) == 0 ? 0 : 2 + random_below(2);
     tail_start = last_send - 4 * (count - 1);
@@ -1883,6 +1902,7 @@ module fdeq_tb;
     if (head_end > tail_start - 260) head_end = tail_start - 260;
     at = previous_end + 1 + random_below(30);
     cursor = 0;
+    first_send = -1;
     while (at < head_end) begin
       int burst;
       /*verilator unroll_disable*/
@@ -1890,14 +1910,29 @@ module fdeq_tb;
       for (int i = 0; i < burst && at < head_end; i++) begin
         /*verilator unroll_disable*/
         number = pick_block(window, at, cursor);
-        if (number >= 0 && plan_at(number, at, 4, 1, 0)) cursor = number - base + 8;
+        if (number >= 0 && plan_at(number, at, 4, 1, 0)) begin
+          cursor = number - base + 8;
+          if (first_send < 0) first_send = at;
+        end
         at += 4;
       end
       at += random_below(61);
     end
 
+    // Read-out of the window before, which closes on its tag 248 or else on this window's first block
+    if (!search_previous_248 && first_send >= 0) close = first_send;
+    if (search_previous_read) begin
+      take = (close > search_free ? close : search_free) + CLOSE_DELAY;
+      search_free = take + READOUT_CYCLES + TRANSFORM_CYCLES;
+      risk_end = take + READOUT_CYCLES + BACKLOG_CYCLES;
+    end
+    search_previous_read = 1;
+    search_previous_248 = last_tag == 248;
+
     // The block that carries the update, once the lanes have emptied their X/E buffers
-    at = plan_free + 200 + random_below(40);
+    at = plan_free + 200;
+    if (at <= risk_end) at = risk_end + 1;
+    at += random_below(40);
     number = -1;
     while (number < 0 && at < tail_start - 8) begin
       /*verilator unroll_disable*/
@@ -1959,6 +1994,9 @@ module fdeq_tb;
     first_window = block_sequence(last_start_id) / 256 + 2;
     answer_from = 256 * (first_window - 1);
     start_plan_timeline();
+    search_free = -1;
+    search_previous_read = 0;
+    search_previous_248 = 1;
     window_end = input_cycle(256 * first_window);
     for (int w = 0; w < windows; w++) window_end = plan_search_window(first_window + w, window_end);
     wait_window_ended(first_window - 2, 3000);
@@ -2698,12 +2736,30 @@ module fdeq_tb;
     end
   endfunction
 
+  // Whether the first send that plan_stream would place is surely young enough to give the read-out
+  // of the window before priority from its start
+  function automatic bit stream_starts_young(int window, int first_tag, int late, bit burst);
+    for (int tag = first_tag; tag <= 248; tag += 8) begin
+      int number;
+      int at;
+      int age;
+      /*verilator unroll_disable*/
+      number = 256 * window + tag;
+      at = input_cycle(number) + late;
+      if (burst && at < plan_free) at = plan_free;
+      age = at - input_cycle(number);
+      if (at >= plan_free && age >= AGE_LOW && age <= AGE_HIGH) return (age - 1) / 4 < YOUNG_AGE;
+    end
+    return 0;
+  endfunction
+
   // Window W answered in full at its latest, then W + 1 from a tag on and W + 2 at the earliest, so
   // that W + 1 closes about 560 cycles after W and its read-out waits for the engine. Each of the
   // three updates must be applied within the bound. W is read out with priority because its tag 248
-  // is more than 100 blocks old, and W + 1 because it waits for the engine. The blocks of W + 1 and
-  // W + 2 that can meet the read-out of the window before carry zero bins; every other block must
-  // be used in every lane, which the equalized bins show.
+  // is more than 100 blocks old and W + 1 starts young, from its first block or, in a burst, a few
+  // blocks later. W + 1 is read out with priority because it waits for the engine. The blocks of
+  // W + 1 and W + 2 that can meet the read-out of the window before carry zero bins; every other
+  // block must be used in every lane, which the equalized bins show.
   task automatic test_close_windows();
     int lates [8] = '{470, 440, 480, 470, 470, 460, 480, 450};
     int next_lates [8] = '{10, 10, 10, 25, 10, 20, 40, 10};
@@ -2720,6 +2776,7 @@ module fdeq_tb;
     int cycles [3];
     int take;
     int free;
+    bit young;
     start_adaptation(15);
     first_window = block_sequence(last_start_id) / 256 + 2;
     answer_from = 256 * (first_window - 1);
@@ -2733,9 +2790,10 @@ module fdeq_tb;
       for (int tag = 0; tag <= 248; tag += 8) void'(plan_at(base + tag, input_cycle(base + tag) + lates[i], 4, 0, 0));
       window_ends[i] = input_cycle(base + 248) + lates[i] + 3;
       next_ends[i] = input_cycle(base + 504) + next_lates[i] + 3;
-      engine_run(window_ends[i], -1, 1, 1, take, free);
+      young = stream_starts_young(first_window + 4 * i + 1, next_firsts[i], next_lates[i], bursts[i]);
+      engine_run(window_ends[i], -1, young, 1, take, free);
       plan_stream(first_window + 4 * i + 1, next_firsts[i], next_lates[i], bursts[i],
-                  take + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES + 1);
+                  take + (young ? PRIORITY_READOUT_CYCLES : READOUT_CYCLES) + BACKLOG_CYCLES + 1);
       if (next_ends[i] >= free) fail($sformatf("bench: window %0d ends after the engine is done with the window before", base / 256 + 1));
       engine_run(next_ends[i], free, 0, 1, take, free);
       plan_stream(first_window + 4 * i + 2, 0, next_lates[i], 0, take + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES + 1);

@@ -254,9 +254,10 @@ module fdeq_tb_neighbor (
     end
     window = block_number / 256;
     if (window > 0) end_windows_through(window - 1, t, 0);
+    note_error_age(window, t, age_before);
 
     // A block placed by a test with its error bins where the lanes may drop it leaves the update unknown
-    if (use_sure && !pending_blank && !blank_answer(block_number) && !at_risk && meets_priority_readout(window, t)) begin
+    if (use_sure && !pending_blank && !blank_answer(block_number) && !at_risk && meets_priority_readout(window, t, age_before)) begin
       fail($sformatf("bench: error block tag %0d at cycle %0d carries error bins and may meet the read-out of window %0d with priority",
                      tag, t, window - 1));
     end
@@ -419,7 +420,7 @@ module fdeq_tb_neighbor (
   function automatic bit priority_risk(int id);
     int number;
     number = block_sequence(id);
-    return number >= 0 && number % 8 == 0 && meets_priority_readout(number / 256, cycle);
+    return number >= 0 && number % 8 == 0 && meets_priority_readout(number / 256, cycle, input_number_before(cycle) - number);
   endfunction
 
   // Drop every block still waiting; the next one sent is the newest, which skips tags

@@ -208,12 +208,21 @@ package fdeq_tb_state;
   bit window_transform [4];
   bit window_priority_shown [4];
 
-  // Read-out with priority, from the specification's budgets. A window whose tag 248 is more than
-  // 100 blocks old at its end, or whose close waits for the engine, is read out with priority: the
-  // lanes start no job of the next window until the read-out ends. The read-out takes at most 275
-  // cycles from the engine taking it (371 without priority), the transforms and apply at most 393
-  // more, and the three blocks that the X/E buffers hold at its end leave within 72 cycles.
+  // Error blocks of each window young enough to set win_recent: the first that may be, and whether
+  // the window's first block surely was
+  int window_first_error [4];
+  bit window_first_young [4];
+  int window_young_from [4];
+
+  // Read-out with priority, from the specification's budgets. A read-out whose close waits for the
+  // engine runs with priority, and so does that of a window whose tag 248 is more than 100 blocks
+  // old at its end, from the point where an error block of the next window starts at most 92 blocks
+  // old. The lanes then start no job of the next window until the read-out ends. The read-out takes
+  // at most 275 cycles from the engine taking it when it has priority from the start (371
+  // otherwise), the transforms and apply at most 393 more, and the three blocks that the X/E buffers
+  // hold at its end leave within 72 cycles.
   localparam int PRIORITY_AGE = 100;
+  localparam int YOUNG_AGE = 92;
   localparam int READOUT_CYCLES = 371;
   localparam int PRIORITY_READOUT_CYCLES = 275;
   localparam int TRANSFORM_CYCLES = 393;
@@ -353,6 +362,9 @@ package fdeq_tb_state;
       window_read[slot] = 0;
       window_transform[slot] = 0;
       window_priority_shown[slot] = 0;
+      window_first_error[slot] = -1;
+      window_first_young[slot] = 0;
+      window_young_from[slot] = -1;
       clear_arm_bins(window_acc[slot]);
     end
     return slot;
@@ -565,22 +577,42 @@ package fdeq_tb_state;
     free = take + (priority_sure ? PRIORITY_READOUT_CYCLES : READOUT_CYCLES) + (transform ? TRANSFORM_CYCLES : 0);
   endfunction
 
-  // Last cycle at which a sampled block of the window can meet full X/E buffers because the window
-  // before is read out with priority; such a block is at risk if its beat 0 comes after that window's
-  // end and by this cycle. -1 when the read-out has no priority. The engine's runs of the three
-  // windows before are followed to find whether the close waited for the engine.
-  function automatic int priority_risk_end(int window);
+  // An error block of the window starts at cycle c, age blocks old. The documents give the age rule
+  // for ERR_LATE alone, so a block is young for sure one block inside the limit and may be young one
+  // block outside it.
+  function automatic void note_error_age(int window, int c, int age);
+    int slot;
+    slot = window_slot(window);
+    if (window_first_error[slot] < 0) begin
+      window_first_error[slot] = c;
+      window_first_young[slot] = age < YOUNG_AGE;
+    end
+    if (window_young_from[slot] < 0 && age <= YOUNG_AGE + 1) window_young_from[slot] = c;
+  endfunction
+
+  // Cycles from and to which a sampled block of the window can meet full X/E buffers because the
+  // window before is read out with priority; from > to when it cannot. The block asking starts at
+  // cycle c, age blocks old, and counts among the young blocks itself, because the neighbor asks
+  // before the block is classified. The engine's runs of the three windows before are followed to
+  // find whether the close waited for the engine.
+  function automatic void priority_risk_span(input int window, input int c, input int age, output int risk_from,
+                                             output int risk_to);
     int free;
-    int risk_end;
     free = -1;
-    risk_end = -1;
+    risk_from = 0;
+    risk_to = -1;
     for (int w = window - 3; w < window; w++) begin
       int slot;
+      int next_slot;
       int tag_248;
       int take;
+      int readout_end;
+      int young_from;
+      bit first_young;
       bit late;
       bit late_sure;
       bit waited;
+      bit whole;
       /*verilator unroll_disable*/
       slot = w & 3;
       if (w < 0 || window_key[slot] != epoch * 65536 + w || !window_ended[slot] || !window_read[slot]) continue;
@@ -590,29 +622,56 @@ package fdeq_tb_state;
       late_sure = input_number_before(window_close[slot]) - tag_248 > PRIORITY_AGE;
       late = input_number_before(window_close[slot] + 1) - tag_248 > PRIORITY_AGE;
       waited = window_close[slot] < free;
-      engine_run(window_close[slot], free, late_sure, window_transform[slot], take, free);
-      if (w != window - 1 || !(late || waited)) continue;
 
-      risk_end = take + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES;
-      if (!window_priority_shown[slot]) begin
+      // Young blocks of the window after
+      next_slot = (w + 1) & 3;
+      young_from = -1;
+      first_young = 0;
+      if (window_key[next_slot] == epoch * 65536 + w + 1 && window_first_error[next_slot] >= 0) begin
+        young_from = window_young_from[next_slot];
+        first_young = window_first_young[next_slot];
+      end else if (w + 1 == window) begin
+        first_young = age < YOUNG_AGE;
+      end
+      if (w + 1 == window && age <= YOUNG_AGE + 1 && (young_from < 0 || c < young_from)) young_from = c;
+
+      // A late read-out has priority throughout when the first block of the window after is young
+      whole = late_sure && first_young;
+      engine_run(window_close[slot], free, whole, window_transform[slot], take, free);
+      if (w != window - 1) continue;
+
+      if (waited) begin
+        risk_from = window_close[slot] + 1;
+        risk_to = take + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES;
+      end
+      readout_end = take + (whole ? PRIORITY_READOUT_CYCLES : READOUT_CYCLES);
+      if (late && young_from >= 0 && young_from <= readout_end) begin
+        if (!waited) risk_from = young_from > window_close[slot] ? young_from : window_close[slot] + 1;
+        if (readout_end + BACKLOG_CYCLES > risk_to) risk_to = readout_end + BACKLOG_CYCLES;
+      end
+      if (risk_from <= risk_to && !window_priority_shown[slot]) begin
         string cause;
         window_priority_shown[slot] = 1;
         cause = $sformatf("tag 248 %0d blocks old", input_number_before(window_close[slot] + 1) - tag_248);
+        if (late && young_from >= 0) cause = {cause, $sformatf(", young block of window %0d at cycle %0d", window, young_from)};
         if (waited) cause = {cause, ", engine may be busy"};
-        $display("window %0d ends at cycle %0d (%s): read-out with priority, blocks of window %0d at risk to cycle %0d", w,
-                 window_close[slot], cause, window, risk_end);
+        $display("window %0d ends at cycle %0d (%s): read-out with priority, blocks of window %0d at risk from cycle %0d to %0d",
+                 w, window_close[slot], cause, window, risk_from, risk_to);
       end
     end
-    return risk_end;
   endfunction
 
-  // A sampled block of the window whose beat 0 comes at cycle c may meet a read-out with priority
-  function automatic bit meets_priority_readout(int window, int c);
+  // A sampled block of the window, age blocks old, whose beat 0 comes at cycle c may meet a read-out
+  // with priority
+  function automatic bit meets_priority_readout(int window, int c, int age);
     int slot;
+    int risk_from;
+    int risk_to;
     if (window < 1) return 0;
     slot = (window - 1) & 3;
     if (window_key[slot] != epoch * 65536 + window - 1 || !window_ended[slot]) return 0;
-    return c > window_close[slot] && c <= priority_risk_end(window);
+    priority_risk_span(window, c, age, risk_from, risk_to);
+    return c > window_close[slot] && c >= risk_from && c <= risk_to;
   endfunction
 
   // dsp reset takes hold: everything of the old epoch is abandoned
