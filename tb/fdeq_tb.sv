@@ -1084,6 +1084,62 @@ module fdeq_tb;
     return id;
   endfunction
 
+  // Every tag answered late cycles after its input, in order and without a restart. Each window
+  // ends with its tag 248 more than 100 blocks old, yet no block of the next window is young enough
+  // to give the read-out priority, so no block may meet full X/E buffers and every update comes from
+  // all 32 sampled blocks of its window. ERR_FULL is read once the blocks that a read-out with
+  // priority would have held back are in.
+  int steady_full_rise = 0;
+  int steady_windows = 0;
+
+  task automatic steady_late_windows(input int late, input int windows);
+    logic [31:0] full_before;
+    logic [31:0] full_now;
+    int first;
+    int blank_before;
+    int issue;
+    int slot;
+    int close;
+    string what;
+    error_delay = late;
+    first = next_window_to_end;
+    blank_before = u_neighbor.blocks_priority;
+    issue = cycle;
+    read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
+    $display("every tag %0d cycles late from window %0d on", late, first);
+    check_counter(COUNT_FULL, full_before, issue, u_host.ack_cycle);
+    for (int w = first; w < first + windows; w++) begin
+      /*verilator unroll_disable*/
+      what = $sformatf("every tag %0d cycles late, window %0d", late, w);
+      wait_window_ended(w, 3000);
+      slot = window_slot(w);
+      close = last_window_end;
+      if (!last_window_end_exact) fail($sformatf("bench: %s did not end on its tag 248", what));
+      if (window_sure_blocks[slot] != 32) fail($sformatf("bench: %s has %0d sampled blocks in use", what, window_sure_blocks[slot]));
+
+      while (cycle < close + CLOSE_DELAY + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES) wait_dsp(4);
+      read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_now);
+      $display("%s: ERR_FULL %0d after its read-out", what, full_now);
+      if (full_now != full_before) begin
+        fail($sformatf("%s: ERR_FULL rose from %0d to %0d during the read-out, so blocks of window %0d met full X/E buffers",
+                       what, full_before, full_now, w + 1));
+      end
+      steady_full_rise += int'(full_now - full_before);
+      full_before = full_now;
+
+      // Its update at the ports, against the reference's from all of its blocks, unless a CONTROL
+      // write came near its end
+      if (close - state_change_cycle >= 200) begin
+        while (update_end_last != close && cycle < close + UPDATE_BOUND + 100) wait_dsp(4);
+        if (update_end_last != close) fail($sformatf("%s: no update of the window seen by cycle %0d", what, cycle));
+      end
+      steady_windows++;
+    end
+    if (u_neighbor.blocks_priority != blank_before) begin
+      fail($sformatf("bench: %0d blocks of a steady late neighbor went with zero bins", u_neighbor.blocks_priority - blank_before));
+    end
+  endtask
+
   // Errors at the latest arrival, a restart that skips tags, a long stall, bad tags and short blocks
   task automatic test_error_late();
     arm_bins_t taps;
@@ -1091,7 +1147,7 @@ module fdeq_tb;
     int id;
     int tag;
     start_run();
-    error_delay = 480;
+    error_delay = 414;
     source_on = 1;
     write_control(0, 1, 3);
     start_taps(4, taps);
@@ -1099,10 +1155,14 @@ module fdeq_tb;
     command(LOAD_START, 0, "load");
     wait_switches(command_switches + 1, 3000, "load");
 
-    // Every window ends with its tag 248 120 blocks old, but no block of the next window is young
-    // enough to give its read-out priority, so every block goes with its error bins
+    // A steady late neighbor loses no block, then errors at the latest arrival
     write_control(1, 1, 3);
-    wait_updates(2, 7000, "updates with errors 480 cycles late");
+    steady_late_windows(414, 3);
+    steady_late_windows(477, 3);
+    $display("FIGURE steady_late_err_full %0d", steady_full_rise);
+    $display("FIGURE steady_late_windows %0d", steady_windows);
+    error_delay = 480;
+    wait_updates(update_switches + 2, 3000, "updates with errors 480 cycles late");
 
     // Shed the latency: the waiting blocks are never sent
     error_delay = 64;
