@@ -144,6 +144,22 @@ module fdeq_tb;
 
   always @(posedge dsp_clk) cycle <= cycle + 1;
 
+  // Latest rising edges in ps, to place a register request against the dsp timeline
+  longint dsp_edge_ps = 0;
+  int dsp_edge_cycle = 0;
+  longint cfg_edge_ps = 0;
+  int cfg_edges = 0;
+
+  always @(posedge dsp_clk) begin
+    dsp_edge_ps = longint'($realtime * 1000.0);
+    dsp_edge_cycle = cycle + 1;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_edge_ps = longint'($realtime * 1000.0);
+    cfg_edges++;
+  end
+
   // Host-side copies of cfg registers
   int tap_write_address = 0;
   logic [31:0] tap_write_data [4];
@@ -3005,6 +3021,282 @@ module fdeq_tb;
     check_counters("end of the short block after full buffers test");
   endtask
 
+  // A LANE_CLOCK_ENABLE write that the dsp side applies around the end of a window. Window W of each
+  // trial is answered at every sampled tag with one latency, after the update of W - 1, with no
+  // command running. The write of 0x40 is taken at a cfg edge a chosen number of dsp cycles before
+  // W closes, one cycle further each trial, and every lane is turned on again about 800 cycles after
+  // the close. W must be skipped with its taps kept, or updated from all eight lanes. W + 1 took
+  // input with lanes off and is skipped, and W + 2 updates again before the next trial.
+  localparam int WRITE_LATE_LOW = 48;
+  localparam int WRITE_LATE_HIGH = 100;
+  localparam int TURN_ON_AFTER = 800;
+  localparam int SIGNATURE_EDGES = 4;
+
+  longint dsp_period_ps = 0;
+  longint cfg_period_ps = 0;
+  longint dsp_reference_ps = 0;
+  int dsp_reference_cycle = 0;
+  longint cfg_reference_ps = 0;
+
+  // dsp rising edges up to a time, and the distance from it to the nearest one
+  function automatic int dsp_cycle_at(longint time_ps);
+    return dsp_reference_cycle + int'((time_ps - dsp_reference_ps) / dsp_period_ps);
+  endfunction
+
+  function automatic longint dsp_edge_distance(longint time_ps);
+    longint phase;
+    phase = (time_ps - dsp_reference_ps) % dsp_period_ps;
+    return phase < dsp_period_ps - phase ? phase : dsp_period_ps - phase;
+  endfunction
+
+  // dsp edges counted from a cfg edge to each of the next few, and how close any of them comes to a
+  // dsp edge. Requests taken at cfg edges with the same counts reach the dsp side the same number of
+  // cycles later, whatever the handover's depth within those edges.
+  function automatic longint edge_signature(longint edge_ps, output int counts [SIGNATURE_EDGES]);
+    longint nearest;
+    nearest = dsp_period_ps;
+    for (int m = 0; m < SIGNATURE_EDGES; m++) begin
+      /*verilator unroll_disable*/
+      counts[m] = dsp_cycle_at(edge_ps + m * cfg_period_ps) - dsp_cycle_at(edge_ps);
+      if (dsp_edge_distance(edge_ps + m * cfg_period_ps) < nearest) nearest = dsp_edge_distance(edge_ps + m * cfg_period_ps);
+    end
+    return nearest;
+  endfunction
+
+  task automatic measure_clocks();
+    longint first_ps;
+    int first_cycle;
+    longint first_cfg_ps;
+    int first_cfg;
+    @(negedge dsp_clk);
+    first_ps = dsp_edge_ps;
+    first_cycle = dsp_edge_cycle;
+    first_cfg_ps = cfg_edge_ps;
+    first_cfg = cfg_edges;
+    wait_dsp(1000);
+    dsp_period_ps = (dsp_edge_ps - first_ps) / (dsp_edge_cycle - first_cycle);
+    cfg_period_ps = (cfg_edge_ps - first_cfg_ps) / (cfg_edges - first_cfg);
+    if (dsp_period_ps * (dsp_edge_cycle - first_cycle) != dsp_edge_ps - first_ps
+        || cfg_period_ps * (cfg_edges - first_cfg) != cfg_edge_ps - first_cfg_ps) begin
+      fail("bench: a clock period is not a whole number of ps, so requests cannot be placed against dsp cycles");
+    end
+    dsp_reference_ps = dsp_edge_ps;
+    dsp_reference_cycle = dsp_edge_cycle;
+    cfg_reference_ps = cfg_edge_ps;
+    $display("dsp_clk %0d ps, cfg_clk %0d ps", dsp_period_ps, cfg_period_ps);
+  endtask
+
+  // Gradient of a window from all of its sampled blocks in every lane
+  function automatic void whole_window_gradient(input int window, output arm_bins_t gradient);
+    clear_arm_bins(gradient);
+    for (int tag = 0; tag <= 248; tag += 8) begin
+      int slot;
+      /*verilator unroll_disable*/
+      slot = (epoch_base_id + 256 * window + tag) % BLOCK_RING;
+      for (int k = 0; k < BINS; k++) correlate_bin(gradient, k, block_x[slot][k], block_e[slot][k]);
+    end
+  endfunction
+
+  // The open decision of the window that ended at the given cycle may go either way, with the given update
+  function automatic bit allow_update(input int window_end, input arm_bins_t constrained);
+    for (int i = 0; i < change_count; i++) begin
+      /*verilator unroll_disable*/
+      if (change_kind[i] != CHANGE_UPDATE || change_window_end[i] != window_end) continue;
+      change_value[i] = constrained;
+      change_mode[i] = MODE_MAY;
+      if (change_log[i] >= 0) log_sure[change_log[i]] = 0;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic test_lane_write_at_close();
+    int trials;
+    int first_offset;
+    int first_window;
+    int windows [$];
+    int lates [$];
+    int closes [$];
+    longint edges [$];
+    int reference [SIGNATURE_EDGES];
+    int counts [SIGNATURE_EDGES];
+    int updated;
+    int skipped;
+    int skip_from;
+    int blank_before;
+    logic [31:0] updates_before;
+    logic [31:0] skipped_before;
+    logic [31:0] updates_now;
+    logic [31:0] skipped_now;
+    trials = 20;
+    first_offset = -8;
+    void'($value$plusargs("lane_write_trials=%d", trials));
+    void'($value$plusargs("lane_write_first=%d", first_offset));
+    start_adaptation(18);
+    measure_clocks();
+    start_plan_timeline();
+    first_window = block_sequence(last_start_id) / 256 + 3;
+
+    // Trial windows, their latencies and the cfg edges that take the writes
+    for (int i = 0; i < trials; i++) begin
+      int window;
+      int tag_248;
+      int late;
+      longint edge_ps;
+      longint nearest;
+      /*verilator unroll_disable*/
+      window = first_window + 3 * i;
+      tag_248 = input_cycle(256 * window + 248);
+      edge_ps = cfg_reference_ps
+                + ((dsp_reference_ps + longint'(tag_248 + WRITE_LATE_LOW + 3 - first_offset - i - dsp_reference_cycle) * dsp_period_ps
+                   - cfg_reference_ps) / cfg_period_ps) * cfg_period_ps;
+      late = -1;
+      while (late < 0) begin
+        int offered;
+        bit same;
+        /*verilator unroll_disable*/
+        offered = dsp_cycle_at(edge_ps) + first_offset + i - tag_248 - 3;
+        if (offered > WRITE_LATE_HIGH) break;
+        nearest = edge_signature(edge_ps, counts);
+        same = 1;
+        for (int m = 0; m < SIGNATURE_EDGES; m++) if (counts[m] != reference[m]) same = 0;
+        if (offered >= WRITE_LATE_LOW && (i == 0 ? nearest >= 100 : nearest >= 20 && same)) late = offered;
+        else edge_ps += cfg_period_ps;
+      end
+      if (late < 0) begin
+        fail($sformatf("bench: no cfg edge for lane write trial %0d within latencies %0d to %0d", i, WRITE_LATE_LOW, WRITE_LATE_HIGH));
+        return;
+      end
+      if (i == 0) reference = counts;
+      windows.push_back(window);
+      lates.push_back(late);
+      closes.push_back(tag_248 + late + 3);
+      edges.push_back(edge_ps);
+    end
+
+    // Every sampled tag of a trial window at its latency; the two windows after it at the next one
+    answer_from = 256 * (first_window - 1);
+    plan_answers(first_window - 1, 0, 248, 8, lates[0]);
+    for (int i = 0; i < trials; i++) begin
+      int next_late;
+      /*verilator unroll_disable*/
+      next_late = lates[i + 1 < trials ? i + 1 : i];
+      plan_answers(windows[i], 0, 248, 8, lates[i]);
+      plan_answers(windows[i] + 1, 0, 248, 8, next_late);
+      plan_answers(windows[i] + 2, 0, 248, 8, next_late);
+    end
+    blank_before = u_neighbor.blocks_priority;
+
+    // Counters once the window two before the first trial is done with
+    wait_window_ended(first_window - 2, 3000);
+    while (cycle < last_window_end + UPDATE_BOUND + 50) wait_dsp(4);
+    read_register(REG_UPDATES, updates_before);
+    read_register(REG_WINDOWS_SKIPPED, skipped_before);
+
+    updated = 0;
+    skipped = 0;
+    skip_from = -1;
+    for (int i = 0; i < trials; i++) begin
+      arm_bins_t gradient;
+      arm_bins_t constrained;
+      arm_bins_t taps_before;
+      int window;
+      int taken;
+      int slot;
+      bit update_seen;
+      string what;
+      string outcome;
+      /*verilator unroll_disable*/
+      window = windows[i];
+      taken = dsp_cycle_at(edges[i]);
+      what = $sformatf("lane write trial %0d, window %0d %0d cycles late", i, window, lates[i]);
+
+      // The update of W - 1 is in and nothing else is due
+      wait_window_ended(window - 1, 3000);
+      while (update_end_last != last_window_end && cycle < last_window_end + UPDATE_BOUND + 40) wait_dsp(1);
+      if (update_end_last != last_window_end || change_count != 0) begin
+        fail($sformatf("bench: %s: the update of window %0d is not in before the write", what, window - 1));
+      end
+      taps_before = taps_now;
+
+      // 0x40 presented at the cfg falling edge before the edge that takes it
+      while (longint'($realtime * 1000.0) < edges[i] - cfg_period_ps - cfg_period_ps / 2 + 100) @(negedge dsp_clk);
+      if (longint'($realtime * 1000.0) >= edges[i] - cfg_period_ps / 2 || u_host.request_pending) begin
+        fail($sformatf("bench: %s: the host is not free before the cfg edge of the write", what));
+      end
+      $display("%s: LANE_CLOCK_ENABLE = 0x40 taken at the cfg edge in dsp cycle %0d, window end planned at cycle %0d (%0d later)",
+               what, taken, closes[i], closes[i] - taken);
+      lane_check = 8'h40;
+      write_lane_enable(8'h40);
+
+      // W may update, and then from all of its blocks in every lane
+      wait_window_ended(window, 3000);
+      slot = window_slot(window);
+      if (last_window_end != closes[i] || window_sure_blocks[slot] != 32) begin
+        fail($sformatf("bench: %s ends at cycle %0d with %0d blocks, planned at %0d with 32", what, last_window_end,
+                       window_sure_blocks[slot], closes[i]));
+      end
+      whole_window_gradient(window, gradient);
+      constrain_gradient(gradient, grad_shift, constrained);
+      if (!allow_update(closes[i], constrained)) fail($sformatf("bench: %s has no open decision", what));
+      wait_lanes_gated(1, what);
+
+      // Every lane on again
+      while (cycle < closes[i] + TURN_ON_AFTER) wait_dsp(1);
+      write_lane_enable(8'hFF);
+      wait_lanes_gated(0, {what, ", every lane on again"});
+      wait_dsp(20);
+      lane_check = 8'hFF;
+
+      // Counters once W + 1 is decided and before W + 2 ends
+      wait_window_ended(window + 1, 3000);
+      while (cycle < last_window_end + UPDATE_BOUND + 50) wait_dsp(4);
+      read_register(REG_UPDATES, updates_now);
+      read_register(REG_WINDOWS_SKIPPED, skipped_now);
+      update_seen = update_end_last == closes[i];
+      if (update_seen) begin
+        updated++;
+        update_taps(taps_before, constrained, step_shift, gradient);
+        if (!same_taps(taps_now, gradient)) fail($sformatf("bench: %s: taps in force are not the update from every lane", what));
+      end else begin
+        skipped++;
+        if (skip_from < 0) skip_from = i;
+        if (!same_taps(taps_now, taps_before)) fail($sformatf("bench: %s: taps in force changed without an update", what));
+      end
+      if (update_seen) outcome = "updated from every lane";
+      else outcome = "skipped";
+      $display("%s: %s; UPDATES from %0d to %0d, WINDOWS_SKIPPED from %0d to %0d", what, outcome, updates_before, updates_now,
+               skipped_before, skipped_now);
+
+      // W - 1 updates and W + 1 is skipped, whatever W does
+      if (updates_now - updates_before != 1 + update_seen || skipped_now - skipped_before != 2 - update_seen) begin
+        fail($sformatf("%s: UPDATES rose by %0d and WINDOWS_SKIPPED by %0d, expected %0d and %0d as the taps show the window %s",
+                       what, updates_now - updates_before, skipped_now - skipped_before, 1 + update_seen, 2 - update_seen,
+                       outcome));
+      end
+      updates_before = updates_now;
+      skipped_before = skipped_now;
+    end
+
+    // The sweep must cross the close, with a few trials on either side
+    $display("lane write at window end: %0d trials, %0d updated from every lane, %0d skipped, first skip at trial %0d",
+             trials, updated, skipped, skip_from);
+    $display("FIGURE lane_write_at_close_trials %0d", trials);
+    $display("FIGURE lane_write_at_close_updated %0d", updated);
+    $display("FIGURE lane_write_at_close_skipped %0d", skipped);
+    if (updated < 3 || skipped < 3) fail($sformatf("bench: the lane write sweep does not cross the window end (%0d updated, %0d skipped)",
+                                                   updated, skipped));
+    if (u_neighbor.blocks_priority != blank_before) fail("bench: blocks of the lane write trials went with zero bins");
+
+    end_plan();
+    mute_from = cycle;
+    mute_to = NEVER;
+    wait_quiet(6000);
+    command(SNAPSHOT, 0, "snapshot after the lane write trials");
+    check_snapshot("snapshot after the lane write trials");
+    check_counters("end of the lane write trials");
+  endtask
+
   // Register port edges
   task automatic test_register_port();
     logic [15:0] unmapped [8] = '{16'h000A, 16'h000F, 16'h001A, 16'h0020, 16'h03FF, 16'h0500, 16'h8000, 16'hFFFF};
@@ -3138,8 +3430,8 @@ module fdeq_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     test_name = test;
     case (test)
-      "cfg_reset", "snapshot", "error_late", "error_gap", "lane_gating": watchdog_ns = 200000.0;
-      "update_loop": watchdog_ns = 300000.0;
+      "cfg_reset", "snapshot", "error_late", "error_gap": watchdog_ns = 200000.0;
+      "update_loop", "lane_gating", "lane_write_at_close": watchdog_ns = 300000.0;
       "update_loop_search", "pending_first_random": watchdog_ns = 400000.0;
       "update_loop_burst", "pending_first": watchdog_ns = 600000.0;
       default: watchdog_ns = 100000.0;
@@ -3161,6 +3453,7 @@ module fdeq_tb;
       "taps": test_taps();
       "register_port": test_register_port();
       "update_loop_search": test_update_loop_search();
+      "lane_write_at_close": test_lane_write_at_close();
       "pending_first_random": test_pending_first_random();
 
       // The sign-off tool takes twelve runs at most, so these runs each go on with a second test
@@ -3179,6 +3472,8 @@ module fdeq_tb;
         test_lane_gating();
         restart_run();
         test_lanes_on_after_pending_first();
+        restart_run();
+        test_lane_write_at_close();
       end
       "update_loop": begin
         test_update_loop();
