@@ -74,7 +74,9 @@ repair_timing -hold -hold_margin $hold_margin -max_passes 300 -verbose
 set_dont_use $hold_cells
 leave_notch
 detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental
+# The few overflows left at the notch corner stop the incremental router's end without this flag
+# (GRT-0116); the report below gives them, and the detailed router takes them
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 elapsed "global route"
 
