@@ -57,6 +57,7 @@ module fdeq_tb_neighbor (
   bit pending_full = 0;
   bit pending_blank = 0;
   bit pending_risk = 0;
+  bit last_short = 0;
 
   bit trace = 0;
 
@@ -172,6 +173,9 @@ module fdeq_tb_neighbor (
     bit use_sure;
     bit use_maybe;
     bit at_risk;
+    bit skip;
+    bit cut;
+    int shed_window;
     int full_log;
     int risk_log;
     t = pending_cycle;
@@ -199,11 +203,21 @@ module fdeq_tb_neighbor (
       $display("error block tag %0d at cycle %0d: input block %0d, age %0d blocks", tag, t, pending_id, age_before);
     end
 
+    // Skips and cuts count for win_recent whatever becomes of the block
+    skip = previous_tag >= 0 && tag != ((previous_tag + 1) & 255);
+    cut = previous_tag >= 0 && last_short;
+    last_short = pending_short;
     count_tag_skip(tag);
 
     // A block of a window that has closed counts as late
     block_number = block_sequence(pending_id);
     if (block_number >= 0 && (block_number & 255) == tag && block_number / 256 < next_window_to_end) late_sure = 1;
+
+    // A skip or cut belongs to the window found from the age, like any block's
+    shed_window = -1;
+    if (block_number >= 0 && (block_number & 255) == tag) shed_window = block_number / 256;
+    else if (age_before >= 0 && input_number_before(t) >= age_before) shed_window = (input_number_before(t) - age_before) / 256;
+    if ((skip || cut) && reset_window != 2 && age_before >= 0 && shed_window >= 0) note_shed(shed_window, t);
 
     // Drop reasons in their order: reset, unsampled, late; the order of a short block among them is open
     if (reset_window == 2 || age_before < 0) begin
@@ -254,10 +268,11 @@ module fdeq_tb_neighbor (
     end
     window = block_number / 256;
     if (window > 0) end_windows_through(window - 1, t, 0);
-    note_error_age(window, t, age_before);
+    note_error_age(window, t, age_before, skip);
 
     // A block placed by a test with its error bins where the lanes may drop it leaves the update unknown
-    if (use_sure && !pending_blank && !blank_answer(block_number) && !at_risk && meets_priority_readout(window, t, age_before)) begin
+    if (use_sure && !pending_blank && !blank_answer(block_number) && !at_risk
+        && meets_priority_readout(window, t, age_before, skip, cut)) begin
       fail($sformatf("bench: error block tag %0d at cycle %0d carries error bins and may meet the read-out of window %0d with priority",
                      tag, t, window - 1));
     end
@@ -419,8 +434,11 @@ module fdeq_tb_neighbor (
   // update is known whichever blocks the lanes drop
   function automatic bit priority_risk(int id);
     int number;
+    bit skip;
     number = block_sequence(id);
-    return number >= 0 && number % 8 == 0 && meets_priority_readout(number / 256, cycle, input_number_before(cycle) - number);
+    skip = previous_tag >= 0 && block_tag[id % BLOCK_RING] != ((previous_tag + 1) & 255);
+    return number >= 0 && number % 8 == 0
+           && meets_priority_readout(number / 256, cycle, input_number_before(cycle) - number, skip, previous_tag >= 0 && last_short);
   endfunction
 
   // Drop every block still waiting; the next one sent is the newest, which skips tags

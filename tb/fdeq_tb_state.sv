@@ -97,6 +97,8 @@ package fdeq_tb_state;
   int source_level = 20;
   // Beats 1 to 3 of a block wait until this cycle, so the input stands still inside a block
   int source_hold_until = -1;
+  // Beat 0 of the next block waits until this cycle, so the input pauses between blocks
+  int source_idle_until = -1;
 
   // Input blocks by id
   localparam int BLOCK_RING = 1024;
@@ -208,16 +210,20 @@ package fdeq_tb_state;
   bit window_transform [4];
   bit window_priority_shown [4];
 
-  // Error blocks of each window young enough to set win_recent: the first that may be, and whether
-  // the window's first block surely was
+  // Error blocks of each window that may set win_recent: the first that may skip a tag or cut a
+  // block short, the first young one at or after it, and whether the window's first block surely
+  // did both
   int window_first_error [4];
   bit window_first_young [4];
+  int window_shed_from [4];
   int window_young_from [4];
 
   // Read-out with priority, from the specification's budgets. A read-out whose close waits for the
   // engine runs with priority, and so does that of a window whose tag 248 is more than 100 blocks
   // old at its end, from the point where an error block of the next window starts at most 92 blocks
-  // old. The lanes then start no job of the next window until the read-out ends. The read-out takes
+  // old once that window has had a block that skips a tag or cuts a block short. A pause of the
+  // input alone makes blocks young but gives no priority. The lanes then start no job of the next
+  // window until the read-out ends. The read-out takes
   // at most 275 cycles from the engine taking it when it has priority from the start (371
   // otherwise), the transforms and apply at most 393 more, and the three blocks that the X/E buffers
   // hold at its end leave within 72 cycles.
@@ -364,6 +370,7 @@ package fdeq_tb_state;
       window_priority_shown[slot] = 0;
       window_first_error[slot] = -1;
       window_first_young[slot] = 0;
+      window_shed_from[slot] = -1;
       window_young_from[slot] = -1;
       clear_arm_bins(window_acc[slot]);
     end
@@ -577,26 +584,37 @@ package fdeq_tb_state;
     free = take + (priority_sure ? PRIORITY_READOUT_CYCLES : READOUT_CYCLES) + (transform ? TRANSFORM_CYCLES : 0);
   endfunction
 
-  // An error block of the window starts at cycle c, age blocks old. The documents give the age rule
-  // for ERR_LATE alone, so a block is young for sure one block inside the limit and may be young one
-  // block outside it.
-  function automatic void note_error_age(int window, int c, int age);
+  // A block of the window starts at cycle c and may skip a tag or cut a block short. Blocks of
+  // windows that have ended are left out, because their slots may hold later windows.
+  function automatic void note_shed(int window, int c);
+    int slot;
+    if (window < next_window_to_end) return;
+    slot = window_slot(window);
+    if (window_shed_from[slot] < 0) window_shed_from[slot] = c;
+  endfunction
+
+  // An error block of the window starts at cycle c, age blocks old, after note_shed for the same
+  // block. The documents give the age rule for ERR_LATE alone, so a block is young for sure one block
+  // inside the limit and may be young one block outside it. A skipped tag is known for sure, a cut
+  // only as possible.
+  function automatic void note_error_age(int window, int c, int age, bit skip);
     int slot;
     slot = window_slot(window);
     if (window_first_error[slot] < 0) begin
       window_first_error[slot] = c;
-      window_first_young[slot] = age < YOUNG_AGE;
+      window_first_young[slot] = age < YOUNG_AGE && skip;
     end
-    if (window_young_from[slot] < 0 && age <= YOUNG_AGE + 1) window_young_from[slot] = c;
+    if (window_young_from[slot] < 0 && window_shed_from[slot] >= 0 && age <= YOUNG_AGE + 1) window_young_from[slot] = c;
   endfunction
 
   // Cycles from and to which a sampled block of the window can meet full X/E buffers because the
   // window before is read out with priority; from > to when it cannot. The block asking starts at
-  // cycle c, age blocks old, and counts among the young blocks itself, because the neighbor asks
-  // before the block is classified. The engine's runs of the three windows before are followed to
-  // find whether the close waited for the engine.
-  function automatic void priority_risk_span(input int window, input int c, input int age, output int risk_from,
-                                             output int risk_to);
+  // cycle c, age blocks old, with skip if it surely skips a tag and cut if it may cut a block short,
+  // and counts among the window's blocks itself, because the neighbor asks before the block is
+  // classified. The engine's runs of the three windows before are followed to find whether the close
+  // waited for the engine.
+  function automatic void priority_risk_span(input int window, input int c, input int age, input bit skip, input bit cut,
+                                             output int risk_from, output int risk_to);
     int free;
     free = -1;
     risk_from = 0;
@@ -608,6 +626,7 @@ package fdeq_tb_state;
       int take;
       int readout_end;
       int young_from;
+      int shed_from;
       bit first_young;
       bit late;
       bit late_sure;
@@ -623,17 +642,21 @@ package fdeq_tb_state;
       late = input_number_before(window_close[slot] + 1) - tag_248 > PRIORITY_AGE;
       waited = window_close[slot] < free;
 
-      // Young blocks of the window after
+      // Young blocks of the window after, from its first skip or cut on
       next_slot = (w + 1) & 3;
       young_from = -1;
+      shed_from = -1;
       first_young = 0;
+      if (window_key[next_slot] == epoch * 65536 + w + 1) shed_from = window_shed_from[next_slot];
       if (window_key[next_slot] == epoch * 65536 + w + 1 && window_first_error[next_slot] >= 0) begin
         young_from = window_young_from[next_slot];
         first_young = window_first_young[next_slot];
       end else if (w + 1 == window) begin
-        first_young = age < YOUNG_AGE;
+        first_young = age < YOUNG_AGE && skip;
       end
-      if (w + 1 == window && age <= YOUNG_AGE + 1 && (young_from < 0 || c < young_from)) young_from = c;
+      if (w + 1 == window && age <= YOUNG_AGE + 1 && (skip || cut || shed_from >= 0) && (young_from < 0 || c < young_from)) begin
+        young_from = c;
+      end
 
       // A late read-out has priority throughout when the first block of the window after is young
       whole = late_sure && first_young;
@@ -663,14 +686,14 @@ package fdeq_tb_state;
 
   // A sampled block of the window, age blocks old, whose beat 0 comes at cycle c may meet a read-out
   // with priority
-  function automatic bit meets_priority_readout(int window, int c, int age);
+  function automatic bit meets_priority_readout(int window, int c, int age, bit skip, bit cut);
     int slot;
     int risk_from;
     int risk_to;
     if (window < 1) return 0;
     slot = (window - 1) & 3;
     if (window_key[slot] != epoch * 65536 + window - 1 || !window_ended[slot]) return 0;
-    priority_risk_span(window, c, age, risk_from, risk_to);
+    priority_risk_span(window, c, age, skip, cut, risk_from, risk_to);
     return c > window_close[slot] && c >= risk_from && c <= risk_to;
   endfunction
 
