@@ -1101,14 +1101,22 @@ module fdeq_tb;
   endfunction
 
   // Every tag answered late cycles after its input, in order and without a restart. Each window
-  // ends with its tag 248 more than 100 blocks old, yet no block of the next window is young enough
-  // to give the read-out priority, so no block may meet full X/E buffers and every update comes from
-  // all 32 sampled blocks of its window. ERR_FULL is read once the blocks that a read-out with
-  // priority would have held back are in.
+  // ends with its tag 248 more than 100 blocks old, yet the neighbor never sheds latency, so no
+  // read-out gets priority, no block may meet full X/E buffers and every update comes from all 32
+  // sampled blocks of its window. ERR_FULL is read once the blocks that a read-out with priority
+  // would have held back are in.
+  //
+  // With a pause, the input stops for that many cycles once per window, after block 248 + offset of
+  // the window being checked (offset_step more in each later window). Blocks of the next window
+  // whose input came before the pause then start 92 blocks old during the read-out, which alone
+  // must not give it priority.
   int steady_full_rise = 0;
   int steady_windows = 0;
+  int paused_full_rise = 0;
+  int paused_windows = 0;
 
-  task automatic steady_late_windows(input int late, input int windows);
+  task automatic steady_late_windows(input int late, input int windows, input int pause = 0, input int offset = 0,
+                                     input int offset_step = 0);
     logic [31:0] full_before;
     logic [31:0] full_now;
     int first;
@@ -1116,32 +1124,57 @@ module fdeq_tb;
     int issue;
     int slot;
     int close;
+    int pause_after;
+    int pause_id;
     string what;
     error_delay = late;
     first = next_window_to_end;
+    if (pause > 0) begin
+      while (block_sequence(last_start_id) >= 256 * first + 248 + offset - 2) first++;
+    end
     blank_before = u_neighbor.blocks_priority;
     issue = cycle;
     read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_before);
-    $display("every tag %0d cycles late from window %0d on", late, first);
+    if (pause > 0) $display("every tag %0d cycles late from window %0d on, input paused %0d cycles once a window", late, first, pause);
+    else $display("every tag %0d cycles late from window %0d on", late, first);
     check_counter(COUNT_FULL, full_before, issue, u_host.ack_cycle);
     for (int w = first; w < first + windows; w++) begin
       /*verilator unroll_disable*/
       what = $sformatf("every tag %0d cycles late, window %0d", late, w);
-      wait_window_ended(w, 3000);
+
+      // Pause between two blocks of the next window
+      pause_id = -1;
+      if (pause > 0) begin
+        pause_after = 256 * w + 248 + offset + offset_step * (w - first);
+        what = $sformatf("%s, input paused after block %0d of it", what, pause_after - 256 * w);
+        wait_block(pause_after);
+        pause_id = last_start_id;
+        if (block_sequence(pause_id) != pause_after) begin
+          fail($sformatf("bench: %s, block %0d had already begun", what, pause_after - 256 * w));
+        end
+        source_idle_until = block_start[pause_id % BLOCK_RING] + 4 + pause;
+      end
+
+      wait_window_ended(w, 3000 + pause);
       slot = window_slot(w);
       close = last_window_end;
       if (!last_window_end_exact) fail($sformatf("bench: %s did not end on its tag 248", what));
       if (window_sure_blocks[slot] != 32) fail($sformatf("bench: %s has %0d sampled blocks in use", what, window_sure_blocks[slot]));
 
-      while (cycle < close + CLOSE_DELAY + PRIORITY_READOUT_CYCLES + BACKLOG_CYCLES) wait_dsp(4);
+      while (cycle < close + CLOSE_DELAY + READOUT_CYCLES + BACKLOG_CYCLES) wait_dsp(4);
       read_register(REG_ERR_UNSAMPLED + 16'(COUNT_FULL), full_now);
       $display("%s: ERR_FULL %0d after its read-out", what, full_now);
       if (full_now != full_before) begin
         fail($sformatf("%s: ERR_FULL rose from %0d to %0d during the read-out, so blocks of window %0d met full X/E buffers",
                        what, full_before, full_now, w + 1));
       end
-      steady_full_rise += int'(full_now - full_before);
+      if (pause > 0) paused_full_rise += int'(full_now - full_before);
+      else steady_full_rise += int'(full_now - full_before);
       full_before = full_now;
+      if (pause_id >= 0 && block_start[(pause_id + 1) % BLOCK_RING] - block_start[pause_id % BLOCK_RING] != 4 + pause) begin
+        fail($sformatf("bench: %s, the next block started %0d cycles after it", what,
+                       block_start[(pause_id + 1) % BLOCK_RING] - block_start[pause_id % BLOCK_RING]));
+      end
 
       // Its update at the ports, against the reference's from all of its blocks, unless a CONTROL
       // write came near its end
@@ -1149,7 +1182,8 @@ module fdeq_tb;
         while (update_end_last != close && cycle < close + UPDATE_BOUND + 100) wait_dsp(4);
         if (update_end_last != close) fail($sformatf("%s: no update of the window seen by cycle %0d", what, cycle));
       end
-      steady_windows++;
+      if (pause > 0) paused_windows++;
+      else steady_windows++;
     end
     if (u_neighbor.blocks_priority != blank_before) begin
       fail($sformatf("bench: %0d blocks of a steady late neighbor went with zero bins", u_neighbor.blocks_priority - blank_before));
@@ -1162,8 +1196,9 @@ module fdeq_tb;
     logic [31:0] value;
     int id;
     int tag;
+    int pause_offset;
     start_run();
-    error_delay = 414;
+    error_delay = 412;
     source_on = 1;
     write_control(0, 1, 3);
     start_taps(4, taps);
@@ -1171,13 +1206,20 @@ module fdeq_tb;
     command(LOAD_START, 0, "load");
     wait_switches(command_switches + 1, 3000, "load");
 
-    // A steady late neighbor loses no block, then errors at the latest arrival
+    // A steady late neighbor loses no block, with the input paused so that the next window starts
+    // 92 blocks old or not, and then errors at the latest arrival. The neighbor only ever moves
+    // later, because a shorter delay would skip a tag.
+    pause_offset = 101;
+    void'($value$plusargs("pause_offset=%d", pause_offset));
     write_control(1, 1, 3);
+    steady_late_windows(412, 4, 40, pause_offset, 10);
     steady_late_windows(414, 3);
     steady_late_windows(477, 3);
+    steady_late_windows(480, 3, 108, pause_offset, 10);
     $display("FIGURE steady_late_err_full %0d", steady_full_rise);
     $display("FIGURE steady_late_windows %0d", steady_windows);
-    error_delay = 480;
+    $display("FIGURE paused_input_err_full %0d", paused_full_rise);
+    $display("FIGURE paused_input_windows %0d", paused_windows);
     wait_updates(update_switches + 2, 3000, "updates with errors 480 cycles late");
 
     // Shed the latency: the waiting blocks are never sent
@@ -2813,7 +2855,8 @@ module fdeq_tb;
   endfunction
 
   // Whether the first send that plan_stream would place is surely young enough to give the read-out
-  // of the window before priority from its start
+  // of the window before priority from its start. Planned streams send sampled tags alone, so that
+  // send skips tags.
   function automatic bit stream_starts_young(int window, int first_tag, int late, bit burst);
     for (int tag = first_tag; tag <= 248; tag += 8) begin
       int number;

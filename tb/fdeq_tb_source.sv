@@ -93,7 +93,7 @@ module fdeq_tb_source (
       send = 0;
     end else if (beat != 0) begin
       send = source_gap_percent == 0 || random_below(100) >= source_gap_percent;
-    end else if (source_on) begin
+    end else if (source_on && cycle >= source_idle_until) begin
       send = source_gap_percent == 0 || random_below(100) >= source_gap_percent;
     end
 
