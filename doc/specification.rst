@@ -397,8 +397,10 @@ can no longer arrive either. The error unit then forwards no further beat of tha
 window is therefore still open when the next window of its parity starts. ``win_close_late`` is 1
 when tag 248 of the closing window is more than 100 blocks old at the close. ``win_recent[p]`` is 1
 once an error block of the window of parity p has started at most 92 blocks old (any tag, dropped
-or not, outside the reset window, the age taken as for ERR_LATE) and that window has had a block that starts with a tag other
-than the last one plus 1, or that cuts a block short. Both flags of a parity are cleared when the
+or not, outside the reset window, the age taken as for ERR_LATE) at or after a block of that window
+that starts with a tag other than the last one plus 1, or that cuts a block short (any block
+outside the reset window, dropped or not, in the window that its age gives; a beat 0 after a short
+block cuts it however late it comes). Both flags of a parity are cleared when the
 input enters the next window of that parity. A pause of the input also makes later blocks younger,
 but it delays the window ends as much, so it alone gives no priority. The window
 end for the update-loop budget is that cycle. The engine keeps the cycle count of each close with
