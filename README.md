@@ -33,10 +33,11 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 |---|---|---|---|
 | Throughput | 4,000 symbols per kcycle | 4,000 | bench workload |
 | Input to output latency | at most 10 cycles | 9 | bench workload |
-| Window end to new taps | at most 800 cycles | 689 in the workload; 711 after a window that ends on bursts of its own blocks, 731 at most over 60 seeded windows of that kind, 740 at most in the pending-first trials, 638 at most over eight pairs of windows that end 554 to 594 cycles apart, 615 after a block that stopped (RTL of 68ab621, bench of 4521482) | bench workload, update_loop_burst, pending_first, update_loop, error_late |
-| Bench runs | all pass | 12 of 12 at the top, 12 of 12 at the lane (RTL of 68ab621, bench of 4521482) | `signoff run --only lock,design,bench` |
+| Window end to new taps | at most 800 cycles | 689 in the workload; 711 after a window that ends on bursts of its own blocks, 740 at most over 60 seeded windows of that kind, 740 at most in the pending-first trials, 638 at most over eight pairs of windows that end 554 to 594 cycles apart after a restart, 615 after a block that stopped (RTL and bench of dd1c26d) | bench workload, update_loop_burst, pending_first, update_loop, error_late |
+| Sampled blocks kept, neighbor in order up to 480 cycles late | every block used | ERR_FULL 0 and every update from all 32 blocks at 414, 477 and 480 cycles, and at 412 and 480 cycles with an input pause each window (RTL and bench of dd1c26d) | bench error_late |
+| Bench runs | all pass | 12 of 12 at the top, 12 of 12 at the lane (RTL and bench of dd1c26d) | `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | 100% and 100%, both levels | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20, lane 28 of 30 and 15 of 20 (RTL of 68ab621, bench of 4521482) | `signoff run --only mutants` (runs/port_faults.rst, runs/mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20, lane 28 of 30 and 15 of 20 (RTL of ca6d3d2, bench of b41b2f8) | `signoff run --only mutants` (runs/port_faults.rst, runs/mutants.rst) |
 | Four-state run | no control output unknown after reset | pass | `tests/fourstate/run.sh` |
 | Lane cells | 29,000 planned, 58,000 ceiling | 39,177 synthesized (RTL of 68ab621) | `make fdeq_lane-synth` |
 | Top cells of its own | 18,000 planned, 54,000 allowed | 53,056, size check passes (RTL of 68ab621); 54,728 on the layout of c22b5c8 | `signoff run --only size`, runs/error_path.rst |
@@ -98,10 +99,12 @@ Figures are from the layout of c22b5c8 unless they say otherwise.
   route stage's report); its ECO, views and sign-off have not been run (runs/error_path.rst).
   Until they have, the top's layout figures and the size of the last layout (54,728 cells) are
   those of c22b5c8. The new netlist passes the size check.
-- A neighbor that answers more than 400 cycles late loses four or five sampled blocks of every
-  window (5 of 32 at 480 cycles), because those read-outs run with priority to keep the loop
-  within 800 cycles after a restart (design review R2, accepted). Which blocks meet full X/E
-  buffers is left open by the interface (R4). The lane-gating cases of L6 were not checked
+- The update loop has one stream that the specification's budget does not bound: a neighbor that
+  answers window W more than 400 cycles late, keeps the next window's blocks more than 92 blocks
+  old through W's read-out (which then shares the port, up to 371 cycles), and only afterwards
+  skips tags so that the next window's tag 248 comes less than about 66 cycles after its input
+  block. The tables then allow up to 866 cycles. No bench stream does this. Which blocks meet full
+  X/E buffers during a read-out with priority, after a restart, is left open by the interface (R4). The lane-gating cases of L6 were not checked
   against the RTL.
 - New mutant survivor in the lane: the operand stage's parity term of the share count's pipeline
   test stuck at 1 (survivor 14), which only moves which blocks of the other window meet full X/E
