@@ -64,3 +64,11 @@ COMMAND_cts_fdeq = $(OPENROAD_TOP) flow/fdeq/cts.tcl
 # The top's global route legalizes with a wider reach, for cells that repair drops into the notch
 INPUTS_groute_fdeq = build/fdeq/cts.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/notch.tcl flow/fdeq/groute.tcl constraints/fdeq.func.sdc
 COMMAND_groute_fdeq = $(OPENROAD_TOP) flow/fdeq/groute.tcl
+
+# Route fix after the ECO: the nets of the last route's violations and their neighbours are routed
+# again, no cell moves. Not in the chain to the views yet.
+PREVIOUS_fix := eco
+OUTPUT_fix = build/$(1)/5_3_fix.odb
+INPUTS_fix_fdeq = build/fdeq/eco.hash $(LIB) flow/fdeq/settings.tcl flow/fdeq/fix.tcl
+COMMAND_fix_fdeq = $(OPENROAD_ROUTE) flow/fdeq/fix.tcl
+$(eval $(call stage_rule,fdeq,fix))

@@ -225,6 +225,12 @@ proc restitch_run {start flops end} {
     set points [lreplace $points $best $best]
   }
 
+  # A synchronizer's first stage must feed its second stage and flops of its own clock only, so it
+  # never ends a run, where it would drive a lockup latch or a lane (crossings check)
+  if {[llength $order] > 1 && [string match {*u_sync*.meta$*} [[lindex $order end] getName]]} {
+    set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+  }
+
   set previous $start
   foreach inst $order {
     set scan_input [$inst findITerm SI]
