@@ -463,3 +463,23 @@ the last column has the tool's lines and the diagnosis.
      - 15 (router, after 4 rounds)
      - 
      - error_path.rst
+   * - fdeq_lane
+     - fda1335 (lane RTL of 68ab621)
+     - sign-off (6 threads, flow of 20879be)
+     - +16.0
+     - 0
+     - +9.1
+     - 0
+     - 0 (routing and drc pass)
+     - 6,235
+     - late_priority.rst
+   * - fdeq
+     - fda1335
+     - sign-off (flow of 20879be; ECO 59 min for both passes)
+     - -18.6
+     - -57.7
+     - met in both modes at every corner
+     - 7 at the second route, none left after the detailed route
+     - 1 (M2 spacing beside a lane's obstruction)
+     - 
+     - late_priority.rst

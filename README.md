@@ -7,21 +7,21 @@ input, and adapts the taps once every 1,024 cycles through a constrained gradien
 FFT). It is built for ASAP7 at dsp_clk = 1.0625 GHz (941 ps) as two hardened levels: the lane
 `fdeq_lane` (eight instances) and the top `fdeq`.
 
-![Routed top, layout of c22b5c8 after its ECO (runs/port_faults.rst)](runs/fdeq_route.png)
+![Routed top, layout of 20879be (runs/late_priority.rst)](runs/fdeq_route.png)
 
-**State: the lane is signed off on the present RTL; the block is not.** The error path was mended so that a
-window held open by a block that stopped is closed at its age limit, two window ends about 560
-cycles apart both meet the 800-cycle loop (read-outs with priority), every lane is cleared when a
-lane clock is turned on, and a block that found the X/E buffers full and was then cut short counts
-only as short (runs/error_path.rst). The bench has a case for each, which fails on the RTL of
-1e44b8b, and all 12 runs pass. The lane was built again from synthesis on this RTL, and its whole
-`signoff run` on the present bench ends in SIGNOFF PASS (26 checks, setup +16.0 ps, hold +9.1 ps),
-with its figures written to runs/signoff.csv. The top's netlist passes the size check (53,056
-cells of its own) and its new layout is routed (global route -9.8 ps with no overflow; detailed
-route with 15 router violations, setup +74.1 ps and hold -57.3 ps in its report); its ECO, views
-and sign-off have not been run to the end. The top's layout figures below are
-still those of the layout of c22b5c8, which fails sign-off on size and routing, with slack,
-electrical, clocks and ir open, and signoff/pending keeps that layout's figures.
+**State: the lane is signed off on the present RTL; the block is not.** The read-out of a late window
+now takes priority only once the next window has a young error block after a skipped tag or a short
+block, so a neighbor that answers every tag in order up to 480 cycles late keeps all 32 sampled
+blocks again, and the update decision takes the same lane set as the read-out, so a lane clock
+write at a window end gives either the skip or the full update (runs/late_priority.rst). The bench
+has a case for each that fails on the RTL before the mend, and all 12 runs pass. The lane's RTL is
+unchanged; its rebuild gave the same layout figures, and its whole `signoff run` ends in SIGNOFF
+PASS. The top was laid out again from synthesis on this RTL (the layout of 20879be) and its whole
+`signoff run` was run: size, levels (with the lane's run in its place), hold in both modes at every corner and the shift output ports now
+pass, and it fails on crossings, with routing (one M2 spacing violation), slack (setup -18.6 ps at
+SS on 6 endpoints), electrical (56 pins over the slew limit), clocks (port skew 148.6 ps from one
+register) and ir open; signoff/pending holds those figures. 07df7d8 changes the top's scan reorder
+for the crossings miss, and that change is not laid out.
 
 RTL freeze is declared (runs/rtl_freeze.rst), and the engine change is recorded there as a change
 after the freeze with its reason. The history of the top's earlier builds is in runs/top_route.rst
@@ -40,36 +40,42 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20, lane 28 of 30 and 15 of 20 (RTL of ca6d3d2, bench of b41b2f8) | `signoff run --only mutants` (runs/port_faults.rst, runs/mutants.rst) |
 | Four-state run | no control output unknown after reset | pass | `tests/fourstate/run.sh` |
 | Lane cells | 29,000 planned, 58,000 ceiling | 39,177 synthesized (RTL of 68ab621) | `make fdeq_lane-synth` |
-| Top cells of its own | 18,000 planned, 54,000 allowed | 53,056, size check passes (RTL of 68ab621); 54,728 on the layout of c22b5c8 | `signoff run --only size`, runs/error_path.rst |
+| Top cells of its own | 18,000 planned, 54,000 allowed | 53,162, buffers and ties aside; size check passes (layout of 20879be) | `signoff run --only size`, runs/late_priority.rst |
 | Block cells | about 250,000 | 390,342 at the floorplan with the smaller engine (8 x 40,355 + 67,502, taps included; 418,634 with the first) | floorplan reports of the rebuilt top |
 | Lane utilization at start | 58% | 58.3% (RTL of c22b5c8) | `scripts/checks/utilization.tcl` |
-| Block utilization at start | 52% | 50.3% of the L core (layout of c22b5c8); 50.1% before the mends (open) | top floorplan report, runs/port_faults.rst |
+| Block utilization at start | 52% | 50.15% of the L core (layout of 20879be) (open) | `scripts/checks/utilization.tcl`, runs/late_priority.rst |
 | Lane setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +86 ps) | `make fdeq_lane-place` |
-| Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, on the layout of 68ab621 with the bench of 4521482 (setup +16.0 ps at SS, hold +9.1 ps at FF, both modes; run with `--record`, so record was written, not compared) | `signoff run signoff/fdeq_lane.toml`, runs/error_path.rst |
+| Lane, routed and signed off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, on the layout of 68ab621 rebuilt with the flow of 20879be, with the bench of dd1c26d (setup +16.0 ps at SS, hold +9.1 ps at FF, both modes; run with `--record`) | `signoff run signoff/fdeq_lane.toml`, runs/late_priority.rst |
 | Lane static IR drop | 1% (the lane's share of 3%) | 0.71% at 25.8 mW (layout of 68ab621) | same run |
 | Lane DRC and routing | clean | routing and drc pass (layout of 68ab621) | same run |
 | Lane hold buffers | under 10% of cell area | 1.52% (95.1 um2, 932 cells; layout of 68ab621) | `scripts/checks/hold_buffers.tcl build/fdeq_lane/final.odb` |
 | Lane SLVT share | at most 25% | 0.05% (22 of 40,702 cells; layout of 68ab621) | `scripts/checks/slvt_share.tcl` |
-| Lane tree, port to registers | 350 ps | 297.4 ps mean at SS, 289.7 to 305.9 (open; RTL of c22b5c8, not measured on the new lane) | `scripts/checks/clock_tree.tcl` |
-| Lane skew | 80 ps | 16.2 ps at SS (RTL of c22b5c8; the lane's clocks check passes on the new layout) | same run |
-| Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +10.3 ps; layout of 68ab621) | `make fdeq-place`, runs/error_path.rst |
-| Top global-route overflow | none | 0 (layout of 68ab621) | `make fdeq-groute`, runs/error_path.rst |
-| Top setup and hold at SS and FF, global route | met | setup -9.8 ps (TNS -9.8 ps), hold +5.3 ps (layout of 68ab621) (open) | `make fdeq-groute`, runs/error_path.rst |
-| Lane port arrival | 245 ps | 322.7 to 345.6 ps at SS (layout of c22b5c8) (open) | `scripts/checks/clock_tree.tcl`, runs/port_faults.rst |
-| Top setup at SS, clock stage | met | -25.4 ps (TNS -298.9 ps), hold -1.5 ps (layout of 68ab621) (open) | `make fdeq-cts`, runs/error_path.rst |
+| Lane tree, port to registers | 350 ps | 296.9 ps mean at SS, 288.8 to 304.3 (open) | `scripts/checks/clock_tree.tcl` |
+| Lane skew | 80 ps | 15.5 ps at SS | same run |
+| Top setup at SS, placed | WNS no worse than -47 ps | 0 (worst slack +18.2 ps; layout of 20879be) | `make fdeq-place`, runs/late_priority.rst |
+| Top global-route overflow | none | 7 at the notch corner after the second route, left to the detailed router (layout of 20879be) (open) | `make fdeq-groute`, runs/late_priority.rst |
+| Top setup and hold at SS and FF, global route | met | setup +1.7 ps, hold +4.4 ps (layout of 20879be) | `make fdeq-groute`, runs/late_priority.rst |
+| Lane port arrival | 245 ps | 302.8 to 327.3 ps at SS (layout of 20879be) (open) | `scripts/checks/clock_tree.tcl`, runs/late_priority.rst |
+| Top setup at SS, clock stage | met | -35.7 ps (TNS -458.8 ps), hold +3.5 ps (layout of 20879be) (open) | `make fdeq-cts`, runs/late_priority.rst |
 | Lane scan shift simulation | every chain | pass, 2 chains, 5,505 flops (layout of 68ab621) | `make scan-shift-fdeq_lane` |
-| Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,653 flops (layout of c22b5c8) | `make scan-shift-fdeq`, runs/port_faults.rst |
-| Flat timing across both levels | met | setup -188.8 ps at SS (125 endpoints), the worst top to lane (21 endpoints, TNS -1,166.0 ps); functional hold -4.0 ps at FF (3 lane outputs); shift hold -39.6 ps at FF (119 endpoints) (layout of c22b5c8) (open) | `make check-flat-timing`, runs/port_faults.rst |
-| Block clock skew and insertion | 100 ps, 595 ps | 173.8 ps at SS, sink mean 624.0 ps; 104.4 ps at FF (layout of c22b5c8) (open) | `scripts/checks/clock_tree.tcl`, runs/port_faults.rst |
-| Top detailed route | clean | 1 M2 spacing violation after the ECO's shift pass, failed by sign-off's routing check (layout of c22b5c8) (open); 0 on the layout of a6124b1 | top sign-off run, runs/port_faults.rst |
-| Top setup at SS, routed | met | -46.8 ps, 16 endpoints, TNS -186 ps, tap outputs into lane 3 (layout of c22b5c8) (open); -47.1 ps on the layout of a6124b1 | top sign-off run, runs/port_faults.rst |
-| Top hold, routed, after the ECO | met | functional met at every corner; shift hold -29.8 ps at FF (98 endpoints) and shift output hold -44.0 ps at FF (28 ports, reg_rdata[30]) (layout of c22b5c8) (open) | same run |
-| Top static IR drop | 2% (the top's share of 3%) | VDD within 2%, VSS 2.62% at u_acc0 on the west edge (layout of c22b5c8) (open; estimates) | same run, runs/top_ir.rst |
-| Block hold buffers | under 10% of cell area | 2.31% in all, top 5.95% (726.1 um2, 7,119 cells), lane 1.43%; SRAM pins 0.7% of the block's (layout of c22b5c8) | `scripts/checks/hold_buffers.tcl`, runs/port_faults.rst |
-| Top SLVT share | at most 25% | 10.81% (8,110 of 75,036 cells, layout of c22b5c8) | `scripts/checks/slvt_share.tcl`, runs/port_faults.rst |
-| Top, routed and signed off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on size and routing; slack, electrical, clocks and ir open (layout of c22b5c8) | `signoff run signoff/fdeq.toml`, runs/port_faults.rst |
+| Top scan shift simulation | every chain | pass, 16 chains through the lanes, 58,695 flops (layout of 20879be) | `make scan-shift-fdeq` |
+| Flat timing across both levels | met | setup -96.5 ps at SS (24 endpoints), the worst top to lane (18 endpoints, TNS -520.7 ps); hold -1.0 ps at FF in both modes (5 lane outputs) (layout of 20879be) (open); setup -58.6 ps on the layout of a6124b1 | `make check-flat-timing`, runs/late_priority.rst |
+| Block clock skew and insertion | 100 ps, 595 ps | 223.8 ps at SS, sinks 442.5 to 666.3 ps (mean 606.1 ps); 166.2 ps at FF (layout of 20879be) (open) | `scripts/checks/clock_tree.tcl`, runs/late_priority.rst |
+| Top detailed route | clean | 1 M2 spacing violation beside a lane's obstruction after the ECO's route, failed by sign-off's routing check (layout of 20879be) (open); 0 on the layout of a6124b1 | top sign-off run, runs/late_priority.rst |
+| Top setup at SS, routed | met | -18.6 ps, 6 endpoints, TNS -57.7 ps, the engine's column queue into the reorder RAM (layout of 20879be) (open) | top sign-off run, runs/late_priority.rst |
+| Top hold, routed, after the ECO | met | met in both modes at SS, TT and FF, shift output ports included (layout of 20879be) | same run |
+| Top static IR drop | 2% (the top's share of 3%) | VDD within 2%, VSS 2.58% at u_acc0 on the west edge (layout of 20879be) (open; estimates) | same run, runs/top_ir.rst |
+| Block hold buffers | under 10% of cell area | 2.39% in all, top 6.01% (724.6 um2, 7,101 cells), lane 1.52%; SRAM pins 0.6% of the block's (layout of 20879be) | `scripts/checks/hold_buffers.tcl`, runs/late_priority.rst |
+| Top SLVT share | at most 25% | 7.82% (5,763 of 73,717 cells, layout of 20879be) | `scripts/checks/slvt_share.tcl`, runs/late_priority.rst |
+| Top, routed and signed off | SIGNOFF PASS | not signed off: SIGNOFF FAIL on crossings; routing, slack, electrical, clocks and ir open (layout of 20879be) | `signoff run signoff/fdeq.toml`, runs/late_priority.rst |
 
-Figures named "layout of 68ab621" or "RTL of 68ab621" come from the rebuild of both levels on the
+Figures named "layout of 20879be" come from the top's rebuild from synthesis on the RTL of
+fda1335 (unchanged since) with the flow of 20879be, stage by stage in one build folder at the top's
+fixed thread counts, its views by `make fdeq-final`, its whole `signoff run --record` and the own
+checks on that build (runs/late_priority.rst). The lane's layout of 68ab621 was rebuilt at 6
+threads on the same commit with the same figures, and its whole `signoff run --record` with the
+bench of dd1c26d ends in SIGNOFF PASS. Bench figures named "RTL and bench of dd1c26d" come from
+`tb/run.sh` on that commit. Figures named "layout of 68ab621" or "RTL of 68ab621" come from the rebuild of both levels on the
 RTL of 68ab621: the lane by `make fdeq_lane-final` (6 threads) on the flow of 68ab621, with its
 sign-off run and own checks, and the top by `make fdeq-groute` (8 threads) on the flow of 3eba9e0,
 recorded in runs/error_path.rst. Bench and mutant figures come from the bench of 4521482, in the
@@ -93,12 +99,17 @@ check compares against, is written by a run with `--record`, or from a run's rep
 
 ## Open items
 
-Figures are from the layout of c22b5c8 unless they say otherwise.
+Figures are from the top's layout of 20879be and the lane's layout of 68ab621 (the same RTL)
+unless they say otherwise.
 
-- The top's layout on the RTL of 68ab621 is routed (15 router violations, hold -57.3 ps in the
-  route stage's report); its ECO, views and sign-off have not been run (runs/error_path.rst).
-  Until they have, the top's layout figures and the size of the last layout (54,728 cells) are
-  those of c22b5c8. The new netlist passes the size check.
+- Against the top's layout of a6124b1, before the mends of the error path, this layout passes
+  size and shift hold and now meets shift output hold and more setup, but it misses three checks
+  that a6124b1 passed or met better: routing (one M2 spacing violation where a6124b1 had none),
+  crossings (a synchronizer's first stage at the end of a scan run, new) and the port skew (148.6
+  ps from one register, u_input.port_first, against 65.9 ps), and its worst slew pin is 467.5 ps
+  against 456.6 ps (56 pins over the limit against 59), and flat setup reads -96.5 ps against
+  -58.6 ps. 07df7d8 mends the scan run for crossings and is not laid out; the port skew, the route
+  fix, the slew pin and the flat setup are not worked out.
 - The update loop has one stream that the specification's budget does not bound: a neighbor that
   answers window W more than 400 cycles late, keeps the next window's blocks more than 92 blocks
   old through W's read-out (which then shares the port, up to 371 cycles), and only afterwards
@@ -118,22 +129,22 @@ Figures are from the layout of c22b5c8 unless they say otherwise.
   word counter. It changes no output, because the counter is 0 whenever no stream runs, which
   `tests/formal/run.sh` proves by induction on the read-out (and sees fail on a copy whose stream
   ends a word early). The top catches 26 of 30, the least that the limit allows.
-- One M2 spacing violation beside a lane's obstruction, left by the ECO's last route, fails the
-  routing check.
-- Setup at SS misses by 46.8 ps on 16 endpoints, the top's tap outputs into lane 3. Shift output
-  hold misses by 44.0 ps at FF on 28 ports (reg_rdata[30]), and shift hold by 29.8 ps on 98
-  endpoints.
-- Slew over 320 ps on 79 pins at SS, up to 656.4 ps. The ECO repairs slew on the wires of the
+- One M2 spacing violation beside a lane's obstruction, left by the ECO's route, fails the
+  routing check. The fix stage (`make fdeq-fix`, flow/fdeq/fix.tcl) reroutes the nets around it,
+  but its router took every net again and was stopped; it is not in the chain to the views.
+- Setup at SS misses by 18.6 ps on 6 endpoints, the engine's column queue into the reorder RAM.
+  Hold is met in both modes at every corner.
+- Slew over 320 ps on 56 pins at SS, up to 467.5 ps. The ECO repairs slew on the wires of the
   route before it and then routes the whole layout again.
-- The repair stage (`make fdeq-repair`, flow/fdeq/repair.tcl) repairs on the final wires and
-  routes only what it changes. At its own estimate it took setup to +10.1 ps and cleared every
-  slew miss, but its route stopped on SE pins without an access point (DRT-1231) and did not
-  finish (runs/port_faults.rst). It is not in the chain to the views.
-- Flat timing: setup -188.8 ps at SS from the top into the lanes, 142 ps worse than sign-off
-  reads at the same pins through the lane's views; not worked out.
-- Port skew of the dsp_clk port registers 68.0 ps at SS against 47.05 ps, and one clock pin at
-  103.3 ps of slew at TT against 60 ps.
-- Static drop on VSS 2.62% against 2%, at the west lane SRAMs. The locked limits add the
+- The repair stage (`make fdeq-repair`, flow/fdeq/repair.tcl, runs at the flow of 4f4f86f)
+  repairs on the final wires and routes only what it changes. On the layout of c22b5c8 its route
+  stopped on SE pins without an access point (DRT-1231) (runs/port_faults.rst). It is not in the
+  chain to the views.
+- Flat timing: setup -96.5 ps at SS from the top into the lanes, worse than sign-off reads
+  through the lane's views and than the -58.6 ps of the layout of a6124b1; not worked out.
+- Port skew of the dsp_clk port registers 148.6 ps at SS against 47.05 ps: u_input.port_first is
+  clocked 148.6 ps before the port registers' mean, and it alone is over at TT and FF.
+- Static drop on VSS 2.58% against 2%, at the west lane SRAMs. The locked limits add the
   specification's 3 or 5 mW on top of each SRAM's Liberty power, about 8.84 mW an SRAM where the
   specification assumes 3 mW.
 - The lane's control survivors are unchanged (15 of 20). The correlator's
@@ -144,22 +155,22 @@ Figures are from the layout of c22b5c8 unless they say otherwise.
   measured on the bench's streams, not on every legal error stream.
 - The kept RTL faults of tests/cases/*.patch (`make bad-inputs`, outside CI) were not run on the
   present RTL, so whether each still applies is not known.
-- Block skew 173.8 ps against 100 ps and the clock plan (design review R15): the lane ports
-  arrive at 323 to 346 ps, not 245 ps, because one lane layout serves both columns and a west
-  lane's clock pin lies 125 um from the trunk; the lane's own tree measures 286 to 310 ps, not
-  350 ps, and its SRAMs run 19 to 106 ps ahead of its registers against 40 +- 28 ps.
+- Block skew 223.8 ps against 100 ps and the clock plan (design review R15): the lane ports
+  arrive at 303 to 327 ps, not 245 ps, because one lane layout serves both columns and a west
+  lane's clock pin lies 125 um from the trunk; the lane's own tree measures 285 to 309 ps, not
+  350 ps, and its SRAMs run up to 94 ps ahead of its registers against 40 +- 28 ps.
 - The lane clock gates' enables come from flops that stand beside the gates. They missed setup by
   98.1 ps before the clock stage's repair, which closed them, and a register clocked at the trunk,
   or an exception with its proof, is still open.
-- Block utilization 50.3% at the floorplan against the specification's 52% start.
+- Block utilization 50.15% at the floorplan against the specification's 52% start.
 - BLOCK_BINS other than 64 is not supported by the engine (design review E7). The top's 13
   assertions each have a kept bad input, which `make bad-inputs` runs outside CI (E5).
 - Each lane's `bin_out_first` and `bin_out_valid` outputs (eight flops a lane) reach no top logic;
   three lane mutants survive there. The change waits for the next rebuild of both levels
   (runs/rtl_freeze.rst).
-- `make signoff` from a clean checkout has not been run on this flow. The build folder's stages
-  were run one by one; the ECO's shift pass ran by itself from the functional pass's database of
-  the same inputs, because the session that ran the first pass ended before the second.
+- `make signoff` from a clean checkout has not been run on this flow. The top's stages ran by
+  `make fdeq-final` in one build folder (its global route twice, the first stopped on GRT-0116),
+  and the two sign-off runs were started by hand.
 
 ## Layout
 
