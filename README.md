@@ -17,8 +17,9 @@ write at a window end gives either the skip or the full update (runs/late_priori
 has a case for each that fails on the RTL before the mend, and all 12 runs pass. The lane's RTL is
 unchanged; its rebuild gave the same layout figures, and its whole `signoff run` ends in SIGNOFF
 PASS. The top was laid out again from synthesis on this RTL (the layout of 20879be) and its whole
-`signoff run` was run: size, levels (with the lane's run in its place), hold in both modes at every corner and the shift output ports now
-pass, and it fails on crossings, with routing (one M2 spacing violation), slack (setup -18.6 ps at
+`signoff run` was run: size, hold in both modes at every corner and the shift output ports now
+pass, and it fails on crossings (levels also failed there, only because the lane's run report lay
+in another folder, and passes alone with it in place), with routing (one M2 spacing violation), slack (setup -18.6 ps at
 SS on 6 endpoints), electrical (56 pins over the slew limit), clocks (port skew 148.6 ps from one
 register) and ir open; signoff/pending holds those figures. 07df7d8 changes the top's scan reorder
 for the crossings miss, and that change is not laid out.
@@ -37,7 +38,7 @@ after the freeze with its reason. The history of the top's earlier builds is in 
 | Sampled blocks kept, neighbor in order up to 480 cycles late | every block used | ERR_FULL 0 and every update from all 32 blocks at 414, 477 and 480 cycles, and at 412 and 480 cycles with an input pause each window (RTL and bench of dd1c26d) | bench error_late |
 | Bench runs | all pass | 12 of 12 at the top, 12 of 12 at the lane (RTL and bench of dd1c26d) | `signoff run --only lock,design,bench` |
 | Coverage | 90% of lines and branches | 100% and 100%, both levels | `signoff run --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20, lane 28 of 30 and 15 of 20 (RTL of ca6d3d2, bench of b41b2f8) | `signoff run --only mutants` (runs/port_faults.rst, runs/mutants.rst) |
+| Mutants caught | 26 of 30, 14 of 20 | top 26 of 30 and 20 of 20, lane 28 of 30 and 15 of 20 (RTL and bench of dd1c26d, both sign-off runs) | `signoff run --only mutants` (runs/port_faults.rst, runs/mutants.rst) |
 | Four-state run | no control output unknown after reset | pass | `tests/fourstate/run.sh` |
 | Lane cells | 29,000 planned, 58,000 ceiling | 39,177 synthesized (RTL of 68ab621) | `make fdeq_lane-synth` |
 | Top cells of its own | 18,000 planned, 54,000 allowed | 53,162, buffers and ties aside; size check passes (layout of 20879be) | `signoff run --only size`, runs/late_priority.rst |
